@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# mattole_fwd.limits.toml    Sign-off limits of the forwarding switch
+# ----------------------------------------------------------------------------
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Ceiling at twice the estimated 32,000 placed instances
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 7.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "pclk"
+modes          = ["func"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["up_rx_*", "dn_tx_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["byp_rx_*", "byp_tx_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["loc_rx_*", "loc_tx_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes     = ["func"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Lowest egress port in the sustained workload, flits per 1,000 core cycles
+[[goal]]
+figure = "bench_flits_per_kcycle"
+min    = 495
+
+# Uncontended ingress-to-egress latency, core cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 14
