@@ -1,0 +1,731 @@
+=========================
+Mattole-FWD Specification
+=========================
+
+1. Design overview
+==================
+
+Mattole-FWD is the 3x3 stream forwarding switch of the camera and display
+SerDes hub. It sits between the link layer and the local video bridge and moves
+packets of 128-bit flits from three ingress ports (upstream, local, bypass) to
+three egress ports (downstream, local, bypass) under credit flow control. The
+block is flat, one level named ``mattole_fwd``, built in IHP SG13G2 on the
+approved cell list with nine SRAM macros. The core clock ``clk`` runs at
+133 MHz (7.5 ns) and the APB clock ``pclk`` at 50 MHz.
+
+Every ingress port registers the flit at its pins, checks the packet's CRC-32
+and looks the stream ID up in its own 256-entry table. The flit is written into
+the port's FIFO of 256 flits, which is built from two 256x64 macros. As soon as
+the descriptor of a packet holds its lookup result, the packet requests each
+egress port in its destination mask. Each egress port arbitrates over four
+priority classes, by round robin within a class, and keeps its grant for the
+whole packet. The granted packet is read from the FIFO without waiting for its
+end (cut-through), passes the crossbar, is rewritten with a new stream ID, hop
+count and CRC-32, and leaves through a small flop buffer that absorbs link
+stalls.
+
+Each FIFO takes one write or one read per cycle, so a port carries half a flit
+per cycle. That is 8.5 Gbps of flit data against a 6 Gbps forward link.
+
+The behaviour at the pins and registers is specified in the Mattole-FWD
+Interface. This document gives the structure, the timing and the physical
+design.
+
+2. Interfaces
+=============
+
+The six link interfaces use one signal set. The ingress interfaces are
+``up_rx``, ``loc_rx`` and ``byp_rx``, and the egress interfaces ``dn_tx``,
+``loc_tx`` and ``byp_tx``. Their signals are listed below, with the direction
+seen from the switch.
+
+===========  =====  =======  ======  ==========================================
+Signal       Width  Ingress  Egress  Meaning
+===========  =====  =======  ======  ==========================================
+``valid``    1      in       out     flit present
+``sop``      1      in       out     first flit of a packet
+``eop``      1      in       out     last flit of a packet
+``bcnt``     5      in       out     valid bytes, 1 to 16
+``err``      1      in       out     error on the flit or packet
+``data``     128    in       out     flit bytes, byte 0 in bits 7:0
+``credit``   1      out      in      one pulse returns space for one flit
+===========  =====  =======  ======  ==========================================
+
+The pin count follows from these widths. Each link interface has 138 pins, so
+the south edge carries 6 x 138 = 828 pins. The other ports are on the west
+edge and are counted below.
+
+=====================================================  =====
+Group                                                  Pins
+=====================================================  =====
+``clk``, ``rst_n``, ``pclk``, ``presetn``              4
+``psel``, ``penable``, ``pwrite``                      3
+``paddr``                                              12
+``pwdata``, ``prdata``                                 64
+``pready``, ``pslverr``                                2
+``test_mode``, ``scan_en``                             2
+``scan_in``, ``scan_out``                              18
+West edge total                                        105
+=====================================================  =====
+
+The block therefore has 933 signal pins. ``scan_out`` is tied low in the RTL
+and is connected when the flow stitches the chains.
+
+3. Packet and credit rules
+==========================
+
+3.1 Packets
+-----------
+
+A packet is 1 to 256 flits long, so one whole packet always fits in a FIFO.
+Byte 0 is the stream ID, byte 1 the hop count, and the last 4 bytes the CRC-32
+of all earlier bytes. The CRC must fall inside the end flit, so the end flit of
+a multi-flit packet carries at least 4 bytes. The smallest legal packet has
+6 bytes (ID, hop count and CRC).
+
+A single-flit packet with fewer than 6 bytes is a runt. It is dropped at the
+ingress before the lookup and is not stored. A multi-flit packet whose end flit
+carries 1 to 3 bytes is forwarded in error and without a new CRC, because its
+CRC cannot be located.
+
+3.2 Port rate
+-------------
+
+A sender presents at most one flit in any two consecutive cycles. This port
+rate of 8.5 Gbps covers the 6 Gbps links. A flit that follows another in the
+next cycle (a burst) is still stored, because a write always wins its FIFO,
+but reads of that FIFO wait until the burst ends, so the latency bound does not
+apply to it. The egress ports keep the same rate.
+
+3.3 Credits
+-----------
+
+A credit offers space for one flit. An ingress issues a credit, at most one per
+cycle, when:
+
+* its enable bit is set,
+* no APB access to its table waits for a lookup slot,
+* entries used plus credits outstanding are fewer than 256,
+* descriptors used plus credits outstanding are fewer than 16.
+
+A credit is outstanding from its pulse until its flit reaches the FIFO write
+stage or is dropped. Each outstanding credit thus reserves one FIFO entry, and
+one of the 16 descriptors for as long as its flit might start a packet. A flit
+that does not start a packet releases the descriptor reservation when it
+arrives, so stored flits are not limited to 16 and a 256-flit packet fits. An
+entry is freed, and its credit returned, when every destination has read it or
+when its flit is dropped.
+
+Credits are withheld after reset until software sets the port's enable bit
+(register ``CTRL``), so that the table can be written first. Tables power up
+with random contents.
+
+An egress port counts the credits that it holds (0 to 256, saturating) and
+sends a flit only while it holds one.
+
+3.4 Packets cut short
+---------------------
+
+A start flit that arrives while a packet is open closes the open packet with
+an abort flag in its descriptor, and then starts the new packet normally. The
+flits of the closed packet may already have left, so the rewriter appends one
+4-byte end flit with ``err`` set, and the egress port is released after it.
+
+A packet that reaches its 256th flit without ``eop`` is closed in the same way.
+That 256th flit is not stored, so the egress sends 255 stored flits and the
+appended end flit, 256 flits in all. The flits that follow are dropped, with
+their credits returned, until the next start flit. A flit that does not start
+a packet while no packet is open is dropped as well.
+
+Every sender must end each packet that it starts. A packet that is never ended
+holds its egress ports, because the switch has no time-out.
+
+3.5 Reset of the links
+----------------------
+
+Both ends of every link are reset together by ``rst_n``. The link layer and the
+video bridge clear their credit counts with it, and flits and credits seen
+during reset are discarded. After its own reset ends, every receiver waits at
+least 16 ``clk`` cycles before its first credit pulse, and every sender must be
+out of reset by then. The switch's egress ports count pulses from the third
+``clk`` edge after ``rst_n`` rises, well inside that margin. Its ingress ports
+issue nothing until software sets their enable bits, which is far later.
+
+4. Units
+========
+
+4.1 Modules
+-----------
+
+Every unit is one module in its own file. The modules are listed below. The
+ingress FIFO control is the hardest unit and sets the pace of the others.
+
+=====================  =======  =====================================================
+Module                 Count    Function
+=====================  =======  =====================================================
+``fwd_ingress``        3        input register, framing rules, CRC check, lookup
+                                request, drop decisions, counter events
+``fwd_lookup``         3        table macro, lookup and APB slots, result register
+``fwd_ingress_fifo``   3        FIFO macro pair, write and read slots, 16 descriptors,
+                                destination readers, retire, credit issue
+``fwd_egress_arb``     3        four classes, round robin in each, packet lock,
+                                back-to-back grants
+``fwd_xbar``           1        3x3 selection of FIFO read data, copies for multicast
+``fwd_rewriter``       3        stream ID and hop rewrite, CRC regeneration, error
+                                marking, appended end flit
+``fwd_egress_buf``     3        ``EGRESS_DEPTH`` flit buffer, credit counter, output
+                                register
+``fwd_crc32``          6        16-byte CRC step with a 0 to 15 byte rewind
+``fwd_apb``            1        APB slave, registers, crossing into the core domain
+``fwd_stats``          1        packet, drop, error and transmit counters
+``fwd_sram_256x64``    6        FIFO half macro wrapper
+``fwd_sram_256x32``    3        table macro wrapper
+``fwd_clock_gate``     \-       clock gate wrapper
+``fwd_sync``           \-       two-flop synchronizer
+``fwd_reset_sync``     \-       reset synchronizer with test bypass
+=====================  =======  =====================================================
+
+4.2 Descriptors
+---------------
+
+The FIFO macros hold the 128 data bits of each flit and nothing else. Every
+other property of a packet is kept in one of 16 descriptors per ingress, which
+are used in arrival order. A descriptor holds the destination mask, priority,
+new stream ID and outgoing hop count from the lookup, the packet's end entry,
+the byte count of its end flit, and its error, short, abort and drop flags.
+The descriptor is filled from the header result at edge E3 (section 6) and is
+complete when the end flit is written or the packet is aborted.
+
+4.3 Destination readers
+-----------------------
+
+The head packet of each FIFO has one reader for each of its destinations. A
+reader holds its own read pointer and a done bit. It requests its egress port
+while it is not done, is granted that port for the whole packet, and sets its
+done bit after the end flit (or the appended end flit) has been read for it. A
+done reader no longer requests, so a multicast packet is never sent twice to
+one port, and it never waits for two egress ports at once.
+
+In each cycle the FIFO considers the readers that are granted, not done, have
+a written entry to read, and whose egress port may take a flit. It reads the
+entry of the one furthest behind (the smallest pointer), and that one read
+serves every such reader whose pointer equals it. Readers at the same entry
+therefore move together. A reader that has fallen behind catches up first, so
+destinations that start apart converge instead of alternating. The crossbar
+copies the read data to every egress port served.
+
+Packets behind the head wait for it. This head-of-line blocking is accepted,
+because the egress ports drain at the port rate.
+
+4.4 Write and read slots
+------------------------
+
+A FIFO takes one access per cycle, and a write always wins because the ingress
+cannot stall its sender. A read is issued at an edge only if the port's
+``rx_valid`` pin is low in the cycle that ends at that edge, since a flit on the
+pins then would be written by the macro at the same edge as the read.
+
+4.5 Read pacing and admission
+-----------------------------
+
+Each egress port receives at most one FIFO read, or appended end flit, in any
+two consecutive cycles, across packet boundaries too. A read for egress port
+*d* is issued only while
+
+    credits_held(*d*) + free_slots(*d*) > in_flight(*d*)
+
+and no read for *d* was issued in the previous cycle. ``in_flight`` counts the
+reads issued whose flit has not reached the egress buffer, appended end flits
+included. Every flit read thus has a credit or a buffer slot waiting for it, so
+the buffer never overflows, and the buffer depth bounds what waits during a
+link stall instead of limiting throughput.
+
+The depth is a parameter, ``EGRESS_DEPTH``, planned at 4 and accepted from 2 to
+6. A freed slot is refilled 7 cycles later (one cycle to issue the read and six
+edges from the read register to the buffer). At the port rate the output uses
+one flit every two cycles, so 4 flits cover those 7 cycles and the egress port
+resumes at full rate after a credit stall. A depth of 2 leaves gaps after a
+stall but changes nothing else.
+
+4.6 Retire
+----------
+
+Entries retire in order. An entry retires when every destination of its packet
+has read it, and the packets of a dropped lookup retire without reads. Each
+retired entry returns one credit, and the descriptor of the head packet is
+freed when its last entry retires. Because a whole packet fits in a FIFO, the
+head packet always reaches its end, and two multicast packets crossing each
+other at two egress ports cannot hold each other's entries for ever.
+
+4.7 CRC engines
+---------------
+
+The three ingress checkers and the three rewriter generators use one function,
+``fwd_crc32``, that steps the CRC register back over 0 to 15 zero bytes and then
+forward over 16 bytes. A 16-byte step has about seven XOR2 levels and 89 terms
+on its widest output.
+
+At the ingress, the bytes of the end flit above ``bcnt`` are zeroed and the full
+16 bytes are stepped. The result is compared with the residue 0xDEBB20E3
+stepped forward over the same number of zero bytes, one constant for each pad
+length. At the egress, the message bytes of the end flit are moved to the top
+of the flit and the register is first stepped back by the pad length, so the
+zero bytes below them cancel. An end flit whose message bytes are all in
+earlier flits (``bcnt`` of 4) uses the register unchanged. One shared step costs
+about 1,900 cells, so each engine stays near 3,000 cells, against about 8,600
+for a separate function for each end length. The reference model's
+``egress_end_state`` and ``ingress_check`` give the expected results.
+
+5. Lookup table and drop rules
+==============================
+
+Each ingress port has a 256x32 table macro indexed by the stream ID. The
+entry's fields are listed below.
+
+=======  ===================  ================================================
+Bits     Field                Use
+=======  ===================  ================================================
+2:0      destination mask     bit 0 ``dn_tx``, bit 1 ``loc_tx``, bit 2 ``byp_tx``
+5:4      priority             class 3 is served first
+15:8     new stream ID        replaces byte 0
+23:16    hop limit            bounds the forwarded hop count
+=======  ===================  ================================================
+
+A packet is dropped at the ingress, and counted, when its mask is zero, its hop
+count is zero, or its hop limit is zero. A forwarded packet leaves with hop
+count min(hop count, hop limit) - 1. A packet is forwarded in error (``err``
+on its end flit and its regenerated CRC inverted) when its CRC check fails or
+any of its flits arrived with ``err``. A short end flit also gives an error,
+and then the CRC is not regenerated. The outcome of every case, with its
+counters, is tabulated in the Mattole-FWD Interface, section 5.4.
+
+An APB access to a table waits for a lookup slot, which is a cycle in which
+the port's pins carry no start flit. While it waits the port issues no credit,
+so a slot comes within one credit round trip even under back-to-back
+single-flit packets. The table inputs take the lookup when the pins carry a
+start flit and the APB access otherwise, so a lookup and a table access never
+share a cycle.
+
+The runt drop is counted at the stage where lookup drops are counted, so that
+at most one drop event per port reaches the counters in any cycle.
+
+6. Pipeline and latency
+=======================
+
+Latency is counted from the cycle in which a flit is on the ingress pins to the
+cycle in which it is on the egress pins, with no contention, credits held and
+flits at the port rate. In the table below the header flit is on the ingress
+pins in cycle 0, and edge E\ *k* ends cycle *k*.
+
+=====  ===============================================================
+Edge   Registered at the edge
+=====  ===============================================================
+E0     ingress input register (also the FIFO write register) and
+       table input registers, both from the pins
+E1     FIFO macros write the flit, table macro samples the stream ID,
+       ingress CRC state and end check
+E2     table result register
+E3     descriptor filled from the header result (mask, priority,
+       new ID, hop, drop), combined in cycle 3 from the result and
+       the hop byte; the head requests its egress ports
+E4     egress arbiter grant register
+E5     FIFO read register (address, destinations, packet fields)
+E6     FIFO macros sample the read
+E7     capture register beside the macros, data and packet fields
+E8     crossbar register of each egress port
+E9     rewriter stage 1: header rewrite, CRC rewind and alignment
+E10    rewriter stage 2: CRC step, CRC insertion, error marking
+E11    egress output register, with the buffer bypassed when empty
+=====  ===============================================================
+
+The flit is on the egress pins in cycle 12, inside the specification's limit of
+14 cycles. Every later flit of the packet follows two cycles behind the one
+before, so every flit has a latency of 12. A multicast packet whose
+destinations are idle is read once per flit and has the same latency.
+
+Writes and reads of one FIFO do not meet at the port rate. Flits arrive in
+even cycles and are written by the macros at odd edges (E1, E3, ...). The
+first read is registered at E5, in a cycle with no flit on the pins, and is
+performed at E6, and later reads follow at E8, E10 and so on. Writes fall on
+odd edges and reads on even edges. A packet that arrives at the other parity
+while an earlier packet is still being read delays those reads by one cycle,
+which is why the latency bound assumes an empty FIFO.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Modes
+---------
+
+The block has two modes, listed below. Setup uncertainty is 0.25 ns and hold
+uncertainty 50 ps in both.
+
+=======  ============  ============  =============  ===========
+Mode     ``clk``       ``pclk``      ``test_mode``  ``scan_en``
+=======  ============  ============  =============  ===========
+func     7.5 ns        20 ns, async  0              0
+shift    40 ns         40 ns         1              1
+=======  ============  ============  =============  ===========
+
+7.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through ``fwd_reset_sync``
+(two flops) for the core logic. ``presetn`` is released in the same way in the
+``pclk`` domain for the APB slave. A core reset alone empties the FIFOs,
+descriptors and egress buffers and clears the counters, credit counts and
+enable bits. It keeps the table contents. While it lasts no ``credit`` or
+``valid`` output is high, and APB accesses to the core end with ``pslverr``.
+An APB reset alone leaves forwarding untouched.
+
+The APB request and acknowledge crossing is reset by both resets. Its ``pclk``
+half takes (``presetn`` and ``rst_n``) through ``fwd_reset_sync`` in ``pclk``.
+Its core half takes the same signal through ``fwd_sync`` in ``clk`` as a
+synchronous reset. The ``pclk`` half learns that the core is in reset through
+a synchronizer, and ends every access with ``pslverr`` while it is. After
+either reset ``pready`` stays low until the core half is idle (request and
+acknowledge both low). An access caught by a core reset ends with ``pslverr``
+and is never performed later.
+
+The registers that drive the table macro inputs, and the core half of the
+crossing, have no asynchronous reset. They are reset synchronously from
+``rst_n`` (or ``presetn`` and ``rst_n``) passed through ``fwd_sync``, so both
+the assertion and the release are synchronized. Their D inputs depend only on
+pins and on other synchronously reset flops. This keeps the tables intact
+through a reset, because an asynchronous assertion near a clock edge could
+otherwise change the macro's enable, write or address pins inside its setup
+window and write a random entry.
+
+Every signal that crosses between ``clk`` and ``pclk`` passes a wrapped
+synchronizer. In ``shift`` every ``fwd_reset_sync`` passes the pin reset
+straight through on ``test_mode``, and no chain ends on the first stage of a
+synchronizer.
+
+7.3 Clock gate
+--------------
+
+The clock gate is ``sg13g2_slgcp_1`` behind ``fwd_clock_gate``, with its test
+enable on ``test_mode``. The requirements keep the clock gate among the
+allowed latches, and the kit has it only at drive 1. The approved-list script
+therefore names ``sg13g2_slgcp_1`` as the one drive-1 cell allowed on a clock
+net. Its output drives a tree buffer of drive 2 or more.
+
+8. Timing budget
+================
+
+8.1 Corners and margins
+-----------------------
+
+Setup is closed at the slow corner (1.08 V, 125 C) with a 5% derate on cell and
+wire delays, and hold at the slow and fast corners. With 0.25 ns of setup
+uncertainty a core path has 7.25 ns and an APB path 19.75 ns. The figures
+below use the macro datasheets and the kit's Liberty files at the slow corner.
+
+8.2 Binding paths
+-----------------
+
+The binding paths are listed below. The margin is what remains for wire and
+skew beyond the consumption shown.
+
+==================================  =========  ===========================================  ======
+Path                                Available  Consumed                                     Margin
+==================================  =========  ===========================================  ======
+FIFO macro to capture register      7.25 ns    5.22 ns access, 5.48 ns derated, 0.19 ns     1.48 ns
+                                               setup, 0.10 ns clock derate
+table macro to result register      7.25 ns    5.19 ns access, 5.45 ns derated, 0.29 ns     1.51 ns
+                                               setup and clock derate
+``up_rx`` pin to input register     4.25 ns    pin buffer and wire 0.30 ns, setup 0.19 ns   3.76 ns
+``byp_rx`` pin to input register    3.85 ns    as above                                     3.36 ns
+``loc_rx`` pin to input register    3.45 ns    as above                                     2.96 ns
+``rx_valid`` pin to FIFO read       3.45 ns    1 mm of buffered wire 0.50 ns, read select   1.76 ns
+register (``loc_rx``)                          1.00 ns, setup 0.19 ns
+output register to ``loc_tx`` pin   3.45 ns    clock insertion 1.50 ns, clock to output     1.20 ns
+                                               0.45 ns, buffer and wire 0.30 ns
+output register to ``dn_tx`` and    3.85 ns    as above                                     1.60 ns
+``byp_tx`` pins
+CRC rewind and 16-byte step         7.25 ns    about 14 XOR2 levels at 0.25 ns, setup        3.56 ns
+capture register to crossbar        7.25 ns    1.5 mm of buffered wire 0.75 ns, 3:1         5.91 ns
+register                                       select 0.40 ns, setup 0.19 ns
+APB pin to register                 11.75 ns   pin buffer and wire 0.50 ns                  11.25 ns
+==================================  =========  ===========================================  ======
+
+The FIFO read is the tightest path inside the core. The Liberty access time
+rises to 5.46 ns at the largest load and slowest clock slew, which leaves
+1.23 ns. The capture register must therefore sit within 50 um of its macro
+output pin with no logic between them, and the macro clock pin must not arrive
+later than its capture register. The input register path includes no hold
+buffers, and section 8.3 takes them into account. The input paths also gain
+the clock insertion delay of their register, which the table does not count. The output budget is spent
+mostly by the clock insertion delay, so the output registers must not be
+clocked later than the mean of the tree.
+
+8.3 Hold
+--------
+
+The macro data inputs need about 1.05 ns of hold at the slow corner, and the
+address inputs about 0.85 ns. The write registers sit in the south band and
+their wires to the macros are long, which provides most of that delay. Every
+input pin has a minimum input delay of 0 ns, so each input register needs about
+0.7 ns of delay at the fast corner to cover the clock insertion there. Only
+buffers may be used. The estimate is listed below.
+
+=============================  ====  ============================  =========
+Hold repair                    Pins  Buffers per pin               Cell area
+=============================  ====  ============================  =========
+port inputs on ``clk``         414   8 of ``sg13g2_buf_1``         2.8%
+APB inputs on ``pclk``         47    4 of ``sg13g2_buf_1``         0.2%
+macro data and address inputs  579   up to 3 of ``sg13g2_buf_1``   1.5%
+Total                                                              4.5%
+=============================  ====  ============================  =========
+
+The limit is 8% of cell area. The macro bit masks are tied high because every
+write is a full word.
+
+9. Floorplan
+============
+
+9.1 Core size
+-------------
+
+The nine macros cover 707,549 um2, taken from the kit's LEF sizes as listed
+below.
+
+=====================================  =====  ==================  ============
+Macro                                  Count  Size (um)           Area (um2)
+=====================================  =====  ==================  ============
+``RM_IHPSG13_1P_256x64_c2_bm_bist``    6      784.48 x 118.78     559,083
+``RM_IHPSG13_1P_256x32_c2_bm_bist``    3      416.64 x 118.78     148,466
+Total                                  9                          707,549
+=====================================  =====  ==================  ============
+
+The core is sized as
+
+    core area = (cell area after clock tree and hold repair + 707,549 um2) / 0.52
+
+with a width of 1.6 times its height. The cell area is taken after clock tree
+synthesis and hold repair, because sizing from the placed area leaves out the
+clock and hold buffers and lands above 52%. The first estimate of 0.85 mm2 of
+cells gives 2.995 mm2, which is 2,189 x 1,368 um and is rounded up to
+2,200 x 1,375 um.
+
+========================================  ================================
+Figure                                    Value
+========================================  ================================
+cell area after clock tree and hold       to be filled from the first
+repair                                    synthesis
+core width x height                       to be filled from the first
+                                          synthesis
+estimate                                  0.85 mm2 of cells,
+                                          2,200 x 1,375 um
+========================================  ================================
+
+9.2 Arrangement
+---------------
+
+The macros stand in two columns along the west and east edges, with a central
+street between them and a south band below. The regions are listed below.
+
+==============================  ===================================================
+Region                          Contents
+==============================  ===================================================
+west column, north to south     FIFO ``up`` low half, FIFO ``up`` high half,
+                                FIFO ``byp`` low half, table ``up``
+east column, north to south     FIFO ``loc`` low half, FIFO ``loc`` high half,
+                                FIFO ``byp`` high half, table ``loc``
+central street                  table ``byp`` at the north edge, FIFO control,
+                                destination readers, arbiters, crossbar
+south band                      ingress and egress pipelines above their pins
+==============================  ===================================================
+
+Each macro sits directly above a register channel of at least 70 um that holds
+its write and capture registers and opens into the street. The table macros
+stand at the street side of their columns. Every macro is placed in R0, which
+puts its Metal2 signal pins on its south edge facing its channel. MX is allowed
+if the arrangement must change, and a macro is never rotated.
+
+The smallest core that holds this arrangement is derived below.
+
+============================  ====================================  =========
+Dimension                     Derivation                            Value
+============================  ====================================  =========
+column width                  one 256x64 macro                      784.48 um
+street width                  vertical tracks for the buses         590 um
+core width                    2 x 784.48 + 590, rounded up          2,160 um
+column height                 4 x (118.78 + 70)                     755 um
+south band height             cell area of the port pipelines       600 um
+core height                   755 + 600                             1,355 um
+============================  ====================================  =========
+
+The street carries every vertical bus, because the columns block Metal1 to
+Metal4. At its narrowest it passes the three write buses (384 bits), the three
+read buses to the crossbar (384 bits) and the three crossbar outputs with their
+packet fields (about 460 bits), about 1,230 signals. Metal2 and Metal4 give
+2 x 1,229 tracks across 590 um at 0.48 um pitch, so the buses take half of them
+and leave the rest to the street's own logic and the supply straps.
+
+A 70 um channel holds 18 rows of cells and 2 x 166 horizontal tracks on Metal3
+and Metal5 at 0.42 um pitch. One macro's 139 signals use less than half of
+those tracks.
+
+The south band holds the six CRC engines, the input registers, the rewriter
+stages and the egress buffers. These are about 0.5 mm2 of the estimated
+0.85 mm2 of cells. The band also turns the 828 pin nets and the buses rising
+into the street, so its density is held near 40%, which needs about 1.3 mm2 or
+600 um across the core width.
+
+A 1.6:1 core of 1,355 um height is 2,168 um wide, so the arrangement fits when
+the cell area is at least 0.82 mm2 at 52%. A smaller core first shrinks the
+south band and the street toward their minimums, and a core below
+2,160 x 1,355 um needs a new arrangement.
+
+9.3 Pins
+--------
+
+All data and credit pins are on the south edge, in the link layer's bus order.
+From west to east the interfaces are ``up_rx``, ``byp_rx``, ``byp_tx``,
+``loc_rx``, ``loc_tx`` and ``dn_tx``. Within an interface the order is
+``data[0]`` to ``data[127]``, then ``valid``, ``sop``, ``eop``, ``bcnt[0]`` to
+``bcnt[4]``, ``err`` and ``credit``. Each interface's 138 pins are placed on
+Metal4 at a 2.40 um pitch (five tracks), 331 um in all, centred in one sixth of
+the edge.
+
+Clocks, resets, APB and scan pins are on the west edge. ``clk`` and ``rst_n``
+are near the middle of the edge, the scan pins south of them, and ``pclk``,
+``presetn`` and the APB pins north of them.
+
+10. Power grid
+==============
+
+The grid has three layers:
+
+* Metal1 rails along every row of standard cells,
+* Metal5 horizontal straps, which cross the macros and their Metal4 supply pins
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!``,
+* TopMetal1 vertical straps across the whole core.
+
+The block's supply pins are the TopMetal1 straps, and nothing is drawn on
+TopMetal2, which belongs to the chip. A 256x64 macro has 64 ``VDD!`` stripes
+that reach only 38.8 um up from its south edge and 64 ``VDDARRAY!`` stripes
+from 45.5 um to its north edge, both on the ``VDD`` net. Over each macro at
+least one ``VDD`` strap must therefore cross the lower 38.8 um and another the
+upper part, and ``VSS`` straps cross anywhere.
+
+The block is flat, so the whole 3% static drop per rail (36 mV at 1.2 V) is
+spent inside it, from its TopMetal1 pins to the cells. The estimate below
+assumes about 100 mW at the typical corner, which is 83 mA per rail, and is
+replaced by the power of the workload run.
+
+==========================================  ===========================  ======
+Part of the path                            Basis                        Drop
+==========================================  ===========================  ======
+TopMetal1 strap of 2.2 um at 75.6 um pitch  fed from both ends           4.7 mV
+Metal5 strap segment over a macro           8 mA per FIFO macro          1 mV
+Metal1 rail between two straps              0.44 um rail, 14.5 mA/mm2    0.1 mV
+Total                                                                    6 mV
+==========================================  ===========================  ======
+
+The drop stays well inside 36 mV even if the chip feeds the straps only at
+their ends. Where the chip feeds them along their length, the strap term
+falls further.
+
+11. Clock structure
+===================
+
+``clk`` and ``pclk`` each get their own tree, rooted at its pin on the west
+edge. Trees use only approved buffers and inverters of drive 2 or more, and a
+leaf buffer drives at most eight sinks, which keeps the slew at the slow corner
+near 0.2 ns. The ``clk`` tree has about 7,500 register sinks and the nine macro
+clock pins, so it needs about 950 leaf buffers in five levels, with an
+insertion delay of about 1.5 ns at the slow corner. The ``pclk`` tree serves
+the APB slave and the ``pclk`` half of the crossing.
+
+Three rules set the skew:
+
+* Each macro clock pin arrives no later than its capture registers. This gives
+  the read path its full budget and eases the hold of the macro inputs.
+* The port registers are clocked near the mean arrival of the tree, so that
+  the port budgets hold for every bit of a bus.
+* Each clock gate drives one buffer of drive 2 or more, and the gated
+  registers are balanced with the rest of the tree.
+
+12. Verification and sign-off
+=============================
+
+12.1 Reference model and testbench
+----------------------------------
+
+The reference model ``model/fwd_model.py`` implements the framing rules, drop
+rules, rewrite, appended end flit, multicast and counters at packet level, and
+is checked by its self-test (``python3 model/fwd_model.py --self-test``). The
+self-checking testbench is written from this specification and the
+Mattole-FWD Interface by an engineer other than the RTL author. Its runs are
+listed below and take under 40 s together.
+
+==============  ==============================================================
+Run             Purpose
+==============  ==============================================================
+smoke           one packet through each ingress to each egress port
+workload        sustained permutation of unicast streams at the port rate,
+                prints ``FIGURE flits_per_kcycle`` and gives the activity for
+                power
+latency         uncontended unicast and multicast, prints
+                ``FIGURE latency_cycles``
+multicast       copies, one destination out of credits, destinations that
+                start apart, two 256-flit multicasts crossing
+priority        classes, round robin, packet lock, back-to-back grants
+errors          CRC failure, ``err`` flits, short end flits, runts, lookup
+                drops, start flit inside a packet, 257-flit packet, stray flits
+bursts          flits in consecutive cycles, storage and order, no FIFO or
+                descriptor overflow
+apb             register map, access types, ``pslverr`` cases, table access
+                against lookups
+core_reset      core reset in mid-traffic, access in the first cycle after it
+apb_reset       APB reset in mid-traffic, access in the first cycle after it
+random          random traffic against the reference model (``+seed=1``)
+==============  ==============================================================
+
+The figures and their limits are listed below.
+
+=======================  ===============================================  =======
+Figure                   Measured as                                      Limit
+=======================  ===============================================  =======
+``flits_per_kcycle``     flits per 1,000 cycles on the slowest egress     >= 495
+                         port, over a window that starts after the first
+                         flit leaves
+``latency_cycles``       largest uncontended latency, unicast and         <= 14
+                         multicast
+=======================  ===============================================  =======
+
+The window starts after the first flit has left, because a count from cycle 0
+includes the pipeline fill and reads about 494.
+
+12.2 Model checking
+-------------------
+
+The credit, descriptor, abort and retire rules are model-checked in Murphi
+before the FIFO control RTL is written. ``model/credit_messages.m`` models the
+credit, flit and reset messages of the links, with an unexpected message in any
+state as an error. ``model/fifo_pipeline.m`` models
+the FIFO pipeline cycle by cycle with its descriptors, readers and retire, at a
+size where a packet is longer than half the FIFO and two multicast packets
+collide. Both check ownership of entries, data, order and deadlock, and are run
+by ``make model`` outside CI with ``rumur``.
+
+==============================  =====================================
+Model                           Size, result and what it leaves out
+==============================  =====================================
+``model/credit_messages.m``     to be filled from the first model run
+``model/fifo_pipeline.m``       to be filled from the first model run
+==============================  =====================================
+
+12.3 Sign-off
+-------------
+
+Sign-off is the ``signoff`` command with the locked limits of ``mattole_fwd``.
+The project's own scripts cover the targets that it does not measure:
+utilization, hold buffer area under 8%, the approved cell list on the routed
+netlist (fillers and tie cells included), pin order and sides, scan shift
+through every chain, and a four-state simulation in which no control output is
+unknown after reset. CI runs the bench and the flow through global placement on
+every landing, and ``make signoff`` rebuilds the block to GDS and runs the
+command with those scripts.
