@@ -424,62 +424,64 @@ below use the macro datasheets and the kit's Liberty files at the slow corner.
 8.2 Binding paths
 -----------------
 
-The binding paths are listed below. The margin is what remains for wire and
-skew beyond the consumption shown.
+The port budgets count from the mean clock arrival at the registers, and a
+register on a port path may be clocked at most 500 ps from that mean. The
+binding paths are listed below. The margin is what remains for wire and
+placement beyond the consumption shown.
 
-==================================  =========  ===========================================  ======
+==================================  =========  ===========================================  ========
 Path                                Available  Consumed                                     Margin
-==================================  =========  ===========================================  ======
+==================================  =========  ===========================================  ========
 FIFO macro to capture register      7.25 ns    5.22 ns access, 5.48 ns derated, 0.19 ns     1.48 ns
                                                setup, 0.10 ns clock derate
 table macro to result register      7.25 ns    5.19 ns access, 5.45 ns derated, 0.29 ns     1.51 ns
                                                setup and clock derate
-``up_rx`` pin to input register     4.25 ns    pin buffer and wire 0.30 ns, setup 0.19 ns   3.76 ns
-``byp_rx`` pin to input register    3.85 ns    as above                                     3.36 ns
-``loc_rx`` pin to input register    3.45 ns    as above                                     2.96 ns
-``rx_valid`` pin to FIFO read       3.45 ns    1 mm of buffered wire 0.50 ns, read select   1.76 ns
-register (``loc_rx``)                          1.00 ns, setup 0.19 ns
-output register to ``loc_tx`` pin   3.45 ns    clock insertion 1.50 ns, clock to output     1.20 ns
-                                               0.45 ns, buffer and wire 0.30 ns
-output register to ``dn_tx`` and    3.85 ns    as above                                     1.60 ns
+``up_rx`` pin to input register     4.25 ns    skew 0.50 ns, pin buffer and wire 0.30 ns,   3.26 ns
+                                               setup 0.19 ns
+``byp_rx`` pin to input register    3.85 ns    as above                                     2.86 ns
+``loc_rx`` pin to input register    3.45 ns    as above                                     2.46 ns
+``rx_valid`` pin to FIFO read       3.45 ns    skew 0.50 ns, 1 mm of buffered wire          1.26 ns
+register (``loc_rx``)                          0.50 ns, read select 1.00 ns, setup 0.19 ns
+output register to ``loc_tx`` pin   3.45 ns    skew 0.50 ns, clock to output 0.45 ns,       2.20 ns
+                                               buffer and wire 0.30 ns
+output register to ``dn_tx`` and    3.85 ns    as above                                     2.60 ns
 ``byp_tx`` pins
 CRC rewind and 16-byte step         7.25 ns    about 14 XOR2 levels at 0.25 ns, setup        3.56 ns
 capture register to crossbar        7.25 ns    1.5 mm of buffered wire 0.75 ns, 3:1         5.91 ns
 register                                       select 0.40 ns, setup 0.19 ns
-APB pin to register                 11.75 ns   pin buffer and wire 0.50 ns                  11.25 ns
-==================================  =========  ===========================================  ======
+APB pin to register                 11.75 ns   skew 0.50 ns, pin buffer and wire 0.50 ns    10.75 ns
+==================================  =========  ===========================================  ========
 
 The FIFO read is the tightest path inside the core. The Liberty access time
 rises to 5.46 ns at the largest load and slowest clock slew, which leaves
 1.23 ns. The capture register must therefore sit within 50 um of its macro
 output pin with no logic between them, and the macro clock pin must not arrive
-later than its capture register. The input register path includes no hold
-buffers, and section 8.3 takes them into account. The input paths also gain
-the clock insertion delay of their register, which the table does not count. The output budget is spent
-mostly by the clock insertion delay, so the output registers must not be
-clocked later than the mean of the tree.
+later than its capture register. The ``rx_valid`` path is the tightest port
+path, because the pin decides whether the FIFO read register loads (section
+4.4), so the read register must sit in the street near the south band.
 
 8.3 Hold
 --------
 
 The macro data inputs need about 1.05 ns of hold at the slow corner, and the
 address inputs about 0.85 ns. The write registers sit in the south band and
-their wires to the macros are long, which provides most of that delay. Every
-input pin has a minimum input delay of 0 ns, so each input register needs about
-0.7 ns of delay at the fast corner to cover the clock insertion there. Only
-buffers may be used. The estimate is listed below.
+their wires to the macros are long, which provides most of that delay. The
+input pins have a minimum input delay of 0 ns from the mean clock arrival, so
+an input register clocked later than the mean needs up to 0.55 ns of delay.
+Only buffers may be used. The estimate is listed below.
 
-=============================  ====  ============================  =========
-Hold repair                    Pins  Buffers per pin               Cell area
-=============================  ====  ============================  =========
-port inputs on ``clk``         414   8 of ``sg13g2_buf_1``         2.8%
-APB inputs on ``pclk``         47    4 of ``sg13g2_buf_1``         0.2%
-macro data and address inputs  579   up to 3 of ``sg13g2_buf_1``   1.5%
-Total                                                              4.5%
-=============================  ====  ============================  =========
+==============================  ====  ============================  =========
+Hold repair                     Pins  Buffers per pin               Cell area
+==============================  ====  ============================  =========
+port inputs on ``clk``          414   up to 2 of ``sg13g2_buf_1``   0.7%
+APB inputs on ``pclk``          47    up to 2 of ``sg13g2_buf_1``   0.1%
+macro data and address inputs   579   up to 3 of ``sg13g2_buf_1``   1.5%
+register paths and scan chains        about 0.5% of cell area       0.5%
+Total                                                               2.8%
+==============================  ====  ============================  =========
 
-The limit is 8% of cell area. The macro bit masks are tied high because every
-write is a full word.
+The total is about 3%, against the limit of 8% of cell area. The macro bit
+masks are tied high because every write is a full word.
 
 9. Floorplan
 ============
@@ -633,18 +635,19 @@ falls further.
 
 ``clk`` and ``pclk`` each get their own tree, rooted at its pin on the west
 edge. Trees use only approved buffers and inverters of drive 2 or more, and a
-leaf buffer drives at most eight sinks, which keeps the slew at the slow corner
-near 0.2 ns. The ``clk`` tree has about 7,500 register sinks and the nine macro
-clock pins, so it needs about 950 leaf buffers in five levels, with an
-insertion delay of about 1.5 ns at the slow corner. The ``pclk`` tree serves
+leaf buffer drives at most eight sinks, which is the kit's fanout limit and
+keeps the clock-pin slew under 150 ps at the typical corner. The ``clk`` tree
+has about 7,500 register sinks and the nine macro clock pins, so it needs
+about 950 leaf buffers in five levels, with an insertion delay of about 1.5 ns
+at the slow corner. The ``pclk`` tree serves
 the APB slave and the ``pclk`` half of the crossing.
 
 Three rules set the skew:
 
 * Each macro clock pin arrives no later than its capture registers. This gives
   the read path its full budget and eases the hold of the macro inputs.
-* The port registers are clocked near the mean arrival of the tree, so that
-  the port budgets hold for every bit of a bus.
+* The port registers are clocked within 500 ps of the mean arrival of the
+  tree, because the port budgets count from that mean (section 8.2).
 * Each clock gate drives one buffer of drive 2 or more, and the gated
   registers are balanced with the rest of the tree.
 
