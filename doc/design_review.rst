@@ -1,0 +1,131 @@
+=========================
+Mattole-FWD Design Review
+=========================
+
+1. Method
+=========
+
+The plan was reviewed before design work, against the requirements and the
+plan alone. Each finding is a concrete case, worked step by step through the
+plan as it then stood, that fails. Every finding is fixed in the
+specification, and each fix is covered by a testbench run, a Murphi model or a
+check of the flow.
+
+The testbench runs are named as in the Mattole-FWD Specification, section 12.1.
+A flow check is one of the project's own scripts or the sign-off command.
+Later work that changes the architecture is reviewed in the same way and added
+here.
+
+2. Findings on the plan
+=======================
+
+The findings on the plan as first written are listed below.
+
+===  ==============================================  ========  ==========================================  ==================================
+ID   Failing case                                    Severity  Fix                                         Covered by
+===  ==============================================  ========  ==========================================  ==================================
+R1   A flit for k destinations took 1 + k FIFO       serious   One read serves every destination whose     multicast, latency
+     accesses because each destination read on its             pointer is at that entry, and the crossbar
+     own. Two destinations gave 1/3 flit per cycle             copies it. Only a destination that has
+     (5.7 Gbps), and a 3-flit packet to two idle               fallen behind reads alone.
+     ports left after 15 cycles.
+R2   Two 300-flit multicasts from two ingress ports  serious   Packets are 1 to 256 flits, so a head       model/fifo_pipeline.m; multicast
+     to the same two egress ports. Each egress                 packet always fits in its FIFO. A longer    (two 256-flit multicasts crossing)
+     locks one packet, neither FIFO can retire,                packet is aborted.
+     credits stop and both ports wait for ever.
+R3   An 8-flit burst in consecutive cycles held the  serious   A sender keeps the port rate of one flit    latency; bursts (storage and
+     header's first read back to cycle 11, because             in two cycles. A burst is stored, and the   order)
+     every write wins, and the header left in cycle            latency bound is stated for the port rate.
+     18.
+R4   Flits between the pins and the FIFO were not    serious   Each credit reserves a FIFO entry and a     model/credit_messages.m; bursts
+     counted. With 13 descriptors used and 3                   descriptor until the entry retires or the   (single-flit packets against a
+     single-flit packets in the pipeline, 3 more               flit is dropped, as refined by S2. Dropped  stalled egress, no write finds the
+     credits went out and 19 packets met 16                    flits return their credits.                 FIFO or descriptors full)
+     descriptors.
+R5   A multicast head finished by one egress but     serious   Each destination has a done bit and stops   multicast (one destination out of
+     not the other kept requesting the finished                requesting once it has read the end flit.   credits)
+     port, was granted again and sent twice.
+R6   A start flit before the end flit, or a sender   serious   An abort flag closes the packet and the     errors (start flit inside a
+     that stops, left the egress locked on a packet            rewriter appends a 4-byte end flit with     packet, 257-flit packet)
+     whose flits had gone out without an end flit.             err. Senders must end every packet.
+R7   After a core reset alone the upstream partner   serious   Both ends of every link are reset together  core_reset (mid-traffic, access in
+     kept its old credits and received 16 new ones,            by rst_n, and flits and credits during      the first cycle after)
+     overflowing the descriptors, while the egress             reset are discarded.
+     lost the downstream credits for good.
+R8   A short presetn pulse left a stale acknowledge  serious   Both halves of the crossing are reset by    apb_reset; core_reset
+     in the APB crossing, so the next access                   both resets. pready stays low until the
+     completed without being performed. A core                 core half is idle. An access caught by a
+     reset could complete a pending access without             core reset ends with pslverr and is never
+     pslverr.                                                  performed.
+R9   The kit's only clock gates are drive 1 and      serious   The approved-list script allows             flow check: approved list on the
+     drive-1 cells are excluded from clock nets, so            sg13g2_slgcp_1 as the one drive-1 cell on   routed netlist, which must fail on
+     the clock gate was both required and                      a clock net, because the kit has no other   a drive-1 tree buffer
+     forbidden.                                                size.
+R10  A separate CRC function for each end length     serious   Every engine shares one 16-byte step, with  flow check: fwd_crc32 cell count
+     cost about 8,600 cells per engine, about                  a residue check after zero padding at the   in trial synthesis; errors and
+     63,000 cells for six engines in a 32,000-cell             ingress and a backward step at the egress.  model self-test (every end length)
+     design.
+R11  Shifting through a reset synchronizer resets    minor     In shift the resets come from the pins,     flow check: scan shift simulation
+     its domain during scan shift.                             and no chain ends on the first stage of a   through every chain
+                                                               synchronizer.
+R12  Tables power up random, so an unwritten stream  minor     Per-port enable bits, and no credit until   apb (no credit before enable)
+     ID was forwarded with a random mask.                      software sets them.
+R13  An end flit of 1 to 3 bytes leaves no room for  minor     It is forwarded with err set and without a  errors (short end flits)
+     the inverted CRC.                                         new CRC.
+R14  Counting throughput from cycle 0 includes the   minor     The window starts after the first flit      workload
+     pipeline fill and reads about 494.                        leaves.
+R15  Dropped single-flit packets can take every      minor     While an APB table access waits, the        apb (table access against
+     lookup slot, so an APB table access never                 ingress issues no credit.                   back-to-back single-flit packets)
+     completes.
+R16  At the smallest egress depth the cell area may  minor     The south band and the street shrink        flow check: floorplan size and
+     give a core below the 2,160 x 1,355 um that               first, and below that the macros are        utilization
+     the arrangement needs.                                    rearranged.
+R17  Sizing the core from the placed area leaves     minor     The core is sized from the cell area after  flow check: utilization of the
+     out clock and hold buffers, so the routed                 clock tree synthesis and hold repair.       routed block
+     block lands near 53%.
+R18  The macro data inputs need about 1 ns of hold   minor     Budgeted in hold buffers at about 3% of     flow check: hold buffer area under
+     at the slow corner.                                       cell area, and the bit masks are tied       8%; sign-off hold at both corners
+                                                               high.
+===  ==============================================  ========  ==========================================  ==================================
+
+3. Second set of cases
+======================
+
+A second set of cases was worked through the plan after the fixes above. Each
+one found a rule that the plan left open, and the rules that close them are
+part of the specification (sections 3.3, 3.4, 3.5, 4.3, 4.5 and 7.2). The cases
+are listed below.
+
+===  ==============================================  ========  ==========================================  ==================================
+ID   Failing case                                    Severity  Fix                                         Covered by
+===  ==============================================  ========  ==========================================  ==================================
+S1   Reads for one egress were admitted on free      serious   At most one read, or appended end flit,     model/fifo_pipeline.m; multicast
+     buffer slots alone and could follow each other            per egress port in any two cycles, and a    and bursts with stalled egress
+     across a packet boundary. During a link stall             read only while credits held plus free      ports; random
+     the up to three reads still in the pipeline               slots exceed the reads in flight.
+     landed on a full 4-flit buffer.
+S2   Each credit reserved a descriptor until its     serious   A credit reserves a descriptor only while   model/credit_messages.m;
+     entry retired, so a FIFO held at most 16                  its flit may start a packet. A flit that    model/fifo_pipeline.m; multicast
+     flits. The two crossing multicasts of R2 then             does not start a packet releases it on      (two 256-flit multicasts crossing)
+     deadlock as soon as they are longer than 16               arrival.
+     flits, although both fit in 256 entries.
+S3   Aborting at the 257th flit stored 256 flits     serious   The 256th flit without eop is not stored.   errors (257-flit packet); model
+     and appended a 257th, so the egress sent a                The egress sends 255 stored flits and the   self-test
+     packet longer than the 256 flits that the next            appended end flit, and later flits are
+     hop accepts.                                              dropped up to the next start flit.
+S4   A partner that pulsed credit in the first       serious   Every receiver waits at least 16 cycles     core_reset (credits from the 16th
+     cycles after rst_n rose hit the egress while              after its reset ends before its first       cycle after reset);
+     its synchronized reset still held, and those              credit, and the egress discards pulses      model/credit_messages.m
+     credits were lost for good.                               while in reset.
+S5   The tables are kept through a core reset, but   serious   The table input registers and the core      core_reset (tables read back after
+     the registers on the macro pins were reset                half of the crossing are reset              a reset in mid-traffic); flow
+     asynchronously. A reset asserted near a clock             synchronously from resets synchronized to   check: no asynchronous reset on
+     edge moved the enable, write and address pins             clk, and their inputs come only from pins   the table input registers
+     inside the setup window and wrote a random                and synchronously reset flops.
+     entry.
+S6   Two destinations of a multicast that start at   serious   The FIFO reads the entry of the             multicast (destinations that start
+     different entries were served alternately, so             destination furthest behind, and that read  apart, with its throughput);
+     the FIFO split its read cycles between them               serves every destination at the same        model/fifo_pipeline.m
+     and the pointers never met. Each got a quarter            entry, so the pointers converge.
+     of a flit per cycle.
+===  ==============================================  ========  ==========================================  ==================================
