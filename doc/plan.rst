@@ -541,7 +541,8 @@ south band                      ingress and egress pipelines above their pins
 
 Each macro sits directly above a register channel of at least 70 um that holds
 its write and capture registers and opens into the street. The table macros
-stand at the street side of their columns. Every macro is placed in R0, which
+stand at the outer edge of their columns, which leaves the space between them
+and the street to the ingress logic. Every macro is placed in R0, which
 puts its Metal2 signal pins on its south edge facing its channel. MX is allowed
 if the arrangement must change, and a macro is never rotated.
 
@@ -587,48 +588,53 @@ All data and credit pins are on the south edge, in the link layer's bus order.
 From west to east the interfaces are ``up_rx``, ``byp_rx``, ``byp_tx``,
 ``loc_rx``, ``loc_tx`` and ``dn_tx``. Within an interface the order is
 ``data[0]`` to ``data[127]``, then ``valid``, ``sop``, ``eop``, ``bcnt[0]`` to
-``bcnt[4]``, ``err`` and ``credit``. Each interface's 138 pins are placed on
-Metal4 at a 2.40 um pitch (five tracks), 331 um in all, centred in one sixth of
-the edge.
+``bcnt[4]``, ``err`` and ``credit``. The 828 pins are spread evenly along the
+edge on vertical tracks, about 2.66 um apart at the estimated width, so each
+interface occupies about one sixth of the edge above its own pipelines.
 
-Clocks, resets, APB and scan pins are on the west edge. ``clk`` and ``rst_n``
-are near the middle of the edge, the scan pins south of them, and ``pclk``,
-``presetn`` and the APB pins north of them.
+Clocks, resets, APB and scan pins are on the west edge beside the south band.
+From south to north they are the scan pins (``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``), then ``rst_n`` and ``clk``, then ``presetn``,
+``pclk`` and the APB pins.
 
 10. Power grid
 ==============
 
 The grid has three layers:
 
-* Metal1 rails along every row of standard cells,
-* Metal5 horizontal straps, which cross the macros and their Metal4 supply pins
-  ``VDD!``, ``VDDARRAY!`` and ``VSS!``,
-* TopMetal1 vertical straps across the whole core.
+* Metal1 rails, 0.44 um wide, along every row of standard cells,
+* Metal5 horizontal straps over the macros, 1.8 um wide at a 16 um pitch,
+  alternately ``VDD`` and ``VSS``, which cross the macros' Metal4 supply pins,
+* TopMetal1 vertical straps across the whole core, 2.2 um wide, with one
+  ``VDD`` and one ``VSS`` strap in every 151.2 um.
 
-The block's supply pins are the TopMetal1 straps, and nothing is drawn on
-TopMetal2, which belongs to the chip. A 256x64 macro has 64 ``VDD!`` stripes
-that reach only 38.8 um up from its south edge and 64 ``VDDARRAY!`` stripes
-from 45.5 um to its north edge, both on the ``VDD`` net. Over each macro at
-least one ``VDD`` strap must therefore cross the lower 38.8 um and another the
-upper part, and ``VSS`` straps cross anywhere.
+The block's supply pins are the TopMetal1 straps over their whole length, and
+nothing is drawn on TopMetal2, which belongs to the chip. A 256x64 macro has
+64 ``VDD!`` stripes that reach only 38.8 um up from its south edge and 64
+``VDDARRAY!`` stripes from 45.5 um to its north edge, both on the ``VDD`` net,
+and ``VSS!`` stripes over its full height. The 16 um strap pitch puts at least
+two ``VDD`` straps across each of those regions. Cell rows stop 5.04 um short
+of every macro to leave room for the strap vias.
 
 The block is flat, so the whole 3% static drop per rail (36 mV at 1.2 V) is
-spent inside it, from its TopMetal1 pins to the cells. The estimate below
-assumes about 100 mW at the typical corner, which is 83 mA per rail, and is
-replaced by the power of the workload run.
+spent inside it. The estimate below assumes about 100 mW at the typical corner,
+which is 83 mA per rail, and is replaced by the power of the workload run.
+Cell current is taken at four times the mean density of 14.5 mA/mm2, and each
+via level is taken as two cuts.
 
-==========================================  ===========================  ======
-Part of the path                            Basis                        Drop
-==========================================  ===========================  ======
-TopMetal1 strap of 2.2 um at 75.6 um pitch  fed from both ends           4.7 mV
-Metal5 strap segment over a macro           8 mA per FIFO macro          1 mV
-Metal1 rail between two straps              0.44 um rail, 14.5 mA/mm2    0.1 mV
-Total                                                                    6 mV
-==========================================  ===========================  ======
+==========================================  ==================================  ======
+Part of the path                            Basis                               Drop
+==========================================  ==================================  ======
+Metal1 rail between two ``VDD`` straps      151.2 um span, fed at both ends     0.2 mV
+via stack from Metal1 to TopMetal1          42 ohm, 33 uA at the stack          1.4 mV
+Metal5 strap over a FIFO macro              8 mA per macro, 151.2 um segments   0.5 mV
+TopMetal1 strap                             fed by the chip along its length    0.1 mV
+Total for a cell                                                                1.7 mV
+==========================================  ==================================  ======
 
-The drop stays well inside 36 mV even if the chip feeds the straps only at
-their ends. Where the chip feeds them along their length, the strap term
-falls further.
+If the chip fed the straps only at their two ends, each strap would add
+9.4 mV, and the total would still be well inside 36 mV. The strap pitch is
+therefore set by the routing tracks that each via stack takes, not by the drop.
 
 11. Clock structure
 ===================
