@@ -294,9 +294,11 @@ none of the above                                    packet rewritten           
 
 A start flit inside an open packet closes the open packet and then starts a new
 packet, which is handled by the same table. If the new start flit is a runt,
-the open packet is closed and the runt is dropped. The flits of a packet
-dropped by its lookup are not counted in ``DROP_FLITS``. A packet dropped by its
-lookup is never seen at the egress, even when it is later cut short.
+the open packet is closed and the runt is dropped. The framing rules apply
+whatever the lookup result. A packet dropped by its lookup is never seen at the
+egress, even when it is later cut short, and its flits are not counted in
+``DROP_FLITS`` unless the framing rules discard them (its 256th flit and those
+after it).
 
 The 256th flit of a packet without ``eop`` is discarded, and so are the flits
 after it up to the next start flit, including any flit with ``eop``.
@@ -515,7 +517,8 @@ order per class and egress port. After a core reset that order is ``up_rx``,
 ``loc_rx``, ``byp_rx``, and an ingress that is granted becomes the last of its
 class at that egress. The grant holds until the end flit of the packet, or its
 appended end flit, has been read, and a packet of a higher class waits for it.
-The next packet follows without a gap.
+A packet that is already waiting follows without a gap, so its first flit
+leaves two cycles after the end flit of the packet before it.
 
 Between ingress ports the order at an egress port is set by this arbitration
 and is not otherwise specified. The order from one ingress to one egress is
