@@ -532,6 +532,21 @@ def self_test():
     tally.check("over-long counters", counters.drop_flits[0] == 2 and counters.err_packets[0] == 1
                 and len(expected[0][0]) == 2)
 
+    # Over-long packet dropped by its lookup: framing still counts its flits
+    dropped_over = to_flits(make_packet(0x06, 3, bytes((MAX_FLITS + 2) * FLIT_BYTES - 6)))
+    expected, counters = one_port(to_dn, dropped_over)
+    tally.check("dropped over-long",
+                not expected[0][0] and counters.drop_packets[0] == 1
+                and counters.drop_flits[0] == 3 and counters.err_packets[0] == 0)
+
+    # Runt inside an open packet: the open packet is aborted, the runt dropped
+    runt = Flit(sop=True, eop=True, bcnt=5, data=bytes([0x05, 3]) + bytes(14))
+    expected, counters = one_port(to_dn, first + [runt])
+    tally.check("runt inside packet",
+                len(expected[0][0]) == 1 and expected[0][0][0][-1].bcnt == 4
+                and counters.err_packets[0] == 1 and counters.drop_packets[0] == 1
+                and counters.drop_flits[0] == 1)
+
     # Stray flits
     stray = to_flits(make_packet(0x05, 3, bytes(40)))[1:]
     expected, counters = one_port(to_dn, stray)
