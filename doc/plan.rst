@@ -713,19 +713,27 @@ includes the pipeline fill and reads about 494.
 
 The credit, descriptor, abort and retire rules are model-checked in Murphi
 before the FIFO control RTL is written. ``model/credit_messages.m`` models the
-credit, flit and reset messages of the links, with an unexpected message in any
-state as an error. ``model/fifo_pipeline.m`` models
-the FIFO pipeline cycle by cycle with its descriptors, readers and retire, at a
-size where a packet is longer than half the FIFO and two multicast packets
-collide. Both check ownership of entries, data, order and deadlock, and are run
-by ``make model`` outside CI with ``rumur``.
+credit, flit, descriptor and retire messages between senders, FIFOs and egress
+ports, with an unexpected message in any state as an error.
+``model/fifo_pipeline.m`` models one FIFO's pipeline cycle by cycle with its
+descriptors, readers and retire. Both run at a size where a packet is longer
+than half the FIFO and two multicast packets collide, and both check ownership
+of entries, data, order and deadlock. ``make model`` runs them outside CI with
+``rumur``. Their sizes and what they leave out are listed below.
 
-==============================  =====================================
-Model                           Size, result and what it leaves out
-==============================  =====================================
-``model/credit_messages.m``     to be filled from the first model run
+==============================  ===============================================
+Model                           Size and omissions
+==============================  ===============================================
+``model/credit_messages.m``     2 FIFOs, 2 egress ports, 4 entries and
+                                2 descriptors per FIFO, 2 packets. The lookup
+                                is folded into the start flit, the arbiter is
+                                a free choice among requesting heads, and each
+                                destination reads on its own.
 ``model/fifo_pipeline.m``       to be filled from the first model run
-==============================  =====================================
+==============================  ===============================================
+
+The result of each model, and each counterexample with the test that it
+became, are to be filled from the first model run.
 
 12.3 Sign-off
 -------------
