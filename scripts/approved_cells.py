@@ -167,7 +167,6 @@ class Cell:
         self.liberty = None
         self.inputs = []
         self.outputs = {}
-        self.clock_pins = set()
         self.gate_clock_pin = None
         self.gate_out_pin = None
         self.sequential = False
@@ -177,7 +176,6 @@ class Cell:
         self.decap = False
         self.filler = False
         self.footprint = ""
-        self.area = 0.0
 
     @property
     def drive(self):
@@ -216,7 +214,6 @@ def read_kit(liberty_path, lef_path):
         cell = cells.setdefault(group.args[0], Cell(group.args[0]))
         cell.liberty = group
         cell.footprint = group.attrs.get("cell_footprint", "")
-        cell.area = float(group.attrs.get("area", 0))
         cell.dont_use = group.attrs.get("dont_use") == "true"
         cell.decap = group.attrs.get("is_decap_cell") == "true"
         cell.filler = group.attrs.get("is_filler_cell") == "true"
@@ -226,8 +223,6 @@ def read_kit(liberty_path, lef_path):
         cell.sequential = bool(group.find("ff")) or bool(group.find("latch")) or cell.clock_gate
         for pin in group.find("pin"):
             direction = pin.attrs.get("direction")
-            if pin.attrs.get("clock") == "true":
-                cell.clock_pins.add(pin.args[0])
             if pin.attrs.get("clock_gate_clock_pin") == "true":
                 cell.gate_clock_pin = pin.args[0]
             if pin.attrs.get("clock_gate_out_pin") == "true":
@@ -260,7 +255,7 @@ def exclusion(cell):
     if (tree is not None and not cell.sequential and len(cell.inputs) == 4
             and len(inputs_of(tree)) == 4 and is_unate_negative_gate(tree)):
         return "four-input NAND, NOR, AOI or OAI"
-    if is_buffer(cell) and cell.footprint.upper().startswith("DLY"):
+    if is_buffer(cell) and (cell.footprint.upper().startswith("DLY") or "dly" in cell.name):
         return "delay cell"
     if cell.latch and cell.name != CLOCK_GATE:
         return "latch other than the clock gate"
@@ -401,7 +396,7 @@ def expand(tokens, ranges):
     return bits
 
 
-def read_netlist(path, top=None):
+def read_netlist(path):
     tokens = VERILOG_TOKEN.findall(strip_comments(Path(path).read_text()))
     modules = {}
     current = None
@@ -418,16 +413,15 @@ def read_netlist(path, top=None):
             current.append(token)
 
     defined = set(modules)
-    if top is None:
-        used = set()
-        for body in modules.values():
-            for statement in list(split_statements(body))[1:]:
-                if statement and statement[0] in defined:
-                    used.add(statement[0])
-        roots = [name for name in modules if name not in used]
-        if len(roots) != 1:
-            raise ValueError(f"{path}: cannot tell the top module among {sorted(roots)}")
-        top = roots[0]
+    used = set()
+    for body in modules.values():
+        for statement in list(split_statements(body))[1:]:
+            if statement and statement[0] in defined:
+                used.add(statement[0])
+    roots = [name for name in modules if name not in used]
+    if len(roots) != 1:
+        raise ValueError(f"{path}: cannot tell the top module among {sorted(roots)}")
+    top = roots[0]
 
     netlist = Netlist()
     netlist.top = top
