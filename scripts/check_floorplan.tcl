@@ -138,9 +138,14 @@ foreach key [array names by_port] {
   }
 }
 
-set fifo_w 784.48
-set west_edge [expr {$core_lx + $fifo_w + 40.0}]
-set east_edge [expr {$core_ux - $fifo_w - 40.0}]
+# A column is as wide as its widest macro plus 40 um; the street lies
+# between the columns and holds the bypass table at the north edge.
+set column_w 0.0
+foreach inst $macros {
+  set column_w [expr {max($column_w, [um [[$inst getMaster] getWidth]] + 40.0)}]
+}
+set west_edge [expr {$core_lx + $column_w}]
+set east_edge [expr {$core_ux - $column_w}]
 set bad {}
 foreach entry $columns(west) {
   if {[lindex $entry 5] > $west_edge} {
