@@ -24,3 +24,22 @@ sdc  = ["constraints/mattole_fwd.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mattole_fwd.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ----------------------------------------------------------------------------
+
+# Clocks and resets are driven like every other pin
+[[timing.port]]
+name   = ["clk", "pclk", "rst_n", "presetn"]
+modes  = ["func", "shift"]
+driver = "sg13g2_buf_2"
+
+# Scan shift runs at 25 MHz from a tester, with a quarter of the period on each side
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
