@@ -204,16 +204,10 @@ module fwd_egress_buf
   // Checks
   // --------------------------------------------------------------------------
 
-  overflow_check : assert property (
-    @(posedge clk) !store || !full || send_stored
-  );
-
-  credit_check : assert property (
-    @(posedge clk) !send || credits != '0
-  );
-
-  admission_check : assert property (
-    @(posedge clk) !read_issue || space != '0
-  );
+  always @(posedge clk) begin
+    overflow_check  : assert (!store || !full || send_stored);
+    credit_check    : assert (!send || credits != '0);
+    admission_check : assert (!read_issue || space != '0);
+  end
 
 endmodule

@@ -33,7 +33,9 @@ module fwd_rewriter
   localparam logic [31:0] CRC_SEED   = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_POLY   = 32'hEDB8_8320;
 
-  typedef logic [31:0][31:0] crc_matrix_t;
+  // Row i sits at bits 32*i +: 32. A flat vector is used because Icarus
+  // cannot index a two-dimensional packed constant with a variable.
+  typedef logic [32*32-1:0] crc_matrix_t;
 
   // --------------------------------------------------------------------------
   // Rewind matrices
@@ -44,6 +46,7 @@ module fwd_rewriter
     crc_matrix_t matrix;
     logic [31:0] column;
     logic        feedback;
+    matrix = '0;
     for (int j = 0; j < 32; j++) begin
       column = 32'd1 << j;
       for (int n = 0; n < 8 * zero_bytes; n++) begin
@@ -54,7 +57,7 @@ module fwd_rewriter
         column = {column[30:0], feedback};
       end
       for (int i = 0; i < 32; i++) begin
-        matrix[i][j] = column[i];
+        matrix[32*i + j] = column[i];
       end
     end
     return matrix;
@@ -63,7 +66,7 @@ module fwd_rewriter
   function automatic logic [31:0] multiply(input crc_matrix_t matrix, input logic [31:0] state);
     logic [31:0] result;
     for (int i = 0; i < 32; i++) begin
-      result[i] = ^(matrix[i] & state);
+      result[i] = ^(matrix[32*i +: 32] & state);
     end
     return result;
   endfunction
@@ -232,8 +235,9 @@ module fwd_rewriter
   // Checks
   // --------------------------------------------------------------------------
 
-  pacing_check : assert property (
-    @(posedge clk) !(mid_valid && in_valid)
-  );
+  // Back-to-back flits would read crc_state before it is updated
+  always @(posedge clk) begin
+    pacing_check : assert (!(mid_valid && in_valid));
+  end
 
 endmodule
