@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    Kit, cells and shared settings of the flow
+# ----------------------------------------------------------------------------
+
+set design       mattole_fwd
+set flow_dir     [file normalize [file dirname [info script]]]
+set root_dir     [file dirname $flow_dir]
+set build_dir    $root_dir/build/$design
+set threads      8
+if {[info exists ::env(NUM_THREADS)]} {
+  set threads $::env(NUM_THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set cell_gds     $platform_dir/gds/sg13g2_stdcell.gds
+
+set fifo_macro   RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_macro  RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_names  [list $fifo_macro $table_macro]
+
+set macro_lefs   {}
+set macro_gds    {}
+foreach macro $macro_names {
+  lappend macro_lefs $sram_dir/lef/$macro.lef
+  lappend macro_gds  $sram_dir/gds/$macro.gds
+}
+
+# Liberty per corner
+set corner_cells(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner_cells(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_macro(slow) slow_1p08V_125C
+set corner_macro(fast) fast_1p32V_m55C
+
+foreach corner {slow fast} {
+  set corner_libs($corner) [list $corner_cells($corner)]
+  foreach macro $macro_names {
+    lappend corner_libs($corner) $sram_dir/lib/${macro}_$corner_macro($corner).lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# Lists written by the approved-cell script
+set cell_lists $root_dir/build/cells
+foreach {name file} {dont_use_cells dont_use.txt clock_buffers clock_buffers.txt} {
+  set channel [open $cell_lists/$file]
+  set $name [regexp -all -inline {\S+} [read $channel]]
+  close $channel
+}
+
+set clock_gate     sg13g2_slgcp_1
+set tie_high       {sg13g2_tiehi L_HI}
+set tie_low        {sg13g2_tielo L_LO}
+set fill_cells     {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_cell   sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers  Metal2-TopMetal1
+set pin_layer_h    Metal3
+set pin_layer_v    Metal2
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_file $root_dir/constraints/$design.func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file [file normalize $::env(SDC_FILE)]
+}
+
+# test_mode and scan_en stay free in the flow, so that shift paths are timed
+# and hold-repaired too
+set ::test_controls_free 1
+
+# ----------------------------------------------------------------------------
+# OpenROAD sessions
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+  global corner_libs threads
+  set_thread_count $threads
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_stage {stage} {
+  global build_dir design platform_dir dont_use_cells
+  read_libraries
+  read_db $build_dir/$stage/$design.odb
+  read_sdc $build_dir/$stage/$design.sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc write_stage {stage} {
+  global build_dir design sdc_file
+  file mkdir $build_dir/$stage
+  write_db $build_dir/$stage/$design.odb
+  file copy -force $sdc_file $build_dir/$stage/$design.sdc
+}

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# synth.tcl    Flat synthesis onto the approved cells
+# ----------------------------------------------------------------------------
+
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+package require json
+
+set out_dir $build_dir/synth
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+
+set channel [open $root_dir/design.json]
+set description [json::json2dict [read $channel]]
+close $channel
+
+set sources {}
+foreach file [dict get $description files] {
+  lappend sources $root_dir/$file
+}
+
+foreach lib $corner_libs(slow) {
+  read_liberty -lib $lib
+}
+
+set parameters {}
+if {[info exists ::env(EGRESS_DEPTH)] && $::env(EGRESS_DEPTH) ne ""} {
+  lappend parameters -G EGRESS_DEPTH=$::env(EGRESS_DEPTH)
+}
+read_slang --top $design --ignore-assertions {*}$parameters {*}$sources
+hierarchy -check -top $design
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+
+synth -top $design -flatten -noabc
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+
+set dont_use {}
+foreach cell $dont_use_cells {
+  lappend dont_use -dont_use $cell
+}
+
+dfflibmap -liberty $corner_cells(slow) {*}$dont_use
+opt
+
+set constraints $out_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell sg13g2_buf_4"
+puts $channel "set_load 6.0"
+close $channel
+
+# A delay-mapped netlist with gate sizing timed best here; the buffers that
+# it adds are removed at the floorplan and rebuilt after placement.
+setundef -zero
+abc -D 7500 -constr $constraints -liberty $corner_cells(slow) {*}$dont_use \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# ----------------------------------------------------------------------------
+# Names and ties
+# ----------------------------------------------------------------------------
+
+splitnets -ports -format {[]}
+opt_clean -purge
+yosys rename -wire -suffix _reg t:sg13g2_*df*
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $out_dir/check.rpt check -mapped
+set liberty {}
+foreach lib $corner_libs(slow) {
+  lappend liberty -liberty $lib
+}
+tee -o $out_dir/cells.rpt stat {*}$liberty
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
