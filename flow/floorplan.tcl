@@ -12,7 +12,7 @@ foreach lef $macro_lefs {
 }
 read_verilog $build_dir/synth/$design.v
 link_design $design
-read_sdc $sdc_file
+read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

@@ -82,8 +82,15 @@ if {[info exists ::env(SDC_FILE)]} {
 }
 
 # test_mode and scan_en stay free in the flow, so that shift paths are timed
-# and hold-repaired too
+# and hold-repaired too. Both are constant in either sign-off mode, so their
+# own setup paths, an enable tree over every scan flop at the core clock,
+# are left out.
 set ::test_controls_free 1
+
+proc read_constraints {file} {
+  read_sdc $file
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
+}
 
 # ----------------------------------------------------------------------------
 # OpenROAD sessions
@@ -104,7 +111,8 @@ proc read_stage {stage} {
   global build_dir design platform_dir dont_use_cells
   read_libraries
   read_db $build_dir/$stage/$design.odb
-  read_sdc $build_dir/$stage/$design.sdc
+  set ::clock_tree_built [expr {$stage ni {floorplan place}}]
+  read_constraints $build_dir/$stage/$design.sdc
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 }
