@@ -19,4 +19,37 @@ module fwd_stats
   output logic [31:0]      rdata
 );
 
+  localparam int GROUPS   = 5;
+  localparam int COUNTERS = GROUPS * PORTS;
+
+  logic [COUNTERS-1:0]       count_event;
+  logic [COUNTERS-1:0][31:0] count;
+  logic [15:0][31:0]         readable;
+
+  assign count_event = {tx_packet, err_packet, drop_flit, drop_packet, rx_packet};
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int n = 0; n < COUNTERS; n++) begin
+        if (count_event[n]) begin
+          count[n] <= count[n] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read select
+  // --------------------------------------------------------------------------
+
+  // Select 15 reads zero
+  assign readable = {32'd0, count};
+  assign rdata    = readable[sel];
+
 endmodule
