@@ -38,4 +38,267 @@ module fwd_apb
   input  logic [PORTS-1:0][COUNT_W-1:0]   fifo_used
 );
 
+  localparam logic [1:0] REGISTER_PAGE = 2'd3;
+  localparam logic [7:0] CTRL_WORD     = 8'h00;
+  localparam logic [7:0] STATUS_WORD   = 8'h01;
+
+  // APB side
+  logic [1:0]       settle_count;
+  logic             settled;
+  logic             busy;
+  logic             pending;
+  logic             refuse;
+  logic             start;
+  logic             finish;
+  logic             abandon;
+  logic             request;
+  logic [11:0]      request_address;
+  logic             request_write;
+  logic [31:0]      apb_data;
+  logic             acknowledge_seen;
+  logic             core_ready;
+
+  // Core side
+  logic             request_seen;
+  logic             armed;
+  logic             execute;
+  logic             table_busy;
+  logic             acknowledge;
+  logic             dropped;
+  logic             core_idle;
+  logic             core_start;
+  logic [1:0]       page;
+  logic [1:0]       byte_offset;
+  logic [31:0]      read_data;
+  logic             core_error;
+
+  // Decode and sequence
+  logic [PORTS-1:0] page_select;
+  logic             misaligned;
+  logic             table_hit;
+  logic             ctrl_hit;
+  logic             status_hit;
+  logic             counter_hit;
+  logic [3:0]       counter_group;
+  logic             access_error;
+  logic             table_go;
+  logic             register_done;
+  logic             table_finish;
+  logic             complete;
+  logic [31:0]      register_value;
+  logic [31:0]      table_value;
+
+  // --------------------------------------------------------------------------
+  // Synchronizers into pclk
+  // --------------------------------------------------------------------------
+
+  fwd_sync u_acknowledge_sync (
+    .clk  (pclk),
+    .rst_n(xing_prst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_seen)
+  );
+
+  fwd_sync u_ready_sync (
+    .clk  (pclk),
+    .rst_n(xing_prst_n),
+    .d    (armed),
+    .q    (core_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // APB access control
+  // --------------------------------------------------------------------------
+
+  // Accesses wait three cycles after the APB reset, so that core_ready is a
+  // real sample even when the crossing reset releases one cycle late. The
+  // core half, reset by the same pulse, is armed again well within that time
+  // because clk is the faster clock.
+  assign settled = &settle_count;
+
+  assign pending = psel & penable & ~pready & ~busy & settled;
+  assign refuse  = pending & ~core_ready;
+  assign start   = pending & core_ready & ~acknowledge_seen;
+  assign finish  = busy & core_ready & acknowledge_seen;
+  assign abandon = busy & ~core_ready;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      settle_count <= '0;
+      busy         <= 1'b0;
+      pready       <= 1'b0;
+      pslverr      <= 1'b0;
+    end else begin
+      if (!settled) begin
+        settle_count <= settle_count + 2'd1;
+      end
+      busy   <= start | (busy & ~finish & ~abandon);
+      pready <= refuse | finish | abandon;
+      if (finish) begin
+        pslverr <= core_error;
+      end else begin
+        pslverr <= refuse | abandon;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request and held fields
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge pclk or negedge xing_prst_n) begin
+    if (!xing_prst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= start | (request & ~finish & ~abandon);
+    end
+  end
+
+  // No reset on the held fields, so that an APB reset cannot change them
+  // under a core capture. Write data and read data share one register,
+  // because prdata only counts in the cycle that pready is high.
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      request_address <= paddr;
+      request_write   <= pwrite;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      apb_data <= pwdata;
+    end else if (finish) begin
+      apb_data <= read_data;
+    end
+  end
+
+  assign prdata = apb_data;
+
+  // --------------------------------------------------------------------------
+  // Synchronizer into clk
+  // --------------------------------------------------------------------------
+
+  fwd_sync u_request_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (request),
+    .q    (request_seen)
+  );
+
+  // --------------------------------------------------------------------------
+  // Request capture
+  // --------------------------------------------------------------------------
+
+  assign core_idle  = armed & ~execute & ~table_busy & ~acknowledge;
+  assign core_start = core_idle & request_seen;
+
+  always_ff @(posedge clk) begin
+    if (core_start) begin
+      page        <= request_address[11:10];
+      table_index <= request_address[9:2];
+      byte_offset <= request_address[1:0];
+      table_write <= request_write;
+      table_wdata <= apb_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Address decode
+  // --------------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_page
+    assign page_select[p] = page == 2'(p);
+  end
+
+  // Counters sit at word 0x10 + 4 * group + port of the register page
+  assign counter_group = table_index[5:2] - 4'd4;
+  assign stat_sel      = 4'(counter_group * 4'd3) + {2'b00, table_index[1:0]};
+
+  assign misaligned  = |byte_offset;
+  assign table_hit   = page != REGISTER_PAGE;
+  assign ctrl_hit    = ~table_hit & (table_index == CTRL_WORD);
+  assign status_hit  = ~table_hit & (table_index == STATUS_WORD);
+  assign counter_hit = ~table_hit
+                     & (table_index[7:6] == 2'd0)
+                     & (counter_group < 4'd5)
+                     & (table_index[1:0] != 2'd3);
+
+  assign access_error = misaligned
+                      | ~(table_hit | ctrl_hit | status_hit | counter_hit)
+                      | (table_write & (status_hit | counter_hit));
+
+  always_comb begin
+    register_value = '0;
+    register_value = register_value | ({32{ctrl_hit}} & 32'(enable));
+    register_value = register_value | ({32{status_hit}} & 32'(fifo_used));
+    register_value = register_value | ({32{counter_hit}} & stat_rdata);
+  end
+
+  always_comb begin
+    table_value = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      table_value = table_value | ({32{page_select[port]}} & table_rdata[port]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access sequence
+  // --------------------------------------------------------------------------
+
+  assign table_go      = execute & table_hit & ~misaligned;
+  assign register_done = execute & ~table_go;
+  assign table_finish  = table_busy & |table_done;
+  assign complete      = register_done | table_finish;
+
+  // After its reset the core half waits for the request to be low, so a
+  // request that was high across the reset is never performed. A request
+  // seen low while busy was given up by the APB side, so it is not answered.
+  always_ff @(posedge clk) begin
+    if (!xing_srst_n) begin
+      armed       <= 1'b0;
+      execute     <= 1'b0;
+      table_busy  <= 1'b0;
+      table_req   <= '0;
+      acknowledge <= 1'b0;
+      dropped     <= 1'b0;
+    end else begin
+      armed       <= armed | ~request_seen;
+      execute     <= core_start;
+      table_busy  <= table_go | (table_busy & ~table_finish);
+      table_req   <= table_go ? page_select : '0;
+      acknowledge <= (complete & request_seen & ~dropped) | (acknowledge & request_seen);
+      dropped     <= ~core_start & (dropped | ~request_seen);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (register_done) begin
+      read_data <= register_value;
+    end else if (table_finish) begin
+      read_data <= table_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      core_error <= access_error;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Enable register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= '0;
+    end else if (register_done & ctrl_hit & table_write & ~misaligned) begin
+      enable <= table_wdata[PORTS-1:0];
+    end
+  end
+
 endmodule
