@@ -487,6 +487,15 @@ A credit pulse on an egress port 16 or more cycles after ``rst_n`` rises is
 counted. After a core reset no ingress issues a credit before software sets its
 enable bit, so no flit can be sent earlier.
 
+7.4 Reset pulse width
+---------------------
+
+``rst_n`` and ``presetn`` must each be held at 0 for at least three cycles of
+``pclk`` (60 ns), which covers three cycles of ``clk`` too. A shorter pulse
+can reach the asynchronous flops of one clock domain and be missed by the
+synchronous reset of the crossing's core half, and the outcome of sections
+7.1 to 7.3 is then not guaranteed.
+
 8. Where requests meet
 ======================
 
