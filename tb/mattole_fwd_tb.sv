@@ -1,0 +1,1827 @@
+// ----------------------------------------------------------------------------
+// mattole_fwd_tb.sv    Self-checking testbench of the forwarding switch
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module mattole_fwd_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and register offsets
+  // --------------------------------------------------------------------------
+
+  localparam int PORTS        = 3;
+  localparam int DESCRIPTORS  = 16;
+  localparam int MAX_FLITS    = 256;
+  localparam int LATENCY_MAX  = 14;
+  localparam int PORT_RATE    = 2;
+  localparam int BURST        = 1;
+
+  localparam bit [11:0] CTRL         = 12'hC00;
+  localparam bit [11:0] STATUS       = 12'hC04;
+  localparam bit [11:0] RX_PACKETS   = 12'hC40;
+  localparam bit [11:0] DROP_PACKETS = 12'hC50;
+  localparam bit [11:0] DROP_FLITS   = 12'hC60;
+  localparam bit [11:0] ERR_PACKETS  = 12'hC70;
+  localparam bit [11:0] TX_PACKETS   = 12'hC80;
+
+  localparam int UP  = 0;
+  localparam int LOC = 1;
+  localparam int BYP = 2;
+  localparam int DN  = 0;
+
+  // Table entries set up by every run
+  localparam int STREAM_BASE  = 8'h40;
+  localparam int ID_NO_LIMIT  = 8'h60;
+  localparam int ID_LIMIT_1   = 8'h61;
+  localparam int ID_LIMIT_5   = 8'h62;
+
+  typedef byte unsigned byte_queue_t[$];
+
+  typedef struct {
+    bit         sop;
+    bit         eop;
+    bit         err;
+    bit [4:0]   bcnt;
+    bit [127:0] data;
+    int         gap;
+    int         serial;
+    bit         timed;
+  } wire_flit_t;
+
+  // --------------------------------------------------------------------------
+  // Packets as seen by the scoreboard
+  // --------------------------------------------------------------------------
+
+  class Packet;
+    byte unsigned bytes[$];
+    int           bcnt[$];
+    bit           err[$];
+    longint       stamp[$];
+    int           serial;
+    int           source;
+    bit           timed;
+    bit           err_any;
+    bit [31:0]    entry;
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  real    clk_period  = 7.5;
+  real    pclk_period = 20.0;
+  logic   clk         = 1'b0;
+  logic   pclk        = 1'b0;
+  logic   clk_probe   = 1'b0;
+  logic   pclk_probe  = 1'b0;
+  longint cycle       = 0;
+  longint pcycle      = 0;
+
+  // Outputs are read 0.3 ns kept the rising edge and inputs change on the
+  // falling edge, so neither side races the switch's own flops.
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 7.5;
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0 - 0.3);
+      clk_probe = 1'b1;
+      #(0.3);
+      clk_probe = 1'b0;
+      clk       = 1'b1;
+      cycle     = cycle + 1;
+    end
+  end
+
+  // pclk starts out of phase with clk and its period is no multiple of it
+  initial begin : apb_clock
+    #(3.3);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = 1'b0;
+      #(pclk_period / 2.0 - 1.0);
+      pclk_probe = 1'b1;
+      #(1.0);
+      pclk_probe = 1'b0;
+      pclk       = 1'b1;
+      pcycle     = pcycle + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pins
+  // --------------------------------------------------------------------------
+
+  logic        rst_n     = 1'b1;
+  logic        presetn   = 1'b1;
+  logic        psel      = 1'b0;
+  logic        penable   = 1'b0;
+  logic        pwrite    = 1'b0;
+  logic [11:0] paddr     = '0;
+  logic [31:0] pwdata    = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [8:0]  scan_in   = '0;
+  logic [8:0]  scan_out;
+
+  logic [PORTS-1:0] rx_valid  = '0;
+  logic [PORTS-1:0] rx_sop    = '0;
+  logic [PORTS-1:0] rx_eop    = '0;
+  logic [PORTS-1:0] rx_err    = '0;
+  logic [4:0]       rx_bcnt   [PORTS];
+  logic [127:0]     rx_data   [PORTS];
+  logic [PORTS-1:0] rx_credit;
+
+  logic [PORTS-1:0] tx_valid;
+  logic [PORTS-1:0] tx_sop;
+  logic [PORTS-1:0] tx_eop;
+  logic [PORTS-1:0] tx_err;
+  logic [4:0]       tx_bcnt   [PORTS];
+  logic [127:0]     tx_data   [PORTS];
+  logic [PORTS-1:0] tx_credit = '0;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      rx_bcnt[p] = '0;
+      rx_data[p] = '0;
+    end
+  end
+
+  mattole_fwd dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .paddr        (paddr),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .up_rx_valid  (rx_valid[UP]),
+    .up_rx_sop    (rx_sop[UP]),
+    .up_rx_eop    (rx_eop[UP]),
+    .up_rx_bcnt   (rx_bcnt[UP]),
+    .up_rx_err    (rx_err[UP]),
+    .up_rx_data   (rx_data[UP]),
+    .up_rx_credit (rx_credit[UP]),
+    .loc_rx_valid (rx_valid[LOC]),
+    .loc_rx_sop   (rx_sop[LOC]),
+    .loc_rx_eop   (rx_eop[LOC]),
+    .loc_rx_bcnt  (rx_bcnt[LOC]),
+    .loc_rx_err   (rx_err[LOC]),
+    .loc_rx_data  (rx_data[LOC]),
+    .loc_rx_credit(rx_credit[LOC]),
+    .byp_rx_valid (rx_valid[BYP]),
+    .byp_rx_sop   (rx_sop[BYP]),
+    .byp_rx_eop   (rx_eop[BYP]),
+    .byp_rx_bcnt  (rx_bcnt[BYP]),
+    .byp_rx_err   (rx_err[BYP]),
+    .byp_rx_data  (rx_data[BYP]),
+    .byp_rx_credit(rx_credit[BYP]),
+    .dn_tx_valid  (tx_valid[DN]),
+    .dn_tx_sop    (tx_sop[DN]),
+    .dn_tx_eop    (tx_eop[DN]),
+    .dn_tx_bcnt   (tx_bcnt[DN]),
+    .dn_tx_err    (tx_err[DN]),
+    .dn_tx_data   (tx_data[DN]),
+    .dn_tx_credit (tx_credit[DN]),
+    .loc_tx_valid (tx_valid[LOC]),
+    .loc_tx_sop   (tx_sop[LOC]),
+    .loc_tx_eop   (tx_eop[LOC]),
+    .loc_tx_bcnt  (tx_bcnt[LOC]),
+    .loc_tx_err   (tx_err[LOC]),
+    .loc_tx_data  (tx_data[LOC]),
+    .loc_tx_credit(tx_credit[LOC]),
+    .byp_tx_valid (tx_valid[BYP]),
+    .byp_tx_sop   (tx_sop[BYP]),
+    .byp_tx_eop   (tx_eop[BYP]),
+    .byp_tx_bcnt  (tx_bcnt[BYP]),
+    .byp_tx_err   (tx_err[BYP]),
+    .byp_tx_data  (tx_data[BYP]),
+    .byp_tx_credit(tx_credit[BYP])
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  int          errors          = 0;
+  longint      watchdog_cycles = 200000;
+  bit          judge           = 1'b0;
+  bit          judge_apb       = 1'b0;
+  int unsigned rng             = 32'h2545_F491;
+  int          next_serial     = 1;
+  bit          latency_watch   = 1'b0;
+  int          latency_worst   = 0;
+
+  // Senders
+  wire_flit_t  send_queue     [PORTS][$];
+  int          sender_credits [PORTS];
+  longint      last_sent      [PORTS];
+  bit [2:0]    enable_seen    = '0;
+
+  // Receivers
+  int          receiver_offer [PORTS];
+  int          receiver_delay [PORTS];
+  int          receiver_jitter[PORTS];
+  bit          receiver_stall [PORTS];
+  int          offer_left     [PORTS];
+  longint      receiver_start [PORTS];
+  longint      return_due     [PORTS][$];
+  int          switch_credits [PORTS];
+  bit          out_prev_valid [PORTS];
+  bit          rx_open        [PORTS];
+  Packet       rx_packet      [PORTS];
+  longint      out_cycles     [PORTS][$];
+  int          delivered      [PORTS][$];
+  int          delivered_from [PORTS][$];
+
+  // Reference model of the ingress ports
+  bit [31:0]   table_mirror   [PORTS][256];
+  bit          table_known    [PORTS][256];
+  bit          in_open        [PORTS];
+  bit          in_dropping    [PORTS];
+  Packet       in_packet      [PORTS];
+  Packet       expected       [PORTS][PORTS][$];
+  int unsigned model_rx       [PORTS];
+  int unsigned model_drop     [PORTS];
+  int unsigned model_flits    [PORTS];
+  int unsigned model_err      [PORTS];
+  int unsigned model_tx       [PORTS];
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      sender_credits[p]  = 0;
+      last_sent[p]       = -10;
+      receiver_offer[p]  = 16;
+      receiver_delay[p]  = 3;
+      receiver_jitter[p] = 0;
+      receiver_stall[p]  = 1'b0;
+      offer_left[p]      = 16;
+      receiver_start[p]  = -1;
+      switch_credits[p]  = 0;
+      out_prev_valid[p]  = 1'b0;
+      rx_open[p]         = 1'b0;
+      in_open[p]         = 1'b0;
+      in_dropping[p]     = 1'b0;
+      model_rx[p]        = 0;
+      model_drop[p]      = 0;
+      model_flits[p]     = 0;
+      model_err[p]       = 0;
+      model_tx[p]        = 0;
+      for (int n = 0; n < 256; n++) begin
+        table_mirror[p][n] = '0;
+        table_known[p][n]  = 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  function automatic string in_name(int port);
+    case (port)
+      UP:      return "up_rx";
+      LOC:     return "loc_rx";
+      default: return "byp_rx";
+    endcase
+  endfunction
+
+  function automatic string out_name(int port);
+    case (port)
+      DN:      return "dn_tx";
+      LOC:     return "loc_tx";
+      default: return "byp_tx";
+    endcase
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 8) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(posedge clk_probe) begin
+    if (cycle > watchdog_cycles) begin
+      $display("FAIL cycle %0d: watchdog expired", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Random numbers and CRC-32
+  // --------------------------------------------------------------------------
+
+  function automatic int unsigned random_word();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit [31:0] crc32(byte_queue_t bytes, int count);
+    bit [31:0] state = 32'hFFFF_FFFF;
+    for (int n = 0; n < count; n++) begin
+      state ^= {24'd0, bytes[n]};
+      for (int k = 0; k < 8; k++)
+        state = state[0] ? (state >> 1) ^ 32'hEDB8_8320 : state >> 1;
+    end
+    return ~state;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ingress reference model
+  // --------------------------------------------------------------------------
+
+  function automatic void model_add(Packet packet, wire_flit_t flit);
+    for (int b = 0; b < flit.bcnt; b++)
+      packet.bytes.push_back(flit.data[8*b +: 8]);
+    packet.bcnt.push_back(flit.bcnt);
+    packet.stamp.push_back(cycle);
+    packet.err_any |= flit.err;
+  endfunction
+
+  function automatic void model_close(int port, bit aborted);
+    Packet     source = in_packet[port];
+    Packet     result;
+    bit [2:0]  mask   = source.entry[2:0];
+    int        new_id = source.entry[15:8];
+    int        limit  = source.entry[23:16];
+    int        hop    = source.bytes[1];
+    int        flits  = source.bcnt.size();
+    int        length = source.bytes.size();
+    bit        short_end;
+    bit        crc_ok;
+    bit        in_error;
+    bit [31:0] crc;
+
+    in_open[port] = 1'b0;
+    if (mask == 0 || hop == 0 || limit == 0) begin
+      model_drop[port]++;
+      return;
+    end
+    model_rx[port]++;
+
+    result         = new();
+    result.serial  = source.serial;
+    result.source  = port;
+    result.timed   = source.timed;
+    result.bytes   = source.bytes;
+    result.bcnt    = source.bcnt;
+    result.stamp   = source.stamp;
+    result.bytes[0] = byte'(new_id);
+    result.bytes[1] = byte'((hop < limit ? hop : limit) - 1);
+
+    if (aborted) begin
+      crc = ~crc32(result.bytes, length);
+      for (int k = 0; k < 4; k++)
+        result.bytes.push_back(crc[8*k +: 8]);
+      result.bcnt.push_back(4);
+      in_error = 1'b1;
+    end else begin
+      short_end = flits > 1 && source.bcnt[flits-1] < 4;
+      crc = crc32(source.bytes, length - 4);
+      crc_ok = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (source.bytes[length-4+k] != crc[8*k +: 8])
+          crc_ok = 1'b0;
+      in_error = source.err_any || short_end || !crc_ok;
+      if (!short_end) begin
+        crc = crc32(result.bytes, length - 4);
+        if (in_error)
+          crc = ~crc;
+        for (int k = 0; k < 4; k++)
+          result.bytes[length-4+k] = crc[8*k +: 8];
+      end
+    end
+
+    for (int k = 0; k < result.bcnt.size(); k++)
+      result.err.push_back(k == result.bcnt.size() - 1 ? in_error : 1'b0);
+    if (in_error)
+      model_err[port]++;
+    for (int d = 0; d < PORTS; d++)
+      if (mask[d])
+        expected[d][port].push_back(result);
+  endfunction
+
+  function automatic void model_accept(int port, wire_flit_t flit);
+    if (flit.sop) begin
+      if (in_open[port])
+        model_close(port, 1'b1);
+      in_dropping[port] = 1'b0;
+      if (flit.eop && flit.bcnt < 6) begin
+        model_drop[port]++;
+        model_flits[port]++;
+        return;
+      end
+      if (!table_known[port][flit.data[7:0]])
+        fail($sformatf("bench used %s stream 0x%02x kept writing its entry",
+                       in_name(port), flit.data[7:0]));
+      in_packet[port]        = new();
+      in_packet[port].serial = flit.serial;
+      in_packet[port].source = port;
+      in_packet[port].timed  = flit.timed;
+      in_packet[port].entry  = table_mirror[port][flit.data[7:0]];
+      in_open[port]          = 1'b1;
+      model_add(in_packet[port], flit);
+      if (flit.eop)
+        model_close(port, 1'b0);
+      return;
+    end
+
+    if (in_dropping[port] || !in_open[port]) begin
+      model_flits[port]++;
+      return;
+    end
+
+    // The 256th flit without eop is discarded and closes the packet
+    if (in_packet[port].bcnt.size() == MAX_FLITS - 1 && !flit.eop) begin
+      model_flits[port]++;
+      model_close(port, 1'b1);
+      in_dropping[port] = 1'b1;
+      return;
+    end
+
+    model_add(in_packet[port], flit);
+    if (flit.eop)
+      model_close(port, 1'b0);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+  // --------------------------------------------------------------------------
+
+  function automatic string difference(Packet want, Packet got);
+    if (want.bcnt.size() != got.bcnt.size())
+      return $sformatf("%0d flits instead of %0d", got.bcnt.size(), want.bcnt.size());
+    for (int k = 0; k < want.bcnt.size(); k++) begin
+      if (want.bcnt[k] != got.bcnt[k])
+        return $sformatf("flit %0d bcnt %0d instead of %0d", k, got.bcnt[k], want.bcnt[k]);
+      if (want.err[k] != got.err[k])
+        return $sformatf("flit %0d err %0d instead of %0d", k, got.err[k], want.err[k]);
+    end
+    for (int n = 0; n < want.bytes.size(); n++)
+      if (want.bytes[n] != got.bytes[n])
+        return $sformatf("byte %0d is 0x%02x instead of 0x%02x", n, got.bytes[n], want.bytes[n]);
+    return "";
+  endfunction
+
+  function automatic void score(int port, Packet got);
+    string report;
+    for (int s = 0; s < PORTS; s++) begin
+      if (expected[port][s].size() > 0 && difference(expected[port][s][0], got) == "") begin
+        Packet want = expected[port][s].pop_front();
+        delivered[port].push_back(want.serial);
+        delivered_from[port].push_back(s);
+        model_tx[port]++;
+        if (want.timed) begin
+          for (int k = 0; k < want.stamp.size(); k++) begin
+            int latency = int'(got.stamp[k] - want.stamp[k]);
+            if (latency > latency_worst)
+              latency_worst = latency;
+            if (latency > LATENCY_MAX)
+              fail($sformatf("%s flit %0d of packet %0d took %0d cycles", out_name(port), k,
+                             want.serial, latency));
+          end
+        end
+        return;
+      end
+    end
+
+    report = $sformatf("%s sent an unexpected packet of %0d flits, stream 0x%02x",
+                       out_name(port), got.bcnt.size(), got.bytes.size() > 0 ? got.bytes[0] : 0);
+    for (int s = 0; s < PORTS; s++)
+      if (expected[port][s].size() > 0)
+        report = {report, $sformatf("; next from %s is packet %0d: %s", in_name(s),
+                  expected[port][s][0].serial, difference(expected[port][s][0], got))};
+    fail(report);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Partners and pin checks, core clock
+  // --------------------------------------------------------------------------
+
+  function automatic void reset_partners();
+    for (int p = 0; p < PORTS; p++) begin
+      send_queue[p].delete();
+      sender_credits[p] = 0;
+      in_open[p]        = 1'b0;
+      in_dropping[p]    = 1'b0;
+      offer_left[p]     = receiver_offer[p];
+      receiver_start[p] = -1;
+      return_due[p].delete();
+      switch_credits[p] = 0;
+      out_prev_valid[p] = 1'b0;
+      rx_open[p]        = 1'b0;
+      model_rx[p]       = 0;
+      model_drop[p]     = 0;
+      model_flits[p]    = 0;
+      model_err[p]      = 0;
+      model_tx[p]       = 0;
+      for (int s = 0; s < PORTS; s++)
+        expected[p][s].delete();
+    end
+    enable_seen = '0;
+  endfunction
+
+  // Senders and receivers drive their pins
+  wire_flit_t flit;
+
+  always @(negedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      rx_valid[p]  = 1'b0;
+      rx_sop[p]    = 1'b0;
+      rx_eop[p]    = 1'b0;
+      rx_err[p]    = 1'b0;
+      rx_bcnt[p]   = 5'd0;
+      tx_credit[p] = 1'b0;
+      if (!rst_n)
+        continue;
+
+      // Sender
+      if (send_queue[p].size() > 0 && sender_credits[p] > 0
+          && cycle - last_sent[p] >= send_queue[p][0].gap) begin
+        flit         = send_queue[p].pop_front();
+        rx_valid[p]  = 1'b1;
+        rx_sop[p]    = flit.sop;
+        rx_eop[p]    = flit.eop;
+        rx_err[p]    = flit.err;
+        rx_bcnt[p]   = flit.bcnt;
+        rx_data[p]   = flit.data;
+        sender_credits[p]--;
+        last_sent[p] = cycle;
+        model_accept(p, flit);
+      end
+
+      // Receiver
+      if (receiver_start[p] < 0)
+        receiver_start[p] = cycle + 16 + p;
+      if (cycle < receiver_start[p])
+        continue;
+      if (offer_left[p] > 0) begin
+        tx_credit[p] = 1'b1;
+        offer_left[p]--;
+      end else if (!receiver_stall[p] && return_due[p].size() > 0
+                   && return_due[p][0] <= cycle) begin
+        tx_credit[p] = 1'b1;
+        void'(return_due[p].pop_front());
+      end
+    end
+  end
+
+  int reset_probes = 0;
+
+  always @(posedge clk_probe) begin
+    if (!rst_n) begin
+      reset_probes++;
+      if (reset_probes >= 4)
+        judge = 1'b1;
+    end else begin
+      reset_probes = 0;
+    end
+
+    // Link outputs in reset
+    if (judge && !rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        assert (rx_credit[p] === 1'b0 && tx_valid[p] === 1'b0 && tx_sop[p] === 1'b0
+                && tx_eop[p] === 1'b0 && tx_err[p] === 1'b0)
+          else $error("%s or %s output not 0 during core reset", in_name(p), out_name(p));
+      end
+      reset_partners();
+    end
+
+    if (judge && rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+
+        // Ingress credits
+        assert (!$isunknown(rx_credit[p]))
+          else $error("%s credit unknown", in_name(p));
+        if (rx_credit[p] === 1'b1) begin
+          assert (enable_seen[p])
+            else $error("%s issued a credit while its enable bit is clear", in_name(p));
+          sender_credits[p]++;
+          assert (sender_credits[p] <= DESCRIPTORS)
+            else $error("%s gave its sender %0d credits", in_name(p), sender_credits[p]);
+        end
+
+        // Egress flits
+        assert (!$isunknown(tx_valid[p]))
+          else $error("%s valid unknown", out_name(p));
+        if (tx_valid[p] === 1'b1) begin
+          assert (!out_prev_valid[p])
+            else $error("%s sent flits in consecutive cycles", out_name(p));
+          assert (switch_credits[p] > 0)
+            else $error("%s sent a flit without a credit", out_name(p));
+          assert (!$isunknown({tx_sop[p], tx_eop[p], tx_err[p], tx_bcnt[p]}))
+            else $error("%s flit control unknown", out_name(p));
+          assert (tx_bcnt[p] >= 1 && tx_bcnt[p] <= 16 && (tx_eop[p] || tx_bcnt[p] == 16))
+            else $error("%s flit with bcnt %0d and eop %0d", out_name(p), tx_bcnt[p], tx_eop[p]);
+          switch_credits[p]--;
+          return_due[p].push_back(cycle + receiver_delay[p]
+                                  + (receiver_jitter[p] > 0 ? random_range(0, receiver_jitter[p]) : 0));
+          out_cycles[p].push_back(cycle);
+
+          // Framing
+          if (tx_sop[p]) begin
+            assert (!rx_open[p])
+              else $error("%s started a packet inside a packet", out_name(p));
+            rx_packet[p] = new();
+            rx_open[p]   = 1'b1;
+          end else begin
+            assert (rx_open[p])
+              else $error("%s sent a flit outside a packet", out_name(p));
+          end
+          if (rx_open[p]) begin
+            for (int b = 0; b < tx_bcnt[p] && b < 16; b++)
+              rx_packet[p].bytes.push_back(tx_data[p][8*b +: 8]);
+            rx_packet[p].bcnt.push_back(tx_bcnt[p]);
+            rx_packet[p].err.push_back(tx_err[p]);
+            rx_packet[p].stamp.push_back(cycle);
+            assert (rx_packet[p].bcnt.size() <= MAX_FLITS)
+              else $error("%s packet longer than %0d flits", out_name(p), MAX_FLITS);
+            if (tx_eop[p]) begin
+              rx_open[p] = 1'b0;
+              score(p, rx_packet[p]);
+            end
+          end
+        end
+        out_prev_valid[p] = (tx_valid[p] === 1'b1);
+        if (tx_credit[p])
+          switch_credits[p]++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // APB pin checks
+  // --------------------------------------------------------------------------
+
+  int apb_reset_probes = 0;
+
+  always @(posedge pclk_probe) begin
+    if (!presetn) begin
+      apb_reset_probes++;
+      if (apb_reset_probes >= 3)
+        judge_apb = 1'b1;
+    end else begin
+      apb_reset_probes = 0;
+    end
+    if (judge_apb && !presetn)
+      assert (pready === 1'b0 && pslverr === 1'b0)
+        else $error("pready or pslverr not 0 during APB reset");
+    if (judge_apb && presetn) begin
+      assert (!$isunknown(pready))
+        else $error("pready unknown");
+      assert (pready !== 1'b1 || (psel && penable))
+        else $error("pready outside an access phase");
+    end
+  end
+
+  // The master is reset with presetn and abandons its access
+  always @(negedge presetn) begin
+    psel    = 1'b0;
+    penable = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus and runs
+  // --------------------------------------------------------------------------
+
+  class Bench;
+
+    // --------------------------------------------------------------------------
+    // Packet building
+    // --------------------------------------------------------------------------
+
+    function int stream(int mask, int priority_class);
+      return STREAM_BASE + priority_class * 8 + mask;
+    endfunction
+
+    function byte_queue_t make_bytes(int id, int hop, int length, bit corrupt);
+      byte_queue_t bytes;
+      bit [31:0]   crc;
+      bytes.push_back(byte'(id));
+      if (length > 1)
+        bytes.push_back(byte'(hop));
+      if (length < 6) begin
+        while (bytes.size() < length)
+          bytes.push_back(byte'(random_word()));
+        return bytes;
+      end
+      while (bytes.size() < length - 4)
+        bytes.push_back(byte'(random_word()));
+      crc = crc32(bytes, length - 4);
+      for (int k = 0; k < 4; k++)
+        bytes.push_back(crc[8*k +: 8]);
+
+      // A flipped payload bit, or a CRC bit when there is no payload
+      if (corrupt)
+        bytes[length > 6 ? 2 : length - 1] ^= 8'h10;
+      return bytes;
+    endfunction
+
+    function int flit_count(int length);
+      return (length + 15) / 16;
+    endfunction
+
+    function int new_serial();
+      next_serial++;
+      return next_serial - 1;
+    endfunction
+
+    function void queue_flits(int port, byte_queue_t bytes, int first, int last,
+                                        int gap, int err_flit, bit closed, int serial);
+      int total = flit_count(bytes.size());
+      for (int k = first; k < last; k++) begin
+        wire_flit_t flit;
+        int         count = bytes.size() - 16 * k;
+        if (count > 16)
+          count = 16;
+        flit.sop    = (k == 0);
+        flit.eop    = closed && (k == total - 1);
+        flit.err    = (k == err_flit);
+        flit.bcnt   = 5'(count);
+        flit.data   = '0;
+        for (int b = 0; b < 16; b++)
+          flit.data[8*b +: 8] = (b < count) ? bytes[16*k + b] : byte'(random_word());
+        flit.gap    = gap;
+        flit.serial = serial;
+        flit.timed  = latency_watch;
+        send_queue[port].push_back(flit);
+      end
+    endfunction
+
+    function int send(int port, int id, int hop, int length, int gap = PORT_RATE,
+                                bit corrupt = 1'b0, int err_flit = -1);
+      byte_queue_t bytes = make_bytes(id, hop, length, corrupt);
+      int          serial = new_serial();
+      queue_flits(port, bytes, 0, flit_count(length), gap, err_flit, 1'b1, serial);
+      return serial;
+    endfunction
+
+    // A packet that is never ended, for the abort cases
+    function int send_open(int port, int id, int hop, int flits, int gap = PORT_RATE);
+      byte_queue_t bytes = make_bytes(id, hop, 16 * flits, 1'b0);
+      int          serial = new_serial();
+      queue_flits(port, bytes, 0, flits, gap, -1, 1'b0, serial);
+      return serial;
+    endfunction
+
+    function void send_stray(int port, int flits);
+      for (int k = 0; k < flits; k++) begin
+        wire_flit_t flit;
+        flit.sop    = 1'b0;
+        flit.eop    = (k == flits - 1);
+        flit.err    = 1'b0;
+        flit.bcnt   = 5'd16;
+        flit.data   = {random_word(), random_word(), random_word(), random_word()};
+        flit.gap    = PORT_RATE;
+        flit.serial = 0;
+        flit.timed  = 1'b0;
+        send_queue[port].push_back(flit);
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // APB master
+    // --------------------------------------------------------------------------
+    task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit error, output bit abandoned);
+      int waited = 0;
+      int limit  = address < 12'hC00 ? 400 : 32;
+      rdata     = '0;
+      error     = 1'b0;
+      abandoned = 1'b0;
+      @(negedge pclk);
+      psel    = 1'b1;
+      penable = 1'b0;
+      pwrite  = write;
+      paddr   = address;
+      pwdata  = wdata;
+      @(negedge pclk);
+      penable = psel;
+      forever begin
+        @(posedge pclk_probe);
+        waited++;
+        if (!presetn || !psel) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (pready === 1'b1) begin
+          rdata = prdata;
+          error = pslverr;
+          break;
+        end
+        if (waited > limit) begin
+          fail($sformatf("APB access to 0x%03x took more than %0d pclk cycles", address, limit));
+          break;
+        end
+      end
+      @(negedge pclk);
+      psel    = 1'b0;
+      penable = 1'b0;
+    endtask
+
+    task apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
+      bit [31:0] rdata;
+      bit        error;
+      bit        abandoned;
+      apb_transfer(1'b1, address, data, rdata, error, abandoned);
+      if (!abandoned && error != expect_error)
+        fail($sformatf("APB write to 0x%03x ended with pslverr %0d", address, error));
+    endtask
+
+    task apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+      bit error;
+      bit abandoned;
+      apb_transfer(1'b0, address, '0, data, error, abandoned);
+      if (!abandoned && error != expect_error)
+        fail($sformatf("APB read of 0x%03x ended with pslverr %0d", address, error));
+    endtask
+
+    task apb_expect(bit [11:0] address, bit [31:0] want, string what);
+      bit [31:0] data;
+      apb_read(address, data);
+      if (data !== want)
+        fail($sformatf("%s (0x%03x) reads 0x%08x instead of 0x%08x", what, address, data, want));
+    endtask
+
+    function bit [11:0] entry_address(int port, int id);
+      return 12'(port * 12'h400 + id * 4);
+    endfunction
+
+    task table_write(int port, int id, bit [31:0] entry);
+      apb_write(entry_address(port, id), entry);
+      table_mirror[port][id] = entry;
+      table_known[port][id]  = 1'b1;
+    endtask
+
+    task set_enable(bit [2:0] bits);
+      enable_seen = enable_seen | bits;
+      apb_write(CTRL, {29'd0, bits});
+      enable_seen = bits;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Bring-up, drain and register checks
+    // --------------------------------------------------------------------------
+
+    function bit [31:0] standard_entry(int port, int id);
+      int mask           = id & 7;
+      int priority_class = (id >> 3) & 3;
+      int limit;
+      case (priority_class)
+        0:       limit = 250;
+        1:       limit = 200;
+        2:       limit = 12;
+        default: limit = 255;
+      endcase
+      case (id)
+        ID_NO_LIMIT: begin mask = 1; limit = 0; end
+        ID_LIMIT_1:  begin mask = 2; limit = 1; end
+        ID_LIMIT_5:  begin mask = 4; limit = 5; end
+        default: ;
+      endcase
+
+      // Unused bits carry a pattern that must change nothing
+      return {8'(random_word()), 8'(limit), 8'(id ^ (8'h5A + 8'h11 * port)),
+              2'(random_word()), 2'(priority_class), 1'(random_word()), 3'(mask)};
+    endfunction
+
+    task program_tables();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int id = STREAM_BASE; id < STREAM_BASE + 32; id++)
+          table_write(p, id, standard_entry(p, id));
+        for (int id = ID_NO_LIMIT; id <= ID_LIMIT_5; id++)
+          table_write(p, id, standard_entry(p, id));
+      end
+    endtask
+
+    task release_resets();
+      repeat (3) @(negedge clk);
+      rst_n   = 1'b0;
+      presetn = 1'b0;
+      repeat (12) @(negedge clk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (4) @(negedge pclk);
+    endtask
+
+    // R12 every bring-up checks that no credit comes kept the enable bits
+    task bring_up();
+      release_resets();
+      program_tables();
+      set_enable(3'b111);
+      apb_expect(CTRL, 32'h7, "CTRL");
+    endtask
+
+    function bit quiet();
+      for (int p = 0; p < PORTS; p++) begin
+        if (send_queue[p].size() > 0 || in_open[p] || rx_open[p])
+          return 1'b0;
+        for (int s = 0; s < PORTS; s++)
+          if (expected[p][s].size() > 0)
+            return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function void report_missing();
+      for (int p = 0; p < PORTS; p++) begin
+        if (send_queue[p].size() > 0)
+          $display("  %s still has %0d flits to send, %0d credits", in_name(p),
+                   send_queue[p].size(), sender_credits[p]);
+        if (rx_open[p])
+          $display("  %s stopped inside a packet after %0d flits", out_name(p),
+                   rx_packet[p].bcnt.size());
+        for (int s = 0; s < PORTS; s++)
+          if (expected[p][s].size() > 0)
+            $display("  %s misses %0d packets from %s, first %0d", out_name(p),
+                     expected[p][s].size(), in_name(s), expected[p][s][0].serial);
+      end
+    endfunction
+
+    // Every expected packet delivered, then every idle sender back at 16 credits
+    task drain(int limit = 20000);
+      int waited = 0;
+      while (!quiet()) begin
+        @(posedge clk_probe);
+        waited++;
+        if (waited > limit) begin
+          fail("traffic did not drain");
+          report_missing();
+          return;
+        end
+      end
+      waited = 0;
+      forever begin
+        bit full = 1'b1;
+        @(posedge clk_probe);
+        for (int p = 0; p < PORTS; p++)
+          if (enable_seen[p] && sender_credits[p] != DESCRIPTORS)
+            full = 1'b0;
+        if (full)
+          break;
+        waited++;
+        if (waited > 200) begin
+          for (int p = 0; p < PORTS; p++)
+            if (enable_seen[p] && sender_credits[p] != DESCRIPTORS)
+              fail($sformatf("%s idle with %0d credits at its sender", in_name(p),
+                             sender_credits[p]));
+          break;
+        end
+      end
+      repeat (20) @(posedge clk_probe);
+    endtask
+
+    task wait_sent(int port);
+      while (send_queue[port].size() > 0)
+        @(posedge clk_probe);
+    endtask
+
+    task check_counters();
+      for (int p = 0; p < PORTS; p++) begin
+        apb_expect(RX_PACKETS + 4 * p, model_rx[p], {"RX_PACKETS ", in_name(p)});
+        apb_expect(DROP_PACKETS + 4 * p, model_drop[p], {"DROP_PACKETS ", in_name(p)});
+        apb_expect(DROP_FLITS + 4 * p, model_flits[p], {"DROP_FLITS ", in_name(p)});
+        apb_expect(ERR_PACKETS + 4 * p, model_err[p], {"ERR_PACKETS ", in_name(p)});
+        apb_expect(TX_PACKETS + 4 * p, model_tx[p], {"TX_PACKETS ", out_name(p)});
+      end
+      apb_expect(STATUS, 32'd0, "STATUS when idle");
+    endtask
+
+    function void clear_logs();
+      for (int p = 0; p < PORTS; p++) begin
+        out_cycles[p].delete();
+        delivered[p].delete();
+        delivered_from[p].delete();
+      end
+    endfunction
+
+    // Flits on an egress port in [start, start + span)
+    function int flits_in_window(int port, longint start, longint span);
+      int count = 0;
+      for (int n = 0; n < out_cycles[port].size(); n++)
+        if (out_cycles[port][n] >= start && out_cycles[port][n] < start + span)
+          count++;
+      return count;
+    endfunction
+
+    function longint first_flit(int port);
+      return out_cycles[port].size() > 0 ? out_cycles[port][0] : -1;
+    endfunction
+
+    // Consecutive flits of an egress port exactly two cycles apart
+    function void expect_no_gap(int port, string what);
+      for (int n = 1; n < out_cycles[port].size(); n++)
+        if (out_cycles[port][n] - out_cycles[port][n-1] != PORT_RATE) begin
+          fail($sformatf("%s: %s idle for %0d cycles after flit %0d", what, out_name(port),
+                         out_cycles[port][n] - out_cycles[port][n-1] - 1, n - 1));
+          return;
+        end
+    endfunction
+
+    function bit same_list(int first[$], int second[$]);
+      if (first.size() != second.size())
+        return 1'b0;
+      for (int n = 0; n < first.size(); n++)
+        if (first[n] != second[n])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void expect_order(int port, int serials[$], string what);
+      if (!same_list(delivered[port], serials)) begin
+        string got  = "";
+        string want = "";
+        for (int n = 0; n < delivered[port].size(); n++)
+          got = {got, $sformatf(" %0d", delivered[port][n])};
+        foreach (serials[n])
+          want = {want, $sformatf(" %0d", serials[n])};
+        fail($sformatf("%s: %s order%s instead of%s", what, out_name(port), got, want));
+      end
+    endfunction
+
+    task idle(int cycles);
+      repeat (cycles) @(posedge clk_probe);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: smoke
+    // --------------------------------------------------------------------------
+
+    task run_smoke();
+      int lengths[$] = '{6, 16, 17, 31, 40, 64, 100};
+      watchdog_cycles = 40000;
+      bring_up();
+      for (int p = 0; p < PORTS; p++)
+        for (int mask = 1; mask < 8; mask++)
+          void'(send(p, stream(mask, mask % 4), 10 + mask, lengths[(mask + p) % 7]));
+      drain();
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: workload
+    // --------------------------------------------------------------------------
+
+    task run_workload();
+      int     sink     [PORTS] = '{DN, BYP, LOC};
+      int     source   [PORTS] = '{UP, BYP, LOC};
+      int     window   = 6000;
+      longint start;
+      int     lowest   = 1000;
+      int     rate;
+      watchdog_cycles = 60000;
+      bring_up();
+
+      // Unicast permutation at the port rate
+      clear_logs();
+      for (int n = 0; n < 55; n++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send(p, stream(1 << sink[p], 0), 20, 1000 + 8 * ((n + p) % 4)));
+      while (first_flit(DN) < 0 && first_flit(LOC) < 0 && first_flit(BYP) < 0)
+        @(posedge clk_probe);
+
+      // R14 the window opens at the first flit out
+      start = cycle;
+      for (int p = 0; p < PORTS; p++)
+        if (first_flit(p) >= 0 && first_flit(p) < start)
+          start = first_flit(p);
+      while (cycle < start + window)
+        @(posedge clk_probe);
+      for (int p = 0; p < PORTS; p++) begin
+        if (send_queue[source[p]].size() == 0)
+          fail($sformatf("%s ran dry inside the window", in_name(source[p])));
+        rate = flits_in_window(p, start, window) * 1000 / window;
+        if (rate < lowest)
+          lowest = rate;
+      end
+      $display("FIGURE flits_per_kcycle %0d", lowest);
+      drain(40000);
+
+      // Multicast stream whose destinations start apart
+      multicast_apart(160, 6);
+      check_counters();
+    endtask
+
+    // Long multicast packets to dn and loc, while single-flit packets from
+    // byp_rx take loc_tx just as each one starts. loc_tx carries both streams
+    // and must stay busy; dn_tx loses one flit slot per long packet.
+    task multicast_apart(int flits, int packets);
+      longint start;
+      int     span;
+      int     dn_rate;
+      int     loc_rate;
+      clear_logs();
+      for (int n = 0; n < packets; n++)
+        void'(send(UP, stream(3, 1), 30, 16 * flits - 3));
+      for (int n = 0; n < 4 * packets; n++)
+        void'(send(BYP, stream(2, 1), 31, 6 + n % 11));
+      while (out_cycles[LOC].size() < flits)
+        @(posedge clk_probe);
+      start = cycle;
+      span  = (packets - 3) * 2 * (flits + 1);
+      while (cycle < start + span)
+        @(posedge clk_probe);
+      loc_rate = flits_in_window(LOC, start, span) * 1000 / span;
+      dn_rate  = flits_in_window(DN, start, span) * 1000 / span;
+      if (loc_rate < 495)
+        fail($sformatf("multicast apart: loc_tx %0d flits per 1000 cycles", loc_rate));
+      if (dn_rate < 500 * flits / (flits + 1) - 5)
+        fail($sformatf("multicast apart: dn_tx %0d flits per 1000 cycles", dn_rate));
+      drain(40000);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: latency
+    // --------------------------------------------------------------------------
+
+    task run_latency();
+      int lengths[$] = '{6, 16, 21, 48, 100, 250};
+      int masks[$]   = '{1, 2, 4, 3, 5, 6, 7};
+      watchdog_cycles = 50000;
+      bring_up();
+      latency_watch = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        foreach (masks[m])
+          foreach (lengths[n]) begin
+            void'(send(p, stream(masks[m], n % 4), 40, lengths[n]));
+            drain();
+          end
+      latency_watch = 1'b0;
+      $display("FIGURE latency_cycles %0d", latency_worst);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: multicast
+    // --------------------------------------------------------------------------
+
+    function bit same_cycles(longint first[$], longint second[$]);
+      if (first.size() != second.size())
+        return 1'b0;
+      for (int n = 0; n < first.size(); n++)
+        if (first[n] != second[n])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // One stream to several idle egress ports, at the port rate
+    task multicast_rate(int port, int mask, int packets, int flits);
+      int lowest = 0;
+      while (!mask[lowest])
+        lowest++;
+      clear_logs();
+      latency_watch = 1'b1;
+      for (int n = 0; n < packets; n++)
+        void'(send(port, stream(mask, 0), 7, 16 * flits - n % 12));
+      drain();
+      latency_watch = 1'b0;
+      for (int d = 0; d < PORTS; d++) begin
+        if (!mask[d])
+          continue;
+        if (out_cycles[d].size() != packets * flits)
+          fail($sformatf("R1 %s delivered %0d flits", out_name(d), out_cycles[d].size()));
+        else if (!same_cycles(out_cycles[d], out_cycles[lowest]))
+          fail($sformatf("R1 %s flits not in step with the other destinations", out_name(d)));
+        expect_no_gap(d, "R1 multicast stream");
+      end
+    endtask
+
+    task run_multicast();
+      int a;
+      int b;
+      int c;
+      int first;
+      int order[$];
+      watchdog_cycles = 40000;
+      bring_up();
+
+      // R1 one read serves every destination
+      multicast_rate(UP, 7, 4, 40);
+      multicast_rate(LOC, 5, 3, 30);
+      multicast_rate(BYP, 3, 3, 30);
+
+      // R5 one destination out of credits, no packet sent twice
+      clear_logs();
+      receiver_stall[LOC] = 1'b1;
+      first = send(BYP, stream(2, 0), 5, 16 * 16);
+      while (out_cycles[LOC].size() < 16)
+        @(posedge clk_probe);
+      a = send(UP, stream(3, 0), 5, 160);
+      b = send(UP, stream(3, 0), 5, 90);
+      c = send(UP, stream(1, 0), 5, 120);
+      idle(600);
+      order = '{a};
+      expect_order(DN, order, "R5 during the stall");
+      receiver_stall[LOC] = 1'b0;
+      drain();
+      order = '{a, b, c};
+      expect_order(DN, order, "R5");
+      order = '{first, a, b};
+      expect_order(LOC, order, "R5");
+
+      // R2 two 256-flit multicast packets crossing at two egress ports
+      void'(send(UP, stream(5, 0), 9, 16 * 256));
+      void'(send(LOC, stream(5, 0), 9, 16 * 255 + 10));
+      drain(10000);
+
+      // Lagging destination: loc_tx busy while dn_tx starts
+      clear_logs();
+      void'(send(BYP, stream(2, 0), 5, 16 * 30));
+      idle(10);
+      for (int n = 0; n < 3; n++)
+        void'(send(UP, stream(3, 0), 5, 16 * 24 - n));
+      drain();
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: priority
+    // --------------------------------------------------------------------------
+
+    task run_priority();
+      int blocker;
+      int order[$];
+      int up_packets[$];
+      int loc_packets[$];
+      int byp_packets[$];
+      watchdog_cycles = 30000;
+      bring_up();
+
+      // Four classes behind a packet that holds dn_tx
+      clear_logs();
+      blocker = send(UP, stream(1, 0), 3, 16 * 60);
+      idle(12);
+      order.push_back(blocker);
+      begin
+        int l3  = send(LOC, stream(1, 3), 3, 16 * 10);
+        int l0  = send(LOC, stream(1, 0), 3, 16 * 8 - 3);
+        int b2  = send(BYP, stream(1, 2), 3, 16 * 12);
+        int b2n = send(BYP, stream(1, 2), 3, 16 * 6 - 5);
+        int u1  = send(UP, stream(1, 1), 3, 16 * 9);
+        order = '{blocker, l3, b2, b2n, u1, l0};
+      end
+      drain();
+      expect_order(DN, order, "classes at dn_tx");
+      expect_no_gap(DN, "classes at dn_tx");
+
+      // Round robin within class 2 behind a packet that holds dn_tx
+      clear_logs();
+      blocker = send(UP, stream(1, 2), 3, 16 * 60);
+      idle(12);
+      for (int n = 0; n < 3; n++) begin
+        loc_packets.push_back(send(LOC, stream(1, 2), 3, 16 * 12));
+        byp_packets.push_back(send(BYP, stream(1, 2), 3, 16 * 12 - n));
+      end
+      for (int n = 0; n < 3; n++)
+        up_packets.push_back(send(UP, stream(1, 2), 3, 16 * 6 - n));
+      order = '{blocker};
+      for (int n = 0; n < 3; n++) begin
+        order.push_back(loc_packets[n]);
+        order.push_back(byp_packets[n]);
+        order.push_back(up_packets[n]);
+      end
+      drain();
+      expect_order(DN, order, "round robin at dn_tx");
+      expect_no_gap(DN, "round robin at dn_tx");
+
+      // Classes at byp_tx behind a packet from loc_rx
+      clear_logs();
+      blocker = send(LOC, stream(4, 1), 3, 16 * 60);
+      idle(12);
+      begin
+        int u2  = send(UP, stream(4, 2), 3, 16 * 7);
+        int u2n = send(UP, stream(4, 2), 3, 16 * 5 + 9);
+        int b3  = send(BYP, stream(4, 3), 3, 16 * 8);
+        int b0  = send(BYP, stream(4, 0), 3, 16 * 4);
+        int l1  = send(LOC, stream(4, 1), 3, 16 * 6);
+        order = '{blocker, b3, u2, u2n, l1, b0};
+      end
+      drain();
+      expect_order(BYP, order, "classes at byp_tx");
+      expect_no_gap(BYP, "classes at byp_tx");
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: errors
+    // --------------------------------------------------------------------------
+
+    task run_errors();
+      watchdog_cycles = 40000;
+      bring_up();
+      for (int p = 0; p < PORTS; p++) begin
+        int target = stream(1 << ((p + 1) % 3), p);
+
+        // CRC failures
+        void'(send(p, target, 5, 40, PORT_RATE, 1'b1));
+        void'(send(p, target, 5, 6, PORT_RATE, 1'b1));
+
+        // Flits arriving with err
+        void'(send(p, target, 5, 52, PORT_RATE, 1'b0, 1));
+        void'(send(p, target, 5, 52, PORT_RATE, 1'b0, 3));
+        void'(send(p, target, 5, 10, PORT_RATE, 1'b0, 0));
+
+        // Lookup drops: hop count 0, hop limit 0, mask 0
+        void'(send(p, target, 0, 30));
+        void'(send(p, ID_NO_LIMIT, 7, 30));
+        void'(send(p, stream(0, 1), 7, 30));
+
+        // Hop limit below the hop count
+        void'(send(p, ID_LIMIT_1, 9, 20));
+        void'(send(p, ID_LIMIT_5, 9, 20));
+        void'(send(p, target, 1, 20));
+        void'(send(p, target, 255, 20));
+
+        // R13 short end flits
+        void'(send(p, target, 5, 17));
+        void'(send(p, target, 5, 34));
+        void'(send(p, target, 5, 51));
+
+        // Runts
+        for (int length = 1; length < 6; length++)
+          void'(send(p, target, 5, length));
+
+        // R6 start flit inside a packet, unicast and multicast
+        void'(send_open(p, target, 5, 4));
+        void'(send(p, target, 5, 40));
+        void'(send_open(p, stream(7, 0), 5, 3));
+        void'(send(p, stream(7, 0), 5, 24));
+
+        // Runt that closes an open packet
+        void'(send_open(p, target, 5, 2));
+        void'(send(p, target, 5, 4));
+
+        // Stray flits with no open packet
+        send_stray(p, 2);
+
+        // R10 every end length, good and bad CRC
+        for (int length = 6; length <= 16; length++)
+          void'(send(p, target, 5, length));
+        for (int end_bytes = 4; end_bytes <= 16; end_bytes++) begin
+          void'(send(p, target, 5, 16 + end_bytes));
+          void'(send(p, target, 5, 48 + end_bytes, PORT_RATE, 1'b1));
+        end
+      end
+
+      // R6 a 257th flit and beyond: 255 flits out, the rest dropped
+      void'(send_open(UP, stream(2, 0), 5, 300));
+      void'(send(UP, stream(2, 0), 5, 20));
+      drain();
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: bursts
+    // --------------------------------------------------------------------------
+
+    task run_bursts();
+      byte_queue_t bytes;
+      int          holder;
+      watchdog_cycles = 40000;
+      receiver_offer[DN] = 256;
+      offer_left[DN]     = 256;
+      bring_up();
+
+      // R3 flits in consecutive cycles are stored in order
+      void'(send(UP, stream(2, 0), 6, 16 * 12, BURST));
+      void'(send(BYP, stream(1, 0), 6, 16 * 16, BURST));
+      void'(send(BYP, stream(1, 0), 6, 16 * 16 - 7, BURST));
+      void'(send(LOC, stream(7, 0), 6, 16 * 5 + 4, BURST));
+      drain();
+
+      // R4 back-to-back single-flit packets into a stalled egress
+      receiver_stall[LOC] = 1'b1;
+      for (int n = 0; n < 60; n++)
+        void'(send(UP, stream(2, 0), 6, 6 + n % 11, BURST));
+      idle(400);
+      if (send_queue[UP].size() == 0)
+        fail("R4 every single-flit packet entered while loc_tx was stalled");
+      receiver_stall[LOC] = 1'b0;
+      drain();
+
+      // Egress read pacing: a stored 16-flit packet, plentiful credits
+      for (int pass = 0; pass < 2; pass++) begin
+        bytes  = make_bytes(stream(1, 0), 6, 16 * 10, 1'b0);
+        holder = new_serial();
+        queue_flits(LOC, bytes, 0, 5, PORT_RATE, -1, 1'b1, holder);
+        idle(40);
+        void'(send(UP, stream(1, 0), 6, 16 * 16, pass == 0 ? PORT_RATE : BURST));
+        idle(80);
+        queue_flits(LOC, bytes, 5, 10, PORT_RATE, -1, 1'b1, holder);
+        drain();
+      end
+
+      // R15 table accesses during bursts of dropped single-flit packets
+      for (int p = 0; p < PORTS; p++)
+        for (int n = 0; n < 150; n++)
+          void'(send(p, stream(0, 0), 6, 8, BURST));
+      idle(20);
+      for (int p = 0; p < PORTS; p++)
+        for (int id = 8'h80; id < 8'h84; id++)
+          table_write(p, id, {id[7:0], 8'(p), 16'hC3A5});
+      for (int p = 0; p < PORTS; p++)
+        for (int id = 8'h80; id < 8'h84; id++)
+          apb_expect(entry_address(p, id), table_mirror[p][id], "table entry during bursts");
+      drain();
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: apb
+    // --------------------------------------------------------------------------
+
+    task background_traffic(int packets);
+      for (int n = 0; n < packets; n++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send(p, stream(1 << ((p + n) % 3), n % 4), 8, 16 + 16 * (n % 5)));
+    endtask
+
+    task run_apb();
+      byte_queue_t bytes;
+      int          holder;
+      bit [31:0]   data;
+      bit [31:0]   kept;
+      bit [11:0]   unmapped[$] = '{12'hC08, 12'hC0C, 12'hC3C, 12'hC4C, 12'hC5C, 12'hC6C,
+                                   12'hC7C, 12'hC8C, 12'hC90, 12'hD00, 12'hFFC};
+      bit [11:0]   unaligned[$] = '{12'h001, 12'h402, 12'h803, 12'hC01, 12'hC06, 12'hC42};
+      bit [11:0]   read_only[$] = '{STATUS, RX_PACKETS, DROP_PACKETS + 4, DROP_FLITS + 8,
+                                    ERR_PACKETS, TX_PACKETS + 8};
+      watchdog_cycles = 50000;
+      bring_up();
+
+      // Table writes and reads while lookups run
+      background_traffic(60);
+      for (int p = 0; p < PORTS; p++)
+        for (int id = 8'h90; id < 8'h98; id++)
+          table_write(p, id, random_word());
+      for (int p = 0; p < PORTS; p++) begin
+        for (int id = 8'h90; id < 8'h98; id++)
+          apb_expect(entry_address(p, id), table_mirror[p][id], "table entry");
+        for (int id = STREAM_BASE; id < STREAM_BASE + 32; id += 5)
+          apb_expect(entry_address(p, id), table_mirror[p][id], "table entry");
+      end
+      drain();
+
+      // A lookup after a write sees the new entry
+      for (int p = 0; p < PORTS; p++) begin
+        table_write(p, 8'h70, {8'hFF, 8'd40, 8'h21, 8'h03 ^ 8'(1 << p)});
+        void'(send(p, 8'h70, 9, 33));
+        table_write(p, 8'h70, {8'h00, 8'd3, 8'h87, 8'h30 | 8'(1 << p)});
+        void'(send(p, 8'h70, 9, 50));
+      end
+      drain();
+
+      // Control register
+      apb_write(CTRL, 32'hA5A5_A5A7);
+      apb_expect(CTRL, 32'h7, "CTRL other bits");
+
+      // Enable bit stops new credits only
+      set_enable(3'b101);
+      apb_expect(CTRL, 32'h5, "CTRL");
+      for (int n = 0; n < 10; n++)
+        void'(send(LOC, stream(1, 0), 4, 16 * 2));
+      idle(300);
+      if (send_queue[LOC].size() != 4 || sender_credits[LOC] != 0)
+        fail($sformatf("loc_rx disabled: %0d flits left, %0d credits", send_queue[LOC].size(),
+                       sender_credits[LOC]));
+      set_enable(3'b111);
+      drain();
+
+      // STATUS with packets held behind an open packet at dn_tx
+      bytes  = make_bytes(stream(1, 0), 6, 16 * 6, 1'b0);
+      holder = new_serial();
+      queue_flits(LOC, bytes, 0, 3, PORT_RATE, -1, 1'b1, holder);
+      idle(40);
+      void'(send(UP, stream(1, 0), 6, 16 * 40));
+      void'(send(BYP, stream(1, 0), 6, 16 * 25 - 2));
+      idle(150);
+      apb_expect(STATUS, (32'd25 << 18) | (32'd0 << 9) | 32'd40, "STATUS with packets held");
+      queue_flits(LOC, bytes, 3, 6, PORT_RATE, -1, 1'b1, holder);
+      drain();
+
+      // Error responses have no effect
+      apb_read(entry_address(UP, 8'h91), kept);
+      foreach (unmapped[n]) begin
+        apb_read(unmapped[n], data, 1'b1);
+        apb_write(unmapped[n], 32'hFFFF_FFFF, 1'b1);
+      end
+      foreach (unaligned[n]) begin
+        apb_read(unaligned[n], data, 1'b1);
+        apb_write(unaligned[n], 32'h0, 1'b1);
+      end
+      apb_write(12'h245, 32'h1234_5678, 1'b1);
+      foreach (read_only[n])
+        apb_write(read_only[n], 32'hFFFF_FFFF, 1'b1);
+      apb_expect(entry_address(UP, 8'h91), kept, "table entry after refused writes");
+      apb_expect(entry_address(UP, 8'h00), table_mirror[UP][0], "table entry 0");
+      apb_expect(CTRL, 32'h7, "CTRL after refused writes");
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: core_reset
+    // --------------------------------------------------------------------------
+
+    task run_core_reset();
+      bit [31:0] data;
+      bit [31:0] old_entry;
+      bit [31:0] new_entry;
+      bit        error;
+      bit        abandoned;
+      watchdog_cycles = 50000;
+      bring_up();
+      table_write(BYP, 8'hA0, 32'h1111_2222);
+
+      // R7 core reset in mid-traffic
+      background_traffic(30);
+      idle(300);
+      old_entry = table_mirror[LOC][STREAM_BASE + 9];
+      new_entry = ~old_entry;
+
+      // An access that starts with the reset has no effect
+      fork
+        apb_transfer(1'b1, entry_address(LOC, STREAM_BASE + 9), new_entry, data, error, abandoned);
+        begin
+          @(negedge pclk);
+          rst_n = 1'b0;
+        end
+      join
+      if (!error)
+        fail("R8 table write started with the core reset ended without pslverr");
+
+      // Accesses during the reset
+      apb_read(entry_address(UP, STREAM_BASE), data, 1'b1);
+      apb_write(entry_address(UP, STREAM_BASE), 32'h0, 1'b1);
+      apb_read(CTRL, data, 1'b1);
+      apb_read(RX_PACKETS, data, 1'b1);
+      idle(20);
+
+      // Access in the first pclk cycle after the release
+      fork
+        apb_transfer(1'b1, entry_address(BYP, 8'hA0), 32'h5A5A_0F0F, data, error, abandoned);
+        begin
+          @(negedge pclk);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (8) @(negedge pclk);
+      apb_read(entry_address(BYP, 8'hA0), data);
+      if (error && data != 32'h1111_2222)
+        fail("write refused in the first cycle after the core reset took effect");
+      if (!error && data != 32'h5A5A_0F0F)
+        fail("write in the first cycle after the core reset was not performed");
+      table_mirror[BYP][8'hA0] = data;
+
+      // Tables kept, enable bits, counters and credits cleared
+      apb_expect(entry_address(LOC, STREAM_BASE + 9), old_entry, "table entry after core reset");
+      for (int p = 0; p < PORTS; p++)
+        for (int id = STREAM_BASE; id < STREAM_BASE + 32; id += 7)
+          apb_expect(entry_address(p, id), table_mirror[p][id], "table entry after core reset");
+      apb_expect(CTRL, 32'h0, "CTRL after core reset");
+      check_counters();
+      idle(100);
+      set_enable(3'b111);
+      background_traffic(12);
+      drain();
+      check_counters();
+
+      // Reset caught in the access phase: pslverr, and never performed later
+      background_traffic(30);
+      idle(200);
+      old_entry = table_mirror[UP][STREAM_BASE + 3];
+      new_entry = old_entry ^ 32'hFF00_0000;
+      fork
+        apb_transfer(1'b1, entry_address(UP, STREAM_BASE + 3), new_entry, data, error, abandoned);
+        begin
+          @(negedge pclk);
+          @(negedge pclk);
+          rst_n = 1'b0;
+        end
+      join
+      if (!error)
+        fail("R8 table write caught by the core reset ended without pslverr");
+      idle(3);
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (8) @(negedge pclk);
+      apb_read(entry_address(UP, STREAM_BASE + 3), data);
+      if (data != old_entry && data != new_entry)
+        fail($sformatf("table entry caught by the core reset reads 0x%08x", data));
+      idle(200);
+      apb_expect(entry_address(UP, STREAM_BASE + 3), data, "table entry some time after the reset");
+      table_mirror[UP][STREAM_BASE + 3] = data;
+
+      // Traffic flows again
+      set_enable(3'b111);
+      background_traffic(12);
+      drain();
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: apb_reset
+    // --------------------------------------------------------------------------
+
+    task apb_reset_pulse(int delay, bit write, bit [11:0] address, bit [31:0] wdata);
+      bit [31:0] data;
+      bit        error;
+      bit        abandoned;
+      fork
+        apb_transfer(write, address, wdata, data, error, abandoned);
+        begin
+          repeat (delay) @(negedge pclk);
+          presetn = 1'b0;
+        end
+      join
+      if (!abandoned)
+        fail($sformatf("APB access to 0x%03x completed across the APB reset", address));
+      repeat (3) @(negedge pclk);
+    endtask
+
+    task run_apb_reset();
+      bit [31:0] data;
+      bit [31:0] old_entry;
+      bit        error;
+      bit        abandoned;
+      watchdog_cycles = 50000;
+      bring_up();
+      for (int id = 8'hB0; id < 8'hB4; id++)
+        table_write(BYP, id, {8'(id), 24'hB0B0B0});
+
+      // R8 reset during a read, then a read in the first cycle after
+      background_traffic(40);
+      idle(100);
+      apb_reset_pulse(2, 1'b0, entry_address(BYP, 8'hB0), '0);
+      fork
+        apb_transfer(1'b0, entry_address(BYP, 8'hB1), '0, data, error, abandoned);
+        begin
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      if (error || data != table_mirror[BYP][8'hB1])
+        fail($sformatf("first read after the APB reset: pslverr %0d, data 0x%08x", error, data));
+
+      // R8 reset during a table write, then a write in the first cycle after
+      old_entry = table_mirror[BYP][8'hB2];
+      apb_reset_pulse(3, 1'b1, entry_address(BYP, 8'hB2), 32'h1357_9BDF);
+      fork
+        apb_transfer(1'b1, entry_address(BYP, 8'hB3), 32'h0246_8ACE, data, error, abandoned);
+        begin
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      if (error)
+        fail("first write after the APB reset ended with pslverr");
+      table_mirror[BYP][8'hB3] = 32'h0246_8ACE;
+      apb_expect(entry_address(BYP, 8'hB3), 32'h0246_8ACE, "entry written first after APB reset");
+      apb_read(entry_address(BYP, 8'hB2), data);
+      if (data != old_entry && data != 32'h1357_9BDF)
+        fail($sformatf("table write abandoned by the APB reset left 0x%08x", data));
+
+      // Reset in the setup phase of a counter read
+      apb_reset_pulse(1, 1'b0, RX_PACKETS, '0);
+      @(negedge pclk);
+      presetn = 1'b1;
+      apb_expect(CTRL, 32'h7, "CTRL after APB reset");
+
+      // Forwarding untouched
+      drain();
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run: random
+    // --------------------------------------------------------------------------
+
+    function void random_traffic(int port, int packets);
+      for (int n = 0; n < packets; n++) begin
+        int kind   = random_range(0, 99);
+        int mask   = random_range(1, 7);
+        int id     = stream(mask, random_range(0, 3));
+        int hop    = random_range(1, 255);
+        int length = random_range(0, 3) == 0 ? random_range(6, 600) : random_range(6, 80);
+        int gap    = random_range(0, 19) == 0 ? BURST : PORT_RATE;
+        if (length > 16 && length % 16 > 0 && length % 16 < 4 && kind >= 8)
+          length += 4;
+        if (kind < 5)
+          void'(send(port, id, hop, length, gap, 1'b1));
+        else if (kind < 8)
+          void'(send(port, id, hop, length, gap, 1'b0, random_range(0, flit_count(length) - 1)));
+        else if (kind < 10)
+          void'(send(port, id, hop, 16 * random_range(1, 5) + random_range(1, 3), gap));
+        else if (kind < 12)
+          void'(send(port, stream(0, 0), hop, length, gap));
+        else if (kind < 14)
+          void'(send(port, id, 0, length, gap));
+        else if (kind < 15)
+          void'(send(port, ID_NO_LIMIT, hop, length, gap));
+        else if (kind < 17)
+          void'(send(port, id, hop, random_range(1, 5), gap));
+        else if (kind < 19) begin
+          void'(send_open(port, id, hop, random_range(1, 12), gap));
+          void'(send(port, id, hop, length, gap));
+        end else if (kind < 20)
+          send_stray(port, random_range(1, 3));
+        else
+          void'(send(port, id, hop, length, gap));
+      end
+    endfunction
+
+    task run_random();
+      int seed = 1;
+      watchdog_cycles = 80000;
+      if ($value$plusargs("seed=%d", seed))
+        rng = 32'h9E37_79B9 * (seed + 1);
+      for (int p = 0; p < PORTS; p++) begin
+        receiver_delay[p]  = random_range(1, 6);
+        receiver_jitter[p] = random_range(0, 12);
+      end
+      bring_up();
+      for (int round = 0; round < 3; round++) begin
+        for (int p = 0; p < PORTS; p++)
+          random_traffic(p, 40);
+        repeat (6) begin
+          int port = random_range(0, 2);
+          idle(random_range(200, 600));
+          receiver_stall[port] = 1'b1;
+          if (random_range(0, 1) == 1)
+            apb_expect(entry_address(port, STREAM_BASE + port), table_mirror[port][STREAM_BASE + port],
+                       "table entry");
+          else
+            table_write(port, 8'hC0 + round, random_word());
+          idle(random_range(50, 300));
+          receiver_stall[port] = 1'b0;
+        end
+        drain(40000);
+        check_counters();
+      end
+    endtask
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    string test_name = "smoke";
+    Bench  bench;
+    bench = new();
+    void'($value$plusargs("test=%s", test_name));
+    #(1.0);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    case (test_name)
+      "smoke":      bench.run_smoke();
+      "workload":   bench.run_workload();
+      "latency":    bench.run_latency();
+      "multicast":  bench.run_multicast();
+      "priority":   bench.run_priority();
+      "errors":     bench.run_errors();
+      "bursts":     bench.run_bursts();
+      "apb":        bench.run_apb();
+      "core_reset": bench.run_core_reset();
+      "apb_reset":  bench.run_apb_reset();
+      "random":     bench.run_random();
+      default:      fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
