@@ -78,7 +78,7 @@ module mattole_fwd_tb;
   longint cycle       = 0;
   longint pcycle      = 0;
 
-  // Outputs are read 0.3 ns kept the rising edge and inputs change on the
+  // Outputs are read 0.3 ns before the rising edge and inputs change on the
   // falling edge, so neither side races the switch's own flops.
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -444,7 +444,7 @@ module mattole_fwd_tb;
         return;
       end
       if (!table_known[port][flit.data[7:0]])
-        fail($sformatf("bench used %s stream 0x%02x kept writing its entry",
+        fail($sformatf("bench used %s stream 0x%02x before writing its entry",
                        in_name(port), flit.data[7:0]));
       in_packet[port]        = new();
       in_packet[port].serial = flit.serial;
@@ -817,7 +817,7 @@ module mattole_fwd_tb;
     task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                 output bit [31:0] rdata, output bit error, output bit abandoned);
       int waited = 0;
-      int limit  = address < 12'hC00 ? 400 : 32;
+      int limit  = address < 12'hC00 ? 64 : 32;
       rdata     = '0;
       error     = 1'b0;
       abandoned = 1'b0;
@@ -938,7 +938,7 @@ module mattole_fwd_tb;
       repeat (4) @(negedge pclk);
     endtask
 
-    // R12 every bring-up checks that no credit comes kept the enable bits
+    // R12 no credit may come ahead of the enable bits
     task bring_up();
       release_resets();
       program_tables();
@@ -1253,18 +1253,23 @@ module mattole_fwd_tb;
       order = '{first, a, b};
       expect_order(LOC, order, "R5");
 
-      // R2 two 256-flit multicast packets crossing at two egress ports
+      // R2 and S2 two 256-flit multicast packets crossing at two egress ports
       void'(send(UP, stream(5, 0), 9, 16 * 256));
       void'(send(LOC, stream(5, 0), 9, 16 * 255 + 10));
       drain(10000);
 
-      // Lagging destination: loc_tx busy while dn_tx starts
+      // S6 lagging destination: loc_tx busy while dn_tx starts, then the
+      // pointers must meet and the tail must leave both ports together
       clear_logs();
       void'(send(BYP, stream(2, 0), 5, 16 * 30));
       idle(10);
-      for (int n = 0; n < 3; n++)
-        void'(send(UP, stream(3, 0), 5, 16 * 24 - n));
+      void'(send(UP, stream(3, 0), 5, 16 * 100 - 6));
       drain();
+      for (int n = 1; n <= 30; n++)
+        if (out_cycles[DN][out_cycles[DN].size() - n] != out_cycles[LOC][out_cycles[LOC].size() - n]) begin
+          fail($sformatf("S6 flit %0d from the end left dn_tx and loc_tx apart", n));
+          break;
+        end
       check_counters();
     endtask
 
@@ -1397,7 +1402,7 @@ module mattole_fwd_tb;
         end
       end
 
-      // R6 a 257th flit and beyond: 255 flits out, the rest dropped
+      // R6 and S3 a 257th flit and beyond: 255 flits out, the rest dropped
       void'(send_open(UP, stream(2, 0), 5, 300));
       void'(send(UP, stream(2, 0), 5, 20));
       drain();
@@ -1423,7 +1428,7 @@ module mattole_fwd_tb;
       void'(send(LOC, stream(7, 0), 6, 16 * 5 + 4, BURST));
       drain();
 
-      // R4 back-to-back single-flit packets into a stalled egress
+      // R4 and S1 back-to-back single-flit packets into a stalled egress
       receiver_stall[LOC] = 1'b1;
       for (int n = 0; n < 60; n++)
         void'(send(UP, stream(2, 0), 6, 6 + n % 11, BURST));
@@ -1433,7 +1438,7 @@ module mattole_fwd_tb;
       receiver_stall[LOC] = 1'b0;
       drain();
 
-      // Egress read pacing: a stored 16-flit packet, plentiful credits
+      // S1 egress read pacing: a stored 16-flit packet, plentiful credits
       for (int pass = 0; pass < 2; pass++) begin
         bytes  = make_bytes(stream(1, 0), 6, 16 * 10, 1'b0);
         holder = new_serial();
@@ -1494,6 +1499,14 @@ module mattole_fwd_tb;
         for (int id = STREAM_BASE; id < STREAM_BASE + 32; id += 5)
           apb_expect(entry_address(p, id), table_mirror[p][id], "table entry");
       end
+      drain();
+
+      // R15 table access against back-to-back dropped single-flit packets
+      for (int n = 0; n < 120; n++)
+        void'(send(LOC, stream(0, 0), 6, 7, BURST));
+      idle(10);
+      table_write(LOC, 8'h9F, 32'h600D_F00D);
+      apb_expect(entry_address(LOC, 8'h9F), 32'h600D_F00D, "table entry during dropped packets");
       drain();
 
       // A lookup after a write sees the new entry
@@ -1606,13 +1619,15 @@ module mattole_fwd_tb;
         fail("write in the first cycle after the core reset was not performed");
       table_mirror[BYP][8'hA0] = data;
 
-      // Tables kept, enable bits, counters and credits cleared
+      // S5 tables kept, enable bits, counters and credits cleared
       apb_expect(entry_address(LOC, STREAM_BASE + 9), old_entry, "table entry after core reset");
       for (int p = 0; p < PORTS; p++)
         for (int id = STREAM_BASE; id < STREAM_BASE + 32; id += 7)
           apb_expect(entry_address(p, id), table_mirror[p][id], "table entry after core reset");
       apb_expect(CTRL, 32'h0, "CTRL after core reset");
       check_counters();
+
+      // S4 partners restart, receivers from the 16th cycle after the release
       idle(100);
       set_enable(3'b111);
       background_traffic(12);
@@ -1634,8 +1649,7 @@ module mattole_fwd_tb;
       join
       if (!error)
         fail("R8 table write caught by the core reset ended without pslverr");
-      idle(3);
-      @(negedge clk);
+      repeat (4) @(negedge pclk);
       rst_n = 1'b1;
       repeat (8) @(negedge pclk);
       apb_read(entry_address(UP, STREAM_BASE + 3), data);
