@@ -11,14 +11,11 @@ EGRESS_DEPTH ?=
 SDC_FILE     ?= constraints/$(DESIGN).func.sdc
 export NUM_THREADS EGRESS_DEPTH SDC_FILE
 
-# Pictures are drawn without a display
-export QT_QPA_PLATFORM := offscreen
-
 OPENROAD     := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 YOSYS        := yosys -c
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts route finish FORCE
+.PHONY: synth floorplan place cts route finish images FORCE
 
 synth:     $(STAGES)/synth/$(DESIGN).v
 floorplan: $(STAGES)/floorplan/$(DESIGN).odb
@@ -117,3 +114,14 @@ $(STAGES)/final/inputs.sha: $(STAGES)/route/$(DESIGN).odb $(FLOW_COMMON) FORCE
 
 $(STAGES)/final/$(DESIGN).gds: $(STAGES)/final/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The viewer needs a display, which a virtual frame buffer stands in for
+IMAGE_STAGE ?= place
+
+images: $(STAGES)/$(IMAGE_STAGE)/$(DESIGN).odb
+	IMAGE_STAGE=$(IMAGE_STAGE) xvfb-run -a openroad -gui -no_init flow/image.tcl \
+	  > $(STAGES)/$(IMAGE_STAGE)/image.log 2>&1

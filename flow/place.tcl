@@ -122,7 +122,3 @@ global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-
-set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 2000 $out_dir/$design.png

@@ -84,4 +84,8 @@ foreach lib $corner_libs(slow) {
   lappend liberty -liberty $lib
 }
 tee -o $out_dir/cells.rpt stat {*}$liberty
+
+# The mapper's buffers are removed at the floorplan, so logic is counted
+# without them
+tee -o $out_dir/logic_cells.rpt stat {*}$liberty t:* t:sg13g2_buf_* %d
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
