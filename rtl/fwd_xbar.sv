@@ -34,4 +34,88 @@ module fwd_xbar
   output logic [PORTS-1:0][DATA_W-1:0]  x_data
 );
 
+  // An egress port takes reads from one FIFO at a time and at most one read
+  // in two cycles, so at most one capture register addresses it in any
+  // cycle and an AND-OR select is enough.
+  logic [PORTS-1:0][PORTS-1:0] hit;
+
+  for (genvar d = 0; d < PORTS; d++) begin : g_egress
+
+    logic [PORTS-1:0]  source;
+    logic              any;
+    logic              sop;
+    logic              eop;
+    logic [BCNT_W-1:0] bcnt;
+    logic              err;
+    logic              short_end;
+    logic              abort;
+    logic [7:0]        new_id;
+    logic [7:0]        hop;
+    logic [DATA_W-1:0] data;
+
+    for (genvar i = 0; i < PORTS; i++) begin : g_source
+      assign source[i] = cap_valid[i] & cap_dest[i][d];
+    end
+
+    always_comb begin
+      any       = 1'b0;
+      sop       = 1'b0;
+      eop       = 1'b0;
+      bcnt      = '0;
+      err       = 1'b0;
+      short_end = 1'b0;
+      abort     = 1'b0;
+      new_id    = '0;
+      hop       = '0;
+      data      = '0;
+      for (int i = 0; i < PORTS; i++) begin
+        any       = any | source[i];
+        sop       = sop | (source[i] & cap_sop[i]);
+        eop       = eop | (source[i] & cap_eop[i]);
+        bcnt      = bcnt | ({BCNT_W{source[i]}} & cap_bcnt[i]);
+        err       = err | (source[i] & cap_err[i]);
+        short_end = short_end | (source[i] & cap_short[i]);
+        abort     = abort | (source[i] & cap_abort[i]);
+        new_id    = new_id | ({8{source[i]}} & cap_new_id[i]);
+        hop       = hop | ({8{source[i]}} & cap_hop[i]);
+        data      = data | ({DATA_W{source[i]}} & cap_data[i]);
+      end
+    end
+
+    assign hit[d] = source;
+
+    // Valid
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        x_valid[d] <= 1'b0;
+      end else begin
+        x_valid[d] <= any;
+      end
+    end
+
+    // Flit and side fields
+    always_ff @(posedge clk) begin
+      if (any) begin
+        x_sop[d]    <= sop;
+        x_eop[d]    <= eop;
+        x_bcnt[d]   <= bcnt;
+        x_err[d]    <= err;
+        x_short[d]  <= short_end;
+        x_abort[d]  <= abort;
+        x_new_id[d] <= new_id;
+        x_hop[d]    <= hop;
+        x_data[d]   <= data;
+      end
+    end
+
+  end
+
+  // Two sources for one egress port in one cycle would merge their flits
+  always @(posedge clk) begin
+    for (int d = 0; d < PORTS; d++) begin
+      assert ($countones(hit[d]) <= 1)
+        else $error("crossbar: two FIFOs address egress port %0d", d);
+    end
+  end
+
 endmodule
