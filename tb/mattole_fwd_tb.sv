@@ -65,6 +65,14 @@ module mattole_fwd_tb;
     bit [31:0]    entry;
   endclass
 
+  // Per-port queues are objects, and are changed only through a handle held
+  // in a local variable. Verilator applies push_back and pop_front on an
+  // element of an array of queues, or on a member reached through an indexed
+  // handle, to an unset temporary, and the entries are lost.
+  class Queue #(type T = int);
+    T items[$];
+  endclass
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
@@ -227,7 +235,7 @@ module mattole_fwd_tb;
   int          latency_worst   = 0;
 
   // Senders
-  wire_flit_t  send_queue     [PORTS][$];
+  Queue #(wire_flit_t) send_queue [PORTS];
   int          sender_credits [PORTS];
   longint      last_sent      [PORTS];
   bit [2:0]    enable_seen    = '0;
@@ -239,14 +247,14 @@ module mattole_fwd_tb;
   bit          receiver_stall [PORTS];
   int          offer_left     [PORTS];
   longint      receiver_start [PORTS];
-  longint      return_due     [PORTS][$];
+  Queue #(longint) return_due    [PORTS];
   int          switch_credits [PORTS];
   bit          out_prev_valid [PORTS];
   bit          rx_open        [PORTS];
   Packet       rx_packet      [PORTS];
-  longint      out_cycles     [PORTS][$];
-  int          delivered      [PORTS][$];
-  int          delivered_from [PORTS][$];
+  Queue #(longint) out_cycles    [PORTS];
+  Queue #(int)     delivered     [PORTS];
+  Queue #(int)     delivered_from[PORTS];
 
   // Reference model of the ingress ports
   bit [31:0]   table_mirror   [PORTS][256];
@@ -254,7 +262,7 @@ module mattole_fwd_tb;
   bit          in_open        [PORTS];
   bit          in_dropping    [PORTS];
   Packet       in_packet      [PORTS];
-  Packet       expected       [PORTS][PORTS][$];
+  Queue #(Packet) expected      [PORTS][PORTS];
   int unsigned model_rx       [PORTS];
   int unsigned model_drop     [PORTS];
   int unsigned model_flits    [PORTS];
@@ -281,6 +289,13 @@ module mattole_fwd_tb;
       model_flits[p]     = 0;
       model_err[p]       = 0;
       model_tx[p]        = 0;
+      send_queue[p]      = new();
+      return_due[p]      = new();
+      out_cycles[p]      = new();
+      delivered[p]       = new();
+      delivered_from[p]  = new();
+      for (int s = 0; s < PORTS; s++)
+        expected[p][s] = new();
       for (int n = 0; n < 256; n++) begin
         table_mirror[p][n] = '0;
         table_known[p][n]  = 1'b0;
@@ -428,12 +443,15 @@ module mattole_fwd_tb;
       result.err.push_back(k == result.bcnt.size() - 1 ? in_error : 1'b0);
     if (in_error)
       model_err[port]++;
-    for (int d = 0; d < PORTS; d++)
+    for (int d = 0; d < PORTS; d++) begin
+      Queue #(Packet) queue = expected[d][port];
       if (mask[d])
-        expected[d][port].push_back(result);
+        queue.items.push_back(result);
+    end
   endfunction
 
   function automatic void model_accept(int port, wire_flit_t flit);
+    Packet packet;
     if (flit.sop) begin
       if (in_open[port])
         model_close(port, 1'b1);
@@ -446,13 +464,14 @@ module mattole_fwd_tb;
       if (!table_known[port][flit.data[7:0]])
         fail($sformatf("bench used %s stream 0x%02x before writing its entry",
                        in_name(port), flit.data[7:0]));
-      in_packet[port]        = new();
-      in_packet[port].serial = flit.serial;
-      in_packet[port].source = port;
-      in_packet[port].timed  = flit.timed;
-      in_packet[port].entry  = table_mirror[port][flit.data[7:0]];
-      in_open[port]          = 1'b1;
-      model_add(in_packet[port], flit);
+      packet          = new();
+      packet.serial   = flit.serial;
+      packet.source   = port;
+      packet.timed    = flit.timed;
+      packet.entry    = table_mirror[port][flit.data[7:0]];
+      in_packet[port] = packet;
+      in_open[port]   = 1'b1;
+      model_add(packet, flit);
       if (flit.eop)
         model_close(port, 1'b0);
       return;
@@ -498,10 +517,13 @@ module mattole_fwd_tb;
   function automatic void score(int port, Packet got);
     string report;
     for (int s = 0; s < PORTS; s++) begin
-      if (expected[port][s].size() > 0 && difference(expected[port][s][0], got) == "") begin
-        Packet want = expected[port][s].pop_front();
-        delivered[port].push_back(want.serial);
-        delivered_from[port].push_back(s);
+      if (expected[port][s].items.size() > 0 && difference(expected[port][s].items[0], got) == "") begin
+        Queue #(Packet) queue   = expected[port][s];
+        Queue #(int)    serials = delivered[port];
+        Queue #(int)    sources = delivered_from[port];
+        Packet          want    = queue.items.pop_front();
+        serials.items.push_back(want.serial);
+        sources.items.push_back(s);
         model_tx[port]++;
         if (want.timed) begin
           for (int k = 0; k < want.stamp.size(); k++) begin
@@ -520,9 +542,9 @@ module mattole_fwd_tb;
     report = $sformatf("%s sent an unexpected packet of %0d flits, stream 0x%02x",
                        out_name(port), got.bcnt.size(), got.bytes.size() > 0 ? got.bytes[0] : 0);
     for (int s = 0; s < PORTS; s++)
-      if (expected[port][s].size() > 0)
+      if (expected[port][s].items.size() > 0)
         report = {report, $sformatf("; next from %s is packet %0d: %s", in_name(s),
-                  expected[port][s][0].serial, difference(expected[port][s][0], got))};
+                  expected[port][s].items[0].serial, difference(expected[port][s].items[0], got))};
     fail(report);
   endfunction
 
@@ -532,13 +554,13 @@ module mattole_fwd_tb;
 
   function automatic void reset_partners();
     for (int p = 0; p < PORTS; p++) begin
-      send_queue[p].delete();
+      send_queue[p]     = new();
       sender_credits[p] = 0;
       in_open[p]        = 1'b0;
       in_dropping[p]    = 1'b0;
       offer_left[p]     = receiver_offer[p];
       receiver_start[p] = -1;
-      return_due[p].delete();
+      return_due[p]     = new();
       switch_credits[p] = 0;
       out_prev_valid[p] = 1'b0;
       rx_open[p]        = 1'b0;
@@ -548,13 +570,15 @@ module mattole_fwd_tb;
       model_err[p]      = 0;
       model_tx[p]       = 0;
       for (int s = 0; s < PORTS; s++)
-        expected[p][s].delete();
+        expected[p][s] = new();
     end
     enable_seen = '0;
   endfunction
 
   // Senders and receivers drive their pins
-  wire_flit_t flit;
+  wire_flit_t           flit;
+  Queue #(wire_flit_t)  flits_waiting;
+  Queue #(longint)      credits_due;
 
   always @(negedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
@@ -568,9 +592,10 @@ module mattole_fwd_tb;
         continue;
 
       // Sender
-      if (send_queue[p].size() > 0 && sender_credits[p] > 0
-          && cycle - last_sent[p] >= send_queue[p][0].gap) begin
-        flit         = send_queue[p].pop_front();
+      flits_waiting = send_queue[p];
+      if (flits_waiting.items.size() > 0 && sender_credits[p] > 0
+          && cycle - last_sent[p] >= flits_waiting.items[0].gap) begin
+        flit         = flits_waiting.items.pop_front();
         rx_valid[p]  = 1'b1;
         rx_sop[p]    = flit.sop;
         rx_eop[p]    = flit.eop;
@@ -590,15 +615,20 @@ module mattole_fwd_tb;
       if (offer_left[p] > 0) begin
         tx_credit[p] = 1'b1;
         offer_left[p]--;
-      end else if (!receiver_stall[p] && return_due[p].size() > 0
-                   && return_due[p][0] <= cycle) begin
-        tx_credit[p] = 1'b1;
-        void'(return_due[p].pop_front());
+      end else begin
+        credits_due = return_due[p];
+        if (!receiver_stall[p] && credits_due.items.size() > 0 && credits_due.items[0] <= cycle) begin
+          tx_credit[p] = 1'b1;
+          void'(credits_due.items.pop_front());
+        end
       end
     end
   end
 
-  int reset_probes = 0;
+  int              reset_probes = 0;
+  Queue #(longint) credits_owed;
+  Queue #(longint) flit_times;
+  Packet           assembling;
 
   always @(posedge clk_probe) begin
     if (!rst_n) begin
@@ -646,31 +676,35 @@ module mattole_fwd_tb;
           assert (tx_bcnt[p] >= 1 && tx_bcnt[p] <= 16 && (tx_eop[p] || tx_bcnt[p] == 16))
             else $error("%s flit with bcnt %0d and eop %0d", out_name(p), tx_bcnt[p], tx_eop[p]);
           switch_credits[p]--;
-          return_due[p].push_back(cycle + receiver_delay[p]
-                                  + (receiver_jitter[p] > 0 ? random_range(0, receiver_jitter[p]) : 0));
-          out_cycles[p].push_back(cycle);
+          credits_owed = return_due[p];
+          credits_owed.items.push_back(cycle + receiver_delay[p]
+                                       + (receiver_jitter[p] > 0 ? random_range(0, receiver_jitter[p]) : 0));
+          flit_times = out_cycles[p];
+          flit_times.items.push_back(cycle);
 
           // Framing
           if (tx_sop[p]) begin
             assert (!rx_open[p])
               else $error("%s started a packet inside a packet", out_name(p));
-            rx_packet[p] = new();
+            assembling   = new();
+            rx_packet[p] = assembling;
             rx_open[p]   = 1'b1;
           end else begin
             assert (rx_open[p])
               else $error("%s sent a flit outside a packet", out_name(p));
           end
           if (rx_open[p]) begin
+            assembling = rx_packet[p];
             for (int b = 0; b < tx_bcnt[p] && b < 16; b++)
-              rx_packet[p].bytes.push_back(tx_data[p][8*b +: 8]);
-            rx_packet[p].bcnt.push_back(tx_bcnt[p]);
-            rx_packet[p].err.push_back(tx_err[p]);
-            rx_packet[p].stamp.push_back(cycle);
-            assert (rx_packet[p].bcnt.size() <= MAX_FLITS)
+              assembling.bytes.push_back(tx_data[p][8*b +: 8]);
+            assembling.bcnt.push_back(tx_bcnt[p]);
+            assembling.err.push_back(tx_err[p]);
+            assembling.stamp.push_back(cycle);
+            assert (assembling.bcnt.size() <= MAX_FLITS)
               else $error("%s packet longer than %0d flits", out_name(p), MAX_FLITS);
             if (tx_eop[p]) begin
               rx_open[p] = 1'b0;
-              score(p, rx_packet[p]);
+              score(p, assembling);
             end
           end
         end
@@ -759,8 +793,9 @@ module mattole_fwd_tb;
     endfunction
 
     function void queue_flits(int port, byte_queue_t bytes, int first, int last,
-                                        int gap, int err_flit, bit closed, int serial);
-      int total = flit_count(bytes.size());
+                              int gap, int err_flit, bit closed, int serial);
+      Queue #(wire_flit_t) queue = send_queue[port];
+      int                  total = flit_count(bytes.size());
       for (int k = first; k < last; k++) begin
         wire_flit_t flit;
         int         count = bytes.size() - 16 * k;
@@ -776,12 +811,12 @@ module mattole_fwd_tb;
         flit.gap    = gap;
         flit.serial = serial;
         flit.timed  = latency_watch;
-        send_queue[port].push_back(flit);
+        queue.items.push_back(flit);
       end
     endfunction
 
     function int send(int port, int id, int hop, int length, int gap = PORT_RATE,
-                                bit corrupt = 1'b0, int err_flit = -1);
+                      bit corrupt = 1'b0, int err_flit = -1);
       byte_queue_t bytes = make_bytes(id, hop, length, corrupt);
       int          serial = new_serial();
       queue_flits(port, bytes, 0, flit_count(length), gap, err_flit, 1'b1, serial);
@@ -797,6 +832,7 @@ module mattole_fwd_tb;
     endfunction
 
     function void send_stray(int port, int flits);
+      Queue #(wire_flit_t) queue = send_queue[port];
       for (int k = 0; k < flits; k++) begin
         wire_flit_t flit;
         flit.sop    = 1'b0;
@@ -807,7 +843,7 @@ module mattole_fwd_tb;
         flit.gap    = PORT_RATE;
         flit.serial = 0;
         flit.timed  = 1'b0;
-        send_queue[port].push_back(flit);
+        queue.items.push_back(flit);
       end
     endfunction
 
@@ -935,7 +971,9 @@ module mattole_fwd_tb;
       presetn = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
-      repeat (4) @(negedge pclk);
+
+      // An access in the first 8 pclk cycles may still be refused
+      repeat (8) @(negedge pclk);
     endtask
 
     // R12 no credit may come ahead of the enable bits
@@ -948,10 +986,10 @@ module mattole_fwd_tb;
 
     function bit quiet();
       for (int p = 0; p < PORTS; p++) begin
-        if (send_queue[p].size() > 0 || in_open[p] || rx_open[p])
+        if (send_queue[p].items.size() > 0 || in_open[p] || rx_open[p])
           return 1'b0;
         for (int s = 0; s < PORTS; s++)
-          if (expected[p][s].size() > 0)
+          if (expected[p][s].items.size() > 0)
             return 1'b0;
       end
       return 1'b1;
@@ -959,16 +997,16 @@ module mattole_fwd_tb;
 
     function void report_missing();
       for (int p = 0; p < PORTS; p++) begin
-        if (send_queue[p].size() > 0)
+        if (send_queue[p].items.size() > 0)
           $display("  %s still has %0d flits to send, %0d credits", in_name(p),
-                   send_queue[p].size(), sender_credits[p]);
+                   send_queue[p].items.size(), sender_credits[p]);
         if (rx_open[p])
           $display("  %s stopped inside a packet after %0d flits", out_name(p),
                    rx_packet[p].bcnt.size());
         for (int s = 0; s < PORTS; s++)
-          if (expected[p][s].size() > 0)
+          if (expected[p][s].items.size() > 0)
             $display("  %s misses %0d packets from %s, first %0d", out_name(p),
-                     expected[p][s].size(), in_name(s), expected[p][s][0].serial);
+                     expected[p][s].items.size(), in_name(s), expected[p][s].items[0].serial);
       end
     endfunction
 
@@ -1006,7 +1044,7 @@ module mattole_fwd_tb;
     endtask
 
     task wait_sent(int port);
-      while (send_queue[port].size() > 0)
+      while (send_queue[port].items.size() > 0)
         @(posedge clk_probe);
     endtask
 
@@ -1023,31 +1061,31 @@ module mattole_fwd_tb;
 
     function void clear_logs();
       for (int p = 0; p < PORTS; p++) begin
-        out_cycles[p].delete();
-        delivered[p].delete();
-        delivered_from[p].delete();
+        out_cycles[p]     = new();
+        delivered[p]      = new();
+        delivered_from[p] = new();
       end
     endfunction
 
     // Flits on an egress port in [start, start + span)
     function int flits_in_window(int port, longint start, longint span);
       int count = 0;
-      for (int n = 0; n < out_cycles[port].size(); n++)
-        if (out_cycles[port][n] >= start && out_cycles[port][n] < start + span)
+      for (int n = 0; n < out_cycles[port].items.size(); n++)
+        if (out_cycles[port].items[n] >= start && out_cycles[port].items[n] < start + span)
           count++;
       return count;
     endfunction
 
     function longint first_flit(int port);
-      return out_cycles[port].size() > 0 ? out_cycles[port][0] : -1;
+      return out_cycles[port].items.size() > 0 ? out_cycles[port].items[0] : -1;
     endfunction
 
     // Consecutive flits of an egress port exactly two cycles apart
     function void expect_no_gap(int port, string what);
-      for (int n = 1; n < out_cycles[port].size(); n++)
-        if (out_cycles[port][n] - out_cycles[port][n-1] != PORT_RATE) begin
+      for (int n = 1; n < out_cycles[port].items.size(); n++)
+        if (out_cycles[port].items[n] - out_cycles[port].items[n-1] != PORT_RATE) begin
           fail($sformatf("%s: %s idle for %0d cycles after flit %0d", what, out_name(port),
-                         out_cycles[port][n] - out_cycles[port][n-1] - 1, n - 1));
+                         out_cycles[port].items[n] - out_cycles[port].items[n-1] - 1, n - 1));
           return;
         end
     endfunction
@@ -1062,11 +1100,11 @@ module mattole_fwd_tb;
     endfunction
 
     function void expect_order(int port, int serials[$], string what);
-      if (!same_list(delivered[port], serials)) begin
+      if (!same_list(delivered[port].items, serials)) begin
         string got  = "";
         string want = "";
-        for (int n = 0; n < delivered[port].size(); n++)
-          got = {got, $sformatf(" %0d", delivered[port][n])};
+        for (int n = 0; n < delivered[port].items.size(); n++)
+          got = {got, $sformatf(" %0d", delivered[port].items[n])};
         foreach (serials[n])
           want = {want, $sformatf(" %0d", serials[n])};
         fail($sformatf("%s: %s order%s instead of%s", what, out_name(port), got, want));
@@ -1122,7 +1160,7 @@ module mattole_fwd_tb;
       while (cycle < start + window)
         @(posedge clk_probe);
       for (int p = 0; p < PORTS; p++) begin
-        if (send_queue[source[p]].size() == 0)
+        if (send_queue[source[p]].items.size() == 0)
           fail($sformatf("%s ran dry inside the window", in_name(source[p])));
         rate = flits_in_window(p, start, window) * 1000 / window;
         if (rate < lowest)
@@ -1149,7 +1187,7 @@ module mattole_fwd_tb;
         void'(send(UP, stream(3, 1), 30, 16 * flits - 3));
       for (int n = 0; n < 4 * packets; n++)
         void'(send(BYP, stream(2, 1), 31, 6 + n % 11));
-      while (out_cycles[LOC].size() < flits)
+      while (out_cycles[LOC].items.size() < flits)
         @(posedge clk_probe);
       start = cycle;
       span  = (packets - 3) * 2 * (flits + 1);
@@ -1212,9 +1250,9 @@ module mattole_fwd_tb;
       for (int d = 0; d < PORTS; d++) begin
         if (!mask[d])
           continue;
-        if (out_cycles[d].size() != packets * flits)
-          fail($sformatf("R1 %s delivered %0d flits", out_name(d), out_cycles[d].size()));
-        else if (!same_cycles(out_cycles[d], out_cycles[lowest]))
+        if (out_cycles[d].items.size() != packets * flits)
+          fail($sformatf("R1 %s delivered %0d flits", out_name(d), out_cycles[d].items.size()));
+        else if (!same_cycles(out_cycles[d].items, out_cycles[lowest].items))
           fail($sformatf("R1 %s flits not in step with the other destinations", out_name(d)));
         expect_no_gap(d, "R1 multicast stream");
       end
@@ -1238,7 +1276,7 @@ module mattole_fwd_tb;
       clear_logs();
       receiver_stall[LOC] = 1'b1;
       first = send(BYP, stream(2, 0), 5, 16 * 16);
-      while (out_cycles[LOC].size() < 16)
+      while (out_cycles[LOC].items.size() < 16)
         @(posedge clk_probe);
       a = send(UP, stream(3, 0), 5, 160);
       b = send(UP, stream(3, 0), 5, 90);
@@ -1266,7 +1304,7 @@ module mattole_fwd_tb;
       void'(send(UP, stream(3, 0), 5, 16 * 100 - 6));
       drain();
       for (int n = 1; n <= 30; n++)
-        if (out_cycles[DN][out_cycles[DN].size() - n] != out_cycles[LOC][out_cycles[LOC].size() - n]) begin
+        if (out_cycles[DN].items[out_cycles[DN].items.size() - n] != out_cycles[LOC].items[out_cycles[LOC].items.size() - n]) begin
           fail($sformatf("S6 flit %0d from the end left dn_tx and loc_tx apart", n));
           break;
         end
@@ -1433,7 +1471,7 @@ module mattole_fwd_tb;
       for (int n = 0; n < 60; n++)
         void'(send(UP, stream(2, 0), 6, 6 + n % 11, BURST));
       idle(400);
-      if (send_queue[UP].size() == 0)
+      if (send_queue[UP].items.size() == 0)
         fail("R4 every single-flit packet entered while loc_tx was stalled");
       receiver_stall[LOC] = 1'b0;
       drain();
@@ -1489,7 +1527,7 @@ module mattole_fwd_tb;
       bring_up();
 
       // Table writes and reads while lookups run
-      background_traffic(60);
+      background_traffic(250);
       for (int p = 0; p < PORTS; p++)
         for (int id = 8'h90; id < 8'h98; id++)
           table_write(p, id, random_word());
@@ -1528,8 +1566,8 @@ module mattole_fwd_tb;
       for (int n = 0; n < 10; n++)
         void'(send(LOC, stream(1, 0), 4, 16 * 2));
       idle(300);
-      if (send_queue[LOC].size() != 4 || sender_credits[LOC] != 0)
-        fail($sformatf("loc_rx disabled: %0d flits left, %0d credits", send_queue[LOC].size(),
+      if (send_queue[LOC].items.size() != 4 || sender_credits[LOC] != 0)
+        fail($sformatf("loc_rx disabled: %0d flits left, %0d credits", send_queue[LOC].items.size(),
                        sender_credits[LOC]));
       set_enable(3'b111);
       drain();
@@ -1580,8 +1618,8 @@ module mattole_fwd_tb;
       table_write(BYP, 8'hA0, 32'h1111_2222);
 
       // R7 core reset in mid-traffic
-      background_traffic(30);
-      idle(300);
+      background_traffic(100);
+      idle(150);
       old_entry = table_mirror[LOC][STREAM_BASE + 9];
       new_entry = ~old_entry;
 
@@ -1635,8 +1673,8 @@ module mattole_fwd_tb;
       check_counters();
 
       // Reset caught in the access phase: pslverr, and never performed later
-      background_traffic(30);
-      idle(200);
+      background_traffic(100);
+      idle(150);
       old_entry = table_mirror[UP][STREAM_BASE + 3];
       new_entry = old_entry ^ 32'hFF00_0000;
       fork
@@ -1697,8 +1735,8 @@ module mattole_fwd_tb;
         table_write(BYP, id, {8'(id), 24'hB0B0B0});
 
       // R8 reset during a read, then a read in the first cycle after
-      background_traffic(40);
-      idle(100);
+      background_traffic(150);
+      idle(50);
       apb_reset_pulse(2, 1'b0, entry_address(BYP, 8'hB0), '0);
       fork
         apb_transfer(1'b0, entry_address(BYP, 8'hB1), '0, data, error, abandoned);
