@@ -59,7 +59,6 @@ module mattole_fwd_tb;
     bit           err[$];
     longint       stamp[$];
     int           serial;
-    int           source;
     bit           timed;
     bit           err_any;
     bit [31:0]    entry;
@@ -84,7 +83,6 @@ module mattole_fwd_tb;
   logic   clk_probe   = 1'b0;
   logic   pclk_probe  = 1'b0;
   longint cycle       = 0;
-  longint pcycle      = 0;
 
   // Outputs are read 0.3 ns before the rising edge and inputs change on the
   // falling edge, so neither side races the switch's own flops.
@@ -114,7 +112,6 @@ module mattole_fwd_tb;
       #(1.0);
       pclk_probe = 1'b0;
       pclk       = 1'b1;
-      pcycle     = pcycle + 1;
     end
   end
 
@@ -235,39 +232,38 @@ module mattole_fwd_tb;
   int          latency_worst   = 0;
 
   // Senders
-  Queue #(wire_flit_t) send_queue [PORTS];
-  int          sender_credits [PORTS];
-  longint      last_sent      [PORTS];
-  bit [2:0]    enable_seen    = '0;
+  Queue #(wire_flit_t) send_queue      [PORTS];
+  int                  sender_credits  [PORTS];
+  longint              last_sent       [PORTS];
+  bit [2:0]            enable_seen     = '0;
 
   // Receivers
-  int          receiver_offer [PORTS];
-  int          receiver_delay [PORTS];
-  int          receiver_jitter[PORTS];
-  bit          receiver_stall [PORTS];
-  int          offer_left     [PORTS];
-  longint      receiver_start [PORTS];
-  Queue #(longint) return_due    [PORTS];
-  int          switch_credits [PORTS];
-  bit          out_prev_valid [PORTS];
-  bit          rx_open        [PORTS];
-  Packet       rx_packet      [PORTS];
-  Queue #(longint) out_cycles    [PORTS];
-  Queue #(int)     delivered     [PORTS];
-  Queue #(int)     delivered_from[PORTS];
+  int                  receiver_offer  [PORTS];
+  int                  receiver_delay  [PORTS];
+  int                  receiver_jitter [PORTS];
+  bit                  receiver_stall  [PORTS];
+  int                  offer_left      [PORTS];
+  longint              receiver_start  [PORTS];
+  Queue #(longint)     return_due      [PORTS];
+  int                  switch_credits  [PORTS];
+  bit                  out_prev_valid  [PORTS];
+  bit                  rx_open         [PORTS];
+  Packet               rx_packet       [PORTS];
+  Queue #(longint)     out_cycles      [PORTS];
+  Queue #(int)         delivered       [PORTS];
 
   // Reference model of the ingress ports
-  bit [31:0]   table_mirror   [PORTS][256];
-  bit          table_known    [PORTS][256];
-  bit          in_open        [PORTS];
-  bit          in_dropping    [PORTS];
-  Packet       in_packet      [PORTS];
-  Queue #(Packet) expected      [PORTS][PORTS];
-  int unsigned model_rx       [PORTS];
-  int unsigned model_drop     [PORTS];
-  int unsigned model_flits    [PORTS];
-  int unsigned model_err      [PORTS];
-  int unsigned model_tx       [PORTS];
+  bit [31:0]           table_mirror    [PORTS][256];
+  bit                  table_known     [PORTS][256];
+  bit                  in_open         [PORTS];
+  bit                  in_dropping     [PORTS];
+  Packet               in_packet       [PORTS];
+  Queue #(Packet)      expected        [PORTS][PORTS];
+  int unsigned         model_rx        [PORTS];
+  int unsigned         model_drop      [PORTS];
+  int unsigned         model_flits     [PORTS];
+  int unsigned         model_err       [PORTS];
+  int unsigned         model_tx        [PORTS];
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -293,7 +289,6 @@ module mattole_fwd_tb;
       return_due[p]      = new();
       out_cycles[p]      = new();
       delivered[p]       = new();
-      delivered_from[p]  = new();
       for (int s = 0; s < PORTS; s++)
         expected[p][s] = new();
       for (int n = 0; n < 256; n++) begin
@@ -406,13 +401,12 @@ module mattole_fwd_tb;
     end
     model_rx[port]++;
 
-    result         = new();
-    result.serial  = source.serial;
-    result.source  = port;
-    result.timed   = source.timed;
-    result.bytes   = source.bytes;
-    result.bcnt    = source.bcnt;
-    result.stamp   = source.stamp;
+    result          = new();
+    result.serial   = source.serial;
+    result.timed    = source.timed;
+    result.bytes    = source.bytes;
+    result.bcnt     = source.bcnt;
+    result.stamp    = source.stamp;
     result.bytes[0] = byte'(new_id);
     result.bytes[1] = byte'((hop < limit ? hop : limit) - 1);
 
@@ -466,7 +460,6 @@ module mattole_fwd_tb;
                        in_name(port), flit.data[7:0]));
       packet          = new();
       packet.serial   = flit.serial;
-      packet.source   = port;
       packet.timed    = flit.timed;
       packet.entry    = table_mirror[port][flit.data[7:0]];
       in_packet[port] = packet;
@@ -520,10 +513,8 @@ module mattole_fwd_tb;
       if (expected[port][s].items.size() > 0 && difference(expected[port][s].items[0], got) == "") begin
         Queue #(Packet) queue   = expected[port][s];
         Queue #(int)    serials = delivered[port];
-        Queue #(int)    sources = delivered_from[port];
         Packet          want    = queue.items.pop_front();
         serials.items.push_back(want.serial);
-        sources.items.push_back(s);
         model_tx[port]++;
         if (want.timed) begin
           for (int k = 0; k < want.stamp.size(); k++) begin
@@ -1043,11 +1034,6 @@ module mattole_fwd_tb;
       repeat (20) @(posedge clk_probe);
     endtask
 
-    task wait_sent(int port);
-      while (send_queue[port].items.size() > 0)
-        @(posedge clk_probe);
-    endtask
-
     task check_counters();
       for (int p = 0; p < PORTS; p++) begin
         apb_expect(RX_PACKETS + 4 * p, model_rx[p], {"RX_PACKETS ", in_name(p)});
@@ -1061,9 +1047,8 @@ module mattole_fwd_tb;
 
     function void clear_logs();
       for (int p = 0; p < PORTS; p++) begin
-        out_cycles[p]     = new();
-        delivered[p]      = new();
-        delivered_from[p] = new();
+        out_cycles[p] = new();
+        delivered[p]  = new();
       end
     endfunction
 
