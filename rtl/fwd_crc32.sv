@@ -2,112 +2,53 @@
 // fwd_crc32.sv    CRC-32 rewind and 16-byte step
 // ----------------------------------------------------------------------------
 
-module fwd_crc32 (
+module fwd_crc32
+  import fwd_pkg::*;
+(
   input  logic [31:0]  state_in,
   input  logic [3:0]   rewind_bytes,
   input  logic [127:0] data_in,
   output logic [31:0]  state_out
 );
 
-  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+  localparam crc_state_matrix_t BACK_1   = crc_zero_matrix(-1);
+  localparam crc_state_matrix_t BACK_2   = crc_zero_matrix(-2);
+  localparam crc_state_matrix_t BACK_3   = crc_zero_matrix(-3);
+  localparam crc_state_matrix_t AHEAD_4  = crc_zero_matrix(4);
+  localparam crc_state_matrix_t AHEAD_8  = crc_zero_matrix(8);
+  localparam crc_state_matrix_t AHEAD_12 = crc_zero_matrix(12);
+  localparam crc_state_matrix_t AHEAD_16 = crc_zero_matrix(16);
+  localparam crc_data_matrix_t  DATA     = crc_data_matrix();
 
-  typedef logic [31:0][159:0] step_matrix_t;
-  typedef logic [31:0][31:0]  rewind_matrix_t;
+  logic [1:0]  fine_select;
+  logic [1:0]  coarse_select;
+  logic [31:0] rewound;
+  logic [31:0] advanced;
 
-  // --------------------------------------------------------------------------
-  // Matrices built at elaboration
-  // --------------------------------------------------------------------------
+  assign fine_select   = rewind_bytes[1:0];
+  assign coarse_select = rewind_bytes[3:2];
 
-  // Rows select the inputs {data_in, state} that are XORed into each output
-  function automatic step_matrix_t build_step();
-    step_matrix_t matrix;
-    logic [159:0] source;
-    logic [31:0]  state;
-    logic         feedback;
-    matrix = '0;
-    for (int column = 0; column < 160; column++) begin
-      source = '0;
-      source[column] = 1'b1;
-      state = source[31:0];
-      for (int bit_index = 0; bit_index < 128; bit_index++) begin
-        feedback = state[0] ^ source[32 + bit_index];
-        state = state >> 1;
-        if (feedback) begin
-          state = state ^ POLYNOMIAL;
-        end
-      end
-      for (int row = 0; row < 32; row++) begin
-        matrix[row][column] = state[row];
-      end
-    end
-    return matrix;
-  endfunction
-
-  // Bit 31 after a zero-bit shift is the bit that left at bit 0, which
-  // makes the shift invertible.
-  function automatic rewind_matrix_t build_rewind(input int zero_bytes);
-    rewind_matrix_t matrix;
-    logic [31:0]    state;
-    logic           feedback;
-    matrix = '0;
-    for (int column = 0; column < 32; column++) begin
-      state = '0;
-      state[column] = 1'b1;
-      for (int bit_index = 0; bit_index < 8 * zero_bytes; bit_index++) begin
-        feedback = state[31];
-        if (feedback) begin
-          state = state ^ POLYNOMIAL;
-        end
-        state = {state[30:0], feedback};
-      end
-      for (int row = 0; row < 32; row++) begin
-        matrix[row][column] = state[row];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [31:0] apply_rewind(input rewind_matrix_t matrix,
-                                               input logic [31:0]   state);
-    logic [31:0] result;
-    for (int row = 0; row < 32; row++) begin
-      result[row] = ^(matrix[row] & state);
-    end
-    return result;
-  endfunction
-
-  localparam step_matrix_t   STEP     = build_step();
-  localparam rewind_matrix_t REWIND_1 = build_rewind(1);
-  localparam rewind_matrix_t REWIND_2 = build_rewind(2);
-  localparam rewind_matrix_t REWIND_4 = build_rewind(4);
-  localparam rewind_matrix_t REWIND_8 = build_rewind(8);
-
-  // --------------------------------------------------------------------------
-  // Rewind stages
-  // --------------------------------------------------------------------------
-
-  logic [31:0] rewound_1;
-  logic [31:0] rewound_2;
-  logic [31:0] rewound_4;
-  logic [31:0] rewound_8;
-
-  assign rewound_1 = rewind_bytes[0] ? apply_rewind(REWIND_1, state_in)  : state_in;
-  assign rewound_2 = rewind_bytes[1] ? apply_rewind(REWIND_2, rewound_1) : rewound_1;
-  assign rewound_4 = rewind_bytes[2] ? apply_rewind(REWIND_4, rewound_2) : rewound_2;
-  assign rewound_8 = rewind_bytes[3] ? apply_rewind(REWIND_8, rewound_4) : rewound_4;
-
-  // --------------------------------------------------------------------------
-  // 16-byte step
-  // --------------------------------------------------------------------------
-
-  logic [159:0] step_source;
-
-  assign step_source = {data_in, rewound_8};
-
+  // Fine rewind
   always_comb begin
-    for (int row = 0; row < 32; row++) begin
-      state_out[row] = ^(STEP[row] & step_source);
-    end
+    case (fine_select)
+      2'd1:    rewound = crc_apply_state(BACK_1, state_in);
+      2'd2:    rewound = crc_apply_state(BACK_2, state_in);
+      2'd3:    rewound = crc_apply_state(BACK_3, state_in);
+      default: rewound = state_in;
+    endcase
   end
+
+  // Stepping back 4n bytes and then ahead 16 equals stepping ahead 16 - 4n,
+  // so the coarse rewind and the state half of the step share one matrix.
+  always_comb begin
+    case (coarse_select)
+      2'd1:    advanced = crc_apply_state(AHEAD_12, rewound);
+      2'd2:    advanced = crc_apply_state(AHEAD_8, rewound);
+      2'd3:    advanced = crc_apply_state(AHEAD_4, rewound);
+      default: advanced = crc_apply_state(AHEAD_16, rewound);
+    endcase
+  end
+
+  assign state_out = advanced ^ crc_apply_data(DATA, data_in);
 
 endmodule

@@ -31,48 +31,10 @@ module fwd_rewriter
   localparam int          CRC_BYTES  = 4;
   localparam int          CRC_PLACES = BYTES - CRC_BYTES + 1;
   localparam logic [31:0] CRC_SEED   = 32'hFFFF_FFFF;
-  localparam logic [31:0] CRC_POLY   = 32'hEDB8_8320;
 
-  // Row i sits at bits 32*i +: 32. A flat vector is used because Icarus
-  // cannot index a two-dimensional packed constant with a variable.
-  typedef logic [32*32-1:0] crc_matrix_t;
-
-  // --------------------------------------------------------------------------
-  // Rewind matrices
-  // --------------------------------------------------------------------------
-
-  // Inverse zero-byte step, column by column
-  function automatic crc_matrix_t rewind_matrix(input int zero_bytes);
-    crc_matrix_t matrix;
-    logic [31:0] column;
-    logic        feedback;
-    matrix = '0;
-    for (int j = 0; j < 32; j++) begin
-      column = 32'd1 << j;
-      for (int n = 0; n < 8 * zero_bytes; n++) begin
-        feedback = column[31];
-        if (feedback) begin
-          column = column ^ CRC_POLY;
-        end
-        column = {column[30:0], feedback};
-      end
-      for (int i = 0; i < 32; i++) begin
-        matrix[32*i + j] = column[i];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [31:0] multiply(input crc_matrix_t matrix, input logic [31:0] state);
-    logic [31:0] result;
-    for (int i = 0; i < 32; i++) begin
-      result[i] = ^(matrix[32*i +: 32] & state);
-    end
-    return result;
-  endfunction
-
-  localparam crc_matrix_t REWIND_4 = rewind_matrix(4);
-  localparam crc_matrix_t REWIND_8 = rewind_matrix(8);
+  localparam crc_state_matrix_t BACK_4  = crc_zero_matrix(-4);
+  localparam crc_state_matrix_t BACK_8  = crc_zero_matrix(-8);
+  localparam crc_state_matrix_t BACK_12 = crc_zero_matrix(-12);
 
   // --------------------------------------------------------------------------
   // Stage 1: header rewrite and coarse rewind
@@ -85,8 +47,8 @@ module fwd_rewriter
   logic [DATA_W-1:0] rewritten;
   logic [31:0]       crc_state;
   logic [31:0]       crc_start;
-  logic [31:0]       rewound_4;
-  logic [31:0]       rewound_8;
+  logic [1:0]        coarse_select;
+  logic [31:0]       rewound;
 
   logic              mid_valid;
   logic              mid_sop;
@@ -119,9 +81,17 @@ module fwd_rewriter
   // state is rewound here by the 4-byte multiples of the pad and fwd_crc32
   // rewinds the last 0 to 3 bytes. Flits of one egress come at least two
   // cycles apart, so crc_state is final before the next flit reaches here.
-  assign crc_start = first ? CRC_SEED : crc_state;
-  assign rewound_4 = rewind_bytes[2] ? multiply(REWIND_4, crc_start) : crc_start;
-  assign rewound_8 = rewind_bytes[3] ? multiply(REWIND_8, rewound_4) : rewound_4;
+  assign crc_start     = first ? CRC_SEED : crc_state;
+  assign coarse_select = rewind_bytes[3:2];
+
+  always_comb begin
+    case (coarse_select)
+      2'd1:    rewound = crc_apply_state(BACK_4, crc_start);
+      2'd2:    rewound = crc_apply_state(BACK_8, crc_start);
+      2'd3:    rewound = crc_apply_state(BACK_12, crc_start);
+      default: rewound = crc_start;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,7 +109,7 @@ module fwd_rewriter
     mid_regenerate <= regenerate;
     mid_abort      <= in_abort;
     mid_rewind     <= rewind_bytes;
-    mid_state      <= rewound_8;
+    mid_state      <= rewound;
     mid_data       <= rewritten;
   end
 
