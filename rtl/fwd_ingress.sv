@@ -50,33 +50,23 @@ module fwd_ingress
   output logic              stat_err_packet
 );
 
-  localparam logic [31:0] POLYNOMIAL       = 32'hEDB88320;
   localparam logic [31:0] CHECK_RESIDUE    = 32'hDEBB20E3;
   localparam int          MIN_PACKET_BYTES = 6;
   localparam int          CRC_BYTES        = 4;
 
   // The end flit is checked with its bytes past bcnt zeroed, so the expected
-  // register is the residue carried on over that many zero bytes. Index 0
-  // stands for a full end flit (bcnt 16).
-  function automatic logic [15:0][31:0] build_residues();
-    logic [15:0][31:0] table_out;
-    logic [31:0]       state;
-    logic              feedback;
+  // register is the residue carried on over that many zero bytes. Entry 0
+  // stands for a full end flit (bcnt 16). The table is flat because Icarus
+  // cannot hold a two-dimensional packed constant.
+  function automatic logic [16*32-1:0] build_residues();
+    logic [16*32-1:0] table_out;
     for (int bcnt = 0; bcnt < 16; bcnt++) begin
-      state = CHECK_RESIDUE;
-      for (int bit_index = 0; bit_index < 8 * ((16 - bcnt) % 16); bit_index++) begin
-        feedback = state[0];
-        state = state >> 1;
-        if (feedback) begin
-          state = state ^ POLYNOMIAL;
-        end
-      end
-      table_out[bcnt] = state;
+      table_out[32*bcnt +: 32] = crc_zero_bytes(CHECK_RESIDUE, (16 - bcnt) % 16);
     end
     return table_out;
   endfunction
 
-  localparam logic [15:0][31:0] RESIDUE = build_residues();
+  localparam logic [16*32-1:0] RESIDUE = build_residues();
 
   // --------------------------------------------------------------------------
   // Pin decode and lookup request
@@ -210,7 +200,7 @@ module fwd_ingress
   always_comb begin
     crc_expected = '0;
     for (int k = 0; k < 16; k++) begin
-      crc_expected |= RESIDUE[k] & {32{in_bcnt[3:0] == 4'(k)}};
+      crc_expected |= RESIDUE[32*k +: 32] & {32{in_bcnt[3:0] == 4'(k)}};
     end
   end
 
