@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# route.tcl    Global and detailed routing, antennas, fill
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage cts
+set out_dir $build_dir/route
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal2 gives up most of its capacity to pin access; a crowded Metal2
+# doubled the detailed routing time here.
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose -setup_margin 0.02
+repair_timing -hold -verbose -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas and fill
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Fill before detailed routing leaves no spacing fault against the wires
+filler_placement $fill_cells
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# Detailed routing can move a long net to a higher layer and break an
+# antenna rule again. Fill makes way for each round of diodes.
+set round 0
+while {[check_antennas] && $round < 3} {
+  remove_fillers
+  repair_antennas -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  incr round
+}
+
+check_antennas -report_file $out_dir/antenna.rpt
+report_design_area
+write_stage route
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it runs after the write
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 \
+  -fields {fanout cap slew} > $out_dir/setup_paths.rpt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 \
+  -fields {fanout cap slew} > $out_dir/hold_paths.rpt
