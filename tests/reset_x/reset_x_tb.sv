@@ -122,7 +122,7 @@ module reset_x_tb;
       if (^{rx_credit, tx_valid, tx_sop, tx_eop, tx_err, pready, pslverr, scan_out} === 1'bx) begin
         faults = faults + 1;
         if (faults <= 5)
-          $display("unknown control output at %0t ns: credit %b valid %b sop %b eop %b err %b pready %b pslverr %b scan_out %b",
+          $display("unknown control output at %0d ns: credit %b valid %b sop %b eop %b err %b pready %b pslverr %b scan_out %b",
                    $time, rx_credit, tx_valid, tx_sop, tx_eop, tx_err, pready, pslverr, scan_out);
       end
     end

@@ -32,5 +32,6 @@ if [ $status -ne 0 ]; then
 fi
 
 vvp -n "$out/reset_x.vvp" > "$out/run.log" 2>&1
-cat "$out/run.log"
+grep -E "^(unknown|APB|RESET_X)" "$out/run.log"
+echo "$(grep -c "^ERROR:" "$out/run.log") assertion messages from the design, see $out/run.log"
 grep -q "^RESET_X PASS" "$out/run.log"
