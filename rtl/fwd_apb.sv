@@ -46,6 +46,7 @@ module fwd_apb
   logic [1:0]       settle_count;
   logic             settled;
   logic             busy;
+  logic             responded;
   logic             pending;
   logic             refuse;
   logic             start;
@@ -116,7 +117,9 @@ module fwd_apb
   // because clk is the faster clock.
   assign settled = &settle_count;
 
-  assign pending = psel & penable & ~pready & ~busy & settled;
+  // A response stays marked until the master leaves the access phase, so the
+  // edge that completes one access can never start another.
+  assign pending = psel & penable & ~responded & ~busy & settled;
   assign refuse  = pending & ~core_ready;
   assign start   = pending & core_ready & ~acknowledge_seen;
   assign finish  = busy & core_ready & acknowledge_seen;
@@ -125,6 +128,7 @@ module fwd_apb
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       settle_count <= '0;
+      responded    <= 1'b0;
       busy         <= 1'b0;
       pready       <= 1'b0;
       pslverr      <= 1'b0;
@@ -132,8 +136,9 @@ module fwd_apb
       if (!settled) begin
         settle_count <= settle_count + 2'd1;
       end
-      busy   <= start | (busy & ~finish & ~abandon);
-      pready <= refuse | finish | abandon;
+      responded  <= refuse | finish | abandon | (responded & psel & penable);
+      busy       <= start | (busy & ~finish & ~abandon);
+      pready     <= refuse | finish | abandon;
       if (finish) begin
         pslverr <= core_error;
       end else begin
