@@ -37,7 +37,6 @@ module fwd_xbar
   // An egress port takes reads from one FIFO at a time and at most one read
   // in two cycles, so at most one capture register addresses it in any
   // cycle and an AND-OR select is enough.
-  logic [PORTS-1:0][PORTS-1:0] hit;
 
   for (genvar d = 0; d < PORTS; d++) begin : g_egress
 
@@ -82,7 +81,13 @@ module fwd_xbar
       end
     end
 
-    assign hit[d] = source;
+    // Two sources for one egress port in one cycle would merge their flits
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert ($countones(source) <= 1)
+          else $error("crossbar: two FIFOs address egress port %0d", d);
+      end
+    end
 
     // Valid
     always_ff @(posedge clk or negedge rst_n) begin
@@ -108,14 +113,6 @@ module fwd_xbar
       end
     end
 
-  end
-
-  // Two sources for one egress port in one cycle would merge their flits
-  always @(posedge clk) begin
-    for (int d = 0; d < PORTS; d++) begin
-      assert ($countones(hit[d]) <= 1)
-        else $error("crossbar: two FIFOs address egress port %0d", d);
-    end
   end
 
 endmodule
