@@ -5,7 +5,7 @@
 module mattole_fwd
   import fwd_pkg::*;
 #(
-  parameter int EGRESS_DEPTH = 4
+  parameter int EGRESS_DEPTH = 2
 ) (
   // Core clock and reset
   input  logic         clk,
