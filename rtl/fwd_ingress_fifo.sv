@@ -71,7 +71,6 @@ module fwd_ingress_fifo
   // Descriptors
   // --------------------------------------------------------------------------
 
-  logic [DESC_COUNT-1:0][POS_W-1:0]   desc_start;
   logic [DESC_COUNT-1:0][COUNT_W-1:0] desc_count;
   logic [DESC_COUNT-1:0]              desc_closed;
   logic [DESC_COUNT-1:0]              desc_abort;
@@ -90,6 +89,8 @@ module fwd_ingress_fifo
   logic [DESC_W-1:0]  desc_fill;
   logic [DESC_W-1:0]  head;
   logic [DESC_W:0]    desc_used;
+  logic [POS_W-1:0]   head_start;
+  logic [COUNT_W-1:0] head_count;
   logic               advance;
 
   assign desc_open = desc_tail - 1'b1;
@@ -126,9 +127,6 @@ module fwd_ingress_fifo
     end
 
     always_ff @(posedge clk) begin
-      if (allocate) begin
-        desc_start[n] <= write_pos;
-      end
       if ((allocate | append) & wr_eop) begin
         desc_bcnt[n]  <= wr_bcnt;
         desc_err[n]   <= wr_err;
@@ -159,13 +157,15 @@ module fwd_ingress_fifo
 
   end
 
-  // Queue pointers
+  // Queue pointers. Packets are stored back to back, so the head packet
+  // starts where the one before it ended and no start entry is kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_tail <= '0;
-      desc_fill <= '0;
-      head      <= '0;
-      desc_used <= '0;
+      desc_tail  <= '0;
+      desc_fill  <= '0;
+      head       <= '0;
+      head_start <= '0;
+      desc_used  <= '0;
     end else begin
       if (wr_valid & wr_sop) begin
         desc_tail <= desc_tail + 1'b1;
@@ -174,7 +174,8 @@ module fwd_ingress_fifo
         desc_fill <= desc_fill + 1'b1;
       end
       if (advance) begin
-        head <= head + 1'b1;
+        head       <= head + 1'b1;
+        head_start <= head_start + POS_W'(head_count);
       end
       desc_used <= desc_used + (DESC_W + 1)'(wr_valid & wr_sop) - (DESC_W + 1)'(advance);
     end
@@ -185,8 +186,6 @@ module fwd_ingress_fifo
   // --------------------------------------------------------------------------
 
   logic               head_valid;
-  logic [POS_W-1:0]   head_start;
-  logic [COUNT_W-1:0] head_count;
   logic               head_closed;
   logic               head_abort;
   logic               head_err;
@@ -201,7 +200,6 @@ module fwd_ingress_fifo
   logic               head_live;
 
   assign head_valid  = (desc_used != '0);
-  assign head_start  = desc_start[head];
   assign head_count  = desc_count[head];
   assign head_closed = desc_closed[head];
   assign head_abort  = desc_abort[head];
@@ -233,42 +231,40 @@ module fwd_ingress_fifo
   logic [PORTS-1:0] at_token;
   logic [PORTS-1:0] at_end;
   logic [PORTS-1:0] candidate;
-  logic [PORTS-1:0] serve;
+  logic [PORTS-1:0] chosen;
   logic [PORTS-1:0] finish;
-  logic [PORTS-1:0] done_next;
+  logic             go;
   logic             issue;
-  logic             issue_real;
   logic             issue_token;
   logic             issue_end;
   logic             issue_sop;
   logic [POS_W-1:0] issue_position;
+  logic             all_done;
 
   for (genvar d = 0; d < PORTS; d++) begin : g_reader
-    assign active[d]   = head_live & head_mask[d] & ~done[d];
-    assign has_flit[d] = offset[d] < head_count;
-    assign at_token[d] = head_closed & head_abort & (offset[d] == head_count);
-    assign at_end[d]   = head_closed & ~head_abort & (offset[d] == head_count - 1'b1);
-    assign req[d]      = active[d];
+    assign active[d]    = head_live & head_mask[d] & ~done[d];
+    assign has_flit[d]  = offset[d] < head_count;
+    assign at_token[d]  = head_closed & head_abort & (offset[d] == head_count);
+    assign at_end[d]    = head_closed & ~head_abort & (offset[d] == head_count - 1'b1);
+    assign req[d]       = active[d];
     assign candidate[d] = active[d] & grant[d] & space_ok[d] & (has_flit[d] | at_token[d]);
   end
 
   assign req_prio = head_prio;
 
-  // Furthest behind first: a candidate is served unless another candidate
+  // Furthest behind first: a candidate is chosen unless another candidate
   // stands at a smaller offset, and every candidate at that offset shares
   // the read.
   always_comb begin
     for (int d = 0; d < PORTS; d++) begin
-      serve[d] = candidate[d] & ~rx_valid;
+      chosen[d] = candidate[d];
       for (int e = 0; e < PORTS; e++) begin
         if (e != d) begin
-          serve[d] = serve[d] & ~(candidate[e] & (offset[e] < offset[d]));
+          chosen[d] = chosen[d] & ~(candidate[e] & (offset[e] < offset[d]));
         end
       end
     end
   end
-
-  assign issue = |serve;
 
   always_comb begin
     issue_token    = 1'b0;
@@ -276,21 +272,24 @@ module fwd_ingress_fifo
     issue_sop      = 1'b0;
     issue_position = '0;
     for (int d = 0; d < PORTS; d++) begin
-      issue_token    = issue_token | (serve[d] & at_token[d]);
-      issue_end      = issue_end | (serve[d] & at_end[d]);
-      issue_sop      = issue_sop | (serve[d] & (offset[d] == '0));
-      issue_position = issue_position | ({POS_W{serve[d]}} & position[d]);
+      issue_token    = issue_token | (chosen[d] & at_token[d]);
+      issue_end      = issue_end | (chosen[d] & at_end[d]);
+      issue_sop      = issue_sop | (chosen[d] & (offset[d] == '0));
+      issue_position = issue_position | ({POS_W{chosen[d]}} & position[d]);
     end
   end
 
-  assign issue_real = issue & ~issue_token;
-  assign finish     = serve & {PORTS{issue_token | issue_end}};
-  assign done_next  = done | finish;
+  // A flit on the pins takes the macro at the next edge. Its valid pin
+  // arrives late, so it only enables the updates of a read chosen without it.
+  assign go     = ~rx_valid;
+  assign issue  = go & (|chosen);
+  assign finish = chosen & {PORTS{issue_token | issue_end}};
 
   // The head moves on when every destination has finished, or once a
   // dropped packet is complete.
-  assign advance = head_valid & head_filled &
-                   (head_drop ? head_closed : ((head_mask & ~done_next) == '0));
+  assign all_done = ((head_mask & ~done) == '0) |
+                    (go & ((head_mask & ~done & ~finish) == '0));
+  assign advance  = head_valid & head_filled & (head_drop ? head_closed : all_done);
 
   for (genvar d = 0; d < PORTS; d++) begin : g_pointer
     always_ff @(posedge clk or negedge rst_n) begin
@@ -302,12 +301,12 @@ module fwd_ingress_fifo
         offset[d]   <= '0;
         position[d] <= head_start + POS_W'(head_count);
         done[d]     <= 1'b0;
-      end else begin
-        if (serve[d] & ~issue_token) begin
+      end else if (go) begin
+        if (chosen[d] & ~issue_token) begin
           offset[d]   <= offset[d] + 1'b1;
           position[d] <= position[d] + 1'b1;
         end
-        done[d] <= done_next[d];
+        done[d] <= done[d] | finish[d];
       end
     end
   end
@@ -335,17 +334,19 @@ module fwd_ingress_fifo
       read_issue   <= '0;
       release_lock <= '0;
     end else begin
-      read_valid   <= issue_real;
+      read_valid   <= issue & ~issue_token;
       read_token   <= issue & issue_token;
-      read_issue   <= serve;
-      release_lock <= finish;
+      read_issue   <= chosen & {PORTS{go}};
+      release_lock <= finish & {PORTS{go}};
     end
   end
 
+  // Loaded whenever a read is chosen; they only count with read_valid or
+  // read_token.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (|chosen) begin
       read_address <= issue_position[PTR_W-1:0];
-      read_dest    <= serve;
+      read_dest    <= chosen;
       read_sop     <= issue_sop & ~issue_token;
       read_eop     <= issue_end | issue_token;
       read_bcnt    <= issue_end ? head_bcnt : (issue_token ? BCNT_W'(4) : BCNT_W'(16));
