@@ -738,6 +738,58 @@ module mattole_fwd_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Pin drivers
+  // --------------------------------------------------------------------------
+
+  // APB and reset pins are written from module scope only. Logic behind a
+  // module variable that a class method writes is not always evaluated
+  // again in the simulator in use (Verilator 5.046).
+  task automatic apb_cycle(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit abandoned);
+    int waited = 0;
+    int limit  = address < 12'hC00 ? 64 : 32;
+    rdata     = '0;
+    error     = 1'b0;
+    abandoned = 1'b0;
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = wdata;
+    @(negedge pclk);
+    penable = psel;
+    forever begin
+      @(posedge pclk_probe);
+      waited++;
+      if (!presetn || !psel) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (pready === 1'b1) begin
+        rdata = prdata;
+        error = pslverr;
+        break;
+      end
+      if (waited > limit) begin
+        fail($sformatf("APB access to 0x%03x took more than %0d pclk cycles", address, limit));
+        break;
+      end
+    end
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic drive_core_reset(input bit level);
+    rst_n = level;
+  endtask
+
+  task automatic drive_apb_reset(input bit level);
+    presetn = level;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Stimulus and runs
   // --------------------------------------------------------------------------
 
@@ -843,39 +895,7 @@ module mattole_fwd_tb;
     // --------------------------------------------------------------------------
     task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                 output bit [31:0] rdata, output bit error, output bit abandoned);
-      int waited = 0;
-      int limit  = address < 12'hC00 ? 64 : 32;
-      rdata     = '0;
-      error     = 1'b0;
-      abandoned = 1'b0;
-      @(negedge pclk);
-      psel    = 1'b1;
-      penable = 1'b0;
-      pwrite  = write;
-      paddr   = address;
-      pwdata  = wdata;
-      @(negedge pclk);
-      penable = psel;
-      forever begin
-        @(posedge pclk_probe);
-        waited++;
-        if (!presetn || !psel) begin
-          abandoned = 1'b1;
-          break;
-        end
-        if (pready === 1'b1) begin
-          rdata = prdata;
-          error = pslverr;
-          break;
-        end
-        if (waited > limit) begin
-          fail($sformatf("APB access to 0x%03x took more than %0d pclk cycles", address, limit));
-          break;
-        end
-      end
-      @(negedge pclk);
-      psel    = 1'b0;
-      penable = 1'b0;
+      apb_cycle(write, address, wdata, rdata, error, abandoned);
     endtask
 
     task apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
@@ -955,13 +975,13 @@ module mattole_fwd_tb;
 
     task release_resets();
       repeat (3) @(negedge clk);
-      rst_n   = 1'b0;
-      presetn = 1'b0;
+      drive_core_reset(1'b0);
+      drive_apb_reset(1'b0);
       repeat (12) @(negedge clk);
       @(negedge pclk);
-      presetn = 1'b1;
+      drive_apb_reset(1'b1);
       @(negedge clk);
-      rst_n = 1'b1;
+      drive_core_reset(1'b1);
 
       // An access in the first 8 pclk cycles may still be refused
       repeat (8) @(negedge pclk);
@@ -1154,14 +1174,14 @@ module mattole_fwd_tb;
       $display("FIGURE flits_per_kcycle %0d", lowest);
       drain(40000);
 
-      // Multicast stream whose destinations start apart
+      // S6 multicast stream whose destinations start apart
       multicast_apart(160, 6);
       check_counters();
     endtask
 
-    // Long multicast packets to dn and loc, while single-flit packets from
-    // byp_rx take loc_tx just as each one starts. loc_tx carries both streams
-    // and must stay busy; dn_tx loses one flit slot per long packet.
+    // Long multicast packets go to dn_tx and loc_tx while single-flit packets
+    // from byp_rx take loc_tx as each one starts. loc_tx carries both streams
+    // and must stay busy, and dn_tx may lose one flit slot per long packet.
     task multicast_apart(int flits, int packets);
       longint start;
       int     span;
@@ -1613,7 +1633,7 @@ module mattole_fwd_tb;
         apb_transfer(1'b1, entry_address(LOC, STREAM_BASE + 9), new_entry, data, error, abandoned);
         begin
           @(negedge pclk);
-          rst_n = 1'b0;
+          drive_core_reset(1'b0);
         end
       join
       if (!error)
@@ -1631,7 +1651,7 @@ module mattole_fwd_tb;
         apb_transfer(1'b1, entry_address(BYP, 8'hA0), 32'h5A5A_0F0F, data, error, abandoned);
         begin
           @(negedge pclk);
-          rst_n = 1'b1;
+          drive_core_reset(1'b1);
         end
       join
       repeat (8) @(negedge pclk);
@@ -1667,13 +1687,13 @@ module mattole_fwd_tb;
         begin
           @(negedge pclk);
           @(negedge pclk);
-          rst_n = 1'b0;
+          drive_core_reset(1'b0);
         end
       join
       if (!error)
         fail("R8 table write caught by the core reset ended without pslverr");
       repeat (4) @(negedge pclk);
-      rst_n = 1'b1;
+      drive_core_reset(1'b1);
       repeat (8) @(negedge pclk);
       apb_read(entry_address(UP, STREAM_BASE + 3), data);
       if (data != old_entry && data != new_entry)
@@ -1701,7 +1721,7 @@ module mattole_fwd_tb;
         apb_transfer(write, address, wdata, data, error, abandoned);
         begin
           repeat (delay) @(negedge pclk);
-          presetn = 1'b0;
+          drive_apb_reset(1'b0);
         end
       join
       if (!abandoned)
@@ -1727,7 +1747,7 @@ module mattole_fwd_tb;
         apb_transfer(1'b0, entry_address(BYP, 8'hB1), '0, data, error, abandoned);
         begin
           @(negedge pclk);
-          presetn = 1'b1;
+          drive_apb_reset(1'b1);
         end
       join
       if (error || data != table_mirror[BYP][8'hB1])
@@ -1740,7 +1760,7 @@ module mattole_fwd_tb;
         apb_transfer(1'b1, entry_address(BYP, 8'hB3), 32'h0246_8ACE, data, error, abandoned);
         begin
           @(negedge pclk);
-          presetn = 1'b1;
+          drive_apb_reset(1'b1);
         end
       join
       if (error)
@@ -1754,7 +1774,7 @@ module mattole_fwd_tb;
       // Reset in the setup phase of a counter read
       apb_reset_pulse(1, 1'b0, RX_PACKETS, '0);
       @(negedge pclk);
-      presetn = 1'b1;
+      drive_apb_reset(1'b1);
       apb_expect(CTRL, 32'h7, "CTRL after APB reset");
 
       // Forwarding untouched
