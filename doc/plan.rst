@@ -196,6 +196,10 @@ the byte count of its end flit, and its error, short, abort and drop flags.
 The descriptor is filled from the header result at edge E3 (section 6) and is
 complete when the end flit is written or the packet is aborted.
 
+Packets are stored back to back, so a descriptor holds no start entry. One
+register per FIFO keeps the start of the head packet, and it moves on by the
+head's flit count when the head is freed.
+
 4.3 Destination readers
 -----------------------
 
@@ -214,6 +218,11 @@ therefore move together. A reader that has fallen behind catches up first, so
 destinations that start apart converge instead of alternating. The crossbar
 copies the read data to every egress port served.
 
+Each reader counts its own offset from the start of the packet, and a read
+carries the start flag when the chosen offset is 0. A flag shared by the FIFO
+would mark the wrong flit once destinations read the first entry at different
+times.
+
 Packets behind the head wait for it. This head-of-line blocking is accepted,
 because the egress ports drain at the port rate.
 
@@ -224,6 +233,10 @@ A FIFO takes one access per cycle, and a write always wins because the ingress
 cannot stall its sender. A read is issued at an edge only if the port's
 ``rx_valid`` pin is low in the cycle that ends at that edge, since a flit on the
 pins then would be written by the macro at the same edge as the read.
+
+The read is chosen from registers alone. The pin arrives late (section 8.2), so
+it only enables the loads of the read register, the reader pointers and the
+done bits.
 
 4.5 Read pacing and admission
 -----------------------------
@@ -240,22 +253,40 @@ included. Every flit read thus has a credit or a buffer slot waiting for it, so
 the buffer never overflows, and the buffer depth bounds what waits during a
 link stall instead of limiting throughput.
 
-The depth is a parameter, ``EGRESS_DEPTH``, planned at 4 and accepted from 2 to
-6. A freed slot is refilled 7 cycles later (one cycle to issue the read and six
+The pacing is needed for more than the buffer. An egress port releases its
+grant with the last read of a packet, and its grant register still shows the
+old packet in the next cycle. No read for that port can be issued in that
+cycle, so the stale grant is never used.
+
+The depth is a parameter, ``EGRESS_DEPTH``, accepted from 2 to 6 and built at
+2. A freed slot is refilled 7 cycles later (one cycle to issue the read and six
 edges from the read register to the buffer). At the port rate the output uses
-one flit every two cycles, so 4 flits cover those 7 cycles and the egress port
-resumes at full rate after a credit stall. A depth of 2 leaves gaps after a
-stall but changes nothing else.
+one flit every two cycles, so a depth of 4 would cover those 7 cycles and let
+the egress port resume at full rate after a credit stall. A depth of 2 leaves
+gaps after a stall but changes nothing else. It was chosen because the first
+synthesis came out well above the cell estimate (section 9.1), and every
+testbench run passes at depth 2 with the figures of section 12.1.
 
 4.6 Retire
 ----------
 
-Entries retire in order. An entry retires when every destination of its packet
-has read it, and the packets of a dropped lookup retire without reads. Each
-retired entry returns one credit, and the descriptor of the head packet is
-freed when its last entry retires. Because a whole packet fits in a FIFO, the
-head packet always reaches its end, and two multicast packets crossing each
-other at two egress ports cannot hold each other's entries for ever.
+Entries retire in order, up to a retire point that is registered every cycle.
+The retire point is the lowest position that a destination of the head packet
+still has to read, so an entry retires only against the readers of its own
+packet. Each retired entry returns one credit.
+
+The head packet is freed, with its descriptor, at the edge of its last read,
+and the next packet's readers start at that edge. Any later release breaks the
+latency of 12 for single-flit packets at the port rate. Credit issue, retire
+and descriptor release all take effect at the earliest edge that their rules
+allow.
+
+A head packet whose lookup has not returned, or whose lookup dropped it, holds
+the retire point at its start. A dropped packet therefore keeps its entries
+until it is closed, and then retires without reads. This is safe because a
+packet has at most 256 flits. For the same reason the head packet always
+reaches its end, and two multicast packets crossing each other at two egress
+ports cannot hold each other's entries for ever.
 
 4.7 CRC engines
 ---------------
@@ -441,7 +472,7 @@ table macro to result register      7.25 ns    5.19 ns access, 5.45 ns derated, 
 ``byp_rx`` pin to input register    3.85 ns    as above                                     2.86 ns
 ``loc_rx`` pin to input register    3.45 ns    as above                                     2.46 ns
 ``rx_valid`` pin to FIFO read       3.45 ns    skew 0.50 ns, 1 mm of buffered wire          1.26 ns
-register (``loc_rx``)                          0.50 ns, read select 1.00 ns, setup 0.19 ns
+register (``loc_rx``)                          0.50 ns, load enable 1.00 ns, setup 0.19 ns
 output register to ``loc_tx`` pin   3.45 ns    skew 0.50 ns, clock to output 0.45 ns,       2.20 ns
                                                buffer and wire 0.30 ns
 output register to ``dn_tx`` and    3.85 ns    as above                                     2.60 ns
@@ -458,7 +489,10 @@ rises to 5.46 ns at the largest load and slowest clock slew, which leaves
 output pin with no logic between them, and the macro clock pin must not arrive
 later than its capture register. The ``rx_valid`` path is the tightest port
 path, because the pin decides whether the FIFO read register loads (section
-4.4), so the read register must sit in the street near the south band.
+4.4), so the read register must sit in the street near the south band. At the
+first placement this path still ran through the whole reader choice and was
+1.0 ns late at the slow corner. The pin now drives only the load enables,
+which the budget above assumes.
 
 8.3 Hold
 --------
@@ -510,16 +544,38 @@ clock and hold buffers and lands above 52%. The first estimate of 0.85 mm2 of
 cells gives 2.995 mm2, which is 2,189 x 1,368 um and is rounded up to
 2,200 x 1,375 um.
 
-========================================  ================================
-Figure                                    Value
-========================================  ================================
-cell area after clock tree and hold       to be filled from the first
-repair                                    synthesis
-core width x height                       to be filled from the first
-                                          synthesis
-estimate                                  0.85 mm2 of cells,
-                                          2,200 x 1,375 um
-========================================  ================================
+The first full synthesis was flat, with Yosys and ABC at the slow corner, on
+the approved cells only and with an egress buffer depth of 4. Its results are
+compared with the estimate below. Logic cells are counted without the buffers
+that the mapper inserts, and the cell area leaves those buffers out as well.
+
+=============================  ==============  ===============
+Figure                         Estimate        First synthesis
+=============================  ==============  ===============
+logic cells                    about 32,000    52,805
+flops                                          8,538
+cell area                      0.85 mm2        about 0.88 mm2
+=============================  ==============  ===============
+
+The egress buffer depth was then set to 2 (section 4.5), and the per-descriptor
+start entries of the ingress FIFO were removed (section 4.2).
+
+The first placement used the estimated core, listed below with the die around
+it.
+
+=============================  ======================  ==========
+Outline                        Width x height (um)     Area (mm2)
+=============================  ======================  ==========
+core                           2,200.32 x 1,375.92     3.03
+die                            2,220.48 x 1,398.60     3.11
+=============================  ======================  ==========
+
+This core reached 59% utilization after placement, before the clock tree and
+hold repair add their buffers. The placed cells and macros thus cover
+0.59 x 3.03 = 1.79 mm2, and 52% needs a core of at least 1.79 / 0.52 =
+3.44 mm2 before any clock or hold buffer is counted. The core must therefore
+grow. Its final size follows from the formula above with the cell area after
+clock tree synthesis and hold repair, which has not been measured yet.
 
 9.2 Arrangement
 ---------------
@@ -693,17 +749,18 @@ apb_reset       APB reset in mid-traffic, access in the first cycle after it
 random          random traffic against the reference model (``+seed=1``)
 ==============  ==============================================================
 
-The figures and their limits are listed below.
+The figures, their limits and the values of the RTL with ``EGRESS_DEPTH`` at 2
+are listed below.
 
-=======================  ===============================================  =======
-Figure                   Measured as                                      Limit
-=======================  ===============================================  =======
-``flits_per_kcycle``     flits per 1,000 cycles on the slowest egress     >= 495
+=======================  ===============================================  =======  ======
+Figure                   Measured as                                      Limit    RTL
+=======================  ===============================================  =======  ======
+``flits_per_kcycle``     flits per 1,000 cycles on the slowest egress     >= 495   500
                          port, over a window that starts after the first
                          flit leaves
-``latency_cycles``       largest uncontended latency, unicast and         <= 14
+``latency_cycles``       largest uncontended latency, unicast and         <= 14    12
                          multicast
-=======================  ===============================================  =======
+=======================  ===============================================  =======  ======
 
 The window starts after the first flit has left, because a count from cycle 0
 includes the pipeline fill and reads about 494.
@@ -711,29 +768,81 @@ includes the pipeline fill and reads about 494.
 12.2 Model checking
 -------------------
 
-The credit, descriptor, abort and retire rules are model-checked in Murphi
-before the FIFO control RTL is written. ``model/credit_messages.m`` models the
-credit, flit, descriptor and retire messages between senders, FIFOs and egress
-ports, with an unexpected message in any state as an error.
-``model/fifo_pipeline.m`` models one FIFO's pipeline cycle by cycle with its
-descriptors, readers and retire. Both run at a size where a packet is longer
-than half the FIFO and two multicast packets collide, and both check ownership
-of entries, data, order and deadlock. ``make model`` runs them outside CI with
-``rumur``. Their sizes and what they leave out are listed below.
+The credit, descriptor, abort and retire rules of the ingress FIFO are
+model-checked in Murphi. ``model/credit_messages.m`` models the credit, flit,
+descriptor and retire messages between senders, FIFOs and egress ports, with an
+unexpected message in any state as an error. ``model/fifo_pipeline.m`` models
+the FIFO pipeline cycle by cycle as the RTL builds it, with its descriptors,
+readers and retire. Both run at a size where a packet is longer than half the
+FIFO and two multicast packets collide, and both check ownership of entries,
+data, order and deadlock. ``make model`` runs them with ``rumur`` outside CI.
+Their sizes and what they leave out are listed below.
 
 ==============================  ===============================================
 Model                           Size and omissions
 ==============================  ===============================================
 ``model/credit_messages.m``     2 FIFOs, 2 egress ports, 4 entries and
-                                2 descriptors per FIFO, 2 packets. The lookup
-                                is folded into the start flit, the arbiter is
-                                a free choice among requesting heads, and each
-                                destination reads on its own.
-``model/fifo_pipeline.m``       to be filled from the first model run
+                                2 descriptors per FIFO, 2 packets per sender.
+                                Packet 0 is multicast, and packet 1 goes to
+                                any destination set or is dropped. Packets are
+                                1 to 5 flits long, including packets cut short
+                                and over-long ones. The lookup is folded into
+                                the start flit, the arbiter is a free choice
+                                among requesting heads, each destination reads
+                                on its own, and there is no reset.
+``model/fifo_pipeline.m``       The same FIFOs, ports, entries and
+                                descriptors, with entry offsets, the
+                                registered retire point, pacing through
+                                ``space_ok`` and a dropped head kept until it
+                                is closed, over 24 packet plans. Runt packets
+                                are left out, and egress port 0 never stalls
+                                (only port 1 refuses flits). The crossbar,
+                                rewriter and egress buffer are folded into a
+                                check at the capture register. ``enable``
+                                stays set and ``hold_credit`` clear.
 ==============================  ===============================================
 
-The result of each model, and each counterexample with the test that it
-became, are to be filled from the first model run.
+The whole run takes about 4 min 50 s on 4 threads. Both models pass, with the
+results listed below.
+
+==============================  ==========  ========  ==============
+Model                           States      Time      Result
+==============================  ==========  ========  ==============
+``model/credit_messages.m``     2,360,231   48 s      no error found
+``model/fifo_pipeline.m``       2,358,276   186 s     no error found
+==============================  ==========  ========  ==============
+
+The models showed which of the choices left to the RTL are safe. The rules
+that follow from them are listed below, with the section that states each.
+
+================================================================  =======
+Rule                                                              Section
+================================================================  =======
+start flag taken from the reader's own offset                     4.3
+one read per egress port in two cycles, appended end flits        4.5
+included, which also keeps reads off a stale grant
+entries retired only against the readers of the head packet       4.6
+head packet freed at the edge of its last read                    4.6
+credit issue, retire and descriptor release at the earliest edge  4.6
+dropped head packet keeps its entries until it is closed          4.6
+================================================================  =======
+
+Each of the wrong variants below was run once to confirm that the models catch
+it. The variants are not kept in the repository.
+
+==============================================  ================================
+Variant                                         Error reported
+==============================================  ================================
+one descriptor reserved per credit until the    deadlock of two crossing
+entry retires                                   multicasts, and credits above
+                                                the free descriptors
+abort at the flit after the FIFO size           deadlock
+no read pacing                                  two reads for one egress port
+                                                in consecutive cycles
+read not gated by the ``rx_valid`` pin          read and write in one macro
+                                                cycle
+one start flag shared by the FIFO               start flag on the wrong flit
+==============================================  ================================
 
 12.3 Sign-off
 -------------
@@ -742,7 +851,8 @@ Sign-off is the ``signoff`` command with the locked limits of ``mattole_fwd``.
 The project's own scripts cover the targets that it does not measure:
 utilization, hold buffer area under 8%, the approved cell list on the routed
 netlist (fillers and tie cells included), pin order and sides, scan shift
-through every chain, and a four-state simulation in which no control output is
-unknown after reset. CI runs the bench and the flow through global placement on
-every landing, and ``make signoff`` rebuilds the block to GDS and runs the
-command with those scripts.
+through every chain, no asynchronous reset in the input cone of a table macro
+on the synthesized and final netlists, and a four-state simulation in which no
+control output is unknown after reset. CI runs the bench and the flow through
+global placement on every landing, and ``make signoff`` rebuilds the block to
+GDS and runs the command with those scripts.
