@@ -345,6 +345,12 @@ Every access is a 32-bit word access. An access starts with a setup phase
 ``penable`` 1) that lasts until ``pready`` is 1. ``pready`` is 1 only in the
 last cycle of an access phase and 0 at every other time.
 
+After the slave has answered an access phase, it takes no further access until
+the master leaves that phase (``psel`` or ``penable`` at 0 for at least one
+cycle). The edge that completes one access therefore never starts another. APB
+requires a setup phase before every transfer, so a master that follows the
+protocol always leaves the access phase between two accesses.
+
 Every access passes through the crossing into the core domain and takes
 several ``pclk`` cycles, so there are always wait states. An access ends within
 32 ``pclk`` cycles of its setup phase, except that a table access also waits
@@ -479,13 +485,13 @@ An APB access whose setup phase is in the first ``pclk`` cycle after
 ``presetn`` rises is held with ``pready`` at 0 until the slave has left reset,
 and is then performed normally.
 
-An APB access that starts in the first ``pclk`` cycles after ``rst_n`` rises
+An APB access that starts fewer than 8 ``pclk`` cycles after ``rst_n`` rises
 ends either with ``pslverr`` and no effect, or normally. Every access that
 starts 8 ``pclk`` cycles or more after ``rst_n`` rises is performed normally.
 
-A credit pulse on an egress port 16 or more cycles after ``rst_n`` rises is
-counted. After a core reset no ingress issues a credit before software sets its
-enable bit, so no flit can be sent earlier.
+Credit pulses on an egress port are counted from the 16th cycle after ``rst_n``
+rises (section 4.2). After a core reset no ingress issues a credit before
+software sets its enable bit, so no flit can be sent earlier.
 
 7.4 Reset pulse width
 ---------------------
@@ -493,8 +499,8 @@ enable bit, so no flit can be sent earlier.
 ``rst_n`` and ``presetn`` must each be held at 0 for at least three cycles of
 ``pclk`` (60 ns), which covers three cycles of ``clk`` too. A shorter pulse
 can reach the asynchronous flops of one clock domain and be missed by the
-synchronous reset of the crossing's core half, and the outcome of sections
-7.1 to 7.3 is then not guaranteed.
+synchronous reset of the crossing's core half. The outcomes given in sections
+7.1 to 7.3 and 8.7 are then not guaranteed.
 
 8. Where requests meet
 ======================
