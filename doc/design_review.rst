@@ -114,13 +114,13 @@ S3   Aborting at the 257th flit stored 256 flits     serious   The 256th flit wi
      packet longer than the 256 flits that the next            appended end flit, and later flits are
      hop accepts.                                              dropped up to the next start flit.
 S4   A partner that pulsed credit in the first       serious   Every receiver waits at least 16 cycles     core_reset (credits from the 16th
-     cycles after rst_n rose hit the egress while              after its reset ends before its first       cycle after reset);
-     its synchronized reset still held, and those              credit, and the egress discards pulses      model/credit_messages.m
+     cycles after rst_n rose hit the egress while              after its reset ends before its first       cycle after reset)
+     its synchronized reset still held, and those              credit, and the egress discards pulses
      credits were lost for good.                               while in reset.
 S5   The tables are kept through a core reset, but   serious   The table input registers and the core      core_reset (tables read back after
      the registers on the macro pins were reset                half of the crossing are reset              a reset in mid-traffic); flow
-     asynchronously. A reset asserted near a clock             synchronously from resets synchronized to   check: no asynchronous reset on
-     edge moved the enable, write and address pins             clk, and their inputs come only from pins   the table input registers
+     asynchronously. A reset asserted near a clock             synchronously from resets synchronized to   check: table input script on the
+     edge moved the enable, write and address pins             clk, and their inputs come only from pins   synthesized and final netlists
      inside the setup window and wrote a random                and synchronously reset flops.
      entry.
 S6   Two destinations of a multicast that start at   serious   The FIFO reads the entry of the             multicast (destinations that start
@@ -129,3 +129,13 @@ S6   Two destinations of a multicast that start at   serious   The FIFO reads th
      and the pointers never met. Each got a quarter            entry, so the pointers converge.
      of a flit per cycle.
 ===  ==============================================  ========  ==========================================  ==================================
+
+The Murphi models have no reset, so S4 rests on the core_reset run alone, in
+which every receiver starts its credits from the 16th cycle after the reset.
+
+The table input script (``scripts/check_table_inputs.py``) traces every input
+of each table macro back through buffers to the register that drives it. That
+register must have its asynchronous reset tied off, and its functional input
+cone must hold no flop with an asynchronous reset. On the synthesized netlist
+it finds the three tables fed by 62 registers, with 49 flops in their cones and
+none of them asynchronously reset. The final netlist has not been built yet.
