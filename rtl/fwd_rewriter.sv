@@ -32,22 +32,45 @@ module fwd_rewriter
   localparam int          CRC_PLACES = BYTES - CRC_BYTES + 1;
   localparam logic [31:0] CRC_SEED   = 32'hFFFF_FFFF;
 
+  localparam crc_state_matrix_t BACK_1  = crc_zero_matrix(-1);
+  localparam crc_state_matrix_t BACK_2  = crc_zero_matrix(-2);
+  localparam crc_state_matrix_t BACK_3  = crc_zero_matrix(-3);
   localparam crc_state_matrix_t BACK_4  = crc_zero_matrix(-4);
   localparam crc_state_matrix_t BACK_8  = crc_zero_matrix(-8);
   localparam crc_state_matrix_t BACK_12 = crc_zero_matrix(-12);
 
+  // Zero-byte rewind, coarse then fine
+  function automatic logic [31:0] crc_rewind(input logic [31:0] state,
+                                             input logic [3:0]  count);
+    logic [31:0] coarse;
+    case (count[3:2])
+      2'd1:    coarse = crc_apply_state(BACK_4, state);
+      2'd2:    coarse = crc_apply_state(BACK_8, state);
+      2'd3:    coarse = crc_apply_state(BACK_12, state);
+      default: coarse = state;
+    endcase
+    case (count[1:0])
+      2'd1:    return crc_apply_state(BACK_1, coarse);
+      2'd2:    return crc_apply_state(BACK_2, coarse);
+      2'd3:    return crc_apply_state(BACK_3, coarse);
+      default: return coarse;
+    endcase
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Stage 1: header rewrite and coarse rewind
+  // Stage 1: header rewrite, CRC rewind and alignment
   // --------------------------------------------------------------------------
 
   logic              first;
   logic              regenerate;
+  logic              rewind_enable;
   logic [3:0]        pad_bytes;
   logic [3:0]        rewind_bytes;
   logic [DATA_W-1:0] rewritten;
+  logic [DATA_W-1:0] aligned;
   logic [31:0]       crc_state;
-  logic [31:0]       crc_start;
-  logic [1:0]        coarse_select;
+  logic [31:0]       state_rewound;
+  logic [31:0]       seed_rewound;
   logic [31:0]       rewound;
 
   logic              mid_valid;
@@ -57,16 +80,17 @@ module fwd_rewriter
   logic              mid_err;
   logic              mid_regenerate;
   logic              mid_abort;
-  logic [3:0]        mid_rewind;
   logic [31:0]       mid_state;
   logic [DATA_W-1:0] mid_data;
+  logic [DATA_W-1:0] mid_aligned;
 
   // An abort token is turned into a 4-byte end flit here, so stage 2 treats
   // it as an end flit with no payload.
-  assign first        = in_sop & ~in_abort;
-  assign regenerate   = in_abort | (in_eop & ~in_short);
-  assign pad_bytes    = 4'(BYTES + CRC_BYTES - in_bcnt);
-  assign rewind_bytes = (regenerate & ~in_abort) ? pad_bytes : 4'd0;
+  assign first         = in_sop & ~in_abort;
+  assign regenerate    = in_abort | (in_eop & ~in_short);
+  assign rewind_enable = regenerate & ~in_abort;
+  assign pad_bytes     = 4'(BYTES + CRC_BYTES - in_bcnt);
+  assign rewind_bytes  = rewind_enable ? pad_bytes : 4'd0;
 
   // Header rewrite
   always_comb begin
@@ -77,21 +101,26 @@ module fwd_rewriter
     end
   end
 
-  // The whole rewind chain and the 16-byte step do not fit one cycle, so the
-  // state is rewound here by the 4-byte multiples of the pad and fwd_crc32
-  // rewinds the last 0 to 3 bytes. Flits of one egress come at least two
-  // cycles apart, so crc_state is final before the next flit reaches here.
-  assign crc_start     = first ? CRC_SEED : crc_state;
-  assign coarse_select = rewind_bytes[3:2];
+  // The rewind and the 16-byte step do not fit one cycle together, so the
+  // state is rewound over the whole pad here and stage 2 only steps. Flits of
+  // one egress come at least two cycles apart, so crc_state is final before
+  // the next flit reaches here.
+  assign state_rewound = crc_rewind(crc_state, pad_bytes);
+  assign seed_rewound  = crc_rewind(CRC_SEED, pad_bytes);
 
+  // Start and rewind are chosen last, so that decoding sop, eop and abort
+  // overlaps the matrix products. The seed path folds to a constant table.
   always_comb begin
-    case (coarse_select)
-      2'd1:    rewound = crc_apply_state(BACK_4, crc_start);
-      2'd2:    rewound = crc_apply_state(BACK_8, crc_start);
-      2'd3:    rewound = crc_apply_state(BACK_12, crc_start);
-      default: rewound = crc_start;
+    case ({first, rewind_enable})
+      2'b11:   rewound = seed_rewound;
+      2'b10:   rewound = CRC_SEED;
+      2'b01:   rewound = state_rewound;
+      default: rewound = crc_state;
     endcase
   end
+
+  // End flit payload to the top
+  assign aligned = rewritten << (8 * rewind_bytes);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,20 +137,19 @@ module fwd_rewriter
     mid_err        <= in_abort | (in_eop & (in_err | in_short));
     mid_regenerate <= regenerate;
     mid_abort      <= in_abort;
-    mid_rewind     <= rewind_bytes;
     mid_state      <= rewound;
     mid_data       <= rewritten;
+    mid_aligned    <= aligned;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: alignment, fine rewind, CRC step and insertion
+  // Stage 2: CRC step and insertion
   // --------------------------------------------------------------------------
 
   logic [BCNT_W-1:0]     crc_offset;
   logic                  payload_empty;
   logic [CRC_PLACES-1:0] crc_place;
   logic [BYTES-1:0]      crc_cover;
-  logic [DATA_W-1:0]     aligned;
   logic [31:0]           crc_next;
   logic [31:0]           crc_end;
   logic [31:0]           crc_field;
@@ -146,13 +174,10 @@ module fwd_rewriter
     end
   end
 
-  // End flit payload to the top
-  assign aligned = mid_data << (8 * mid_rewind);
-
   fwd_crc32 u_crc (
     .state_in    (mid_state),
-    .rewind_bytes({2'b00, mid_rewind[1:0]}),
-    .data_in     (aligned),
+    .rewind_bytes(4'd0),
+    .data_in     (mid_aligned),
     .state_out   (crc_next)
   );
 
