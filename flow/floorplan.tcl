@@ -16,20 +16,53 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# The mapper's buffers are rebuilt from placed wires
+remove_buffers
+
 # ----------------------------------------------------------------------------
 # Core
 # ----------------------------------------------------------------------------
 
-# Core of 4,584 sites by 364 rows (2,200.32 x 1,375.92 um). The margins
-# are whole sites and rows, so cells stay on the Metal1 and Metal2 tracks.
+# Cell area as it will stand after the clock tree and hold repair: the
+# netlist with its flops in their scan versions, and 22% more for tie cells,
+# repair buffers, the clock trees and hold buffers (16% were in place after
+# the first full-size placement). The core holds it with the
+# macros at 52%, at 1.6:1, and is never smaller than the 2,160 x 1,355 um
+# that the macro arrangement needs.
+set db         [ord::get_db]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight])}]
+    continue
+  }
+  set twin [$db findMaster [string map {sg13g2_df sg13g2_sdf} [$master getName]]]
+  if {$twin ne "NULL"} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set dbu2       [expr {pow([[$db getTech] getDbUnitsPerMicron], 2)}]
+set cell_area  [expr {$cell_area / $dbu2 * 1.22}]
+set macro_area [expr {$macro_area / $dbu2}]
+set core_area  [expr {($cell_area + $macro_area) / 0.52}]
+
+# Sizes are whole sites and rows; the margins too, so that cells stay on
+# the Metal1 and Metal2 tracks.
 set site_w     0.48
 set row_h      3.78
-set core_w     [expr {4584 * $site_w}]
-set core_h     [expr {364 * $row_h}]
+set rows       [expr {max(int(ceil(sqrt($core_area / 1.6) / $row_h)), int(ceil(1355.0 / $row_h)))}]
+set core_h     [expr {$rows * $row_h}]
+set sites      [expr {max(int(ceil(1.6 * $core_h / $site_w)), int(ceil(2160.0 / $site_w)))}]
+set core_w     [expr {$sites * $site_w}]
 set margin_x   [expr {21 * $site_w}]
 set margin_y   [expr {3 * $row_h}]
 set die_w      [expr {$core_w + 2 * $margin_x}]
 set die_h      [expr {$core_h + 2 * $margin_y}]
+utl::info FLW 3 [format "cells %.0f um2 with growth, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_w $core_h]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_w $die_h] \
@@ -153,9 +186,6 @@ foreach pin $edge_pins(west) {
 # ----------------------------------------------------------------------------
 # Netlist clean-up
 # ----------------------------------------------------------------------------
-
-# The mapper's buffers are rebuilt from placed wires
-remove_buffers
 
 foreach tie [list $tie_low $tie_high] {
   lassign $tie cell port

@@ -85,6 +85,7 @@ buffer_ports
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.1 -verbose
 
 detailed_placement
 optimize_mirroring
@@ -118,7 +119,7 @@ write_stage place
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

@@ -37,7 +37,9 @@ hierarchy -check -top $design
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-synth -top $design -flatten -noabc
+# Carries are mapped to a parallel prefix, so that counters and comparators
+# do not become ripple chains
+synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # ----------------------------------------------------------------------------
