@@ -35,6 +35,16 @@ name   = ["clk", "pclk", "rst_n", "presetn"]
 modes  = ["func", "shift"]
 driver = "sg13g2_buf_2"
 
+# Scan ports carry nothing in functional mode; they are timed there like
+# the local bridge pins so that no endpoint is left unconstrained
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
 # Scan shift runs at 25 MHz from a tester, with a quarter of the period on each side
 [[timing.port]]
 name      = ["*"]
