@@ -465,7 +465,11 @@ if {!$placed} {
   set chained 0
   for {set k 0} {$k < 9} {incr k} {
     set want [expr {$k < 8 ? "clk" : "pclk"}]
+    # Bus bits may be stored with escaped brackets
     set bterm [$block findBTerm "scan_in\[$k\]"]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm "scan_in\\\[$k\\\]"]
+    }
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       lappend bad "scan_in\[$k\] is not connected"
       continue
