@@ -39,7 +39,7 @@ foreach cell $clock_buffers {
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
   -apply_ndr none -repair_clock_nets
 
 # ----------------------------------------------------------------------------

@@ -24,9 +24,9 @@ remove_buffers
 # ----------------------------------------------------------------------------
 
 # Cell area as it will stand after the clock tree and hold repair: the
-# netlist with its flops in their scan versions, and 22% more for tie cells,
-# repair buffers, the clock trees and hold buffers (16% were in place after
-# the first full-size placement). The core holds it with the
+# netlist with its flops in their scan versions, and 28% more for tie cells,
+# repair buffers, the clock trees and hold buffers, as measured after the
+# first full-size clock tree. The core holds it with the
 # macros at 52%, at 1.6:1, and is never smaller than the 2,160 x 1,355 um
 # that the macro arrangement needs.
 set db         [ord::get_db]
@@ -45,7 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set dbu2       [expr {pow([[$db getTech] getDbUnitsPerMicron], 2)}]
-set cell_area  [expr {$cell_area / $dbu2 * 1.22}]
+set cell_area  [expr {$cell_area / $dbu2 * 1.28}]
 set macro_area [expr {$macro_area / $dbu2}]
 set core_area  [expr {($cell_area + $macro_area) / 0.52}]
 
