@@ -1,0 +1,16 @@
+=====================
+Mattole-FWD Run Table
+=====================
+
+Each run that decided something is listed below, with the stage it
+reached. Slacks are at the slow corner for setup and the fast corner for
+hold, with 5% derate, at the stage named. Overflow is that of a global
+route of the stage's database. The area is that of the cells and macros.
+A dash means that the run did not reach the stage that gives the figure.
+
+===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================
+Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    Area (um2)  Record
+===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================
+01   31bc69a     place    -1.02       -167.52       -0.61      -         -      1,799,711   ``01_first_placement.rst``
+02   136c19c     place    +0.08       0.00          -0.40      0         -      1,757,143   ``02_sized_placement.rst``
+===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================
