@@ -38,8 +38,9 @@ hierarchy -check -top $design
 # ----------------------------------------------------------------------------
 
 # Carries are mapped to a parallel prefix, so that counters and comparators
-# do not become ripple chains
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+# do not become ripple chains. State machines keep their RTL encoding, so
+# that every register keeps its RTL name.
+synth -top $design -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # ----------------------------------------------------------------------------
