@@ -13,4 +13,5 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================
 01   31bc69a     place    -1.02       -167.52       -0.61      -         -      1,799,711   ``01_first_placement.rst``
 02   136c19c     place    +0.08       0.00          -0.40      0         -      1,757,143   ``02_sized_placement.rst``
+03   d538e3a     cts      +0.03       0.00          -0.03      0         -      1,859,130   ``03_clock_tree.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

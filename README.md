@@ -10,8 +10,9 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Placed layout](runs/layout_place.png)
 
-**Status: not signed off.** The design is placed at full size. Clock tree,
-routing, GDS and the whole sign-off run are open (see below).
+**Status: not signed off.** The design is placed at full size and carried
+through the clock tree and hold repair. Routing, GDS and the whole sign-off
+run are open (see below).
 
 ## Targets
 
@@ -20,17 +21,17 @@ so far, the run that gave it and its commit.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns | placed, ideal clocks: WNS +0.08 ns, TNS 0 (global-route estimate -0.47 ns) | run 02, 136c19c |
-| Hold, fast corner | >= 0 | placed: -0.40 ns before hold repair | run 02, 136c19c |
+| Core clock, slow corner, 5% OCV | 7.5 ns | after the clock tree, placement parasitics: WNS +0.03 ns, TNS 0 (global-route estimate at placement -0.57 ns) | run 03, d538e3a |
+| Hold, fast corner | >= 0 | -0.03 ns on one endpoint after hold repair | run 03, d538e3a |
 | Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 | bench `workload`, run 02, 136c19c |
 | Latency, uncontended | <= 14 cycles | 12 | bench `latency`, run 02, 136c19c |
-| Utilization | 52% after clock tree and hold repair | 49.8% placed, before the tree | run 02, 136c19c |
-| Outline | 1.6:1 | core 2,376.96 x 1,485.54 um, 1.600:1 | run 02, 136c19c |
+| Utilization | 52% after clock tree and hold repair | 51% | run 03, d538e3a |
+| Outline | 1.6:1 | core 2,407.20 x 1,504.44 um, 1.6:1 | run 03, d538e3a |
 | Cells | about 32,000 (estimate) | 48,692 logic cells synthesized, 65,836 placed | run 02, 136c19c |
 | Pins | data and credit south in bus order, the rest west | 828 south pins in order, the rest west (`scripts/check_floorplan.tcl`) | run 02, 136c19c |
 | Layers | Metal1 to TopMetal1 | settings held; no routing yet | open |
 | Static IR drop | 3% per rail | not measured (no routed database) | open |
-| Hold buffers | < 8% of cell area | not measured (no hold repair yet) | open |
+| Hold buffers | < 8% of cell area | 1.62% (2,568 buffers), from the repair log; the project's check runs on the final database | run 03, d538e3a |
 | Approved list | no instance off the list | not measured on a routed netlist yet; the check fails its bad test case | `make cells-test` |
 | Coverage | 90% lines and branches | passed | run 02, 136c19c |
 | Mutants | 26 of 30, 14 of 20 control | passed, one survivor (fwd_apb kept, see below) | run 02, 136c19c |
@@ -46,7 +47,7 @@ and its check, and the flow through placement with scan chains.
 
 Open:
 
-* clock tree, routing, GDS and the whole `signoff` run with its gate-level
+* routing, GDS and the whole `signoff` run with its gate-level
   simulation, equivalence, timing with extracted parasitics, power, IR drop,
   DRC and LVS;
 * the hand-off views (LEF, Liberty, SPEF) and the hold-buffer, IR and
