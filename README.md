@@ -10,6 +10,10 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Placed layout](runs/layout_place.png)
 
+The placement of run 03 (commit d538e3a): nine SRAM macros in the west
+and east columns and at the north edge of the street, logic in the street
+and the south band above the link pins.
+
 **Status: not signed off.** The design is placed at full size and carried
 through the clock tree and hold repair. Routing, GDS and the whole sign-off
 run are open (see below).
