@@ -6,7 +6,8 @@ Each run that decided something is listed below, with the stage it
 reached. Slacks are at the slow corner for setup and the fast corner for
 hold, with 5% derate, at the stage named. Overflow is that of a global
 route of the stage's database. The area is that of the cells and macros.
-A dash means that the run did not reach the stage that gives the figure.
+The DRC column is the router's own count. A dash means that the run did
+not reach the stage that gives the figure.
 
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================
 Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    Area (um2)  Record
@@ -14,4 +15,5 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 01   31bc69a     place    -1.02       -167.52       -0.61      -         -      1,799,711   ``01_first_placement.rst``
 02   136c19c     place    +0.08       0.00          -0.40      0         -      1,757,143   ``02_sized_placement.rst``
 03   d538e3a     cts      +0.03       0.00          -0.03      0         -      1,859,130   ``03_clock_tree.rst``
+04   d538e3a     finish   +0.02       0.00          +0.01      0         0      1,863,238   ``04_first_route.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

@@ -8,15 +8,16 @@ rewriters that replace the stream ID, decrement the hop count and regenerate
 the CRC. It is one flat block, `mattole_fwd`, in IHP SG13G2 with nine SRAM
 macros, on an approved subset of the kit's cells, at 133 MHz.
 
-![Placed layout](runs/layout_place.png)
+![Routed layout](runs/layout_route.png)
 
-The placement of run 03 (commit d538e3a): nine SRAM macros in the west
-and east columns and at the north edge of the street, logic in the street
-and the south band above the link pins.
+The routed database of run 04 (commit d538e3a), cells and macros shown
+without wires: nine SRAM macros in the west and east columns and at the
+north edge of the street, logic in the street and the south band above the
+link pins.
 
-**Status: not signed off.** The design is placed at full size and carried
-through the clock tree and hold repair. Routing, GDS and the whole sign-off
-run are open (see below).
+**Status: not signed off.** The full-size design is routed with no router
+or antenna violation and streamed to GDS. The whole sign-off run has not
+been made on it yet (see below).
 
 ## Targets
 
@@ -25,18 +26,18 @@ so far, the run that gave it and its commit.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns | after the clock tree, placement parasitics: WNS +0.03 ns, TNS 0 (global-route estimate at placement -0.57 ns) | run 03, d538e3a |
-| Hold, fast corner | >= 0 | -0.03 ns on one endpoint after hold repair | run 03, d538e3a |
+| Core clock, slow corner, 5% OCV | 7.5 ns | routed, the flow's extraction: WNS +0.02 ns, TNS 0 (not the sign-off timing) | run 04, d538e3a |
+| Hold, fast corner | >= 0 | routed, the flow's extraction: +0.01 ns | run 04, d538e3a |
 | Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 | bench `workload`, run 02, 136c19c |
 | Latency, uncontended | <= 14 cycles | 12 | bench `latency`, run 02, 136c19c |
-| Utilization | 52% after clock tree and hold repair | 51% | run 03, d538e3a |
+| Utilization | 52% after clock tree and hold repair | 51.4% routed (`scripts/check_floorplan.tcl`) | run 04, d538e3a |
 | Outline | 1.6:1 | core 2,407.20 x 1,504.44 um, 1.6:1 | run 03, d538e3a |
 | Cells | about 32,000 (estimate) | 48,692 logic cells synthesized, 65,836 placed | run 02, 136c19c |
 | Pins | data and credit south in bus order, the rest west | 828 south pins in order, the rest west (`scripts/check_floorplan.tcl`) | run 02, 136c19c |
-| Layers | Metal1 to TopMetal1 | settings held; no routing yet | open |
+| Layers | Metal1 to TopMetal1 | routed and filled on Metal1 to TopMetal1; sign-off's routing check not run | run 04, d538e3a |
 | Static IR drop | 3% per rail | not measured (no routed database) | open |
-| Hold buffers | < 8% of cell area | 1.62% (2,568 buffers), from the repair log; the project's check runs on the final database | run 03, d538e3a |
-| Approved list | no instance off the list | not measured on a routed netlist yet; the check fails its bad test case | `make cells-test` |
+| Hold buffers | < 8% of cell area | 1.66% (2,639 cells, `scripts/check_hold_buffers.tcl`) | run 04, d538e3a |
+| Approved list | no instance off the list | 230,371 instances of the final netlist, fill and ties included, all on the list | run 04, d538e3a |
 | Coverage | 90% lines and branches | passed | run 02, 136c19c |
 | Mutants | 26 of 30, 14 of 20 control | passed, one survivor (fwd_apb kept, see below) | run 02, 136c19c |
 
@@ -47,13 +48,17 @@ Closed: the specification (`doc/plan.rst`), the interface
 reference model, the Murphi models, the full RTL, the self-checking
 testbench with all eleven runs passing, coverage and mutants, the
 four-state reset run, the constraints of both modes, the approved-cell list
-and its check, and the flow through placement with scan chains.
+and its check, and the flow from synthesis through scan, placement, clock
+tree, routing, fill and GDS.
 
 Open:
 
-* routing, GDS and the whole `signoff` run with its gate-level
-  simulation, equivalence, timing with extracted parasitics, power, IR drop,
-  DRC and LVS;
+* the whole `signoff` run on the routed database, with its gate-level
+  simulation, equivalence, crossings, timing in both modes with its own
+  extraction, power, IR drop, DRC and LVS, and the pending list that follows
+  from it;
+* the scan shift simulation on the final netlist (it passes on the placed
+  one), and the freeze of the RTL;
 * the hand-off views (LEF, Liberty, SPEF) and the hold-buffer, IR and
   final approved-list figures;
 * the cell count: the built design is about 1.65 times the specification's
