@@ -29,13 +29,13 @@ so far, the run that gave it and its commit.
 | Core clock, slow corner, 5% OCV | 7.5 ns | routed, the flow's extraction: WNS +0.02 ns, TNS 0 (not the sign-off timing) | run 04, d538e3a |
 | Hold, fast corner | >= 0 | routed, the flow's extraction: +0.01 ns | run 04, d538e3a |
 | Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 | bench `workload`, run 02, 136c19c |
-| Latency, uncontended | <= 14 cycles | 12 | bench `latency`, run 02, 136c19c |
+| Latency, uncontended | <= 14 cycles | 12 (plan: 12) | bench `latency`, run 02, 136c19c |
 | Utilization | 52% after clock tree and hold repair | 51.4% routed (`scripts/check_floorplan.tcl`) | run 04, d538e3a |
 | Outline | 1.6:1 | core 2,407.20 x 1,504.44 um, 1.6:1 | run 03, d538e3a |
 | Cells | about 32,000 (estimate) | 48,692 logic cells synthesized, 65,836 placed | run 02, 136c19c |
 | Pins | data and credit south in bus order, the rest west | 828 south pins in order, the rest west (`scripts/check_floorplan.tcl`) | run 02, 136c19c |
 | Layers | Metal1 to TopMetal1 | routed and filled on Metal1 to TopMetal1; sign-off's routing check not run | run 04, d538e3a |
-| Static IR drop | 3% per rail | not measured (no routed database) | open |
+| Static IR drop | 3% per rail | not measured: the sign-off run that gives it has not been made | open |
 | Hold buffers | < 8% of cell area | 1.66% (2,639 cells, `scripts/check_hold_buffers.tcl`) | run 04, d538e3a |
 | Approved list | no instance off the list | 230,371 instances of the final netlist, fill and ties included, all on the list | run 04, d538e3a |
 | Coverage | 90% lines and branches | passed | run 02, 136c19c |
