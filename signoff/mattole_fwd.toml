@@ -64,3 +64,45 @@ load_ff   = 20
 [[mutants.keep]]
 module = "fwd_apb"
 reason = "the simulator in use (Verilator 5.046, DFG peephole) mis-builds the Yosys netlist of this module, so its mutants cannot be judged; it is simulated as written"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Scan muxes are stitched after placement; the scan ports stand in the RTL
+# with scan_out tied low, so they are compared only with scan_en low
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops at the floorplan and the nine chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Both resets assert asynchronously and release through two-flop chains in
+# each domain; the table inputs take rst_n through a plain two-flop chain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through reset synchronizers in the clk and pclk domains"
+
+# APB bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_apb.armed_reg"]
+reason = "request, acknowledge and ready levels of the APB bridge, each through a two-flop synchronizer"
+
+# Request fields are held from the request until the acknowledge is seen,
+# and read data from the acknowledge until the request drops
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_address[*]_reg", "u_apb.request_write_reg", "prdata[*]_reg"]
+reason = "address, direction and write data held in pclk while the request is up; the core samples them one cycle after request_seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.read_data[*]_reg", "u_apb.core_error_reg"]
+reason = "read data and error held in clk while the acknowledge is up; pclk samples them when acknowledge_seen completes the access"
