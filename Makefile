@@ -78,7 +78,17 @@ own-checks: finish reset-x
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(BUILD)/$(DESIGN)/place/scan_chains.txt --out $(BUILD)/scan_shift/final
 
-signoff: finish
+# Abstract, timing models per corner, parasitics, constraints per mode,
+# netlists and GDS for the integrating level
+VIEWS := $(BUILD)/$(DESIGN)/views
+
+views: finish
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEW_MODE=func  $(OPENROAD) flow/views.tcl > $(VIEWS)/slow_func.log 2>&1
+	VIEW_CORNER=fast VIEW_MODE=func  $(OPENROAD) flow/views.tcl > $(VIEWS)/fast_func.log 2>&1
+	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/slow_shift.log 2>&1
+
+signoff: finish views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 
