@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage route
+read_stage eco
 set out_dir $build_dir/final
 file mkdir $out_dir
 

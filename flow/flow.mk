@@ -15,13 +15,14 @@ OPENROAD     := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 YOSYS        := yosys -c
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts route finish images FORCE
+.PHONY: synth floorplan place cts route eco finish images FORCE
 
 synth:     $(STAGES)/synth/$(DESIGN).v
 floorplan: $(STAGES)/floorplan/$(DESIGN).odb
 place:     $(STAGES)/place/$(DESIGN).odb
 cts:       $(STAGES)/cts/$(DESIGN).odb
 route:     $(STAGES)/route/$(DESIGN).odb
+eco:       $(STAGES)/eco/$(DESIGN).odb
 finish:    $(STAGES)/final/$(DESIGN).gds
 
 # ----------------------------------------------------------------------------
@@ -106,10 +107,21 @@ $(STAGES)/route/$(DESIGN).odb: $(STAGES)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+$(STAGES)/eco/inputs.sha: $(STAGES)/route/$(DESIGN).odb $(FLOW_COMMON) FORCE
+	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/eco.tcl)
+
+$(STAGES)/eco/$(DESIGN).odb: $(STAGES)/eco/inputs.sha
+	$(call run,eco_extract,ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+# ----------------------------------------------------------------------------
 # Fill and GDS
 # ----------------------------------------------------------------------------
 
-$(STAGES)/final/inputs.sha: $(STAGES)/route/$(DESIGN).odb $(FLOW_COMMON) FORCE
+$(STAGES)/final/inputs.sha: $(STAGES)/eco/$(DESIGN).odb $(FLOW_COMMON) FORCE
 	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/finish.tcl)
 
 $(STAGES)/final/$(DESIGN).gds: $(STAGES)/final/inputs.sha

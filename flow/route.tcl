@@ -7,6 +7,13 @@ read_stage cts
 set out_dir $build_dir/route
 file mkdir $out_dir
 
+# Repair here runs without clock reconvergence pessimism removal, which on
+# a clock tree of about 2.6 ns with 5% derates is a margin of up to 0.23 ns
+# of hold and 0.1 ns of setup. Nominal wires in this session read the hold
+# of the SRAM data inputs (0.92 ns at the slow corner) about 0.2 ns better
+# than sign-off's corner parasitics do; the ECO stage times on those.
+set ::sta_crpr_enabled 0
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
