@@ -878,3 +878,80 @@ on the synthesized and final netlists, and a four-state simulation in which no
 control output is unknown after reset. CI runs the bench and the flow through
 global placement on every landing, and ``make signoff`` rebuilds the block to
 GDS and runs the command with those scripts.
+
+12.4 RTL freeze
+---------------
+
+The RTL is frozen at commit ``2149190``, the last change to ``rtl/`` before
+the first whole sign-off run of the routed block. A later RTL change needs a
+reason from a report, a review or a failing test, and its commit gives it.
+
+13. Integration
+===============
+
+13.1 Views
+----------
+
+``make views`` writes the hand-off views of the final database into
+``build/mattole_fwd/views``. Each timing model is written in an OpenROAD
+session that has only its own corner loaded, so that the fast model carries
+fast clock-to-output times, and from a copy of the ``func`` constraints
+without ``set_driving_cell``, so that the integrating level's own drivers
+are not counted twice.
+
+=================================  ============================================
+File                               Content
+=================================  ============================================
+``mattole_fwd.lef``                abstract: outline, pins, supply straps and
+                                   routing obstructions on Metal1 to TopMetal1
+``mattole_fwd_slow.lib``           timing model, 1.08 V, 125 C, ``func``
+``mattole_fwd_fast.lib``           timing model, 1.32 V, -40 C (macros at
+                                   -55 C), ``func``
+``mattole_fwd.spef``               parasitics extracted with the kit's rules
+``mattole_fwd.func.sdc``           constraints of the ``func`` mode
+``mattole_fwd.shift.sdc``          constraints of the ``shift`` mode
+``mattole_fwd.v``                  netlist
+``mattole_fwd.pg.v``               netlist with supply connections, for LVS
+``mattole_fwd.gds``                layout, cells and macros merged
+=================================  ============================================
+
+13.2 Supplies and layers
+------------------------
+
+The block uses Metal1 to TopMetal1 and leaves TopMetal2 free. Its ``VDD``
+and ``VSS`` pins are the TopMetal1 straps of section 10, 2.2 um wide, one of
+each in every 151.2 um, running the full height of the core. The chip's
+grid crosses them with TopMetal2 straps and connects with vias at each
+crossing. The drop figures of section 10 assume that the straps are fed
+along their length in this way.
+
+13.3 Clocks
+-----------
+
+Both clocks enter on the west edge and each has its own tree inside the
+block. The integrating level sees the insertion delay in the timing models
+as part of each port's arc; at the slow corner it is about 2.3 ns for
+``clk`` and 0.6 ns for ``pclk`` (sign-off timing reports of run 05). The port budgets of
+section 8.2 count from the mean arrival of each tree, so the chip's clock
+tree must deliver the clock to the block's pins at the same time as to the
+registers that drive and capture the block's ports, less that insertion
+delay, or add the difference to the budgets.
+
+13.4 Test pins and modes
+------------------------
+
+``test_mode`` and ``scan_en`` must be held low in operation. Shift runs at
+25 MHz on both clocks, with ``test_mode`` and ``scan_en`` high (section 7.1
+and the Mattole-FWD Interface, section 9). The nine chains are stitched by
+location after placement; their membership is in
+``build/mattole_fwd/place/scan_chains.txt``, which the scan shift simulation
+reads.
+
+13.5 Timing terms
+-----------------
+
+The block is signed off with 5% derates, early and late, on cell and wire
+delays, with capacitance 12% above the kit's nominal extraction at the slow
+corner and 12% below at the fast one. The SPEF of the views is the nominal
+extraction; timing at the integrating level on it reads the block's own
+paths slightly better at the slow corner than sign-off did.

@@ -8,16 +8,23 @@ rewriters that replace the stream ID, decrement the hop count and regenerate
 the CRC. It is one flat block, `mattole_fwd`, in IHP SG13G2 with nine SRAM
 macros, on an approved subset of the kit's cells, at 133 MHz.
 
-![Routed layout](runs/layout_route.png)
+![Routed layout](runs/layout_final.png)
 
-The routed database of run 04 (commit d538e3a), cells and macros shown
+The final database of run 05 (commit ee10698), cells and macros shown
 without wires: nine SRAM macros in the west and east columns and at the
 north edge of the street, logic in the street and the south band above the
 link pins.
 
-**Status: not signed off.** The full-size design is routed with no router
-or antenna violation and streamed to GDS. The whole sign-off run has not
-been made on it yet (see below).
+**Status: not signed off.** The first whole `signoff` run of the routed
+full-size block (run 05, commit ee10698, `runs/05_first_signoff.rst`)
+ended with SIGNOFF_VERDICT. It passed lock, design, bench, coverage, mutants,
+equivalence, structure, crossings, RTL, placement, macros, grid, routing,
+antenna, LVS, DRC_WORD corners, parasitics, clocks, constraints, exceptions and
+the SDC check. Its misses stand in `signoff/pending`: hold at SRAM data
+inputs (-0.07 ns at the fast corner), slew at seven SRAM pins, load at
+three drivers, clock fanout of 32 under five gated clocks, and a gate-level
+simulation in which the first APB access never completes, so that power
+and IR drop could not be measured. The RTL is frozen at commit 2149190.
 
 ## Targets
 
@@ -26,46 +33,59 @@ so far, the run that gave it and its commit.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns | routed, the flow's extraction: WNS +0.02 ns, TNS 0 (not the sign-off timing) | run 04, d538e3a |
-| Hold, fast corner | >= 0 | routed, the flow's extraction: +0.01 ns | run 04, d538e3a |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 | bench `workload`, run 02, 136c19c |
+| Core clock, slow corner, 5% OCV | 7.5 ns | sign-off setup met in both modes at all three corners; ECO's own extraction +0.07 ns | run 05, ee10698 |
+| Hold, all corners | >= 0 | missed: -0.07 ns fast, -0.05 ns typical, -0.02 ns slow at SRAM data inputs (17, 5, 3 of 15,937 endpoints) | run 05, ee10698 |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (RTL bench) | bench `workload`, run 02, 136c19c |
 | Latency, uncontended | <= 14 cycles | 12 (plan: 12) | bench `latency`, run 02, 136c19c |
-| Utilization | 52% after clock tree and hold repair | 51.4% routed (`scripts/check_floorplan.tcl`) | run 04, d538e3a |
-| Outline | 1.6:1 | core 2,407.20 x 1,504.44 um, 1.6:1 | run 03, d538e3a |
+| Utilization | 52% after clock tree and hold repair | 51.6% routed (`scripts/check_floorplan.tcl`) | run 05, ee10698 |
+| Outline | 1.6:1 | core 2,407.20 x 1,504.44 um, 1.6:1 | run 05, ee10698 |
 | Cells | about 32,000 (estimate) | 48,692 logic cells synthesized, 65,836 placed | run 02, 136c19c |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, the rest west (`scripts/check_floorplan.tcl`) | run 02, 136c19c |
-| Layers | Metal1 to TopMetal1 | routed and filled on Metal1 to TopMetal1; sign-off's routing check not run | run 04, d538e3a |
-| Static IR drop | 3% per rail | not measured: the sign-off run that gives it has not been made | open |
-| Hold buffers | < 8% of cell area | 1.66% (2,639 cells, `scripts/check_hold_buffers.tcl`) | run 04, d538e3a |
-| Approved list | no instance off the list | 230,371 instances of the final netlist, fill and ties included, all on the list | run 04, d538e3a |
-| Coverage | 90% lines and branches | passed | run 02, 136c19c |
-| Mutants | 26 of 30, 14 of 20 control | passed, one survivor (fwd_apb kept, see below) | run 02, 136c19c |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, the rest west | run 05, ee10698 |
+| Layers | Metal1 to TopMetal1 | sign-off routing check passed | run 05, ee10698 |
+| Static IR drop | 3% per rail | not measured: the workload run on the final netlist fails | open |
+| Hold buffers | < 8% of cell area | 1.91% (3,038 cells, `scripts/check_hold_buffers.tcl`) | run 05, ee10698 |
+| Approved list | no instance off the list | 230,760 instances of the final netlist, fill and ties included, all on the list | run 05, ee10698 |
+| Coverage | 90% lines and branches | passed | run 05, ee10698 |
+| Mutants | 26 of 30, 14 of 20 control | passed, one survivor (fwd_apb kept, see below) | run 05, ee10698 |
+| Electrical limits | Liberty and SDC slew, load, fanout | missed: 7 slew, 3 load, 5 clock fanout pins | run 05, ee10698 |
+| Gate-level simulation | bench passes on the netlists | missed on the final netlist; the synthesized one has split bus ports | run 05, ee10698 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-reference model, the Murphi models, the full RTL, the self-checking
-testbench with all eleven runs passing, coverage and mutants, the
-four-state reset run, the constraints of both modes, the approved-cell list
-and its check, and the flow from synthesis through scan, placement, clock
-tree, routing, fill and GDS.
+reference model, the Murphi models, the full RTL (frozen at 2149190), the
+self-checking testbench with all eleven runs passing, coverage and mutants,
+the four-state reset run, the constraints of both modes, the approved-cell
+list and its check, the flow from synthesis through scan, placement, clock
+tree, routing, a timing ECO, fill and GDS, the hand-off views
+(`make views`), LVS, and the project's own checks on the final database.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-* the whole `signoff` run on the routed database, with its gate-level
-  simulation, equivalence, crossings, timing in both modes with its own
-  extraction, power, IR drop, DRC and LVS, and the pending list that follows
-  from it;
-* the scan shift simulation on the final netlist (it passes on the placed
-  one), and the freeze of the RTL;
-* the hand-off views (LEF, Liberty, SPEF) and the hold-buffer, IR and
-  final approved-list figures;
-* the cell count: the built design is about 1.65 times the specification's
+* hold at the SRAM data inputs after one ECO round: the ECO times the nets
+  that it splits on estimated wires, about 0.1 ns slower than routed, so
+  its fixes there vanish after routing;
+* slew at seven SRAM address and data pins (worst 0.725 ns against
+  0.595 ns) and load at three drivers (worst 345 fF against 300 fF): no
+  slew or load repair runs after routing;
+* clock fanout: the clock buffers at the root of five gated egress-slot
+  clocks drive 32 registers, against the limit of 8; this needs a new clock
+  tree;
+* gate-level simulation of the final netlist: every run stops at its first
+  APB access (0x100), which never completes; the cause is not found, and
+  the same happens with Verilator's DFG peephole optimization off. Power
+  and IR drop are taken from that workload run and are therefore not
+  measured;
+* the synthesized netlist has its bus ports split into bits, so it cannot
+  be simulated against the bench; the final database names them back;
+* the cell count: the built design is about 1.5 times the specification's
   estimate of 32,000 cells, which the core size follows;
 * mutants inside `fwd_apb` are not judged: the simulator in use
   (Verilator 5.046) mis-builds the Yosys netlist of that module with its DFG
-  peephole optimization, so it is simulated as written in the mutant runs.
+  peephole optimization, so it is simulated as written in the mutant runs;
+  one mutant survives in `fwd_lookup` (`lookup_sampled` stuck at 1);
+* CI takes about 27 minutes, above the aim of 20.
 
 ## Use
 
@@ -79,8 +99,15 @@ run, the cell-list and table-input tests, then synthesis, floorplan and
 placement, the early sign-off on the placed database, the floorplan,
 capture-register and table-input checks, and the scan shift simulation.
 
-`make signoff` builds to GDS and runs the whole sign-off with the project's
-own checks. `make model` runs the Murphi models (outside CI).
+`make finish` builds the block to GDS through the stages synth, floorplan,
+place, cts, route, eco and final, each with its database under
+`build/mattole_fwd/STAGE`; a stage is redone when the content of its inputs
+changes. `make views` writes the hand-off views (abstract LEF, timing models
+at the slow and fast corners, SPEF, SDC of both modes, netlists, GDS) into
+`build/mattole_fwd/views`, as listed in `doc/plan.rst` section 13.
+`make signoff` builds to GDS, writes the views, and runs the whole sign-off
+with the project's own checks. `make model` runs the Murphi models (outside
+CI).
 
 ## Tools
 
@@ -102,7 +129,7 @@ own checks. `make model` runs the Murphi models (outside CI).
 | `tests/` | reset, scan and check test inputs |
 | `model/` | Python reference model, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, scan, placement, clock, routing and finish scripts |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock, routing, timing ECO, finish and view scripts |
 | `scripts/` | approved-cell list, pin order and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, review table |
