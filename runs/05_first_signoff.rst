@@ -84,11 +84,11 @@ electrical, capacitance                 3 drivers at the slow corner (1 at
 electrical, fanout                      5 clock buffers at the root of gated
                                         egress-slot clocks drive 32
                                         registers against 8
-gatesim, final netlist                  all 12 runs stop at the first APB
+gatesim, final netlist (tool)           all 12 runs stop at the first APB
                                         access (0x100, cycle 216)
 gatesim, synthesized netlist            bus ports split into escaped bits
-power, IR drop                          not measured: the workload run on
-                                        the final netlist fails
+power, IR drop (tool)                   not measured: the workload run on
+                                        the final netlist stops
 ======================================  ====================================
 
 The failing gate-level runs were looked into outside the sign-off run,
@@ -96,10 +96,16 @@ with the command's own flattened netlist and build line, and a monitor
 bound to the bench. After reset the APB slave's settle count reaches 3,
 ``core_ready`` is 1 and ``psel`` and ``penable`` rise, but ``busy`` never
 sets: the netlist's NAND of ``psel`` and ``penable`` reads 1 while both of
-its inputs read 1, for the rest of the run. The same happens with
-Verilator's DFG peephole optimization off and with all its optimizations
-off (``-O0``). The cause is not settled; an Icarus build of the same
-netlist was not possible, since Icarus does not parse the bench.
+its inputs read 1, for the rest of the run. In the C++ that Verilator 5.046
+generates, that assignment is evaluated only on a falling ``presetn``. The
+bench drives the APB pins from a module task that a class method calls,
+and the simulator does not evaluate the logic behind such a write again; in
+the RTL ``psel`` feeds only flops, which sample it at the clock, so RTL runs
+pass. The same happens with the DFG peephole optimization off, with all
+optimizations off (``-O0``), and with the bench's own presetn process
+removed. A bench that drives the APB pins from a module-scope process is
+the next step; until then no own check stands in for the gate-level runs,
+power or IR.
 
 4. Project checks
 =================
