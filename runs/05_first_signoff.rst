@@ -64,9 +64,53 @@ mattole_fwd/report.json`` holds the items):
 
 .. code-block:: text
 
-   RESULT_LINES
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 33 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  placement    3 of 3 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 147 s
+   PASS  antenna      1 of 1 items passed, 156 s
+   PASS  crossings    6 of 6 items passed, 182 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  parasitics   3 of 3 items passed, 216 s
+   PASS  equiv        6 of 6 items passed, 217 s
+   OPEN  electrical   7 of 19 items passed, 218 s
+   OPEN  slack        33 of 39 items passed, 223 s
+   PASS  corners      12 of 12 items passed, 224 s
+   PASS  macros       11 of 11 items passed, 241 s
+   FAIL  gatesim      0 of 12 items passed, 332 s
+   ERROR power        0 of 1 items passed, 445 s
+   ERROR ir           0 of 1 items passed, 445 s
+   PASS  mutants      3 of 3 items passed, 446 s
+   PASS  constrained  19 of 19 items passed, 584 s
+   PASS  clocks       16 of 16 items passed, 584 s
+   PASS  exceptions   3 of 3 items passed, 584 s
+   PASS  sdc          21 of 21 items passed, 593 s
+   PASS  routing      5 of 5 items passed, 854 s
+   PASS  rtl          6 of 6 items passed, 890 s
+   PASS  lvs          11 of 11 items passed, 1511 s
+   PASS  drc          3 of 3 items passed, 6751 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mattole_fwd (not signed off): 24 passed; failed: gatesim, power, ir; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The misses, each listed in ``signoff/pending``:
+Run figures written by ``--record`` to ``runs/signoff.csv``: setup slack
++0.0696 ns, hold slack -0.0697 ns, 36,102 timed endpoints, wire length
+4,629,080 um. DRC ran the kit's deck and its extra rules with no
+violation in 6,751 s; the command notes that density was not checked and
+that the SRAM macros are black boxes to DRC and LVS.
+
+The run read the pending list of commit ``ee10698``, which held the slack,
+electrical and synthesized-netlist rows; the gate-level, power and IR rows
+were added after the run, once their cause was traced, so the run's
+verdict is FAIL and not OPEN. The misses, each now listed in
+``signoff/pending``:
 
 ======================================  ====================================
 Item                                    Figure and reason
