@@ -7,8 +7,8 @@
 # fast one, each corner from its own SPEF, as sign-off does. Setup misses
 # are repaired by sizing and pin swaps, hold misses by buffers and antenna
 # misses by diodes; the cells that did not change stay locked, and only the
-# nets on new or resized cells and nets whose pins changed are routed again. With nothing to repair the
-# routed database passes through unchanged.
+# nets on new or resized cells and nets whose pins changed are routed again.
+# With nothing to repair the routed database passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 read_stage route
@@ -158,18 +158,7 @@ check_placement -verbose
 
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-
-set round 0
-while {[check_antennas] && $round < 3} {
-  remove_fillers
-  repair_antennas -ratio_margin 30
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-  incr round
-}
-check_antennas -report_file $out_dir/antenna.rpt
+detailed_route_with_antenna_rounds $out_dir
 report_design_area
 write_stage eco
 

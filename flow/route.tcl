@@ -65,21 +65,7 @@ report_tns
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-
-# Detailed routing can move a long net to a higher layer and break an
-# antenna rule again. Fill makes way for each round of diodes.
-set round 0
-while {[check_antennas] && $round < 3} {
-  remove_fillers
-  repair_antennas -ratio_margin 30
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-  incr round
-}
-
-check_antennas -report_file $out_dir/antenna.rpt
+detailed_route_with_antenna_rounds $out_dir
 report_design_area
 write_stage route
 

@@ -117,6 +117,25 @@ proc read_stage {stage} {
   set_dont_use $dont_use_cells
 }
 
+# Detailed routing, then up to three rounds of antenna repair, each with a
+# detailed route of its own. Detailed routing can move a long net to a
+# higher layer and break an antenna rule again; fill makes way for each
+# round of diodes.
+proc detailed_route_with_antenna_rounds {out_dir} {
+  global fill_cells
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    remove_fillers
+    repair_antennas -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    incr round
+  }
+  check_antennas -report_file $out_dir/antenna.rpt
+}
+
 proc write_stage {stage} {
   global build_dir design sdc_file
   file mkdir $build_dir/$stage
