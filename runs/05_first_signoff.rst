@@ -23,6 +23,12 @@ the flow:
   escaped names, as plain bus bits, so that the exported netlist has the
   RTL's bus ports.
 
+A whole run started before the last of these changes, on commit
+``16e4ada``, was stopped once its timing, electrical and gate-level checks
+had reported: gate-level simulation, power and IR could not start because
+the exported netlist lacked the RTL's bus ports, which led to the renaming
+above. Its setup, hold and electrical figures equal those of this run.
+
 2. Routing and ECO
 ==================
 
