@@ -23,28 +23,6 @@ json.dump(rules, open(sys.argv[2], "w"), indent=2)
 density_fill -rules $fill_rules
 
 # ----------------------------------------------------------------------------
-# Port names
-# ----------------------------------------------------------------------------
-
-# Synthesis splits each bus port into bits with escaped names (paddr\[0\]).
-# Named as plain bus bits (paddr[0]), they are read back as the RTL's bus
-# ports, which the gate-level simulation and the integrating level expect.
-set block [ord::get_db_block]
-set renamed 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(\w+)\\\[(\d+)\\\]$} $name -> base bit]} {
-    set net [$bterm getNet]
-    $bterm rename "$base\[$bit\]"
-    if {$net ne "NULL" && [$net getName] eq $name} {
-      $net rename "$base\[$bit\]"
-    }
-    incr renamed
-  }
-}
-utl::info FLW 50 "$renamed bus port bits renamed"
-
-# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 

@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 
-# Bus bits are stored with escaped brackets, as in scan_in\[0\]
 proc port_net {name} {
   global block
   set net [[$block findBTerm $name] getNet]
@@ -173,13 +172,13 @@ if {$chained != $scan_count} {
 # ----------------------------------------------------------------------------
 
 set enable [port_net scan_en]
-set chain_file [open $build_dir/place/scan_chains.txt w]
+set chain_file [open $build_dir/gplace/scan_chains.txt w]
 puts $chain_file "# chain clock position instance, position 0 next to scan_in"
 
 set index 0
 foreach chain $chains {
   set clock [expr {$index < 8 ? "clk" : "pclk"}]
-  set previous [port_net "scan_in\\\[$index\\\]"]
+  set previous [port_net "scan_in\[$index\]"]
   set position 0
   foreach inst $chain {
     [$inst findITerm SCE] connect $enable
@@ -196,7 +195,7 @@ foreach chain $chains {
 
   # scan_out is tied low in the RTL: the port leaves its tie net, and the
   # tie cell goes once nothing else hangs on that net
-  set port [$block findBTerm "scan_out\\\[$index\\\]"]
+  set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   $port disconnect
   if {![llength [$tied getBTerms]]} {

@@ -71,7 +71,9 @@ abc -D 7500 -constr $constraints -liberty $corner_cells(slow) {*}$dont_use \
 # Names and ties
 # ----------------------------------------------------------------------------
 
-splitnets -ports -format {[]}
+# Internal buses are split into bits so that every register takes the name
+# of its own bit; ports stay buses, as in the RTL
+splitnets -format {[]}
 opt_clean -purge
 yosys rename -wire -suffix _reg t:sg13g2_*df*
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
