@@ -9,7 +9,7 @@ DESIGN      := mattole_fwd
 BUILD       := build
 CONFIG      := signoff/$(DESIGN).toml
 SIGNOFF_J   ?= 8
-PLACED      := $(BUILD)/$(DESIGN)/place/$(DESIGN).odb
+PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
 FINAL       := $(BUILD)/$(DESIGN)/final
 
 export TMPDIR ?= /tmp
@@ -49,22 +49,27 @@ table-inputs-test:
 # Placed design
 # ----------------------------------------------------------------------------
 
-early: place
+early: gplace
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(PLACED) --out $(BUILD)/signoff/early
 
-checks: place
-	FLOORPLAN_ODB=$(PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+checks: gplace
+	FLOORPLAN_GLOBAL=1 FLOORPLAN_ODB=$(PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	CAPTURE_ODB=$(PLACED) openroad -exit -no_init -no_splash scripts/check_capture_regs.tcl
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v
 
-scan-shift: place
-	python3 scripts/scan_shift.py --netlist $(PLACED) --chains $(BUILD)/$(DESIGN)/place/scan_chains.txt --out $(BUILD)/scan_shift/place
+scan-shift: gplace
+	python3 scripts/scan_shift.py --netlist $(PLACED) --chains $(BUILD)/$(DESIGN)/gplace/scan_chains.txt --out $(BUILD)/scan_shift/gplace
+
+# The capture-register and scan checks, each on a copy with planted faults
+check-tests: gplace
+	bash scripts/test_capture_regs.sh
+	SCAN_ODB=$(PLACED) bash scripts/test_scan_shift.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test ci: function reference reset-x cells-test table-inputs-test early checks scan-shift
+test ci: function reference reset-x cells-test table-inputs-test early checks scan-shift check-tests
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -76,17 +81,21 @@ own-checks: finish reset-x
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	CAPTURE_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_capture_regs.tcl
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
-	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(BUILD)/$(DESIGN)/place/scan_chains.txt --out $(BUILD)/scan_shift/final
+	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(BUILD)/$(DESIGN)/gplace/scan_chains.txt --out $(BUILD)/scan_shift/final
 
-# Abstract, timing models per corner, parasitics, constraints per mode,
-# netlists and GDS for the integrating level
+# Layout, netlists and parasitics, then one timing model a corner, each in a
+# session with only its own corner loaded, then the constraints of each mode
 VIEWS := $(BUILD)/$(DESIGN)/views
 
 views: finish
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	VIEW_CORNER=slow VIEW_MODE=func  $(OPENROAD) flow/views.tcl > $(VIEWS)/slow_func.log 2>&1
-	VIEW_CORNER=fast VIEW_MODE=func  $(OPENROAD) flow/views.tcl > $(VIEWS)/fast_func.log 2>&1
-	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/slow_shift.log 2>&1
+	python3 scripts/pin_order.py --out $(VIEWS)/$(DESIGN).pin_order.txt
+	VIEW_STEP=layout $(OPENROAD) flow/views.tcl > $(VIEWS)/layout.log 2>&1
+	VIEW_STEP=model VIEW_MODE=func  VIEW_CORNERS=slow        $(OPENROAD) flow/views.tcl > $(VIEWS)/model_slow.log 2>&1
+	VIEW_STEP=model VIEW_MODE=func  VIEW_CORNERS=fast        $(OPENROAD) flow/views.tcl > $(VIEWS)/model_fast.log 2>&1
+	VIEW_STEP=sdc   VIEW_MODE=func  VIEW_CORNERS="slow fast" $(OPENROAD) flow/views.tcl > $(VIEWS)/sdc_func.log 2>&1
+	VIEW_STEP=sdc   VIEW_MODE=shift VIEW_CORNERS="slow fast" $(OPENROAD) flow/views.tcl > $(VIEWS)/sdc_shift.log 2>&1
 
 signoff: finish views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --out $(BUILD)/signoff/$(DESIGN)

@@ -15,10 +15,11 @@ OPENROAD     := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 YOSYS        := yosys -c
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts route eco finish images FORCE
+.PHONY: synth floorplan gplace place cts route eco finish images FORCE
 
 synth:     $(STAGES)/synth/$(DESIGN).v
 floorplan: $(STAGES)/floorplan/$(DESIGN).odb
+gplace:    $(STAGES)/gplace/$(DESIGN).odb
 place:     $(STAGES)/place/$(DESIGN).odb
 cts:       $(STAGES)/cts/$(DESIGN).odb
 route:     $(STAGES)/route/$(DESIGN).odb
@@ -77,11 +78,21 @@ $(STAGES)/floorplan/$(DESIGN).odb: $(STAGES)/floorplan/inputs.sha
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 # ----------------------------------------------------------------------------
-# Placement and scan chains
+# Global placement and scan chains
 # ----------------------------------------------------------------------------
 
-$(STAGES)/place/inputs.sha: $(STAGES)/floorplan/$(DESIGN).odb $(FLOW_COMMON) FORCE
-	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+$(STAGES)/gplace/inputs.sha: $(STAGES)/floorplan/$(DESIGN).odb $(FLOW_COMMON) FORCE
+	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/gplace.tcl flow/scan.tcl)
+
+$(STAGES)/gplace/$(DESIGN).odb: $(STAGES)/gplace/inputs.sha
+	$(call run,gplace,$(OPENROAD) flow/gplace.tcl)
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+$(STAGES)/place/inputs.sha: $(STAGES)/gplace/$(DESIGN).odb $(FLOW_COMMON) FORCE
+	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/place.tcl)
 
 $(STAGES)/place/$(DESIGN).odb: $(STAGES)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)

@@ -111,7 +111,7 @@ proc read_stage {stage} {
   global build_dir design platform_dir dont_use_cells
   read_libraries
   read_db $build_dir/$stage/$design.odb
-  set ::clock_tree_built [expr {$stage ni {floorplan place}}]
+  set ::clock_tree_built [expr {$stage ni {floorplan gplace place}}]
   read_constraints $build_dir/$stage/$design.sdc
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells

@@ -4,7 +4,7 @@
 
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 set design   mattole_fwd
-set odb_file $root_dir/build/$design/place/$design.odb
+set odb_file $root_dir/build/$design/gplace/$design.odb
 if {[info exists ::env(CAPTURE_ODB)]} {
   set odb_file [file normalize $::env(CAPTURE_ODB)]
 }

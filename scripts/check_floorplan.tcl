@@ -4,7 +4,7 @@
 
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 set design   mattole_fwd
-set odb_file $root_dir/build/$design/place/$design.odb
+set odb_file $root_dir/build/$design/gplace/$design.odb
 if {[info exists ::env(FLOORPLAN_ODB)]} {
   set odb_file [file normalize $::env(FLOORPLAN_ODB)]
 }
@@ -239,8 +239,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $intruders]} {
+# Global placement spreads cells without regard to rows, so on a globally
+# placed database only the rows are held to the keep-outs
+set legal [expr {![info exists ::env(FLOORPLAN_GLOBAL)] || $::env(FLOORPLAN_GLOBAL) eq "0"}]
+if {[llength $intruders] && $legal} {
   lappend bad "[llength $intruders] cells inside a keep-out, such as [join [lrange $intruders 0 2] {, }]"
+} elseif {[llength $intruders]} {
+  puts "      global placement       [llength $intruders] cells inside a keep-out, not judged before legal placement"
 }
 report [expr {![llength $bad]}] keep-outs \
   "[expr {[llength $bad] ? [join [lrange $bad 0 9] {; }] : "rows and cells at least $keepout um from every macro"}]"
@@ -465,11 +470,7 @@ if {!$placed} {
   set chained 0
   for {set k 0} {$k < 9} {incr k} {
     set want [expr {$k < 8 ? "clk" : "pclk"}]
-    # Bus bits may be stored with escaped brackets
     set bterm [$block findBTerm "scan_in\[$k\]"]
-    if {$bterm eq "NULL"} {
-      set bterm [$block findBTerm "scan_in\\\[$k\\\]"]
-    }
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       lappend bad "scan_in\[$k\] is not connected"
       continue

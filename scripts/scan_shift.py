@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tests" / "scan_shift"
+BENCH = ROOT / "tests" / "cases"
 CHAINS = 9
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 CONTROLS = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en"]
@@ -169,7 +169,7 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
     parser.add_argument("--netlist", default="build/mattole_fwd/final/mattole_fwd.odb",
                         help="scan-stitched netlist, Verilog or OpenROAD database")
-    parser.add_argument("--chains", default="build/mattole_fwd/place/scan_chains.txt",
+    parser.add_argument("--chains", default="build/mattole_fwd/gplace/scan_chains.txt",
                         help="chain record written by the flow")
     parser.add_argument("--out", default="build/scan_shift")
     parser.add_argument("--top", default="mattole_fwd")

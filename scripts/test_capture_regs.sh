@@ -5,12 +5,12 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-odb=${CAPTURE_ODB:-build/mattole_fwd/place/mattole_fwd.odb}
+odb=${CAPTURE_ODB:-build/mattole_fwd/gplace/mattole_fwd.odb}
 out=build/checks/capture_regs/test
 mkdir -p "$out"
 
 CAPTURE_ODB=$odb BROKEN_ODB=$out/broken.odb \
-  openroad -exit -no_init -no_splash tests/capture_regs/break_capture.tcl | tee "$out/break.log"
+  openroad -exit -no_init -no_splash tests/cases/break_capture.tcl | tee "$out/break.log"
 test -f "$out/broken.odb"
 
 # The moved flop and the buffered output must both be named

@@ -6,12 +6,12 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 odb=${SCAN_ODB:-build/mattole_fwd/final/mattole_fwd.odb}
-chains=${SCAN_CHAINS:-build/mattole_fwd/place/scan_chains.txt}
+chains=${SCAN_CHAINS:-build/mattole_fwd/gplace/scan_chains.txt}
 out=${SCAN_TEST_OUT:-build/scan_shift/broken}
 mkdir -p "$out"
 
 SCAN_ODB=$odb SCAN_CHAINS=$chains BROKEN_ODB=$out/mattole_fwd.odb \
-  openroad -exit -no_init -no_splash tests/scan_shift/break_chains.tcl | tee "$out/break.log"
+  openroad -exit -no_init -no_splash tests/cases/break_chains.tcl | tee "$out/break.log"
 test -f "$out/mattole_fwd.odb"
 
 # Chain 3 one flop short and chain 5 cut must fail, the other seven pass

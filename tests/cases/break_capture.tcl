@@ -58,6 +58,8 @@ set d_pin [capture_pin $table {A_DOUT[7]}]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] capture_test_buffer]
 set net [odb::dbNet_create $block capture_test_net]
 set old [$d_pin getNet]
+# Capture nets are marked dont_touch from global placement on
+$old setDoNotTouch 0
 $d_pin disconnect
 $d_pin connect $net
 [$buffer findITerm A] connect $old

@@ -7,7 +7,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${RESET_X_OUT:-$root/build/reset_x}
-bench=${RESET_X_BENCH:-$root/tests/reset_x/reset_x_tb.sv}
+bench=${RESET_X_BENCH:-$root/tests/cases/reset_x_tb.sv}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rm -rf "$out"
