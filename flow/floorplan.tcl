@@ -24,11 +24,15 @@ remove_buffers
 # ----------------------------------------------------------------------------
 
 # Cell area as it will stand after the clock tree and hold repair: the
-# netlist with its flops in their scan versions, and 28% more for tie cells,
-# repair buffers, the clock trees and hold buffers, as measured after the
-# first full-size clock tree. The core holds it with the
-# macros at 52%, at 1.6:1, and is never smaller than the 2,160 x 1,355 um
-# that the macro arrangement needs.
+# netlist with its flops in their scan versions, times the growth through
+# tie cells, repair buffers, clock trees, hold buffers and ECO cells. Run 05
+# measured 1.263 (918,020 um2 of scan-version cells at the floorplan became
+# 1,159,804 um2 routed); 0.002 more is kept for the buffers under the gated
+# clocks and the ECO's slew repair. The core holds cells and macros at 52%,
+# at 1.6:1, and is never smaller than the 2,160 x 1,355 um that the macro
+# arrangement needs. Its height is the nearest whole row and its width the
+# whole sites that reach the area, so that the die stays within the
+# specification's outline of 3.68 mm2.
 set db         [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
@@ -45,7 +49,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set dbu2       [expr {pow([[$db getTech] getDbUnitsPerMicron], 2)}]
-set cell_area  [expr {$cell_area / $dbu2 * 1.28}]
+set growth     1.265
+set cell_area  [expr {$cell_area / $dbu2 * $growth}]
 set macro_area [expr {$macro_area / $dbu2}]
 set core_area  [expr {($cell_area + $macro_area) / 0.52}]
 
@@ -53,11 +58,11 @@ set core_area  [expr {($cell_area + $macro_area) / 0.52}]
 # the Metal1 and Metal2 tracks.
 set site_w     0.48
 set row_h      3.78
-set rows       [expr {max(int(ceil(sqrt($core_area / 1.6) / $row_h)), int(ceil(1355.0 / $row_h)))}]
+set rows       [expr {max(int(round(sqrt($core_area / 1.6) / $row_h)), int(ceil(1355.0 / $row_h)))}]
 set core_h     [expr {$rows * $row_h}]
-set sites      [expr {max(int(ceil(1.6 * $core_h / $site_w)), int(ceil(2160.0 / $site_w)))}]
+set sites      [expr {max(int(ceil($core_area / $core_h / $site_w)), int(ceil(2160.0 / $site_w)))}]
 set core_w     [expr {$sites * $site_w}]
-set margin_x   [expr {21 * $site_w}]
+set margin_x   [expr {20 * $site_w}]
 set margin_y   [expr {3 * $row_h}]
 set die_w      [expr {$core_w + 2 * $margin_x}]
 set die_h      [expr {$core_h + 2 * $margin_y}]

@@ -85,3 +85,10 @@ min    = 495
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 14
+
+# Outline from RTL freeze: a 1.6:1 core at 52% utilization of the frozen
+# design's cells and macros (1,867,353 um2 after clock tree and hold
+# repair), with a ring of about 10 um on each side
+[[goal]]
+figure = "die_area_um2"
+max    = 3680000
