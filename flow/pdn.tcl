@@ -16,11 +16,10 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# About 75 mW in all (each FIFO macro takes some 9 mW at one access per
-# cycle) gives 62 mA per rail. With TopMetal1 straps 151.2 um apart, a
-# Metal1 rail under four times the mean current density drops about 0.2 mV
-# and its via stack 0.6 mV, far inside the 36 mV of 3%, so the pitch is set
-# by the routing tracks that each stack takes.
+# The routed block of run 05 drew 125 mW in the workload run (typical
+# corner) and dropped 0.24% on each rail with straps of a net 151.2 um
+# apart. The pitch is therefore set by the routing tracks that each via
+# stack takes, not by the drop.
 define_pdn_grid -name core -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
