@@ -86,7 +86,8 @@ Port               Width  Direction  Clock   Meaning
 =================  =====  =========  ======  ==========================================
 
 The APB slave follows the APB3 protocol without ``pprot`` and ``pstrb``.
-``pready`` and ``pslverr`` are 0 while the APB domain is in reset.
+``pready`` and ``pslverr`` are 0 while the APB domain is in reset, and
+``pslverr`` is 0 in every cycle in which ``pready`` is 0.
 
 3. Flits and packets
 ====================
@@ -594,4 +595,4 @@ Chain    Clock     Content
 
 While ``test_mode`` is 1 the resets come straight from the ``rst_n`` and
 ``presetn`` pins, and the clock gates are open. The chain lengths are set by
-scan insertion and are given in the Mattole-FWD Specification.
+scan insertion and are given in the Mattole-FWD Integration Notes.

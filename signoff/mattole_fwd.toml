@@ -55,17 +55,6 @@ driver    = "sg13g2_buf_2"
 load_ff   = 20
 
 # ----------------------------------------------------------------------------
-# Function
-# ----------------------------------------------------------------------------
-
-# With every mutant off, the Yosys form of fwd_apb never answers an APB
-# access when Verilator 5.046 builds it with its DFG peephole optimization;
-# built with -fno-dfg-peephole, with tracing, or as written, it passes.
-[[mutants.keep]]
-module = "fwd_apb"
-reason = "the simulator in use (Verilator 5.046, DFG peephole) mis-builds the Yosys netlist of this module, so its mutants cannot be judged; it is simulated as written"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

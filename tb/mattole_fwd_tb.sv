@@ -728,6 +728,72 @@ module mattole_fwd_tb;
         else $error("pready unknown");
       assert (pready !== 1'b1 || (psel && penable))
         else $error("pready outside an access phase");
+
+      // pslverr only counts with pready, but the slave drives it low in
+      // every other cycle, as APB recommends, so that is checked as well
+      assert (!$isunknown(pslverr))
+        else $error("pslverr unknown");
+      assert (pslverr !== 1'b1 || pready === 1'b1)
+        else $error("pslverr outside a response");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pin drivers
+  // --------------------------------------------------------------------------
+
+  // The APB and reset pins are written by the module-scope processes below
+  // alone. Class methods post requests and wait for the results, because a
+  // pin that a class method writes directly is not always seen again by the
+  // netlist's logic in the simulator in use (Verilator 5.046).
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+  } apb_request_t;
+
+  typedef struct {
+    bit [31:0] rdata;
+    bit        error;
+    bit        abandoned;
+  } apb_result_t;
+
+  typedef struct {
+    bit apb;
+    bit level;
+  } reset_request_t;
+
+  apb_request_t   apb_requests   [$];
+  apb_result_t    apb_results    [$];
+  int             apb_posted     = 0;
+  int             apb_completed  = 0;
+  event           apb_request_event;
+  event           apb_done_event;
+
+  reset_request_t reset_requests [$];
+  int             reset_posted   = 0;
+  int             reset_applied  = 0;
+  event           reset_request_event;
+  event           reset_done_event;
+
+  // Resets asserted at 1 ns, then levels as requested
+  initial begin : reset_driver
+    reset_request_t request;
+    #(1.0);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    forever begin
+      while (reset_requests.size() == 0)
+        @(reset_request_event);
+      while (reset_requests.size() > 0) begin
+        request = reset_requests.pop_front();
+        if (request.apb)
+          presetn = request.level;
+        else
+          rst_n = request.level;
+        reset_applied++;
+      end
+      -> reset_done_event;
     end
   end
 
@@ -737,57 +803,62 @@ module mattole_fwd_tb;
     penable = 1'b0;
   end
 
-  // --------------------------------------------------------------------------
-  // Pin drivers
-  // --------------------------------------------------------------------------
-
-  // APB and reset pins are written from module scope only. Logic behind a
-  // module variable that a class method writes is not always evaluated
-  // again in the simulator in use (Verilator 5.046).
-  task automatic apb_cycle(input bit write, input bit [11:0] address, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit error, output bit abandoned);
-    int waited = 0;
-    int limit  = address < 12'hC00 ? 64 : 32;
-    rdata     = '0;
-    error     = 1'b0;
-    abandoned = 1'b0;
-    @(negedge pclk);
-    psel    = 1'b1;
-    penable = 1'b0;
-    pwrite  = write;
-    paddr   = address;
-    pwdata  = wdata;
-    @(negedge pclk);
-    penable = psel;
+  // APB master, one access at a time from the next falling pclk edge
+  initial begin : apb_master
+    apb_request_t request;
+    apb_result_t  result;
+    int           waited;
+    int           limit;
     forever begin
-      @(posedge pclk_probe);
-      waited++;
-      if (!presetn || !psel) begin
-        abandoned = 1'b1;
-        break;
+      while (apb_requests.size() == 0)
+        @(apb_request_event);
+      request          = apb_requests[0];
+      waited           = 0;
+      limit            = request.address < 12'hC00 ? 64 : 32;
+      result.rdata     = '0;
+      result.error     = 1'b0;
+      result.abandoned = 1'b0;
+
+      // Setup phase
+      @(negedge pclk);
+      psel    = 1'b1;
+      penable = 1'b0;
+      pwrite  = request.write;
+      paddr   = request.address;
+      pwdata  = request.wdata;
+
+      // Access phase
+      @(negedge pclk);
+      penable = psel;
+      forever begin
+        @(posedge pclk_probe);
+        waited++;
+        if (!presetn || !psel) begin
+          result.abandoned = 1'b1;
+          break;
+        end
+        if (pready === 1'b1) begin
+          result.rdata = prdata;
+          result.error = pslverr;
+          break;
+        end
+        if (waited > limit) begin
+          fail($sformatf("APB access to 0x%03x took more than %0d pclk cycles", request.address,
+                         limit));
+          break;
+        end
       end
-      if (pready === 1'b1) begin
-        rdata = prdata;
-        error = pslverr;
-        break;
-      end
-      if (waited > limit) begin
-        fail($sformatf("APB access to 0x%03x took more than %0d pclk cycles", address, limit));
-        break;
-      end
+      @(negedge pclk);
+      psel    = 1'b0;
+      penable = 1'b0;
+
+      // Result back to the caller
+      void'(apb_requests.pop_front());
+      apb_results.push_back(result);
+      apb_completed++;
+      -> apb_done_event;
     end
-    @(negedge pclk);
-    psel    = 1'b0;
-    penable = 1'b0;
-  endtask
-
-  task automatic drive_core_reset(input bit level);
-    rst_n = level;
-  endtask
-
-  task automatic drive_apb_reset(input bit level);
-    presetn = level;
-  endtask
+  end
 
   // --------------------------------------------------------------------------
   // Stimulus and runs
@@ -891,11 +962,49 @@ module mattole_fwd_tb;
     endfunction
 
     // --------------------------------------------------------------------------
-    // APB master
+    // APB master and resets
     // --------------------------------------------------------------------------
+
     task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
-                                output bit [31:0] rdata, output bit error, output bit abandoned);
-      apb_cycle(write, address, wdata, rdata, error, abandoned);
+                      output bit [31:0] rdata, output bit error, output bit abandoned);
+      apb_request_t request;
+      apb_result_t  result;
+      int           ticket;
+      request.write   = write;
+      request.address = address;
+      request.wdata   = wdata;
+      apb_requests.push_back(request);
+      apb_posted++;
+      ticket = apb_posted;
+      -> apb_request_event;
+      while (apb_completed < ticket)
+        @(apb_done_event);
+      result    = apb_results.pop_front();
+      rdata     = result.rdata;
+      error     = result.error;
+      abandoned = result.abandoned;
+    endtask
+
+    // The pin changes in the same time step, before the call returns
+    task drive_reset(bit apb, bit level);
+      reset_request_t request;
+      int             ticket;
+      request.apb   = apb;
+      request.level = level;
+      reset_requests.push_back(request);
+      reset_posted++;
+      ticket = reset_posted;
+      -> reset_request_event;
+      while (reset_applied < ticket)
+        @(reset_done_event);
+    endtask
+
+    task drive_core_reset(bit level);
+      drive_reset(1'b0, level);
+    endtask
+
+    task drive_apb_reset(bit level);
+      drive_reset(1'b1, level);
     endtask
 
     task apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
@@ -1589,7 +1698,11 @@ module mattole_fwd_tb;
       queue_flits(LOC, bytes, 3, 6, PORT_RATE, -1, 1'b1, holder);
       drain();
 
-      // Error responses have no effect
+      // Error responses have no effect. Entry 0 of each port, which the
+      // unaligned addresses below would hit, holds a known nonzero value
+      // first, because the tables come up with random contents.
+      for (int p = 0; p < PORTS; p++)
+        table_write(p, 8'h00, 32'hC0DE_0001 + 32'(p) * 32'h0101_0000);
       apb_read(entry_address(UP, 8'h91), kept);
       foreach (unmapped[n]) begin
         apb_read(unmapped[n], data, 1'b1);
@@ -1603,7 +1716,8 @@ module mattole_fwd_tb;
       foreach (read_only[n])
         apb_write(read_only[n], 32'hFFFF_FFFF, 1'b1);
       apb_expect(entry_address(UP, 8'h91), kept, "table entry after refused writes");
-      apb_expect(entry_address(UP, 8'h00), table_mirror[UP][0], "table entry 0");
+      for (int p = 0; p < PORTS; p++)
+        apb_expect(entry_address(p, 8'h00), table_mirror[p][0], "table entry 0 after refused writes");
       apb_expect(CTRL, 32'h7, "CTRL after refused writes");
       check_counters();
     endtask
@@ -1862,8 +1976,6 @@ module mattole_fwd_tb;
     bench = new();
     void'($value$plusargs("test=%s", test_name));
     #(1.0);
-    rst_n   = 1'b0;
-    presetn = 1'b0;
     case (test_name)
       "smoke":      bench.run_smoke();
       "workload":   bench.run_workload();
