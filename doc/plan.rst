@@ -577,27 +577,39 @@ hold repair add their buffers. The placed cells and macros thus cover
 grow.
 
 The floorplan now takes the cell area from the synthesized netlist, with every
-flop in its scan version, and adds the growth through clock tree synthesis and
-hold repair that an earlier clock-tree run measured (28%, for tie cells,
-repair buffers, the clock trees and hold buffers). With the depth of 2 the
-synthesized netlist has 48,692 logic cells and 7,680 flops, and the core
-follows as listed below.
+flop in its scan version, and multiplies it by the growth through clock tree
+synthesis, hold repair and the ECO (tie cells, repair buffers, the clock trees,
+hold buffers). The first allowance of 28% came from an early clock-tree run
+and left the routed block of run 05 at 51.6%. That run measured the growth
+as listed below, and the allowance is now 1.265, which is the measured 1.263
+and 0.002 for the clock-gate copies and the ECO's slew buffers.
+
+=====================================  ====================================
+Figure (run 05)                        Value
+=====================================  ====================================
+scan-version cells at the floorplan    918,020 um2
+cells after hold repair and ECO        1,159,804 um2
+growth                                 1.263
+cells and macros                       1,867,353 um2
+=====================================  ====================================
+
+The outline of the specification allows a die of at most 3.68 mm2, and the
+ring around the core takes about 0.085 mm2 of it, so the core can grow to
+about 3.595 mm2 and utilization cannot fall much below 51.9%. The core height
+is therefore rounded to the nearest row, and the width is the number of whole
+sites that reaches the area. The margins are 20 sites (9.6 um) east and west
+and 3 rows (11.34 um) north and south. With the growth of 1.265 the core and
+die come out as listed below.
 
 =====================================  ====================================
 Figure                                 Value
 =====================================  ====================================
-cell area with scan flops and growth   1,175,065 um2
-core area                              (1,175,065 + 707,549) / 0.52 =
-                                       3.62 mm2
-core                                   2,407.20 x 1,504.44 um (1.6:1)
-utilization after placement            49%
-utilization after tree and hold        51%
+cell area with scan flops and growth   1,161,294 um2
+core area                              (1,161,294 + 707,549) / 0.52 =
+                                       3.594 mm2
+core                                   2,400.96 x 1,496.88 um (1.604:1)
+die                                    2,420.16 x 1,519.56 um, 3.678 mm2
 =====================================  ====================================
-
-The measured utilization after hold repair is one point under 52%, because the
-growth allowance came from a run with more repair buffers. The arrangement of
-section 9.2 fits with room to spare, and the south band is taller than its
-600 um minimum.
 
 9.2 Arrangement
 ---------------
@@ -889,69 +901,6 @@ reason from a report, a review or a failing test, and its commit gives it.
 13. Integration
 ===============
 
-13.1 Views
-----------
-
-``make views`` writes the hand-off views of the final database into
-``build/mattole_fwd/views``. Each timing model is written in an OpenROAD
-session that has only its own corner loaded, so that the fast model carries
-fast clock-to-output times, and from a copy of the ``func`` constraints
-without ``set_driving_cell``, so that the integrating level's own drivers
-are not counted twice.
-
-=================================  ============================================
-File                               Content
-=================================  ============================================
-``mattole_fwd.lef``                abstract: outline, pins, supply straps and
-                                   routing obstructions on Metal1 to TopMetal1
-``mattole_fwd_slow.lib``           timing model, 1.08 V, 125 C, ``func``
-``mattole_fwd_fast.lib``           timing model, 1.32 V, -40 C (macros at
-                                   -55 C), ``func``
-``mattole_fwd.spef``               parasitics extracted with the kit's rules
-``mattole_fwd.func.sdc``           constraints of the ``func`` mode
-``mattole_fwd.shift.sdc``          constraints of the ``shift`` mode
-``mattole_fwd.v``                  netlist
-``mattole_fwd.pg.v``               netlist with supply connections, for LVS
-``mattole_fwd.gds``                layout, cells and macros merged
-=================================  ============================================
-
-13.2 Supplies and layers
-------------------------
-
-The block uses Metal1 to TopMetal1 and leaves TopMetal2 free. Its ``VDD``
-and ``VSS`` pins are the TopMetal1 straps of section 10, 2.2 um wide, one of
-each in every 151.2 um, running the full height of the core. The chip's
-grid crosses them with TopMetal2 straps and connects with vias at each
-crossing. The drop figures of section 10 assume that the straps are fed
-along their length in this way.
-
-13.3 Clocks
------------
-
-Both clocks enter on the west edge and each has its own tree inside the
-block. The integrating level sees the insertion delay in the timing models
-as part of each port's arc; at the slow corner it is about 2.3 ns for
-``clk`` and 0.6 ns for ``pclk`` (sign-off timing reports of run 05). The port budgets of
-section 8.2 count from the mean arrival of each tree, so the chip's clock
-tree must deliver the clock to the block's pins at the same time as to the
-registers that drive and capture the block's ports, less that insertion
-delay, or add the difference to the budgets.
-
-13.4 Test pins and modes
-------------------------
-
-``test_mode`` and ``scan_en`` must be held low in operation. Shift runs at
-25 MHz on both clocks, with ``test_mode`` and ``scan_en`` high (section 7.1
-and the Mattole-FWD Interface, section 9). The nine chains are stitched by
-location after placement; their membership is in
-``build/mattole_fwd/place/scan_chains.txt``, which the scan shift simulation
-reads.
-
-13.5 Timing terms
------------------
-
-The block is signed off with 5% derates, early and late, on cell and wire
-delays, with capacitance 12% above the kit's nominal extraction at the slow
-corner and 12% below at the fast one. The SPEF of the views is the nominal
-extraction; timing at the integrating level on it reads the block's own
-paths slightly better at the slow corner than sign-off did.
+The hand-off views, the supplies and layers, the clocks and port budgets as
+the chip sees them, the reset and programming order, the test modes and the
+approved cell list are given in the Mattole-FWD Integration Notes.
