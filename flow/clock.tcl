@@ -25,6 +25,87 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Gated clocks
+# ----------------------------------------------------------------------------
+
+# The kit has the clock gate only at drive 1, and a gated net of a whole
+# slot would need a tree of its own below it, whose latency the gate's
+# enable path then loses. The gate is cloned instead, one copy for each
+# group of at most eight registers, split by position and placed among
+# them; the copies are the sinks of the register tree.
+proc split_by_position {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $iterms]
+  set groups [expr {int(ceil([llength $iterms] / 8.0))}]
+  set half [expr {($groups / 2) * 8}]
+  return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [split_by_position [lrange $sorted $half end]]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set copy 0
+  foreach group [split_by_position $sinks] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$copy == 0} {
+      $gate setLocation $x $y
+      incr copy
+      continue
+    }
+    set name "[$gate getName]_$copy"
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_$copy"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr copy
+    incr clones
+  }
+}
+global_connect
+detailed_placement
+utl::info FLW 22 "$clones clock gate copies added"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -40,7 +121,63 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Wide tree nets
+# ----------------------------------------------------------------------------
+
+# Where the sinks of a tree lie close together, the builder leaves out the
+# upper levels and its root drives every leaf buffer (16 on pclk). Such a
+# net gets one more level: a buffer of the driver's kind for each group of
+# at most eight loads, placed among them.
+set wide 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set copy 0
+  foreach group [split_by_position $loads] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set name "[$net getName]_split$copy"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr copy
+  }
+  utl::info FLW 23 "[$net getName] drove [llength $loads] loads, now $copy branch buffers"
+  incr wide
+}
+if {$wide} {
+  global_connect
+  detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Macros on the register tree
@@ -90,6 +227,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 
+repair_design
 repair_timing -setup -verbose -setup_margin 0.05
 repair_timing -hold -verbose -hold_margin 0.03
 
