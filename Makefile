@@ -80,6 +80,8 @@ own-checks: finish reset-x
 	HOLD_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	CAPTURE_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_capture_regs.tcl
+	CLOCK_ODB=$(FINAL)/$(DESIGN).odb CLOCK_CORNER=slow openroad -exit -no_init -no_splash scripts/clock_tree.tcl
+	CLOCK_ODB=$(FINAL)/$(DESIGN).odb CLOCK_CORNER=fast openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(BUILD)/$(DESIGN)/gplace/scan_chains.txt --out $(BUILD)/scan_shift/final
 
