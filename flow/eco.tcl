@@ -4,19 +4,22 @@
 #
 # Times the routed block on its extracted wires with the kit's rules, with
 # capacitance 12% above nominal at the slow corner and 12% below at the
-# fast one, each corner from its own SPEF, as sign-off does. Setup misses
-# are repaired by sizing and pin swaps, hold misses by buffers and antenna
-# misses by diodes; the cells that did not change stay locked, and only the
-# nets on new or resized cells and nets whose pins changed are routed again.
-# With nothing to repair the routed database passes through unchanged.
+# fast one, each corner from its own SPEF, as sign-off does. Slew and load
+# misses are repaired first, then setup by sizing and pin swaps, hold at
+# the SRAM inputs by buffers ahead of the pin's driver, other hold misses
+# by buffers and antenna misses by diodes. The cells that did not change
+# stay locked, and only the nets on new or resized cells and nets whose
+# pins changed are routed again. With nothing to repair the routed
+# database passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 read_stage route
 set out_dir $build_dir/eco
 file mkdir $out_dir
 
-set setup_margin 0.02
-set hold_margin  0.03
+set setup_margin      0.02
+set hold_margin       0.03
+set sram_hold_margin  0.06
 set cap_factor(slow) 1.12
 set cap_factor(fast) 0.88
 
@@ -39,16 +42,28 @@ proc extract_corners {tag} {
   }
 }
 
+# Worst slack and misses per corner, to set beside sign-off's figures
 proc report_stage {tag} {
   global out_dir
   puts "timing $tag"
-  report_worst_slack -max
-  report_worst_slack -min
   report_tns
-  report_checks -path_delay max -corner slow -group_path_count 10 \
-    -format end > $out_dir/setup_$tag.rpt
-  report_checks -path_delay min -group_path_count 10 \
-    -format end > $out_dir/hold_$tag.rpt
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set report $out_dir/${check}_$tag.$corner.rpt
+      report_checks -path_delay $side -corner $corner -slack_max 0.1 \
+        -group_path_count 100000 -endpoint_path_count 1 -digits 4 \
+        -format end > $report
+      set channel [open $report]
+      set slacks [regexp -all -inline {\S+(?= \((?:MET|VIOLATED)\))} [read $channel]]
+      close $channel
+      set misses [llength [lsearch -all -regexp $slacks {^-}]]
+      set worst "over 0.1"
+      if {[llength $slacks] > 0} {
+        set worst [tcl::mathfunc::min {*}$slacks]
+      }
+      puts "$tag $corner $check: worst $worst ns, $misses endpoints miss"
+    }
+  }
 }
 
 # Extraction changes the wires it reads, and the router then stops on them
@@ -62,13 +77,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$design.before.$corner.spef
 }
 
-set setup_worst [worst_slack -max]
-set hold_worst  [worst_slack -min]
+set setup_worst  [worst_slack -max]
+set hold_worst   [worst_slack -min]
+set slew_misses  [sta::max_slew_violation_count]
+set cap_misses   [sta::max_capacitance_violation_count]
 set antenna_nets [check_antennas]
-utl::info FLW 43 "setup $setup_worst ns, hold $hold_worst ns, $antenna_nets antenna nets"
+utl::info FLW 43 "setup $setup_worst ns, hold $hold_worst ns, $slew_misses slew and\
+  $cap_misses load misses, $antenna_nets antenna nets"
 if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin
-    && $antenna_nets == 0} {
-  utl::info FLW 40 "no timing or antenna miss on the routed database; nothing to repair"
+    && $slew_misses == 0 && $cap_misses == 0 && $antenna_nets == 0} {
+  utl::info FLW 40 "no timing, electrical or antenna miss on the routed database; nothing to repair"
   write_stage eco
   exit
 }
@@ -98,13 +116,172 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# Slew and load
+# repair_design judges each net on estimated wires and leaves the extracted
+# misses as they are (34 buffers on other nets, the 7 slew and 3 load
+# misses unchanged), so the drivers of the missing nets are sized up
+# instead. The nets keep their extracted wires, one size more than the
+# first that passes is kept for margin, and each later pass times again.
+proc electrical_misses {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+# The database keeps brackets in instance names escaped
+proc pin_driver {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return NULL
+  }
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::warn FLW 51 "no instance for $name"
+    return NULL
+  }
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc next_size {inst} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    return NULL
+  }
+  foreach larger {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${family}_$larger]
+    if {$larger > $size && $master ne "NULL" && "${family}_$larger" ni $dont_use_cells} {
+      return $master
+    }
+  }
+  return NULL
+}
+
+set sized [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set drivers [dict create]
+  foreach pin [electrical_misses $out_dir/electrical.rpt] {
+    set inst [pin_driver $pin]
+    if {$inst ne "NULL"} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  utl::info FLW 48 "pass $pass: [dict size $drivers] drivers over a slew or load limit"
+  dict for {name inst} $drivers {
+    set master [next_size $inst]
+    if {$master eq "NULL"} {
+      utl::warn FLW 49 "$name has no larger size"
+      continue
+    }
+    $inst swapMaster $master
+    dict set sized $name $inst
+  }
+}
+dict for {name inst} $sized {
+  set master [next_size $inst]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+  utl::info FLW 50 "$name sized to [[$inst getMaster] getName]"
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# Setup
 # Rebuffering needs global routes that a database read from disk lacks
 repair_timing -setup -verbose -setup_margin $setup_margin \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Hold at the SRAM inputs
+# A buffer placed at an SRAM pin sharpens the pin's slew, and the macro's
+# hold time grows by about as much as the buffer adds (A_DIN[46] went from
+# -0.05 to -0.08 ns with one). Delay goes in ahead of the pin's own driver
+# instead, so that the routed net into the macro and its slew stay as they
+# are; only a driver shared with other loads gets its buffer at the pin.
+# Each pass times the new nets with no wire, so the margin is wider than
+# the one for other endpoints.
+set sram_buffers 0
+set sram_worst_before {}
+for {set pass 1} {$pass <= 8} {incr pass} {
+  # Path ends do not outlive the next timing update, so they are read first
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $sram_hold_margin] {
+    lappend misses [get_property $path endpoint] [get_property $path slack]
+  }
+  set targets {}
+  set sram_worst {}
+  foreach {pin slack} $misses {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ni $macro_names} {
+      continue
+    }
+    if {$sram_worst eq {} || $slack < $sram_worst} {
+      set sram_worst $slack
+    }
+    if {[get_property $pin slack_max] < 0.3} {
+      utl::warn FLW 45 "[get_full_name $pin] has too little setup slack for a hold buffer"
+      continue
+    }
+    set net     [get_nets -of_objects $pin]
+    set driver  [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads   [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set target  $pin
+    if {[llength $driver] == 1 && [llength $loads] == 1} {
+      set driver_cell [get_cells -of_objects $driver]
+      if {[regexp {^sg13g2_(buf|inv)_} [get_property $driver_cell ref_name]]} {
+        set target [get_pins -of_objects $driver_cell -filter "direction == input"]
+      }
+    }
+    lappend targets $target
+  }
+  if {$targets eq {}} {
+    break
+  }
+  utl::info FLW 44 "pass $pass: [llength $targets] SRAM inputs under $sram_hold_margin ns,\
+    worst $sram_worst ns"
+  # A pass that gains under 5 ps stops the loop
+  if {$sram_worst_before ne {} && $sram_worst < $sram_worst_before + 0.005} {
+    utl::warn FLW 46 "SRAM input hold does not converge; stopped at pass $pass"
+    break
+  }
+  set sram_worst_before $sram_worst
+  foreach target $targets {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $target \
+      -buffer_name sram_hold_$sram_buffers -net_name sram_hold_net_$sram_buffers
+    incr sram_buffers
+  }
+}
+utl::info FLW 47 "$sram_buffers hold buffers at SRAM inputs"
+
+# Other hold misses
 repair_timing -hold  -verbose -hold_margin $hold_margin
 if {$antenna_nets > 0} {
   repair_antennas -ratio_margin 30
 }
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 set changed {}
 set locked  {}
@@ -158,7 +335,63 @@ check_placement -verbose
 
 filler_placement $fill_cells
 global_connect
-detailed_route_with_antenna_rounds $out_dir
+
+# Detailed routing of the changed nets. On a routed block the router can
+# stall on a few spacing faults against the TopMetal1 and Metal5 straps,
+# at 15 to 20 minutes for each further pass, so its passes are capped.
+# The signal nets that a remaining fault names lose their wires and are
+# routed again on their guides, at most twice; then up to three rounds of
+# antenna repair follow, as in the routing stage.
+proc eco_detailed_route {out_dir} {
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter 10
+}
+
+proc fault_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach token [lrange [split [string trim $line]] 1 end] {
+      if {[regexp {^net:(.+)$} $token -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict values $nets]
+}
+
+eco_detailed_route $out_dir
+for {set attempt 0} {$attempt < 2} {incr attempt} {
+  set nets [fault_nets $out_dir/drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  utl::info FLW 43 "[llength $nets] nets at remaining routing faults routed again"
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_detailed_route $out_dir
+}
+set round 0
+while {[check_antennas] && $round < 3} {
+  remove_fillers
+  repair_antennas -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  eco_detailed_route $out_dir
+  incr round
+}
+check_antennas -report_file $out_dir/antenna.rpt
 report_design_area
 write_stage eco
 
@@ -169,3 +402,4 @@ write_stage eco
 # The written database is not changed by this
 extract_corners after
 report_stage after
+report_check_types -max_slew -max_capacitance -violators
