@@ -9,6 +9,7 @@ DESIGN      := mattole_fwd
 BUILD       := build
 CONFIG      := signoff/$(DESIGN).toml
 SIGNOFF_J   ?= 8
+SIGNOFF_FLAGS ?=
 PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
 FINAL       := $(BUILD)/$(DESIGN)/final
 
@@ -100,7 +101,7 @@ views: finish
 	VIEW_STEP=sdc   VIEW_MODE=shift VIEW_CORNERS="slow fast" $(OPENROAD) flow/views.tcl > $(VIEWS)/sdc_shift.log 2>&1
 
 signoff: finish views
-	signoff run $(CONFIG) -j $(SIGNOFF_J) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 
 clean:
