@@ -5,9 +5,10 @@
 # Times the routed block on its extracted wires with the kit's rules, with
 # capacitance 12% above nominal at the slow corner and 12% below at the
 # fast one, each corner from its own SPEF, as sign-off does. Slew and load
-# misses are repaired first, then setup by sizing and pin swaps, hold at
-# the SRAM inputs by buffers ahead of the pin's driver, other hold misses
-# by buffers and antenna misses by diodes. The cells that did not change
+# misses are repaired first, then setup by sizing and pin swaps, and
+# antenna misses by diodes. With ECO_HOLD=1 hold is repaired as well, at
+# the SRAM inputs by buffers ahead of the pin's driver and elsewhere by
+# buffers. The cells that did not change
 # stay locked, and only the nets on new or resized cells and nets whose
 # pins changed are routed again. With nothing to repair the routed
 # database passes through unchanged.
@@ -213,6 +214,12 @@ repair_timing -setup -verbose -setup_margin $setup_margin \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Hold at the SRAM inputs
+# Rerouting the nets of these buffers beside the macros stalled the router
+# on the Metal4 and Metal5 straps over the macros (86 faults left after
+# four passes, then 35 minutes a pass), so the ECO repairs hold only when
+# ECO_HOLD is 1, and by default leaves hold to the routing stage.
+set repair_hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
+
 # A buffer placed at an SRAM pin sharpens the pin's slew, and the macro's
 # hold time grows by about as much as the buffer adds (A_DIN[46] went from
 # -0.05 to -0.08 ns with one). Delay goes in ahead of the pin's own driver
@@ -222,7 +229,7 @@ repair_timing -setup -verbose -setup_margin $setup_margin \
 # the one for other endpoints.
 set sram_buffers 0
 set sram_worst_before {}
-for {set pass 1} {$pass <= 8} {incr pass} {
+for {set pass 1} {$repair_hold && $pass <= 8} {incr pass} {
   # Path ends do not outlive the next timing update, so they are read first
   set misses {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
@@ -275,7 +282,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 utl::info FLW 47 "$sram_buffers hold buffers at SRAM inputs"
 
 # Other hold misses
-repair_timing -hold  -verbose -hold_margin $hold_margin
+if {$repair_hold} {
+  repair_timing -hold -verbose -hold_margin $hold_margin
+}
 if {$antenna_nets > 0} {
   repair_antennas -ratio_margin 30
 }
@@ -336,52 +345,16 @@ check_placement -verbose
 filler_placement $fill_cells
 global_connect
 
-# Detailed routing of the changed nets. On a routed block the router can
-# stall on a few spacing faults against the TopMetal1 and Metal5 straps,
-# at 15 to 20 minutes for each further pass, so its passes are capped.
-# The signal nets that a remaining fault names lose their wires and are
-# routed again on their guides, at most twice; then up to three rounds of
-# antenna repair follow, as in the routing stage.
+# Detailed routing of the changed nets. Its passes are capped, because
+# on a routed block the router can spend over half an hour on each late
+# pass around the macro straps; a fault that remains fails the routing
+# check of sign-off. Up to three rounds of antenna repair follow, as in the
+# routing stage.
 proc eco_detailed_route {out_dir} {
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter 10
-}
-
-proc fault_nets {report} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach token [lrange [split [string trim $line]] 1 end] {
-      if {[regexp {^net:(.+)$} $token -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets $name $net
-        }
-      }
-    }
-  }
-  close $channel
-  return [dict values $nets]
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter 20
 }
 
 eco_detailed_route $out_dir
-for {set attempt 0} {$attempt < 2} {incr attempt} {
-  set nets [fault_nets $out_dir/drc.rpt]
-  if {![llength $nets]} {
-    break
-  }
-  utl::info FLW 43 "[llength $nets] nets at remaining routing faults routed again"
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  eco_detailed_route $out_dir
-}
 set round 0
 while {[check_antennas] && $round < 3} {
   remove_fillers
