@@ -8,6 +8,22 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
+# Last routing faults
+# ----------------------------------------------------------------------------
+
+# The ECO's capped detailed route can leave a few faults that later passes
+# of the router clear (the routing stage needed 35 passes for its last
+# six), so they are routed out here, ahead of fill.
+set channel [open $build_dir/eco/drc.rpt]
+set faults [regexp -all {violation type:} [read $channel]]
+close $channel
+if {$faults > 0} {
+  utl::info FLW 70 "$faults routing faults left by the ECO, routed again"
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  check_antennas -report_file $out_dir/antenna.rpt
+}
+
+# ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
 
