@@ -24,6 +24,24 @@ if {$faults > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Instance names
+# ----------------------------------------------------------------------------
+
+# A written netlist cannot declare a cell and a wire of one name. The
+# branch buffers that the clock stage adds to wide tree nets carry the name
+# of their own output net, so such cells are renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename "${name}_buffer"
+    incr renamed
+  }
+}
+utl::info FLW 71 "$renamed cells renamed apart from nets of their name"
+
+# ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
 
