@@ -726,6 +726,11 @@ If the chip fed the straps only at their two ends, each strap would add
 9.4 mV, and the total would still be well inside 36 mV. The strap pitch is
 therefore set by the routing tracks that each via stack takes, not by the drop.
 
+The workload run on the final netlist of sign-off run 06 measured 120 mW at
+the typical corner, with every pin annotated, and a static drop of 0.23% on
+``VDD`` (2.8 mV) and 0.22% on ``VSS`` (2.7 mV), with every strap held at the
+supply along its length.
+
 11. Clock structure
 ===================
 
