@@ -241,8 +241,9 @@ ends):
    PASS  routing      5 of 5 items passed, 784 s
    PASS  rtl          6 of 6 items passed, 810 s
    PASS  ir           2 of 2 items passed, 1039 s
+   PASS  lvs          11 of 11 items passed, 1426 s
 
-LVS and DRC were still running when this record was written.
+DRC was still running when this record was written.
 
 The open slack items, as the tool gives them:
 
@@ -275,9 +276,14 @@ die area                                3,706,870 um2       3,677,578 um2
 hold buffers (own check)                1.91%               1.16%
 ======================================  ==================  ==================
 
-Of the project's own checks on the final database, the approved-list check
-(228,456 instances of 52 cells, all on the list) and the hold-buffer check
-(1,833 cells, 1.16% of cell area) had run when this record was written.
+The project's own checks (``make own-checks``) passed on the final
+database: the four-state reset run (132 samples), the approved list
+(228,456 instances of 52 cells), hold buffers (1,833 cells, 1.16% of cell
+area), the floorplan check (utilization 51.7%, outline, macros, keep-outs,
+pins, layers, nine chains), the capture registers (worst 21.4 um), the
+clock-tree check at both corners (largest clock-net fanout 8), the table
+inputs on both netlists, and the scan shift simulation (9 chains, 7,680
+flops).
 
 7. Not run or not checked
 =========================

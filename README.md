@@ -20,8 +20,8 @@ link pins.
 judged so far except slack, which stands open on the pending list:
 setup misses by 0.111 ns at the slow corner after the ECO, and hold misses
 by up to 0.064 ns at the SRAM data inputs. Slew, load and clock fanout, the
-gate-level simulations, power and IR drop now pass. LVS and DRC of run 06
-were still running when this was written; in run 05 both passed. The RTL
+gate-level simulations, power, IR drop and LVS pass. DRC of run 06 was
+still running when this was written; in run 05 it passed. The RTL
 is frozen at commit 2149190.
 
 ## Targets
@@ -63,8 +63,9 @@ views (`make views`), and the slew, load and clock-fanout limits.
 In run 06 the sign-off command passed lock, design, bench, size,
 placement, structure, coverage, antenna, grid, crossings, parasitics,
 electrical, macros, corners, equivalence, gate-level simulation, clocks,
-constraints, exceptions, the SDC check, mutants, power, routing, RTL and
-IR drop.
+constraints, exceptions, the SDC check, mutants, power, routing, RTL, IR
+drop and LVS, and the project's own checks (`make own-checks`) all passed on the
+final database of run 06.
 
 Open, each with its figure in `signoff/pending`:
 
