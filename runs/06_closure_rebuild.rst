@@ -198,6 +198,29 @@ thread. A capped route that rerouted the nets of the remaining faults
 raised them to 189. Both were stopped, and the ECO of this run repairs
 hold only when ``ECO_HOLD`` is 1.
 
+The macro side has room to move the macro clocks instead. Timed on the
+final database with the views' parasitics (each corner in a session of its
+own), the worst slacks at the macro pins are as listed below.
+
+======================================  ==============  ==============
+Macro pins (run 06 final database)      Slow corner     Fast corner
+======================================  ==============  ==============
+``A_DIN`` setup / hold                  +3.94 / -0.04   +6.06 / -0.06
+``A_ADDR`` setup / hold                 +1.68 / +0.20   +5.23 / +0.01
+controls setup / hold                   +1.69 / +0.42   +5.20 / +0.11
+read path to the 480 capture flops,     +1.44 / +4.75   +5.11 / +1.69
+setup / hold
+======================================  ==============  ==============
+
+Each macro is clocked from the input of the leaf buffer of its capture
+registers, one buffer ahead of them. A tree level of ``sg13g2_buf_16``
+takes about 0.13 ns at the slow corner in the path reports, and roughly half
+of that at the fast one, where 0.064 ns is missing. Clocking the macro two
+levels further ahead gives that time to every macro input's hold and to the
+read path's setup, and takes it from the macro inputs' setup and the read
+path's hold, which have over 1.4 ns each. That change to the clock stage is
+the next attempt at the SRAM-input hold, for the next rebuild.
+
 The setup repair of the ECO read +0.01 ns inside its session and -0.111 ns
 once the changed nets were routed and extracted. Its worst endpoint,
 ``g_egress[2].u_rewriter.mid_state[9]_reg/D``, read -0.134 ns before the

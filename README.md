@@ -47,7 +47,7 @@ so far, the run that gave it and its commit.
 | Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 06, e09793f |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (7, 3 and 5 in run 05) | run 06, e09793f |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 06, e09793f |
-| CI time | aim 20 min | missed: 28 min 1 s on a clean clone with an empty HOME, while the finish stage and a sign-off run shared the machine (38 min while routing ran) | cd02327 |
+| CI time | aim 20 min | missed: 28 min 50 s on a clean clone with an empty HOME, while the sign-off DRC of run 06 shared the machine (28 min 1 s at cd02327 beside the finish stage, 38 min beside routing) | 7cf9d06 |
 
 ## What is closed and what is open
 
@@ -87,6 +87,7 @@ Open, each with its figure in `signoff/pending`:
   the APB bridge). Each needs a condition that the interface excludes, and
   no test within the interface was found that kills them;
 * CI takes longer than its aim of 20 minutes (see the targets table);
+* no release has been made, since the block is not signed off;
 * the clock stage names its branch buffers after their output nets, and
   the finish stage renames those cells so that the written netlist can
   declare both; the names belong in the clock stage.
