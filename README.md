@@ -47,7 +47,7 @@ so far, the run that gave it and its commit.
 | Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 06, e09793f |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (7, 3 and 5 in run 05) | run 06, e09793f |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 06, e09793f |
-| CI time | aim 20 min | missed: 28 min 50 s on a clean clone with an empty HOME, while the sign-off DRC of run 06 shared the machine (28 min 1 s at cd02327 beside the finish stage, 38 min beside routing) | 7cf9d06 |
+| CI time | aim 20 min | missed: 24 min 58 s on a clean clone with an empty HOME, while the sign-off DRC of run 06 shared the machine (28 min 50 s at 7cf9d06 under the same load before the function checks ran beside the flow) | 80f95d3 |
 
 ## What is closed and what is open
 
