@@ -230,9 +230,8 @@ counted. Which of the changed nets the session misjudged was not traced.
 6. Sign-off
 ===========
 
-The tool's verdict lines of the run so far, in its words
-(``build/signoff/mattole_fwd/report.json`` holds the items once the run
-ends):
+The tool's verdict lines of the run, in its words
+(``build/signoff/mattole_fwd/report.json`` holds the items):
 
 .. code-block:: text
 
@@ -265,8 +264,21 @@ ends):
    PASS  rtl          6 of 6 items passed, 810 s
    PASS  ir           2 of 2 items passed, 1039 s
    PASS  lvs          11 of 11 items passed, 1426 s
+   PASS  drc          3 of 3 items passed, 6172 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mattole_fwd (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-DRC was still running when this record was written.
+Run figures written by ``--record`` to ``runs/signoff.csv``: setup slack
+-0.1109 ns, hold slack -0.0635 ns, 36,294 timed endpoints, 102,892 cells
+in the synthesized netlist as the command counts them, power 120.2 mW, die
+3,677,580 um2, wire length 4,652,640 um. DRC ran the kit's deck and its
+extra rules with no violation in 6,172 s; the command notes that density
+was not checked and that the SRAM macros are black boxes to DRC and LVS.
+The verdict is OPEN, not PASS: slack is the only check that fails, and all
+that fails in it is on the pending list.
 
 The open slack items, as the tool gives them:
 

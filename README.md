@@ -17,11 +17,11 @@ link pins.
 
 **Status: not signed off.** The closure rebuild (run 06, commit e09793f,
 `runs/06_closure_rebuild.rst`) passed every check of the sign-off command
-judged so far except slack, which stands open on the pending list:
+except slack, which stands open on the pending list:
 setup misses by 0.111 ns at the slow corner after the ECO, and hold misses
 by up to 0.064 ns at the SRAM data inputs. Slew, load and clock fanout, the
-gate-level simulations, power, IR drop and LVS pass. DRC of run 06 was
-still running when this was written; in run 05 it passed. The RTL
+gate-level simulations, power, IR drop, LVS and DRC pass, and the run's
+verdict is SIGNOFF OPEN (28 checks passed, slack open). The RTL
 is frozen at commit 2149190.
 
 ## Targets
@@ -43,7 +43,7 @@ so far, the run that gave it and its commit.
 | Static IR drop | 3% per rail | met: 0.23% on VDD (2.8 mV), 0.22% on VSS (2.7 mV) at 120 mW (typical corner, workload run) | run 06, e09793f |
 | Hold buffers | < 8% of cell area | met: 1.16% (1,833 cells, 13,310 um2, `scripts/check_hold_buffers.tcl`) | run 06, e09793f |
 | Approved list | no instance off the list | met: 228,456 instances of the final netlist, fill and ties included, all on the list | run 06, e09793f |
-| Coverage | 90% lines and branches | met: sign-off coverage check passed | run 06, e09793f |
+| Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 06, e09793f |
 | Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 06, e09793f |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (7, 3 and 5 in run 05) | run 06, e09793f |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 06, e09793f |
@@ -64,7 +64,7 @@ In run 06 the sign-off command passed lock, design, bench, size,
 placement, structure, coverage, antenna, grid, crossings, parasitics,
 electrical, macros, corners, equivalence, gate-level simulation, clocks,
 constraints, exceptions, the SDC check, mutants, power, routing, RTL, IR
-drop and LVS, and the project's own checks (`make own-checks`) all passed on the
+drop, LVS and DRC, and the project's own checks (`make own-checks`) all passed on the
 final database of run 06.
 
 Open, each with its figure in `signoff/pending`:
