@@ -35,7 +35,7 @@ so far, the run that gave it and its commit.
 | Hold, all corners | >= 0 | missed: -0.064 ns fast, -0.048 ns typical, -0.039 ns slow at SRAM data inputs (25, 4, 2 of 16,033 endpoints) | run 06, e09793f |
 | Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | run 06, e09793f |
 | Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | run 06, e09793f |
-| Utilization | 52% after clock tree and hold repair | 51.7% after the ECO (1,856,283 um2 of cells and macros) | run 06, e09793f |
+| Utilization | 52% after clock tree and hold repair | 51.7% after the ECO (1,856,283 um2 of cells and macros), 0.3 points under 52% since the ECO added no hold buffers; inside the floorplan check's band of 48 to 52% | run 06, e09793f |
 | Outline | 1.6:1, die at most 3.68 mm2 | core 2,400.96 x 1,496.88 um (1.604:1), die 3,677,578 um2 | run 06, e09793f |
 | Cells | about 32,000 (estimate) | 48,692 logic cells synthesized (macros included, mapper buffers left out) | run 06, e09793f |
 | Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | run 06, e09793f |
@@ -64,8 +64,8 @@ In run 06 the sign-off command passed lock, design, bench, size,
 placement, structure, coverage, antenna, grid, crossings, parasitics,
 electrical, macros, corners, equivalence, gate-level simulation, clocks,
 constraints, exceptions, the SDC check, mutants, power, routing, RTL, IR
-drop, LVS and DRC, and the project's own checks (`make own-checks`) all passed on the
-final database of run 06.
+drop, LVS and DRC, and the project's own checks (`make own-checks`) all
+passed on the final database of run 06.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -79,7 +79,8 @@ Open, each with its figure in `signoff/pending`:
   macro's hold time by about as much as it adds, and buffers ahead of the
   pin's driver, tried in the ECO, stalled its router beside the macro
   straps, so the ECO of this run repairs no hold (`ECO_HOLD=1` turns it
-  on);
+  on). The macro inputs' setup and the read path's hold have over 1.4 ns
+  to spare, so the next rebuild clocks each macro two tree levels earlier;
 * the cell count: the built design is about 1.5 times the specification's
   estimate of 32,000 cells, which the core size follows;
 * three mutants survive (`lookup_sampled` stuck at 1 in `fwd_lookup`, the
