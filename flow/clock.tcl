@@ -158,7 +158,7 @@ foreach net [$block getNets] {
       incr y $iy
     }
     set name "[$net getName]_split$copy"
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "${name}_buffer"]
     set branch [odb::dbNet_create $block $name]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -183,9 +183,34 @@ if {$wide} {
 # Macros on the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro is clocked from the input of the leaf buffer that clocks most
-# of its capture registers, one buffer ahead of them. The read path gains
-# that delay, and the hold of the macro's inputs eases.
+# Each macro is clocked three tree buffers ahead of the leaf that clocks
+# most of its capture registers. One level ahead left the macro 0.12 ns
+# behind registers on other branches at the fast corner, since the derates
+# act on the whole tree; the inputs' hold then missed by 0.064 ns. The read
+# path gains the delay of the levels skipped, and the inputs' setup (1.68 ns
+# on the address at the slow corner) gives it up. A net that already drives
+# eight loads is passed for the one above it.
+proc tree_driver {net tree_buffers} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $tree_buffers} {
+      return $driver
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set macro_levels 3
 foreach entry $macro_clocks {
   lassign $entry inst root
   set leaves [dict create]
@@ -202,33 +227,36 @@ foreach entry $macro_clocks {
   }
 
   set tap $root
+  set levels 0
   if {![dict size $leaves]} {
     utl::warn FLW 21 "[$inst getName] has no capture register on its outputs"
   } else {
     set tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    foreach iterm [$tap getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $tree_buffers} {
-        set tap [[$driver findITerm A] getNet]
+    while {$levels < $macro_levels || [net_loads $tap] >= 8} {
+      set driver [tree_driver $tap $tree_buffers]
+      if {$driver eq ""} {
         break
       }
+      set tap [[$driver findITerm A] getNet]
+      incr levels
     }
   }
   [$inst findITerm A_CLK] connect $tap
-  utl::info FLW 20 "[$inst getName] clocked from [$tap getName]"
+  utl::info FLW 20 "[$inst getName] clocked from [$tap getName], $levels levels ahead of its capture registers"
 }
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the built tree's mean arrival
+# Port budgets count from the built tree's mean arrival. Setup read 0.5 ns
+# worse on global routes than here, hence the wide margin.
 set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -verbose -setup_margin 0.05
+repair_timing -setup -verbose -setup_margin 0.2
 repair_timing -hold -verbose -hold_margin 0.03
 
 detailed_placement

@@ -5,13 +5,12 @@
 # Times the routed block on its extracted wires with the kit's rules, with
 # capacitance 12% above nominal at the slow corner and 12% below at the
 # fast one, each corner from its own SPEF, as sign-off does. Slew and load
-# misses are repaired first, then setup by sizing and pin swaps, and
-# antenna misses by diodes. With ECO_HOLD=1 hold is repaired as well, at
-# the SRAM inputs by buffers ahead of the pin's driver and elsewhere by
-# buffers. The cells that did not change
-# stay locked, and only the nets on new or resized cells and nets whose
-# pins changed are routed again. With nothing to repair the routed
-# database passes through unchanged.
+# misses are repaired first, then setup by sizing, and antenna misses by
+# diodes. With ECO_HOLD=1 hold is repaired as well, at the SRAM inputs by
+# buffers ahead of the pin's driver and elsewhere by buffers. The cells
+# that did not change stay locked, and only the nets on new or resized
+# cells and nets whose pins changed are routed again. With nothing to
+# repair the routed database passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 read_stage route
@@ -78,6 +77,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$design.before.$corner.spef
 }
 
+# Rerouting hold buffers beside the macros stalled the router on the
+# Metal4 and Metal5 straps over them (86 faults left after four passes,
+# then 35 minutes a pass), so hold is repaired here only when ECO_HOLD is 1
+# and is otherwise left to the routing stage
+set repair_hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
+
 set setup_worst  [worst_slack -max]
 set hold_worst   [worst_slack -min]
 set slew_misses  [sta::max_slew_violation_count]
@@ -85,7 +90,7 @@ set cap_misses   [sta::max_capacitance_violation_count]
 set antenna_nets [check_antennas]
 utl::info FLW 43 "setup $setup_worst ns, hold $hold_worst ns, $slew_misses slew and\
   $cap_misses load misses, $antenna_nets antenna nets"
-if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin
+if {$setup_worst >= $setup_margin && ($hold_worst >= $hold_margin || !$repair_hold)
     && $slew_misses == 0 && $cap_misses == 0 && $antenna_nets == 0} {
   utl::info FLW 40 "no timing, electrical or antenna miss on the routed database; nothing to repair"
   write_stage eco
@@ -209,17 +214,14 @@ dict for {name inst} $sized {
 report_check_types -max_slew -max_capacitance -violators
 
 # Setup
-# Rebuffering needs global routes that a database read from disk lacks
+# Rebuffering needs global routes that a database read from disk lacks.
+# Pin swaps are left out, because a swapped pin loses its share of the
+# extracted net here: two swaps read 0.12 ns of gain that the rerouted
+# nets did not keep (83.7 fF in session, 89.1 fF extracted on one).
 repair_timing -setup -verbose -setup_margin $setup_margin \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 
 # Hold at the SRAM inputs
-# Rerouting the nets of these buffers beside the macros stalled the router
-# on the Metal4 and Metal5 straps over the macros (86 faults left after
-# four passes, then 35 minutes a pass), so the ECO repairs hold only when
-# ECO_HOLD is 1, and by default leaves hold to the routing stage.
-set repair_hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
-
 # A buffer placed at an SRAM pin sharpens the pin's slew, and the macro's
 # hold time grows by about as much as the buffer adds (A_DIN[46] went from
 # -0.05 to -0.08 ns with one). Delay goes in ahead of the pin's own driver
@@ -345,13 +347,26 @@ check_placement -verbose
 filler_placement $fill_cells
 global_connect
 
-# Detailed routing of the changed nets. Its passes are capped, because
-# on a routed block the router can spend over half an hour on each late
-# pass around the macro straps; a fault that remains fails the routing
-# check of sign-off. Up to three rounds of antenna repair follow, as in the
-# routing stage.
+# Detailed routing of the changed nets. The first run is capped at 20
+# passes, because on a routed block the router can spend over half an hour
+# on each late pass around the macro straps. Faults that it leaves (two
+# Metal4 shorts in the last full run) take a second, uncapped run, which
+# starts from the wires as they are. Up to three rounds of antenna repair
+# follow, as in the routing stage.
+proc route_faults {file} {
+  set channel [open $file]
+  set faults [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $faults
+}
+
 proc eco_detailed_route {out_dir} {
   detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter 20
+  set faults [route_faults $out_dir/drc.rpt]
+  if {$faults > 0} {
+    utl::info FLW 52 "$faults routing faults after 20 passes, routed again"
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  }
 }
 
 eco_detailed_route $out_dir

@@ -8,40 +8,6 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
-# Last routing faults
-# ----------------------------------------------------------------------------
-
-# The ECO's capped detailed route can leave a few faults that later passes
-# of the router clear (the routing stage needed 35 passes for its last
-# six), so they are routed out here, ahead of fill.
-set channel [open $build_dir/eco/drc.rpt]
-set faults [regexp -all {violation type:} [read $channel]]
-close $channel
-if {$faults > 0} {
-  utl::info FLW 70 "$faults routing faults left by the ECO, routed again"
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-  check_antennas -report_file $out_dir/antenna.rpt
-}
-
-# ----------------------------------------------------------------------------
-# Instance names
-# ----------------------------------------------------------------------------
-
-# A written netlist cannot declare a cell and a wire of one name. The
-# branch buffers that the clock stage adds to wide tree nets carry the name
-# of their own output net, so such cells are renamed here.
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename "${name}_buffer"
-    incr renamed
-  }
-}
-utl::info FLW 71 "$renamed cells renamed apart from nets of their name"
-
-# ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
 

@@ -38,8 +38,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Extracted wires gave the rewriters' checksum paths at least 0.1 ns less
+# slack than this session showed, although sign-off removes the clock
+# pessimism that is kept here
 estimate_parasitics -global_routing
-repair_timing -setup -verbose -setup_margin 0.02
+repair_timing -setup -verbose -setup_margin 0.1
 repair_timing -hold -verbose -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
@@ -68,18 +71,3 @@ report_tns
 detailed_route_with_antenna_rounds $out_dir
 report_design_area
 write_stage route
-
-# ----------------------------------------------------------------------------
-# Timing on extracted wires
-# ----------------------------------------------------------------------------
-
-# Extraction drops the router's patches, so it runs after the write
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 \
-  -fields {fanout cap slew} > $out_dir/setup_paths.rpt
-report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 \
-  -fields {fanout cap slew} > $out_dir/hold_paths.rpt
