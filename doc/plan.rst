@@ -746,7 +746,11 @@ the APB slave and the ``pclk`` half of the crossing.
 Three rules set the skew:
 
 * Each macro clock pin arrives no later than its capture registers. This gives
-  the read path its full budget and eases the hold of the macro inputs.
+  the read path its full budget and eases the hold of the macro inputs. The
+  pin is tapped three buffers above the leaf of its capture registers,
+  because the corner derates act on the whole tree, and a tap one buffer up
+  still arrived 0.12 ns after registers of other branches at the fast
+  corner.
 * The port registers are clocked within 500 ps of the mean arrival of the
   tree, because the port budgets count from that mean (section 8.2).
 * Each clock gate drives one buffer of drive 2 or more, and the gated
