@@ -5,9 +5,10 @@
 # Times the routed block on its extracted wires with the kit's rules, with
 # capacitance 12% above nominal at the slow corner and 12% below at the
 # fast one, each corner from its own SPEF, as sign-off does. Slew and load
-# misses are repaired first, then setup by sizing, and antenna misses by
-# diodes. With ECO_HOLD=1 hold is repaired as well, at the SRAM inputs by
-# buffers ahead of the pin's driver and elsewhere by buffers. The cells
+# misses are repaired first, by sizing or a buffer at the load, then setup
+# by sizing, hold at the SRAM inputs by smaller drivers, and antenna misses
+# by diodes. With ECO_HOLD=1 hold is repaired by buffers as well, at the
+# SRAM inputs ahead of the pin's driver. The cells
 # that did not change stay locked, and only the nets on new or resized
 # cells and nets whose pins changed are routed again. With nothing to
 # repair the routed database passes through unchanged.
@@ -20,6 +21,7 @@ file mkdir $out_dir
 set setup_margin      0.02
 set hold_margin       0.03
 set sram_hold_margin  0.06
+set sram_slow_margin  0.03
 set cap_factor(slow) 1.12
 set cap_factor(fast) 0.88
 
@@ -90,7 +92,8 @@ set cap_misses   [sta::max_capacitance_violation_count]
 set antenna_nets [check_antennas]
 utl::info FLW 43 "setup $setup_worst ns, hold $hold_worst ns, $slew_misses slew and\
   $cap_misses load misses, $antenna_nets antenna nets"
-if {$setup_worst >= $setup_margin && ($hold_worst >= $hold_margin || !$repair_hold)
+set hold_floor [expr {$repair_hold ? $hold_margin : 0.0}]
+if {$setup_worst >= $setup_margin && $hold_worst >= $hold_floor
     && $slew_misses == 0 && $cap_misses == 0 && $antenna_nets == 0} {
   utl::info FLW 40 "no timing, electrical or antenna miss on the routed database; nothing to repair"
   write_stage eco
@@ -167,6 +170,34 @@ proc pin_driver {name} {
   return NULL
 }
 
+proc pin_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+proc smaller_size {inst} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    return NULL
+  }
+  foreach smaller {8 4 2 1} {
+    set master [[ord::get_db] findMaster ${family}_$smaller]
+    if {$smaller < $size && $master ne "NULL" && "${family}_$smaller" ni $dont_use_cells} {
+      return $master
+    }
+  }
+  return NULL
+}
+
 proc next_size {inst} {
   global dont_use_cells
   if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
@@ -182,6 +213,7 @@ proc next_size {inst} {
 }
 
 set sized [dict create]
+set load_buffered [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
   set drivers [dict create]
   foreach pin [electrical_misses $out_dir/electrical.rpt] {
@@ -197,7 +229,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   dict for {name inst} $drivers {
     set master [next_size $inst]
     if {$master eq "NULL"} {
-      utl::warn FLW 49 "$name has no larger size"
+      if {![dict exists $load_buffered $name]} {
+        dict set load_buffered $name [[$inst getMaster] getName]
+      }
       continue
     }
     $inst swapMaster $master
@@ -211,6 +245,30 @@ dict for {name inst} $sized {
   }
   utl::info FLW 50 "$name sized to [[$inst getMaster] getName]"
 }
+
+# A driver with no larger size, such as a flop at the far end of a table
+# write-data net, gets a buffer at each load pin that misses. The long wire
+# then ends on the buffer's input, whose limit is the cell's 2.5 ns rather
+# than the macro pin's 0.6 ns.
+set load_buffers 0
+foreach pin [electrical_misses $out_dir/electrical.rpt] {
+  set inst [pin_driver $pin]
+  if {$inst eq "NULL" || ![dict exists $load_buffered [$inst getName]]} {
+    continue
+  }
+  set iterm [pin_iterm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set name load_buffer_$load_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
+    -buffer_name $name -net_name ${name}_net
+  set buffer [pin_driver $pin]
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+  utl::info FLW 53 "$pin driven through [$buffer getName]"
+  incr load_buffers
+}
 report_check_types -max_slew -max_capacitance -violators
 
 # Setup
@@ -220,6 +278,60 @@ report_check_types -max_slew -max_capacitance -violators
 # nets did not keep (83.7 fF in session, 89.1 fF extracted on one).
 repair_timing -setup -verbose -setup_margin $setup_margin \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
+# Hold at the SRAM inputs by slower drivers
+# A smaller driver adds delay and softens the pin's slew, which lowers the
+# macro's hold time as well, and it needs no new cell or net beside the
+# macro straps. Only buffers are made smaller, only where the driver's
+# loads keep 0.3 ns of setup, and one size a pass.
+set slowed [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $sram_slow_margin] {
+    lappend ends [get_property $path endpoint]
+  }
+  set drivers [dict create]
+  foreach pin $ends {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_names} {
+      continue
+    }
+    set inst [pin_driver [get_full_name $pin]]
+    if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[get_property $output slack_max] < 0.3} {
+      continue
+    }
+    dict set drivers [$inst getName] $inst
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set master [smaller_size $inst]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      dict set slowed $name [$master getName]
+      incr count
+    }
+  }
+  utl::info FLW 54 "pass $pass: $count drivers of SRAM inputs made smaller"
+  if {$count == 0} {
+    break
+  }
+}
+
+# A smaller driver that now misses a slew or load limit goes back one size
+foreach pin [electrical_misses $out_dir/electrical_slowed.rpt] {
+  set inst [pin_driver $pin]
+  if {$inst ne "NULL" && [dict exists $slowed [$inst getName]]} {
+    $inst swapMaster [next_size $inst]
+    utl::info FLW 55 "[$inst getName] back to [[$inst getMaster] getName] for $pin"
+  }
+}
+dict for {name master} $slowed {
+  utl::info FLW 56 "$name made smaller, now [[[$block findInst $name] getMaster] getName]"
+}
 
 # Hold at the SRAM inputs
 # A buffer placed at an SRAM pin sharpens the pin's slew, and the macro's
