@@ -15,14 +15,24 @@ without wires: nine SRAM macros in the west and east columns and at the
 north edge of the street, logic in the street and the south band above the
 link pins.
 
-**Status: not signed off.** The closure rebuild (run 06, commit e09793f,
-`runs/06_closure_rebuild.rst`) passed every check of the sign-off command
-except slack, which stands open on the pending list:
+**Status: not signed off.** The last whole sign-off run is run 06 (commit
+e09793f, `runs/06_closure_rebuild.rst`). It passed every check of the
+sign-off command except slack, which stands open on the pending list:
 setup misses by 0.111 ns at the slow corner after the ECO, and hold misses
 by up to 0.064 ns at the SRAM data inputs. Slew, load and clock fanout, the
 gate-level simulations, power, IR drop, LVS and DRC pass, and the run's
-verdict is SIGNOFF OPEN (28 checks passed, slack open). The RTL
-is frozen at commit 2149190.
+verdict is SIGNOFF OPEN (28 checks passed, slack open). The RTL is frozen
+at commit 2149190.
+
+Run 07 (`runs/07_clock_tap_rebuild.rst`) rebuilt the block from the clock
+tree with each SRAM clocked three tree buffers ahead of its capture
+registers, wider setup margins before routing, the SRAM inputs kept out of
+the routing stage's hold repair, and an ECO that sizes without pin swaps.
+On the ECO's own extraction per corner, which gave the sign-off command's
+worst slacks exactly on run 06, run 07 has setup +0.028 ns at the slow
+corner, hold +0.002 ns at the fast and +0.062 ns at the slow corner, and
+no slew, load, antenna or router fault. Its whole sign-off run has not
+ended, so the block is not signed off.
 
 ## Targets
 
@@ -70,17 +80,18 @@ passed on the final database of run 06.
 Open, each with its figure in `signoff/pending`:
 
 * setup at the slow corner, -0.111 ns at two endpoints of the egress
-  rewriter after the ECO. The routed block read -0.134 ns, and the ECO's
-  sizing, which read +0.01 ns in its own session on the old wires of the
-  nets that it changed, kept 0.023 ns of that once those nets were routed
-  and extracted. Run 05 met setup at +0.070 ns;
+  rewriter in run 06. The ECO's pin swaps of that run read 0.12 ns of gain
+  that rerouting took back, so the ECO now repairs setup by sizing only.
+  Run 07 read -0.242 ns on the same checksum path ahead of its ECO, which
+  the repair on global routes had not touched, and +0.028 ns in the ECO's
+  session after one cell was resized;
 * hold at the SRAM data inputs, -0.064 ns at the fast corner at 25
-  endpoints. A buffer at such a pin sharpens its slew and raises the
-  macro's hold time by about as much as it adds, and buffers ahead of the
-  pin's driver, tried in the ECO, stalled its router beside the macro
-  straps, so the ECO of this run repairs no hold (`ECO_HOLD=1` turns it
-  on). The macro inputs' setup and the read path's hold have over 1.4 ns
-  to spare, so the next rebuild clocks each macro two tree levels earlier;
+  endpoints in run 06. Hold buffers at or ahead of these pins stall the
+  router beside the macro straps (in the ECO of run 06 and in the routing
+  stage of run 07). Run 07 clocks each macro three tree buffers ahead of
+  its capture registers and read -0.011 ns fast and +0.002 ns slow at two
+  endpoints ahead of its ECO, on the shortest data paths (one buffer from
+  the flop); its ECO makes those buffers smaller;
 * the cell count: the built design is about 1.5 times the specification's
   estimate of 32,000 cells, which the core size follows;
 * three mutants survive (`lookup_sampled` stuck at 1 in `fwd_lookup`, the
@@ -89,9 +100,7 @@ Open, each with its figure in `signoff/pending`:
   no test within the interface was found that kills them;
 * CI takes longer than its aim of 20 minutes (see the targets table);
 * no release has been made, since the block is not signed off;
-* the clock stage names its branch buffers after their output nets, and
-  the finish stage renames those cells so that the written netlist can
-  declare both; the names belong in the clock stage.
+* run 07 has no whole sign-off run, so its figures are the flow's own.
 
 
 ## Use
