@@ -32,10 +32,9 @@ named apart from their nets             both be written to a netlist
 ======================================  ====================================
 
 The figures below are the flow's own, on the databases that each stage
-wrote. The ECO's extraction per corner gave the same worst slacks as the
-sign-off command on the database of run 06 (setup -0.1109 ns, hold -0.0635
-ns), which is why its figures are quoted. The whole sign-off run of this
-rebuild had not ended when this record was written.
+wrote, and the sign-off command's in section 5. The ECO's extraction per
+corner gave the same worst slacks as the sign-off command on the database
+of run 06 (setup -0.1109 ns, hold -0.0635 ns) and again on this one.
 
 2. Macro clock tap
 ==================
@@ -166,6 +165,57 @@ router faults                           0                   0
 cells and macros                        1,853,580 um2       1,853,674 um2
 ======================================  ==================  ==================
 
+The whole sign-off run (``signoff run signoff/mattole_fwd.toml -j 10
+--record``) started on commit ``b87db6b``, with an empty pending list. A
+first start on the commit before it, with the two slack rows still listed,
+failed its slack check only because nothing failed under either row, and
+was stopped. The checks that had ended when this was written, in the
+tool's words:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 29 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  placement    3 of 3 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  antenna      1 of 1 items passed, 109 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  crossings    6 of 6 items passed, 155 s
+   PASS  parasitics   3 of 3 items passed, 166 s
+   PASS  electrical   19 of 19 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 172 s
+   PASS  slack        39 of 39 items passed, 172 s
+   PASS  corners      12 of 12 items passed, 176 s
+   PASS  macros       11 of 11 items passed, 181 s
+   PASS  equiv        6 of 6 items passed, 187 s
+   PASS  gatesim      22 of 22 items passed, 456 s
+   PASS  mutants      2 of 2 items passed, 456 s
+   PASS  clocks       16 of 16 items passed, 492 s
+   PASS  constrained  19 of 19 items passed, 492 s
+   PASS  exceptions   3 of 3 items passed, 498 s
+   PASS  sdc          21 of 21 items passed, 504 s
+
+The worst slacks of the sign-off timing, per mode and corner, are listed
+below. They equal the ECO's own extraction at the slow and fast corners.
+
+======================  ==============  ==============  ==============
+Mode, check             Slow            Typical         Fast
+======================  ==============  ==============  ==============
+``func`` setup          +0.028 ns       +1.633 ns       +2.251 ns
+``func`` hold           +0.062 ns       +0.024 ns       +0.002 ns
+``shift`` hold          +0.062 ns       +0.024 ns       +0.002 ns
+======================  ==============  ==============  ==============
+
+The project's own checks (``make own-checks``) passed on the final
+database: utilization 51.6%, hold buffers 0.85% (1,341 cells), 228,103
+instances on the approved list, capture registers within 20.1 um, the
+clock-tree check at both corners (``clk`` insertion 2.244 to 3.049 ns at
+the slow corner and 1.205 to 1.743 ns at the fast one, largest clock-net
+fanout 8), the table inputs on both netlists and the scan shift simulation
+(9 chains, 7,680 flops).
+
 The worst fast-corner hold after the ECO, +0.0023 ns at ``A_DIN[17]`` of
 the ingress 0 table, is driven straight from a flop, which the step that
 makes drivers smaller leaves alone. The typical corner is not timed by the
@@ -175,8 +225,8 @@ ECO.
 =========================
 
 * The whole sign-off run of this rebuild had not ended when this record
-  was written, so DRC, LVS, power, IR drop, gate-level simulation and the
-  other layout checks stand on run 06.
+  was written: routing, RTL, power, IR drop, LVS and DRC were still
+  running.
 * The -2.75 ns that the ECO session read after the load buffers and the
   smaller drivers was not traced to a path.
 * Why the global-route estimate misses the checksum path by over 0.3 ns

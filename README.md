@@ -15,24 +15,25 @@ without wires: nine SRAM macros in the west and east columns and at the
 north edge of the street, logic in the street and the south band above the
 link pins.
 
-**Status: not signed off.** The last whole sign-off run is run 06 (commit
-e09793f, `runs/06_closure_rebuild.rst`). It passed every check of the
-sign-off command except slack, which stands open on the pending list:
-setup misses by 0.111 ns at the slow corner after the ECO, and hold misses
-by up to 0.064 ns at the SRAM data inputs. Slew, load and clock fanout, the
-gate-level simulations, power, IR drop, LVS and DRC pass, and the run's
-verdict is SIGNOFF OPEN (28 checks passed, slack open). The RTL is frozen
-at commit 2149190.
+**Status: not signed off.** The last whole sign-off run that has ended is
+run 06 (commit e09793f, `runs/06_closure_rebuild.rst`). It passed every
+check of the sign-off command except slack: setup missed by 0.111 ns at
+the slow corner after the ECO, and hold by up to 0.064 ns at the SRAM data
+inputs. Its verdict was SIGNOFF OPEN (28 checks passed, slack open). The
+RTL is frozen at commit 2149190.
 
 Run 07 (`runs/07_clock_tap_rebuild.rst`) rebuilt the block from the clock
 tree with each SRAM clocked three tree buffers ahead of its capture
 registers, wider setup margins before routing, the SRAM inputs kept out of
 the routing stage's hold repair, and an ECO that sizes without pin swaps.
-On the ECO's own extraction per corner, which gave the sign-off command's
-worst slacks exactly on run 06, run 07 has setup +0.028 ns at the slow
-corner, hold +0.002 ns at the fast and +0.062 ns at the slow corner, and
-no slew, load, antenna or router fault. Its whole sign-off run has not
-ended, so the block is not signed off.
+Its whole sign-off run, on commit b87db6b, passed every check that had
+ended when this was written: lock, design, bench, size, placement,
+structure, antenna, grid, crossings, parasitics, electrical, coverage,
+slack, corners, macros, equivalence, gate-level simulation, mutants,
+clocks, constraints, exceptions and the SDC check. Slack passes 39 of 39
+items, with setup +0.028 ns at the slow corner and hold +0.002 ns at the
+fast corner. Routing, RTL, power, IR drop, LVS and DRC were still running,
+so the block is not yet signed off.
 
 ## Targets
 
@@ -41,22 +42,22 @@ so far, the run that gave it and its commit.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns | missed: setup slack -0.111 ns (`func`, slow corner, 2 of 16,038 endpoints); +0.070 ns in run 05 | run 06, e09793f |
-| Hold, all corners | >= 0 | missed: -0.064 ns fast, -0.048 ns typical, -0.039 ns slow at SRAM data inputs (25, 4, 2 of 16,033 endpoints) | run 06, e09793f |
+| Core clock, slow corner, 5% OCV | 7.5 ns | met: setup slack +0.028 ns (`func`, slow corner), +1.633 ns typical, +2.251 ns fast; -0.111 ns in run 06 | run 07, b87db6b |
+| Hold, all corners | >= 0 | met: +0.002 ns fast, +0.024 ns typical, +0.062 ns slow (`func`; `shift` within 0.1 ps); -0.064 ns fast in run 06 | run 07, b87db6b |
 | Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | run 06, e09793f |
 | Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | run 06, e09793f |
-| Utilization | 52% after clock tree and hold repair | 51.7% after the ECO (1,856,283 um2 of cells and macros), 0.3 points under 52% since the ECO added no hold buffers; inside the floorplan check's band of 48 to 52% | run 06, e09793f |
+| Utilization | 52% after clock tree and hold repair | 51.6% after the ECO (1,853,674 um2 of cells and macros, `scripts/check_floorplan.tcl`), inside the check's band of 48 to 52%; 0.4 points under 52% since the macro clock tap needs fewer hold buffers | run 07, b87db6b |
 | Outline | 1.6:1, die at most 3.68 mm2 | core 2,400.96 x 1,496.88 um (1.604:1), die 3,677,578 um2 | run 06, e09793f |
 | Cells | about 32,000 (estimate) | 48,692 logic cells synthesized (macros included, mapper buffers left out) | run 06, e09793f |
 | Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | run 06, e09793f |
 | Layers | Metal1 to TopMetal1 | met: sign-off routing check, no router fault, no signal above TopMetal1 | run 06, e09793f |
 | Static IR drop | 3% per rail | met: 0.23% on VDD (2.8 mV), 0.22% on VSS (2.7 mV) at 120 mW (typical corner, workload run) | run 06, e09793f |
-| Hold buffers | < 8% of cell area | met: 1.16% (1,833 cells, 13,310 um2, `scripts/check_hold_buffers.tcl`) | run 06, e09793f |
-| Approved list | no instance off the list | met: 228,456 instances of the final netlist, fill and ties included, all on the list | run 06, e09793f |
+| Hold buffers | < 8% of cell area | met: 0.85% (1,341 cells, 9,732 um2, `scripts/check_hold_buffers.tcl`) | run 07, b87db6b |
+| Approved list | no instance off the list | met: 228,103 instances of the final netlist, fill and ties included, all on the list | run 07, b87db6b |
 | Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 06, e09793f |
 | Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 06, e09793f |
-| Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (7, 3 and 5 in run 05) | run 06, e09793f |
-| Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 06, e09793f |
+| Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 07, b87db6b |
+| Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 07, b87db6b |
 | CI time | aim 20 min | missed: 24 min 58 s on a clean clone with an empty HOME, while the sign-off DRC of run 06 shared the machine (28 min 50 s at 7cf9d06 under the same load before the function checks ran beside the flow) | 80f95d3 |
 
 ## What is closed and what is open
@@ -74,24 +75,11 @@ In run 06 the sign-off command passed lock, design, bench, size,
 placement, structure, coverage, antenna, grid, crossings, parasitics,
 electrical, macros, corners, equivalence, gate-level simulation, clocks,
 constraints, exceptions, the SDC check, mutants, power, routing, RTL, IR
-drop, LVS and DRC, and the project's own checks (`make own-checks`) all
-passed on the final database of run 06.
+drop, LVS and DRC. The project's own checks (`make own-checks`) all
+passed on the final databases of run 06 and of run 07.
 
-Open, each with its figure in `signoff/pending`:
+Open (the pending list is empty, since run 07's slack check passes):
 
-* setup at the slow corner, -0.111 ns at two endpoints of the egress
-  rewriter in run 06. The ECO's pin swaps of that run read 0.12 ns of gain
-  that rerouting took back, so the ECO now repairs setup by sizing only.
-  Run 07 read -0.242 ns on the same checksum path ahead of its ECO, which
-  the repair on global routes had not touched, and +0.028 ns in the ECO's
-  session after one cell was resized;
-* hold at the SRAM data inputs, -0.064 ns at the fast corner at 25
-  endpoints in run 06. Hold buffers at or ahead of these pins stall the
-  router beside the macro straps (in the ECO of run 06 and in the routing
-  stage of run 07). Run 07 clocks each macro three tree buffers ahead of
-  its capture registers and read -0.011 ns fast and +0.002 ns slow at two
-  endpoints ahead of its ECO, on the shortest data paths (one buffer from
-  the flop); its ECO makes those buffers smaller;
 * the cell count: the built design is about 1.5 times the specification's
   estimate of 32,000 cells, which the core size follows;
 * three mutants survive (`lookup_sampled` stuck at 1 in `fwd_lookup`, the
@@ -100,7 +88,9 @@ Open, each with its figure in `signoff/pending`:
   no test within the interface was found that kills them;
 * CI takes longer than its aim of 20 minutes (see the targets table);
 * no release has been made, since the block is not signed off;
-* run 07 has no whole sign-off run, so its figures are the flow's own.
+* the whole sign-off run of run 07 had not ended (routing, RTL, power, IR
+  drop, LVS and DRC), so the power, IR drop and DRC figures above are run
+  06's.
 
 
 ## Use
