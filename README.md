@@ -10,10 +10,11 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Routed layout](runs/layout_final.png)
 
-The final database of run 06 (commit e09793f), cells and macros shown
+The final database of run 07 (commit b87db6b), cells and macros shown
 without wires: nine SRAM macros in the west and east columns and at the
 north edge of the street, logic in the street and the south band above the
-link pins.
+link pins. The picture is written by `make images IMAGE_STAGE=final` and
+reduced to 1,200 pixels wide.
 
 **Status: not signed off.** The last whole sign-off run that has ended is
 run 06 (commit e09793f, `runs/06_closure_rebuild.rst`). It passed every
@@ -58,7 +59,7 @@ so far, the run that gave it and its commit.
 | Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 06, e09793f |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 07, b87db6b |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 07, b87db6b |
-| CI time | aim 20 min | missed: 24 min 58 s on a clean clone with an empty HOME, while the sign-off DRC of run 06 shared the machine (28 min 50 s at 7cf9d06 under the same load before the function checks ran beside the flow) | 80f95d3 |
+| CI time | aim 20 min | missed by 1 min: 21 min 4 s on a clean clone with an empty HOME, while the sign-off run of run 07 (DRC, LVS, IR) shared the machine; 24 min 58 s at 80f95d3 under the DRC of run 06 | 471dbd6 |
 
 ## What is closed and what is open
 
