@@ -34,7 +34,8 @@ named apart from their nets             both be written to a netlist
 The figures below are the flow's own, on the databases that each stage
 wrote, and the sign-off command's in section 5. The ECO's extraction per
 corner gave the same worst slacks as the sign-off command on the database
-of run 06 (setup -0.1109 ns, hold -0.0635 ns) and again on this one.
+of run 06 (setup -0.1109 ns, hold -0.0635 ns) and again on this one. The
+verdict is SIGNOFF PASS.
 
 2. Macro clock tap
 ==================
@@ -166,15 +167,19 @@ cells and macros                        1,853,580 um2       1,853,674 um2
 ======================================  ==================  ==================
 
 The whole sign-off run (``signoff run signoff/mattole_fwd.toml -j 10
---record``) started on commit ``b87db6b``, with an empty pending list. A
-first start on the commit before it, with the two slack rows still listed,
-failed its slack check only because nothing failed under either row, and
-was stopped. The checks that had ended when this was written, in the
-tool's words:
+--record``) ran on commit ``b87db6b``, with an empty pending list, in the
+working tree of the build and beside ``make views``. A first start on the
+commit before it, with the two slack rows still listed, failed its slack
+check only because nothing failed under either row, and was stopped. A
+start that also asked for ``--release`` was refused by the tool ("CI and
+releases compare figures with the record; write it in a run of your own").
+The verdict lines, in the tool's words:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 3 s
    PASS  bench        15 of 15 items passed, 29 s
    PASS  size         2 of 2 items passed, 35 s
@@ -196,6 +201,26 @@ tool's words:
    PASS  constrained  19 of 19 items passed, 492 s
    PASS  exceptions   3 of 3 items passed, 498 s
    PASS  sdc          21 of 21 items passed, 504 s
+   PASS  power        4 of 4 items passed, 708 s
+   PASS  routing      5 of 5 items passed, 796 s
+   PASS  rtl          6 of 6 items passed, 834 s
+   PASS  ir           2 of 2 items passed, 1069 s
+   PASS  lvs          11 of 11 items passed, 1341 s
+   PASS  drc          3 of 3 items passed, 5524 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mattole_fwd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Run figures written by ``--record`` to ``runs/signoff.csv``: setup slack
++0.0283 ns, hold slack +0.0023 ns, 36,294 timed endpoints, power 120.2 mW
+(typical corner, 100% of 218,166 pins annotated), die 3,677,580 um2, wire
+length 4,636,480 um. IR drop is 0.230% on ``VDD`` (2.76 mV) and 0.219% on
+``VSS`` (2.63 mV). Coverage is 100% of lines and 99.4% of branches, and 29
+of 30 mutants are caught (18 of 20 in control logic), with the same three
+survivors as run 06. The command notes that DRC did not check density and
+that the SRAM macros are black boxes to DRC and LVS.
 
 The worst slacks of the sign-off timing, per mode and corner, are listed
 below. They equal the ECO's own extraction at the slow and fast corners.
@@ -224,9 +249,9 @@ ECO.
 6. Not run or not checked
 =========================
 
-* The whole sign-off run of this rebuild had not ended when this record
-  was written: routing, RTL, power, IR drop, LVS and DRC were still
-  running.
+* The sign-off run was not a ``make signoff`` from a clean checkout:
+  synthesis, floorplan and placement were reused from run 06 through their
+  content stamps, and no release run (``--release``) was made.
 * The -2.75 ns that the ECO session read after the load buffers and the
   smaller drivers was not traced to a path.
 * Why the global-route estimate misses the checksum path by over 0.3 ns

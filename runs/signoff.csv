@@ -1,16 +1,16 @@
 name,figure,value
 mattole_fwd,bench_flits_per_kcycle,500
 mattole_fwd,bench_latency_cycles,12
-mattole_fwd,cell_area_um2,1.14873e+06
+mattole_fwd,cell_area_um2,1.14613e+06
 mattole_fwd,core_area_um2,3.59395e+06
 mattole_fwd,die_area_um2,3.67758e+06
 mattole_fwd,excepted_endpoints,3670
 mattole_fwd,exceptions,24
-mattole_fwd,hold_slack_ns,-0.06353
+mattole_fwd,hold_slack_ns,0.002257
 mattole_fwd,max_delays_ns,67.5
 mattole_fwd,period_ns,7.5
-mattole_fwd,power_mw,120.174
-mattole_fwd,setup_slack_ns,-0.110892
+mattole_fwd,power_mw,120.177
+mattole_fwd,setup_slack_ns,0.028342
 mattole_fwd,synth_cells,102892
 mattole_fwd,timed_endpoints,36294
-mattole_fwd,wire_length_um,4.65264e+06
+mattole_fwd,wire_length_um,4.63648e+06

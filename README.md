@@ -16,25 +16,24 @@ north edge of the street, logic in the street and the south band above the
 link pins. The picture is written by `make images IMAGE_STAGE=final` and
 reduced to 1,200 pixels wide.
 
-**Status: not signed off.** The last whole sign-off run that has ended is
-run 06 (commit e09793f, `runs/06_closure_rebuild.rst`). It passed every
-check of the sign-off command except slack: setup missed by 0.111 ns at
-the slow corner after the ECO, and hold by up to 0.064 ns at the SRAM data
-inputs. Its verdict was SIGNOFF OPEN (28 checks passed, slack open). The
+**Status: SIGNOFF PASS, not yet released.** The whole sign-off run of run
+07 (commit b87db6b, `runs/07_clock_tap_rebuild.rst`) ended with SIGNOFF
+PASS: 29 checks passed, none failed, and frozen, rebuilt, levels, faults
+and record had nothing to judge. Setup is met by +0.028 ns at the slow
+corner and hold by +0.002 ns at the fast corner. The run was made in the
+working tree of that commit, with synthesis, floorplan and placement
+reused from run 06 through their content stamps, and the sign-off command
+started directly beside `make views`. No run of `make signoff` from a
+clean checkout and no release run (`--release`) has been made yet. The
 RTL is frozen at commit 2149190.
 
-Run 07 (`runs/07_clock_tap_rebuild.rst`) rebuilt the block from the clock
-tree with each SRAM clocked three tree buffers ahead of its capture
-registers, wider setup margins before routing, the SRAM inputs kept out of
-the routing stage's hold repair, and an ECO that sizes without pin swaps.
-Its whole sign-off run, on commit b87db6b, passed every check that had
-ended when this was written: lock, design, bench, size, placement,
-structure, antenna, grid, crossings, parasitics, electrical, coverage,
-slack, corners, macros, equivalence, gate-level simulation, mutants,
-clocks, constraints, exceptions and the SDC check. Slack passes 39 of 39
-items, with setup +0.028 ns at the slow corner and hold +0.002 ns at the
-fast corner. Routing, RTL, power, IR drop, LVS and DRC were still running,
-so the block is not yet signed off.
+Run 07 rebuilt the block from the clock tree with each SRAM clocked three
+tree buffers ahead of its capture registers, wider setup margins before
+routing, the SRAM inputs kept out of the routing stage's hold repair, and
+an ECO that sizes without pin swaps, buffers loads that a flop cannot
+drive, and makes SRAM-input drivers smaller for hold. Run 06 (commit
+e09793f) had ended SIGNOFF OPEN with setup at -0.111 ns and hold at -0.064
+ns.
 
 ## Targets
 
@@ -45,18 +44,18 @@ so far, the run that gave it and its commit.
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV | 7.5 ns | met: setup slack +0.028 ns (`func`, slow corner), +1.633 ns typical, +2.251 ns fast; -0.111 ns in run 06 | run 07, b87db6b |
 | Hold, all corners | >= 0 | met: +0.002 ns fast, +0.024 ns typical, +0.062 ns slow (`func`; `shift` within 0.1 ps); -0.064 ns fast in run 06 | run 07, b87db6b |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | run 06, e09793f |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | run 06, e09793f |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | run 07, b87db6b |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | run 07, b87db6b |
 | Utilization | 52% after clock tree and hold repair | 51.6% after the ECO (1,853,674 um2 of cells and macros, `scripts/check_floorplan.tcl`), inside the check's band of 48 to 52%; 0.4 points under 52% since the macro clock tap needs fewer hold buffers | run 07, b87db6b |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,400.96 x 1,496.88 um (1.604:1), die 3,677,578 um2 | run 06, e09793f |
-| Cells | about 32,000 (estimate) | 48,692 logic cells synthesized (macros included, mapper buffers left out) | run 06, e09793f |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | run 06, e09793f |
-| Layers | Metal1 to TopMetal1 | met: sign-off routing check, no router fault, no signal above TopMetal1 | run 06, e09793f |
-| Static IR drop | 3% per rail | met: 0.23% on VDD (2.8 mV), 0.22% on VSS (2.7 mV) at 120 mW (typical corner, workload run) | run 06, e09793f |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,400.96 x 1,496.88 um (1.604:1), die 3,677,578 um2 | run 07, b87db6b |
+| Cells | about 32,000 (estimate) | 48,692 logic cells synthesized (macros included, mapper buffers left out) | run 06, e09793f (same netlist in run 07) |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | run 07, b87db6b |
+| Layers | Metal1 to TopMetal1 | met: sign-off routing check, no router fault, no signal above TopMetal1 | run 07, b87db6b |
+| Static IR drop | 3% per rail | met: 0.23% on VDD (2.76 mV), 0.22% on VSS (2.63 mV) at 120.2 mW (typical corner, workload run, 100% of 218,166 pins annotated) | run 07, b87db6b |
 | Hold buffers | < 8% of cell area | met: 0.85% (1,341 cells, 9,732 um2, `scripts/check_hold_buffers.tcl`) | run 07, b87db6b |
 | Approved list | no instance off the list | met: 228,103 instances of the final netlist, fill and ties included, all on the list | run 07, b87db6b |
-| Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 06, e09793f |
-| Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 06, e09793f |
+| Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 07, b87db6b |
+| Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 07, b87db6b |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 07, b87db6b |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 07, b87db6b |
 | CI time | aim 20 min | missed by 1 min: 21 min 4 s on a clean clone with an empty HOME, while the sign-off run of run 07 (DRC, LVS, IR) shared the machine; 24 min 58 s at 80f95d3 under the DRC of run 06 | 471dbd6 |
@@ -71,15 +70,11 @@ all eleven runs passing on the RTL and on both netlists, coverage and
 mutants, the four-state reset run, the constraints of both modes, the
 approved-cell list and its check, the flow from synthesis through scan,
 placement, clock tree, routing, a timing ECO, fill and GDS, the hand-off
-views (`make views`), and the slew, load and clock-fanout limits.
-In run 06 the sign-off command passed lock, design, bench, size,
-placement, structure, coverage, antenna, grid, crossings, parasitics,
-electrical, macros, corners, equivalence, gate-level simulation, clocks,
-constraints, exceptions, the SDC check, mutants, power, routing, RTL, IR
-drop, LVS and DRC. The project's own checks (`make own-checks`) all
-passed on the final databases of run 06 and of run 07.
+views (`make views`), and every check of the sign-off command, which
+passed as a whole in run 07. The project's own checks (`make own-checks`)
+all passed on the final database of run 07.
 
-Open (the pending list is empty, since run 07's slack check passes):
+Open (the pending list is empty):
 
 * the cell count: the built design is about 1.5 times the specification's
   estimate of 32,000 cells, which the core size follows;
@@ -88,10 +83,12 @@ Open (the pending list is empty, since run 07's slack check passes):
   the APB bridge). Each needs a condition that the interface excludes, and
   no test within the interface was found that kills them;
 * CI takes longer than its aim of 20 minutes (see the targets table);
-* no release has been made, since the block is not signed off;
-* the whole sign-off run of run 07 had not ended (routing, RTL, power, IR
-  drop, LVS and DRC), so the power, IR drop and DRC figures above are run
-  06's.
+* release 1.0: neither a `make signoff` from a clean checkout nor a run
+  with `--release` has been made on the signed-off commit;
+* hold at the fast corner is met by 2 ps at `A_DIN[17]` of the ingress 0
+  table, which a flop drives directly;
+* the sign-off command notes that it did not check density in DRC, and
+  that the SRAM macros are black boxes to DRC and LVS.
 
 
 ## Use
