@@ -146,7 +146,7 @@ proc electrical_misses {file} {
 }
 
 # The database keeps brackets in instance names escaped
-proc pin_driver {name} {
+proc pin_iterm {name} {
   set block [ord::get_db_block]
   set slash [string last / $name]
   if {$slash < 0} {
@@ -161,51 +161,40 @@ proc pin_driver {name} {
     utl::warn FLW 51 "no instance for $name"
     return NULL
   }
-  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc pin_iterm {name} {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return NULL
-  }
   return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
 
-proc smaller_size {inst} {
-  global dont_use_cells
-  if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+proc pin_driver {name} {
+  set iterm [pin_iterm $name]
+  if {$iterm eq "NULL"} {
     return NULL
   }
-  foreach smaller {8 4 2 1} {
-    set master [[ord::get_db] findMaster ${family}_$smaller]
-    if {$smaller < $size && $master ne "NULL" && "${family}_$smaller" ni $dont_use_cells} {
-      return $master
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
     }
   }
   return NULL
 }
 
-proc next_size {inst} {
+# Next drive strength of the same family, larger or smaller, that is not
+# on the dont-use list
+proc resized {inst direction} {
   global dont_use_cells
   if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
     return NULL
   }
-  foreach larger {2 4 8 16} {
-    set master [[ord::get_db] findMaster ${family}_$larger]
-    if {$larger > $size && $master ne "NULL" && "${family}_$larger" ni $dont_use_cells} {
+  if {$direction eq "larger"} {
+    set order {2 4 8 16}
+  } else {
+    set order {8 4 2 1}
+  }
+  foreach other $order {
+    if {$direction eq "larger" ? $other <= $size : $other >= $size} {
+      continue
+    }
+    set master [[ord::get_db] findMaster ${family}_$other]
+    if {$master ne "NULL" && "${family}_$other" ni $dont_use_cells} {
       return $master
     }
   }
@@ -213,7 +202,7 @@ proc next_size {inst} {
 }
 
 set sized [dict create]
-set load_buffered [dict create]
+set no_larger {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set drivers [dict create]
   foreach pin [electrical_misses $out_dir/electrical.rpt] {
@@ -227,10 +216,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   utl::info FLW 48 "pass $pass: [dict size $drivers] drivers over a slew or load limit"
   dict for {name inst} $drivers {
-    set master [next_size $inst]
+    set master [resized $inst larger]
     if {$master eq "NULL"} {
-      if {![dict exists $load_buffered $name]} {
-        dict set load_buffered $name [[$inst getMaster] getName]
+      if {$name ni $no_larger} {
+        lappend no_larger $name
       }
       continue
     }
@@ -239,7 +228,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 dict for {name inst} $sized {
-  set master [next_size $inst]
+  set master [resized $inst larger]
   if {$master ne "NULL"} {
     $inst swapMaster $master
   }
@@ -253,11 +242,12 @@ dict for {name inst} $sized {
 set load_buffers 0
 foreach pin [electrical_misses $out_dir/electrical.rpt] {
   set inst [pin_driver $pin]
-  if {$inst eq "NULL" || ![dict exists $load_buffered [$inst getName]]} {
+  if {$inst eq "NULL" || [$inst getName] ni $no_larger} {
     continue
   }
   set iterm [pin_iterm $pin]
   if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    utl::warn FLW 49 "[$inst getName] has no larger size, and $pin takes no load buffer"
     continue
   }
   set name load_buffer_$load_buffers
@@ -308,7 +298,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   set count 0
   dict for {name inst} $drivers {
-    set master [smaller_size $inst]
+    set master [resized $inst smaller]
     if {$master ne "NULL"} {
       $inst swapMaster $master
       dict set slowed $name [$master getName]
@@ -325,7 +315,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 foreach pin [electrical_misses $out_dir/electrical_slowed.rpt] {
   set inst [pin_driver $pin]
   if {$inst ne "NULL" && [dict exists $slowed [$inst getName]]} {
-    $inst swapMaster [next_size $inst]
+    $inst swapMaster [resized $inst larger]
     utl::info FLW 55 "[$inst getName] back to [[$inst getMaster] getName] for $pin"
   }
 }
