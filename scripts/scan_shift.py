@@ -213,9 +213,13 @@ def main():
             fail(f"{model} does not exist")
 
     # Build
+    # The flat netlist compiles in over seven minutes with the default -Os
+    # and in under one at -O0, and the shift of about 1,000 cycles runs in
+    # well under a second either way.
     sources = [out / "cells.v", BENCH / "clock_gate_model.v", *sram_models, netlist,
                out / "scan_shift_dut.sv", BENCH / "scan_shift_tb.sv"]
-    run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_shift_tb",
+    run(["verilator", "--binary", "--timing", "-j", "4", "-MAKEFLAGS", "OPT_FAST=-O0",
+         "--top-module", "scan_shift_tb",
          "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
          "--x-initial", "unique", "-Mdir", str(out / "obj"), "-o", "scan_shift",
          *map(str, sources)],

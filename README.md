@@ -104,8 +104,9 @@ global placement with the scan chains, the early sign-off on the globally
 placed database, the floorplan, capture-register and table-input checks,
 the scan shift simulation, and the tests that show the capture-register
 check and the scan shift simulation failing on copies with planted faults.
-CI runs it as `make -j 2 test`, so that the function checks run beside the
-flow; its measured time is in the targets table.
+CI runs it as `make -j 4 test`, so that the function checks run beside the
+flow and the checks on the placed database run side by side; its measured
+time is in the targets table.
 
 `make finish` builds the block to GDS through the stages synth, floorplan,
 gplace, place, cts, route, eco and final, each with its database under
