@@ -10,30 +10,22 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Routed layout](runs/layout_final.png)
 
-The final database of run 07 (commit b87db6b), cells and macros shown
-without wires: nine SRAM macros in the west and east columns and at the
-north edge of the street, logic in the street and the south band above the
-link pins. The picture is written by `make images IMAGE_STAGE=final` and
-reduced to 1,200 pixels wide.
+The final database of run 08 (release 1.0, commit 6a27a4e), cells and
+macros shown without wires: nine SRAM macros in the west and east columns
+and at the north edge of the street, logic in the street and the south
+band above the link pins. The picture is written by `make images
+IMAGE_STAGE=final`, which gave the same file for run 07, and reduced to
+1,200 pixels wide.
 
-**Status: SIGNOFF PASS, not yet released.** The whole sign-off run of run
-07 (commit b87db6b, `runs/07_clock_tap_rebuild.rst`) ended with SIGNOFF
-PASS: 29 checks passed, none failed, and frozen, rebuilt, levels, faults
-and record had nothing to judge. Setup is met by +0.028 ns at the slow
-corner and hold by +0.002 ns at the fast corner. The run was made in the
-working tree of that commit, with synthesis, floorplan and placement
-reused from run 06 through their content stamps, and the sign-off command
-started directly beside `make views`. No run of `make signoff` from a
-clean checkout and no release run (`--release`) has been made yet. The
-RTL is frozen at commit 2149190.
-
-Run 07 rebuilt the block from the clock tree with each SRAM clocked three
-tree buffers ahead of its capture registers, wider setup margins before
-routing, the SRAM inputs kept out of the routing stage's hold repair, and
-an ECO that sizes without pin swaps, buffers loads that a flop cannot
-drive, and makes SRAM-input drivers smaller for hold. Run 06 (commit
-e09793f) had ended SIGNOFF OPEN with setup at -0.111 ns and hold at -0.064
-ns.
+**Status: SIGNOFF PASS, released as 1.0 (commit 6a27a4e).** Run 08
+(`runs/08_release.rst`) is a `make signoff` from a clean checkout of that
+commit: it rebuilt the block from synthesis to GDS into an empty build
+folder and ended with SIGNOFF PASS (29 checks passed, none failed; frozen,
+rebuilt, levels, faults and record had nothing to judge), and the
+project's own checks passed. The release run on its results (`signoff run
+signoff/mattole_fwd.toml --release`) ended with SIGNOFF PASS as well, its
+record check included. Setup is met by +0.028 ns at the slow corner and
+hold by +0.002 ns at the fast corner. The RTL is frozen at commit 2149190.
 
 ## Targets
 
@@ -42,23 +34,54 @@ so far, the run that gave it and its commit.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns | met: setup slack +0.028 ns (`func`, slow corner), +1.633 ns typical, +2.251 ns fast; -0.111 ns in run 06 | run 07, b87db6b |
-| Hold, all corners | >= 0 | met: +0.002 ns fast, +0.024 ns typical, +0.062 ns slow (`func`; `shift` within 0.1 ps); -0.064 ns fast in run 06 | run 07, b87db6b |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | run 07, b87db6b |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | run 07, b87db6b |
-| Utilization | 52% after clock tree and hold repair | 51.6% after the ECO (1,853,674 um2 of cells and macros, `scripts/check_floorplan.tcl`), inside the check's band of 48 to 52%; 0.4 points under 52% since the macro clock tap needs fewer hold buffers | run 07, b87db6b |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,400.96 x 1,496.88 um (1.604:1), die 3,677,578 um2 | run 07, b87db6b |
-| Cells | about 32,000 (estimate) | 48,692 logic cells synthesized (macros included, mapper buffers left out) | run 06, e09793f (same netlist in run 07) |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | run 07, b87db6b |
-| Layers | Metal1 to TopMetal1 | met: sign-off routing check, no router fault, no signal above TopMetal1 | run 07, b87db6b |
-| Static IR drop | 3% per rail | met: 0.23% on VDD (2.76 mV), 0.22% on VSS (2.63 mV) at 120.2 mW (typical corner, workload run, 100% of 218,166 pins annotated) | run 07, b87db6b |
-| Hold buffers | < 8% of cell area | met: 0.85% (1,341 cells, 9,732 um2, `scripts/check_hold_buffers.tcl`) | run 07, b87db6b |
-| Approved list | no instance off the list | met: 228,103 instances of the final netlist, fill and ties included, all on the list | run 07, b87db6b |
-| Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 07, b87db6b |
-| Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 07, b87db6b |
-| Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 07, b87db6b |
-| Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 07, b87db6b |
-| CI time | aim 20 min | missed by 1 min: 21 min 4 s on a clean clone with an empty HOME, while the sign-off run of run 07 (DRC, LVS, IR) shared the machine; 24 min 58 s at 80f95d3 under the DRC of run 06 | 471dbd6 |
+| Core clock, slow corner, 5% OCV | 7.5 ns | met: setup slack +0.028 ns (`func`, slow corner), +1.633 ns typical, +2.251 ns fast; -0.111 ns in run 06 | run 08, 6a27a4e |
+| Hold, all corners | >= 0 | met: +0.002 ns fast, +0.024 ns typical, +0.062 ns slow (`func`; `shift` within 0.1 ps); -0.064 ns fast in run 06 | run 08, 6a27a4e |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | run 08, 6a27a4e |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | run 08, 6a27a4e |
+| Utilization | 52% after clock tree and hold repair | 51.6% after the ECO (1,853,674 um2 of cells and macros, `scripts/check_floorplan.tcl`), inside the check's band of 48 to 52%; 0.4 points under 52% since the macro clock tap needs fewer hold buffers | run 08, 6a27a4e |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,400.96 x 1,496.88 um (1.604:1), die 3,677,578 um2 | run 08, 6a27a4e |
+| Cells | about 32,000 (estimate) | 48,692 logic cells synthesized (macros included, mapper buffers left out) | run 08, 6a27a4e (same netlist since run 06) |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | run 08, 6a27a4e |
+| Layers | Metal1 to TopMetal1 | met: sign-off routing check, no router fault, no signal above TopMetal1 | run 08, 6a27a4e |
+| Static IR drop | 3% per rail | met: 0.23% on VDD (2.76 mV), 0.22% on VSS (2.63 mV) at 120.2 mW (typical corner, workload run, 100% of 218,166 pins annotated) | run 08, 6a27a4e |
+| Hold buffers | < 8% of cell area | met: 0.85% (1,341 cells, 9,732 um2, `scripts/check_hold_buffers.tcl`) | run 08, 6a27a4e |
+| Approved list | no instance off the list | met: 228,103 instances of the final netlist, fill and ties included, all on the list | run 08, 6a27a4e |
+| Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 08, 6a27a4e |
+| Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 08, 6a27a4e |
+| Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 08, 6a27a4e |
+| Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 08, 6a27a4e |
+| CI time | aim 20 min | met: 17 min 13 s on a clean clone with an empty HOME, beside the DRC of run 08's sign-off run; 21 min 4 s at 471dbd6 before the scan shift simulation was compiled at -O0 | 59c99bb |
+
+## Release 1.0
+
+| Item | State |
+|---|---|
+| Commit | 6a27a4e |
+| Build and sign-off | run 08, `make signoff NUM_THREADS=8 SIGNOFF_J=7 SIGNOFF_FLAGS=--record` from a clean checkout: SIGNOFF PASS, own checks pass |
+| Release run | run 08, `signoff run signoff/mattole_fwd.toml --release -j 7` on the same build: SIGNOFF PASS |
+| Pending list | empty |
+| Open items | the cell count, three surviving mutants, a 2 ps hold margin at the fast corner, DRC without density and with the SRAMs as black boxes (see below) |
+
+Run 08 repeats run 07 exactly: every stage database up to the clock tree,
+the extracted parasitics, the final netlist, the final DEF and the views
+are equal to those of run 07, which rebuilt the block from the clock tree
+with each SRAM clocked three tree buffers ahead of its capture registers,
+wider setup margins before routing, the SRAM inputs kept out of the
+routing stage's hold repair, and an ECO that sizes without pin swaps,
+buffers loads that a flop cannot drive, and makes SRAM-input drivers
+smaller for hold.
+
+Later commits change CI, the compile options of the scan shift
+simulation, the run records and the documents only, and no input of a
+flow stage differs from 6a27a4e. To rebuild the release's figures,
+clone the repository, check out 6a27a4e, and run
+
+    make signoff NUM_THREADS=8 SIGNOFF_J=7
+    signoff run signoff/mattole_fwd.toml --release -j 7 --out build/signoff/release
+
+The build takes about 3 hours on 8 threads and each sign-off run about 1.5
+hours, most of it DRC. The figures were made on 8 threads, at which the
+stages were seen to repeat exactly.
 
 ## What is closed and what is open
 
@@ -70,9 +93,10 @@ all eleven runs passing on the RTL and on both netlists, coverage and
 mutants, the four-state reset run, the constraints of both modes, the
 approved-cell list and its check, the flow from synthesis through scan,
 placement, clock tree, routing, a timing ECO, fill and GDS, the hand-off
-views (`make views`), and every check of the sign-off command, which
-passed as a whole in run 07. The project's own checks (`make own-checks`)
-all passed on the final database of run 07.
+views (`make views`), every check of the sign-off command, which passed
+as a whole in run 08 from a clean checkout, and release 1.0. The
+project's own checks (`make own-checks`) all passed on the final database
+of run 08.
 
 Open (the pending list is empty):
 
@@ -82,13 +106,13 @@ Open (the pending list is empty):
   end-of-packet term of the FIFO's descriptor fields, and the armed term of
   the APB bridge). Each needs a condition that the interface excludes, and
   no test within the interface was found that kills them;
-* CI takes longer than its aim of 20 minutes (see the targets table);
-* release 1.0: neither a `make signoff` from a clean checkout nor a run
-  with `--release` has been made on the signed-off commit;
 * hold at the fast corner is met by 2 ps at `A_DIN[17]` of the ingress 0
-  table, which a flop drives directly;
+  table, which a flop drives directly, so the chip's flat timing should
+  check that path;
 * the sign-off command notes that it did not check density in DRC, and
-  that the SRAM macros are black boxes to DRC and LVS.
+  that the SRAM macros are black boxes to DRC and LVS. The release run
+  leaves out the kit's extra DRC rules for a block of this size; they ran
+  and passed in the sign-off run of `make signoff` on the same GDS.
 
 
 ## Use
