@@ -8,7 +8,7 @@ Run 08: Clean-checkout build and release 1.0
 The block was built from a fresh clone of commit ``6a27a4e`` into an empty
 build folder, on 8 threads, with ``make signoff NUM_THREADS=8 SIGNOFF_J=7
 SIGNOFF_FLAGS=--record``. The only change against run 07 is a rewrite of
-three helper procedures of the ECO script (the instance lookup, the sizing
+three procedures of the ECO script (the instance lookup, the sizing
 step and the list of drivers with no larger size), which was first run on
 the routed database of run 07 and wrote the same ECO database, reports and
 parasitics as run 07's ECO.
