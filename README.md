@@ -50,7 +50,7 @@ so far, the run that gave it and its commit.
 | Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 08, 6a27a4e |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 08, 6a27a4e |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 08, 6a27a4e |
-| CI time | aim 20 min | met: 17 min 13 s on a clean clone with an empty HOME, beside the DRC of run 08's sign-off run; 21 min 4 s at 471dbd6 before the scan shift simulation was compiled at -O0 | 59c99bb |
+| CI time | aim 20 min | met: 16 min 10 s on a clean clone with an empty HOME, machine otherwise idle; 17 min 13 s at 59c99bb beside the DRC of run 08's sign-off run; 21 min 4 s at 471dbd6 before the scan shift simulation was compiled at -O0 | 8e66275 |
 
 ## Release 1.0
 
