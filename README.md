@@ -62,9 +62,10 @@ so far, the run that gave it and its commit.
 | Pending list | empty |
 | Open items | the cell count, three surviving mutants, a 2 ps hold margin at the fast corner, DRC without density and with the SRAMs as black boxes (see below) |
 
-Run 08 repeats run 07 exactly: every stage database up to the clock tree,
-the extracted parasitics, the final netlist, the final DEF and the views
-are equal to those of run 07, which rebuilt the block from the clock tree
+Run 08 repeats run 07: every stage database up to the clock tree, the
+extracted parasitics, the final netlist, the final DEF and the views are
+equal to those of run 07 (the routed and ECO database files differ in a few
+bytes that neither shows, and the GDS in its time stamps). Run 07 rebuilt the block from the clock tree
 with each SRAM clocked three tree buffers ahead of its capture registers,
 wider setup margins before routing, the SRAM inputs kept out of the
 routing stage's hold repair, and an ECO that sizes without pin swaps,
