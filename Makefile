@@ -19,7 +19,8 @@ export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x cells-test table-inputs-test \
-        early checks scan-shift topmetal2-test signoff signoff-1.0 own-checks views clean
+        early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.0 own-checks \
+        views clean
 
 all: eco1
 
@@ -52,6 +53,10 @@ table-inputs-test:
 
 topmetal2-test:
 	bash scripts/test_topmetal2.sh
+
+# Formal proofs of the surviving mutants, outside CI
+mutant-proofs:
+	bash tests/mutants/run.sh
 
 # ----------------------------------------------------------------------------
 # Placed design

@@ -1034,7 +1034,79 @@ control output is unknown after reset. CI runs the bench and the flow through
 global placement on every landing, and ``make signoff`` rebuilds the block to
 GDS and runs the command with those scripts.
 
-12.4 RTL freeze
+12.4 Mutant proofs
+------------------
+
+Three mutants of the sign-off draw survive the testbench. Each is compared
+with the original RTL in SymbiYosys, and is proved to change no output that
+the interface lets a user observe. Each property is also run once on an input
+that the interface excludes, where it must fail with a trace, so that a proof
+cannot pass by being vacuous. Cover tasks show that the checked cases are
+reached. ``make mutant-proofs`` runs them outside CI. The run script applies
+each mutant, kept as a patch in ``tests/mutants/``, to a copy of the RTL in
+``build/mutant_proofs/``, and checks every task against its expected verdict.
+A time-out, an undecided proof or a missing result fails the run.
+
+In every proof the SRAM macros return free read data, so a result holds for
+any table and FIFO contents. The mutants and their proofs are listed below.
+
+=====================================  ======================================
+Mutant                                 Result
+=====================================  ======================================
+``lookup_sampled`` stuck at 1 in       With ``test_mode`` at 0, every input
+``fwd_lookup``                         free and any reset timing, the mutant's
+                                       ``lookup_valid`` equals the original's
+                                       whenever ``hdr_valid`` is set, which is
+                                       the only cycle in which the ingress
+                                       reads it. With ``test_mode`` at 1 a
+                                       start flit in the first clock edges
+                                       after ``rst_n`` rises, before any
+                                       credit, tells them apart.
+end fields of a descriptor loaded on   With every input free, all outputs of
+every write in ``fwd_ingress_fifo``    the FIFO are equal, and a descriptor
+                                       closed without abort holds equal end
+                                       fields (k-induction). The fields differ
+                                       only in aborted packets, which leave
+                                       with an appended end flit of fixed
+                                       fields.
+``armed`` term stuck at 1 in           With any reset pulse width and
+``fwd_apb``                            ``test_mode`` at either level, every
+                                       output is equal while at most 4 rising
+                                       edges of ``pclk`` fall between two of
+                                       ``clk``. The specified clocks allow 1.
+                                       With 5, ``pready``, ``pslverr`` and
+                                       ``table_req`` differ.
+=====================================  ======================================
+
+The FIFO proof compares every output except ``cap_data``, which is each copy's
+own free macro data, and compares ``req_prio`` and the capture fields only in
+the cycles in which they are valid. The FIFO's own assertions expect a lawful
+sender, so they are removed there to leave every input free.
+
+The tasks and their verdicts are listed below, from one run with 4 jobs,
+which took 75 s in all (65 s in an earlier run).
+
+==============================  ====================  ========  =======  ====
+Task                            Condition             Engine    Verdict  Time
+==============================  ====================  ========  =======  ====
+``lookup_sampled functional``   ``test_mode`` at 0    abc pdr   PASS     0 s
+``lookup_sampled scan_mode``    ``test_mode`` at 1    smtbmc    FAIL     0 s
+``lookup_sampled reach``        cover                 smtbmc    PASS     1 s
+``descriptor_end prove``        every input free      smtbmc    PASS     24 s
+``descriptor_end aborted``      aborted descriptors   smtbmc    FAIL     2 s
+                                checked too
+``descriptor_end reach``        cover                 smtbmc    PASS     9 s
+``apb_armed edges4``            at most 4 ``pclk``    abc pdr   PASS     74 s
+                                edges per ``clk``
+                                cycle
+``apb_armed edges5``            at most 5             abc pdr   FAIL     3 s
+``apb_armed reach``             cover, at most 4      smtbmc    PASS     3 s
+==============================  ====================  ========  =======  ====
+
+The verdicts were settled with Yosys 0.69 (with its ``read_slang``), SBY 0.68
+and Yices 2.7.0, and the script stops on any other version.
+
+12.5 RTL freeze
 ---------------
 
 The RTL is frozen at commit ``2149190``, the last change to ``rtl/`` before
