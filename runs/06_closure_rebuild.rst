@@ -80,6 +80,13 @@ read only for packets that end without abort, and the APB bridge's armed
 term stuck at 1 needs a reset pulse shorter than the minimum of section 7.
 No test was found that kills them within the interface.
 
+The run 11 record corrects two of these causes from formal proofs
+(``make mutant-proofs``). A short reset pulse alone does not show the APB
+mutant; it needs at least five ``pclk`` edges between two ``clk`` edges.
+The FIFO mutant leaves every output of the FIFO equal for any input,
+aborted packets included, with the capture fields compared while they are
+valid (Mattole-FWD Specification, section 12.4).
+
 A grid estimate made with the flow's own analyzer before this run (input
 activity 0.2, slow corner) read 8% of drop in the south band, and a denser
 strap pitch was tried at the floorplan. The workload run above measured

@@ -135,10 +135,16 @@ Open (in the pending list or listed here):
   TopVia2;
 * the cell count: the built design is about 1.5 times the specification's
   estimate of 32,000 cells, which the core size follows;
-* three mutants survive (`lookup_sampled` stuck at 1 in `fwd_lookup`, the
-  end-of-packet term of the FIFO's descriptor fields, and the armed term of
-  the APB bridge). Each needs a condition that the interface excludes, and
-  no test within the interface was found that kills them;
+* three mutants survive the testbench (`lookup_sampled` stuck at 1 in
+  `fwd_lookup`, the end-of-packet term of the FIFO's descriptor fields, and
+  the armed term of the APB bridge). `make mutant-proofs` proves with
+  SymbiYosys that none of them changes an output that the interface lets a
+  user observe (section 12.4 of the specification). Each proof is also run
+  once where it must fail: with `test_mode` at 1 in operation, with the end
+  fields of aborted descriptors compared, which the FIFO never reads, and
+  with five `pclk` edges between two `clk` edges. No bench test can kill
+  them within the interface, so they stay as survivors of the sign-off's
+  draw;
 * the density fill lies in the GDS alone, so its coupling to the signal
   wires is not in the sign-off extraction;
 * the SRAM macros are black boxes to DRC and LVS. The release run leaves
@@ -175,7 +181,8 @@ Integration Notes (`doc/integration.rst`). `make signoff` builds both, writes
 the views, and runs the sign-off of release 1.1 with the project's own
 checks; `SIGNOFF_FLAGS=--record` makes the run write its figures to
 `runs/signoff.csv`. `make signoff-1.0` runs the sign-off of the flow's final
-database. `make model` runs the Murphi models (outside CI).
+database. `make model` runs the Murphi models and `make mutant-proofs` the
+proofs of the surviving mutants, both outside CI.
 
 ## Tools
 
@@ -185,6 +192,7 @@ database. `make model` runs the Murphi models (outside CI).
 * Verilator, Icarus Verilog
 * Python 3
 * rumur and a C compiler, for `make model`
+* SymbiYosys 0.68 with Yices 2.7.0, for `make mutant-proofs`
 * the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and the OpenROAD flow
   platform for it (`$FLOW_HOME/platforms/ihp-sg13g2`), read in place
 
@@ -194,7 +202,7 @@ database. `make model` runs the Murphi models (outside CI).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
-| `tests/` | reset test, and test inputs in `tests/cases/` |
+| `tests/` | reset test, test inputs in `tests/cases/`, proofs of the surviving mutants in `tests/mutants/` |
 | `model/` | Python reference model, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock, routing, timing ECO, finish and view scripts |
