@@ -14,7 +14,9 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-This is release 1.1 of the block, commit ``91bc9ee``, signed off in run 09.
+This is release 1.1 of the block, commit ``91bc9ee``, built and checked in
+run 09 and rebuilt with the same figures in run 11. It is not signed off,
+because the kit's TopMetal2 density stays open (section 10).
 It is release 1.0 (commit ``6a27a4e``, run 08) with an ECO on the final
 database that keeps a fast-corner hold margin of at least 0.020 ns at every
 endpoint, and with density fill on Activ and Metal1 to Metal5 in the GDS.
@@ -423,8 +425,8 @@ the kit or the platform marks as don't-use.
 Every check of the sign-off command passed in run 09 but the kit's
 TopMetal2 density, with setup met by +0.028 ns at the slow corner and hold
 by at least +0.039 ns at every corner of both modes. The release run of
-run 10, on a rebuild of the same build inputs, failed on that item alone,
-with the same figures. The items below are still open.
+runs 10 and 11, each on a rebuild of the same build inputs, failed on
+that item alone, with the same figures. The items below are still open.
 
 ======================================  ==================================================
 Item                                    State

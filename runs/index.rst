@@ -23,4 +23,5 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 08   6a27a4e     signoff  +0.03       0.00          +0.00      -         0      1,853,674   ``08_release.rst``
 09   91bc9ee     signoff  +0.03       0.00          +0.04      -         0      1,853,894   ``09_release_1_1.rst``
 10   f0497fa     release  +0.03       0.00          +0.04      -         0      1,853,894   ``10_release_run.rst``
+11   e575905     release  +0.03       0.00          +0.04      -         0      1,853,894   ``11_rebuild_retry.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

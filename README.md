@@ -31,7 +31,9 @@ project's own checks all passed. Run 10 (`runs/10_release_run.rst`)
 rebuilt the same build inputs from a clean checkout and made the release
 run, which ended with SIGNOFF FAIL on that same item, since a release
 allows nothing open, with every other check passed and every figure equal
-to run 09's. The failing item is the kit's die-wide TopMetal2 density
+to run 09's. Run 11 (`runs/11_rebuild_retry.rst`) repeated both from a
+clean checkout with the sign-off command as installed (version 1.6d), with
+the same verdicts and figures. The failing item is the kit's die-wide TopMetal2 density
 (rule `TM2.c`, 0% against 25%). TopMetal2 is the chip's layer, which the
 block leaves free for the chip's supply straps, so the item stands in the
 pending list (`signoff/pending`, reason marked `tool:`) and the design is
@@ -59,7 +61,7 @@ so far, the run that gave it and its commit.
 | Hold buffers | < 8% of cell area | met: 0.87% (1,370 cells, 9,945 um2) (`scripts/check_hold_buffers.tcl`) | run 09, 91bc9ee |
 | Approved list | no instance off the list | met: 228,134 instances of the final netlist, fill and ties included, all on the list | run 09, 91bc9ee |
 | Coverage | 90% lines and branches | met: lines 100% (547 of 547), branches 99.4% (180 of 181) | run 09, 91bc9ee |
-| Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic, 3 survivors (see below) | run 09, 91bc9ee |
+| Mutants | 26 of 30, 14 of 20 control | met: 29 of 30 caught, 18 of 20 in control logic; the 3 survivors change no output observable within the interface (`make mutant-proofs`, see below) | run 09, 91bc9ee; proofs run 11, 3c35716 |
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 09, 91bc9ee |
 | Density | the kit's density rules | met but for TopMetal2 (0% against 25%, the chip's layer, pending): Activ 36.21%, Metal1 to Metal5 44.99% to 42.57% | run 09, 91bc9ee |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 09, 91bc9ee |
@@ -70,8 +72,8 @@ so far, the run that gave it and its commit.
 | Item | State |
 |---|---|
 | Commit | 91bc9ee |
-| Build and sign-off | run 09, `make signoff NUM_THREADS=8 SIGNOFF_J=7 SIGNOFF_FLAGS=--record` from a clean checkout: SIGNOFF OPEN, 29 checks passed, `drc` open on `rule/TM2.c` alone (pending); own checks all passed |
-| Release run | run 10, `signoff run signoff/mattole_fwd_eco1.toml --release -j 7` on a rebuild of the same build inputs from a clean checkout: SIGNOFF FAIL, 30 checks passed, `drc` failed on `rule/TM2.c` alone, which a release run does not allow open; every figure equal to run 09's (the `record` check passed). Run 09's own release run was cut off when its machine was shut down |
+| Build and sign-off | run 09, `make signoff NUM_THREADS=8 SIGNOFF_J=7 SIGNOFF_FLAGS=--record` from a clean checkout: SIGNOFF OPEN, 29 checks passed, `drc` open on `rule/TM2.c` alone (pending); own checks all passed. Run 11 repeated it from a clean checkout of e575905 with `SIGNOFF_J=8`: the same verdict, and `runs/signoff.csv` written unchanged |
+| Release run | run 10, `signoff run signoff/mattole_fwd_eco1.toml --release -j 7` on a rebuild of the same build inputs from a clean checkout: SIGNOFF FAIL, 30 checks passed, `drc` failed on `rule/TM2.c` alone, which a release run does not allow open; every figure equal to run 09's (the `record` check passed). Run 09's own release run was cut off when its machine was shut down. Run 11's release run, on the same build as its sign-off, ended the same way, its `record` check passing 17 of 17 |
 | Pending list | `mattole_fwd_eco1:drc:rule/TM2.c` (TopMetal2 density of a block that leaves TopMetal2 to the chip), and the density rules that release 1.0 misses under the new limits |
 | Changes against 1.0 | 29 hold buffers and 4 smaller drivers at the SRAM inputs and two port registers, 4 antenna diodes, no cell moved; Activ and Metal1 to Metal5 fill in the GDS; sign-off fed at TopMetal2 crossings; clock figures on the sign-off parasitics |
 | Open items | TopMetal2 density, the cell count, three surviving mutants, the fill's coupling not extracted, the SRAMs as black boxes in DRC and LVS (see below) |
@@ -82,16 +84,18 @@ cell, and `eco/fill.py` adds the density fill to its GDS. The sign-off
 configuration `signoff/mattole_fwd_eco1.toml` holds the ECO database to the
 1.0 final database (ports, pins, pin order, outline, clock tree, logic and
 placement). To rebuild the release's figures, clone the repository, check
-out 91bc9ee (later commits change only documents, run records and the
-pending list's reasons), and run
+out 91bc9ee (later commits change only documents, run records, the
+pending list's reasons and the mutant proofs, none of them an input of the
+build or the sign-off), and run
 
     make signoff NUM_THREADS=8 SIGNOFF_J=7
     signoff run signoff/mattole_fwd_eco1.toml --release -j 7 --out build/signoff/release
 
-The build takes about 3 hours on 8 threads. The sign-off run took 1.6
-hours, most of it DRC with the kit's extra rules, and the release run,
-which leaves those out, 34 minutes. The figures were made on 8 threads, at
-which the stages were seen to repeat exactly.
+The build took about 3 hours on 8 threads in run 09 and 1.5 hours in run
+11, on a faster machine. The sign-off run took 1.6 hours and 46 minutes,
+most of it DRC with the kit's extra rules, and the release run, which
+leaves those out, 34 minutes in run 10. The figures were made on 8
+threads, at which the stages were seen to repeat exactly.
 
 ## Release 1.0
 
@@ -119,7 +123,8 @@ approved-cell list and its check, the flow from synthesis through scan,
 placement, clock tree, routing, a timing ECO, fill and GDS, the hold-margin
 ECO with its density fill, the hand-off views (`make views`), and every
 check of the sign-off command but TopMetal2 density. The project's own
-checks (`make own-checks`) all passed on the ECO database of run 09.
+checks (`make own-checks`) all passed on the ECO databases of runs 09 and
+11.
 
 Open (in the pending list or listed here):
 
@@ -148,9 +153,9 @@ Open (in the pending list or listed here):
 * the density fill lies in the GDS alone, so its coupling to the signal
   wires is not in the sign-off extraction;
 * the SRAM macros are black boxes to DRC and LVS. The release run leaves
-  out the kit's extra DRC rules for a block of this size (run 10); they ran
-  in the sign-off run of run 09, on a GDS built from the same inputs, where
-  `TM2.c` was the only rule that failed.
+  out the kit's extra DRC rules for a block of this size (runs 10 and 11).
+  They ran in the sign-off run of run 11 on the same GDS as its release
+  run, and in that of run 09, and `TM2.c` was the only rule that failed.
 
 ## Use
 
