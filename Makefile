@@ -20,7 +20,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.0 own-checks \
-        views clean
+        wire-cap-margin views clean
 
 all: eco1
 
@@ -100,6 +100,33 @@ own-checks: eco1 reset-x
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(BUILD)/$(DESIGN)/gplace/scan_chains.txt --out $(BUILD)/scan_shift/final
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/$(DESIGN).gds
+
+# Extra wire capacitance on the sign-off parasitics, as the chip's fill
+# will add it, outside CI and sign-off. Run after make signoff. Each corner
+# is first timed unscaled and must give sign-off's own slacks.
+WIRE_FACTORS ?= 1.02 1.05 1.10
+WIRE_DIR     := $(BUILD)/wire_cap_margin
+WIRE_THREADS := 4
+WIRE_TIMER   := NUM_THREADS=$(WIRE_THREADS) openroad -exit -no_init -no_splash -threads $(WIRE_THREADS)
+SPEF_slow    := slow_1p08V_125C
+SPEF_typ     := typ_1p20V_25C
+SPEF_fast    := fast_1p32V_m40C
+
+# One corner at one factor. The scaled copy is removed once it is timed.
+define wire_point
+	python3 scripts/wire_cap_margin.py --corner $(1) --factor $(2) $(PARASITICS)/$(SPEF_$(1)).spef $(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef
+	WIRE_CORNER=$(1) WIRE_FACTOR=$(2) WIRE_SPEF=$(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef \
+	  $(WIRE_TIMER) scripts/wire_cap_margin.tcl > $(WIRE_DIR)/$(1).x$(2).log 2>&1 || { tail -5 $(WIRE_DIR)/$(1).x$(2).log; exit 1; }
+	rm $(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef
+	grep -h '^RESULT' $(WIRE_DIR)/$(1).x$(2).log | tee -a $(WIRE_DIR)/results.txt
+
+endef
+
+wire-cap-margin:
+	mkdir -p $(WIRE_DIR)
+	rm -f $(WIRE_DIR)/results.txt
+	$(foreach corner,slow typ fast,$(call wire_point,$(corner),1.00))
+	$(foreach factor,$(WIRE_FACTORS),$(call wire_point,slow,$(factor))$(call wire_point,fast,$(factor)))
 
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode

@@ -1,0 +1,171 @@
+# ----------------------------------------------------------------------------
+# wire_cap_margin.tcl    Worst slacks on scaled sign-off parasitics
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+# Case analysis on test_mode and scan_en, as in sign-off
+set ::test_controls_free 0
+
+set odb_file $build_dir/eco1/$design.odb
+if {[info exists ::env(WIRE_ODB)]} {
+  set odb_file [file normalize $::env(WIRE_ODB)]
+}
+set corner    ""
+set factor    ""
+set spef_file ""
+foreach {name variable} {corner WIRE_CORNER factor WIRE_FACTOR spef_file WIRE_SPEF} {
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+if {$spef_file ne ""} {
+  set spef_file [file normalize $spef_file]
+}
+set report    $root_dir/build/signoff/${design}_eco1/report.json
+
+# Typical corner, as the ECO loads it
+set corner_cells(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set corner_libs(typ)  [list $corner_cells(typ)]
+foreach macro $macro_names {
+  lappend corner_libs(typ) $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+}
+
+# Sign-off's corner names and capacitance units
+set signoff_corner(slow) slow_1p08V_125C
+set signoff_corner(typ)  typ_1p20V_25C
+set signoff_corner(fast) fast_1p32V_m40C
+set cap_unit(slow)       "1.12 PF"
+set cap_unit(typ)        "1 PF"
+set cap_unit(fast)       "0.88 PF"
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+proc fail {message} {
+  puts "FAIL  wire cap margin  $message"
+  exit 1
+}
+
+if {![info exists signoff_corner($corner)]} {
+  fail "WIRE_CORNER '$corner' is none of slow, typ and fast"
+}
+if {![string is double -strict $factor] || $factor < 0.5 || $factor > 2.0} {
+  fail "WIRE_FACTOR '$factor' is not a factor from 0.5 to 2.0"
+}
+if {![file exists $odb_file]} {
+  fail "$odb_file does not exist"
+}
+if {$spef_file eq "" || ![file readable $spef_file]} {
+  fail "WIRE_SPEF '$spef_file' does not exist or cannot be read"
+}
+
+# The scaled copy carries the corner and the factor in its name
+set stem $signoff_corner($corner).x$factor.spef
+if {[file tail $spef_file] ne $stem} {
+  fail "$spef_file is not named $stem"
+}
+set channel [open $spef_file]
+set header [read $channel 2000]
+close $channel
+if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $header -> spef_design] || $spef_design ne $design} {
+  fail "$spef_file is not a SPEF of $design"
+}
+if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $header -> scale unit] || "$scale $unit" ne $cap_unit($corner)} {
+  fail "$spef_file does not carry the $corner corner's C_UNIT $cap_unit($corner)"
+}
+if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+  fail "$spef_file has no *DIVIDER"
+}
+
+# ----------------------------------------------------------------------------
+# Session as sign-off builds it
+# ----------------------------------------------------------------------------
+
+set_thread_count $threads
+define_corners $corner
+foreach lib $corner_libs($corner) {
+  read_liberty -corner $corner $lib
+}
+read_db $odb_file
+
+proc read_parasitics {} {
+  global spef_file divider
+  sta::set_path_divider $divider
+  read_spef $spef_file
+  sta::set_path_divider /
+}
+
+# The port budgets ask for clock arrivals, so the parasitics are read ahead
+# of the SDC. They are read again after it, because a net whose arrival was
+# asked for keeps its reduced model and misses the SDC's later set_load.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc_file
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_parasitics
+
+# ----------------------------------------------------------------------------
+# Worst setup and hold
+# ----------------------------------------------------------------------------
+
+proc worst {side} {
+  set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  set end [lindex $ends 0]
+  set path_slack [expr {[$end slack] * 1e9}]
+  if {abs($path_slack - $slack) > 1e-6} {
+    fail [format "worst %s path %.6f ns differs from the worst slack %.6f ns" $side $path_slack $slack]
+  }
+  return [list $slack [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
+}
+
+lassign [worst max] setup_slack setup_end setup_start
+lassign [worst min] hold_slack hold_end hold_start
+
+puts ""
+puts "database    $odb_file"
+puts "parasitics  [file tail $spef_file], every capacitance x$factor"
+puts "corner      $corner ($signoff_corner($corner)), func mode, constraints [file tail $sdc_file]"
+puts ""
+puts [format "setup  %+.6f ns  %s  from %s" $setup_slack $setup_end $setup_start]
+puts [format "hold   %+.6f ns  %s  from %s" $hold_slack $hold_end $hold_start]
+
+# ----------------------------------------------------------------------------
+# Calibration
+# ----------------------------------------------------------------------------
+
+# Unscaled, the figures must be sign-off's own to the picosecond, or the
+# session differs from sign-off's and no scaled figure can be trusted
+if {$factor == 1.0} {
+  if {![file readable $report]} {
+    fail "$report does not exist, so the unscaled figures cannot be compared"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {check slack} [list setup $setup_slack hold $hold_slack] {
+    set key ${check}_slack_func_$signoff_corner($corner)_ns
+    if {![regexp "\"$key\":\\s*(\[-+0-9.eE\]+)" $text -> signoff_slack]} {
+      fail "$report holds no $key"
+    }
+    set difference [expr {$slack - $signoff_slack}]
+    puts [format "%-5s  sign-off %+.6f ns, here %+.6f ns, %+.6f ns apart" \
+      $check $signoff_slack $slack $difference]
+    if {abs($difference) > 0.0005} {
+      fail "unscaled $check slack at $corner is not sign-off's"
+    }
+  }
+}
+
+puts [format "RESULT  %s  x%s  setup %+.6f ns at %s  hold %+.6f ns at %s" \
+  $corner $factor $setup_slack $setup_end $hold_slack $hold_end]
+exit 0
