@@ -131,6 +131,11 @@ proc worst {side} {
 lassign [worst max] setup_slack setup_end setup_start
 lassign [worst min] hold_slack hold_end hold_start
 
+# Setup misses beyond the worst
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 \
+  -group_path_count 1000000 -endpoint_path_count 1]]
+
 puts ""
 puts "database    $odb_file"
 puts "parasitics  [file tail $spef_file], every capacitance x$factor"
@@ -166,6 +171,6 @@ if {$factor == 1.0} {
   }
 }
 
-puts [format "RESULT  %s  x%s  setup %+.6f ns at %s  hold %+.6f ns at %s" \
-  $corner $factor $setup_slack $setup_end $hold_slack $hold_end]
+puts [format "RESULT  %s  x%s  setup %+.6f ns at %s  tns %.3f ns over %d endpoints  hold %+.6f ns at %s" \
+  $corner $factor $setup_slack $setup_end $setup_tns $setup_misses $hold_slack $hold_end]
 exit 0
