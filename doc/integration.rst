@@ -441,6 +441,12 @@ coupling of the density fill            The Activ and metal fill lies in the GDS
                                         at least 0.5 um from the signal wires, and the
                                         SPEF of the views does not contain it. The
                                         chip's extraction of the GDS includes it.
+                                        Setup at the slow corner is met by
+                                        +0.028 ns, which covers about 0.9% more
+                                        wire capacitance. With every capacitance
+                                        5% higher it reads -0.124 ns over 40
+                                        endpoints, and with 10% -0.277 ns over 130
+                                        (run 11). Fast-corner hold improves.
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
 ======================================  ==================================================
 

@@ -172,7 +172,47 @@ included, with the capture fields compared while they are valid. No test
 of the bench can kill the three within the interface, so they stay
 survivors of the draw.
 
-7. Not run or not checked
+7. Wire capacitance margin
+==========================
+
+The density fill lies in the GDS alone, so the sign-off extraction leaves
+out the capacitance that it adds to the signal wires, and the chip's
+extraction will include it. ``make wire-cap-margin`` (``5debc62``) scales
+every ground and coupling capacitance of the sign-off SPEF by a factor and
+times the ECO database in ``func`` mode as the sign-off does. Unscaled, it
+gives the sign-off's slacks at all three corners to the picosecond, and it
+stops when they differ. It was run on this build, on 4 threads, in 334 s.
+The results are listed below.
+
+======  =====================  ============================  ==============
+Factor  Slow setup WNS         Slow setup TNS, endpoints     Fast hold WNS
+======  =====================  ============================  ==============
+1.00    +0.028 ns              0                             +0.039 ns
+1.02    -0.033 ns              -0.034 ns, 2                  +0.040 ns
+1.05    -0.124 ns              -1.636 ns, 40                 +0.041 ns
+1.10    -0.277 ns              -14.187 ns, 130               +0.041 ns
+======  =====================  ============================  ==============
+
+Setup at the slow corner reaches zero at a factor of about 1.009, from
+further points at 1.005, 1.009 and 1.010, so the block's margin covers
+about 0.9% of extra wire capacitance. Hold improves as capacitance grows.
+The worst path, from ``crc_state[22]_reg`` to ``mid_state[28]_reg`` of the
+egress 1 rewriter, leaves its launch flop through two drive-1 buffers,
+``place27111`` (59 fF, 0.38 ns slew) and ``place27110`` (91 fF, 0.57 ns
+slew). Both were inserted at global placement and are still of drive 1
+after every later repair:
+
+.. code-block:: text
+
+     4    0.059    0.381    0.429    3.181 ^ place27111/X (sg13g2_buf_1)
+     6    0.091    0.574    0.627    3.808 ^ place27110/X (sg13g2_buf_1)
+
+Such buffers are the first candidates for a setup-margin ECO, which this
+release does not contain. A uniform factor is only a first estimate of
+fill, whose capacitance depends on the layer and the neighbourhood of each
+wire.
+
+8. Not run or not checked
 =========================
 
 * ``TM2.c`` stays open, so neither the sign-off nor the release run of
@@ -182,3 +222,6 @@ survivors of the draw.
 * The mutant proofs hold the SRAM macros' read data free and compare the
   FIFO's capture fields only while they are valid; gate-level simulation
   was not part of them.
+* The capacitance of the density fill was not extracted. Only the uniform
+  scaling of section 7 was run, at the slow, typical (unscaled only) and
+  fast corners, in ``func`` mode.

@@ -76,7 +76,7 @@ so far, the run that gave it and its commit.
 | Release run | run 10, `signoff run signoff/mattole_fwd_eco1.toml --release -j 7` on a rebuild of the same build inputs from a clean checkout: SIGNOFF FAIL, 30 checks passed, `drc` failed on `rule/TM2.c` alone, which a release run does not allow open; every figure equal to run 09's (the `record` check passed). Run 09's own release run was cut off when its machine was shut down. Run 11's release run, on the same build as its sign-off, ended the same way, its `record` check passing 17 of 17 |
 | Pending list | `mattole_fwd_eco1:drc:rule/TM2.c` (TopMetal2 density of a block that leaves TopMetal2 to the chip), and the density rules that release 1.0 misses under the new limits |
 | Changes against 1.0 | 29 hold buffers and 4 smaller drivers at the SRAM inputs and two port registers, 4 antenna diodes, no cell moved; Activ and Metal1 to Metal5 fill in the GDS; sign-off fed at TopMetal2 crossings; clock figures on the sign-off parasitics |
-| Open items | TopMetal2 density, the cell count, three surviving mutants, the fill's coupling not extracted, the SRAMs as black boxes in DRC and LVS (see below) |
+| Open items | TopMetal2 density, the cell count, three surviving mutants, the fill's coupling not extracted with setup margin for about 0.9% more wire capacitance, the SRAMs as black boxes in DRC and LVS (see below) |
 
 The ECO is a stage of its own after the flow's final stage. `eco/hold_margin.tcl`
 repairs hold at the SRAM inputs on the 1.0 final database without moving a
@@ -151,7 +151,14 @@ Open (in the pending list or listed here):
   them within the interface, so they stay as survivors of the sign-off's
   draw;
 * the density fill lies in the GDS alone, so its coupling to the signal
-  wires is not in the sign-off extraction;
+  wires is not in the sign-off extraction. `make wire-cap-margin` times the
+  sign-off parasitics with every capacitance scaled up (run 11): setup at
+  the slow corner reaches zero at about 0.9% more wire capacitance, and
+  reads -0.124 ns over 40 endpoints at 5% more and -0.277 ns over 130 at
+  10% more, while fast-corner hold improves. The chip's extraction with
+  fill is likely to show setup misses at the slow corner until a
+  setup-margin ECO (starting with the drive-1 buffers on the worst path)
+  gives the block more margin;
 * the SRAM macros are black boxes to DRC and LVS. The release run leaves
   out the kit's extra DRC rules for a block of this size (runs 10 and 11).
   They ran in the sign-off run of run 11 on the same GDS as its release
@@ -186,8 +193,9 @@ Integration Notes (`doc/integration.rst`). `make signoff` builds both, writes
 the views, and runs the sign-off of release 1.1 with the project's own
 checks; `SIGNOFF_FLAGS=--record` makes the run write its figures to
 `runs/signoff.csv`. `make signoff-1.0` runs the sign-off of the flow's final
-database. `make model` runs the Murphi models and `make mutant-proofs` the
-proofs of the surviving mutants, both outside CI.
+database. `make model` runs the Murphi models, `make mutant-proofs` the
+proofs of the surviving mutants, and `make wire-cap-margin`, after `make
+signoff`, the timing on scaled parasitics, all outside CI.
 
 ## Tools
 
