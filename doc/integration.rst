@@ -424,7 +424,7 @@ the kit or the platform marks as don't-use.
 
 Every check of the sign-off command passed in run 09 but the kit's
 TopMetal2 density, with setup met by +0.028 ns at the slow corner and hold
-by at least +0.039 ns at every corner of both modes. The release run of
+by at least +0.039 ns at every corner of both modes. The release runs of
 runs 10 and 11, each on a rebuild of the same build inputs, failed on
 that item alone, with the same figures. The items below are still open.
 

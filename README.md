@@ -33,8 +33,8 @@ run, which ended with SIGNOFF FAIL on that same item, since a release
 allows nothing open, with every other check passed and every figure equal
 to run 09's. Run 11 (`runs/11_rebuild_retry.rst`) repeated both from a
 clean checkout with the sign-off command as installed (version 1.6d), with
-the same verdicts and figures. The failing item is the kit's die-wide TopMetal2 density
-(rule `TM2.c`, 0% against 25%). TopMetal2 is the chip's layer, which the
+the same verdicts and figures. The failing item is the kit's die-wide
+TopMetal2 density (rule `TM2.c`, 0% against 25%). TopMetal2 is the chip's layer, which the
 block leaves free for the chip's supply straps, so the item stands in the
 pending list (`signoff/pending`, reason marked `tool:`) and the design is
 not signed off. Hold is met by at least +0.039 ns at every corner of both
@@ -85,8 +85,9 @@ configuration `signoff/mattole_fwd_eco1.toml` holds the ECO database to the
 1.0 final database (ports, pins, pin order, outline, clock tree, logic and
 placement). To rebuild the release's figures, clone the repository, check
 out 91bc9ee (later commits change only documents, run records, the
-pending list's reasons and the mutant proofs, none of them an input of the
-build or the sign-off), and run
+pending list's reasons, and the mutant proofs and the wire capacitance
+analysis with their make targets, none of them an input of the build or
+the sign-off), and run
 
     make signoff NUM_THREADS=8 SIGNOFF_J=7
     signoff run signoff/mattole_fwd_eco1.toml --release -j 7 --out build/signoff/release
@@ -155,10 +156,10 @@ Open (in the pending list or listed here):
   sign-off parasitics with every capacitance scaled up (run 11): setup at
   the slow corner reaches zero at about 0.9% more wire capacitance, and
   reads -0.124 ns over 40 endpoints at 5% more and -0.277 ns over 130 at
-  10% more, while fast-corner hold improves. The chip's extraction with
-  fill is likely to show setup misses at the slow corner until a
-  setup-margin ECO (starting with the drive-1 buffers on the worst path)
-  gives the block more margin;
+  10% more, while fast-corner hold improves. If the fill adds more than
+  about 0.9%, the chip's extraction will show setup misses at the slow
+  corner, until a setup-margin ECO (starting with the drive-1 buffers on
+  the worst path) gives the block more margin;
 * the SRAM macros are black boxes to DRC and LVS. The release run leaves
   out the kit's extra DRC rules for a block of this size (runs 10 and 11).
   They ran in the sign-off run of run 11 on the same GDS as its release
