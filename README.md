@@ -65,7 +65,7 @@ so far, the run that gave it and its commit.
 | Electrical limits | Liberty and SDC slew, load, fanout | met: no slew, load or fanout miss (sign-off electrical check, 19 of 19) | run 09, 91bc9ee |
 | Density | the kit's density rules | met but for TopMetal2 (0% against 25%, the chip's layer, pending): Activ 36.21%, Metal1 to Metal5 44.99% to 42.57% | run 09, 91bc9ee |
 | Gate-level simulation | bench passes on the netlists | met: all 22 runs pass, 11 on the synthesized and 11 on the final netlist | run 09, 91bc9ee |
-| CI time | aim 20 min | met: 17 min 56 s on a clean clone with the machine otherwise idle | 2d6d1e4 |
+| CI time | aim 20 min | met: 6 min 23 s on a clean clone with the machine otherwise idle (17 min 56 s on 2d6d1e4 on a slower machine) | 88f1ea4 |
 
 ## Release 1.1
 
