@@ -9,6 +9,7 @@ DESIGN      := mattole_fwd
 BUILD       := build
 CONFIG      := signoff/$(DESIGN).toml
 ECO_CONFIG  := signoff/$(DESIGN)_eco1.toml
+DENSITY_CONFIG := signoff/$(DESIGN)_eco1_density.toml
 SIGNOFF_J   ?= 8
 SIGNOFF_FLAGS ?=
 PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
@@ -19,7 +20,7 @@ export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x cells-test table-inputs-test \
-        early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.0 own-checks \
+        early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.0 density own-checks \
         wire-cap-margin views clean
 
 all: eco1
@@ -143,10 +144,15 @@ views: eco1
 	VIEW_STEP=sdc   VIEW_MODE=func  VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_func.log 2>&1
 	VIEW_STEP=sdc   VIEW_MODE=shift VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_shift.log 2>&1
 
-# Release 1.1: the ECO database, its views and its sign-off
+# Release 1.1: the ECO database, its views and its sign-off, then the kit's
+# density rules on the same GDS in a configuration of their own
 signoff: eco1 views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
+	$(MAKE) density
 	$(MAKE) own-checks
+
+density: eco1
+	signoff run $(DENSITY_CONFIG) -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_eco1_density
 
 # Release 1.0: the final database of the flow, without views or own checks
 signoff-1.0: finish
