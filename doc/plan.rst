@@ -837,33 +837,26 @@ TopMetal1 strap                             TopMetal2 crossings 200 um apart    
 Total for a cell                                                                1.8 mV
 ==========================================  ==================================  ======
 
-If the chip fed the straps only at their two ends, each strap would add
-9.4 mV, which would take nearly all of the block's 12 mV. With crossings
-200 um apart the strap pitch is set by the routing tracks that each via stack
-takes, not by the drop.
+If the chip fed the straps only at their two ends, each strap would sag by
+nearly all of the block's 12 mV (Mattole-FWD Integration Notes,
+section 3.3). With crossings 200 um apart the strap pitch is set by the
+routing tracks that each via stack takes, not by the drop.
 
 The feed points stand in ``signoff/mattole_fwd_eco1.power.toml``, which
 ``scripts/power_sources.py`` generates from the straps of the final database.
 Each net's points lie on the centre line of each of its 16 straps, 200 um
 apart, the ``VDD`` points from the core's south edge (y = 11.34 um) and the
-``VSS`` points 100 um north of them, eight on each strap. The workload run on
-the final database of run 08 drew 120.2 mW at the typical corner, with every
-pin annotated. The static drops that the sign-off command gives on that
-database are listed below for both feeds.
+``VSS`` points 100 um north of them, eight on each strap.
 
-==========================================  ==================  ==================
-Feed (run 08 figures, 120.2 mW)             ``VDD``             ``VSS``
-==========================================  ==================  ==================
-TopMetal2 crossings 200 um apart            0.241% (2.89 mV)    0.234% (2.81 mV)
-every strap held along its whole length     0.230% (2.76 mV)    0.219% (2.63 mV)
-==========================================  ==================  ==================
-
-The sign-off of release 1.1 (run 09) feeds the ECO database at the
-crossings and gives 0.241% (2.89 mV) on ``VDD`` and 0.234% (2.81 mV) on
-``VSS``. Both drops are under a quarter of the block's 1%. The worst cells
-are the ``clk`` tree buffers ``clkbuf_8_64_0_clk_regs`` (``VDD``) and
-``clkbuf_8_251_0_clk_regs`` (``VSS``) in either feed, so the drop is set by
-the rails and via stacks rather than by the straps.
+The static drops of the block are given in the Mattole-FWD Integration
+Notes, section 3.3, for two cases. The block's 1% is held to the case of
+the sign-off, the typical corner with the workload's activity and the feed
+at the crossings, where the sign-off of release 1.1 in run 09 gives under
+a quarter of it on either rail. The drop there is set by the rails and via
+stacks rather than by the straps. At the slow corner with a vectorless
+activity of 0.2 the block alone exceeds the whole 3%, so a chip that
+analyses that case must budget the block's drop or feed it more densely,
+as the notes state.
 
 11. Clock structure
 ===================
@@ -1024,8 +1017,17 @@ one start flag shared by the FIFO               start flag on the wrong flit
 12.3 Sign-off
 -------------
 
-Sign-off is the ``signoff`` command with the locked limits of ``mattole_fwd``.
-The project's own scripts cover the targets that it does not measure:
+Sign-off is the ``signoff`` command with the locked limits of ``mattole_fwd``,
+which hold the static drop to the block's share of 1% (section 10). The
+kit's density deck judges a die, so the limits leave it out. It runs on
+the GDS of each release in a sign-off configuration of its own after the
+sign-off, and measures the block's own layers, Activ and Metal1 to
+TopMetal1, which the block's fill and wiring must bring within the kit's
+limits. TopMetal2 is the chip's layer, and so is its density. The block
+draws nothing there, so the chip's straps and fill over the block must
+meet the die's minimum (Mattole-FWD Integration Notes, section 3.1), and
+the deck's TopMetal2 item stays pending in that configuration. The
+project's own scripts cover the targets that it does not measure:
 utilization, hold buffer area under 8%, the approved cell list on the routed
 netlist (fillers and tie cells included), pin order and sides, scan shift
 through every chain, no asynchronous reset in the input cone of a table macro
@@ -1117,5 +1119,6 @@ reason from a report, a review or a failing test, and its commit gives it.
 ===============
 
 The hand-off views, the supplies and layers, the clocks and port budgets as
-the chip sees them, the reset and programming order, the test modes and the
-approved cell list are given in the Mattole-FWD Integration Notes.
+the chip sees them, the reset and programming order, the test modes, the
+approved cell list and the sizes of the netlists are given in the
+Mattole-FWD Integration Notes.

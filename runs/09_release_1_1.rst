@@ -405,3 +405,18 @@ verdict. Run 10 builds the release again and makes the release run.
   run repeated it at 8 threads. Other thread counts were not tried.
 * The SRAM macros are black boxes to DRC and LVS.
 
+10. Correction
+==============
+
+The ``TM2.c`` item of sections 3, 7 and 9 was not a fault of the sign-off
+command. The locked limits of this run asked for the kit's density deck on
+the block, and that deck judges a die, whose TopMetal2 minimum of 25% only
+the chip's straps and fill over the block can meet. The command judged
+the deck as the limits asked. The limits have since been corrected.
+Density is no longer among the block's limits, and the block's share of
+1% of the static drop (section 5) is now the locked limit of the ``ir``
+check. The reason marked ``tool:`` was withdrawn from the pending list.
+From the sign-off of release 1.1 in run 12 on, the densities are measured
+in a configuration of their own, ``signoff/mattole_fwd_eco1_density.toml``,
+which ``make signoff`` runs with ``--only drc`` after the sign-off. Its
+TopMetal2 item stays pending there, because TopMetal2 is the chip's layer.

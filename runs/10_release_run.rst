@@ -99,3 +99,17 @@ at the slow corner and 0.767 to 1.028 ns (mean 0.895 ns) at the fast one,
   the recorded figures were compared.
 * ``TM2.c`` stays open, so neither the sign-off nor the release run of
   release 1.1 passes.
+
+5. Correction
+=============
+
+The ``TM2.c`` item of section 2 followed from the locked limits of that
+time, which asked for the kit's die density deck on a block. It was not a
+fault of the sign-off command, and the reason marked ``tool:`` was
+withdrawn. The limits have since been corrected. Density is no longer
+among the block's limits, and the block's share of 1% of the static drop
+is locked. The SIGNOFF FAIL above is the verdict under the limits of this
+run. From the sign-off of release 1.1 in run 12 on, the densities are
+measured in a configuration of their own
+(``signoff/mattole_fwd_eco1_density.toml``), whose TopMetal2 item stays
+pending because TopMetal2 is the chip's layer.

@@ -225,3 +225,19 @@ wire.
 * The capacitance of the density fill was not extracted. Only the uniform
   scaling of section 7 was run, at the slow, typical (unscaled only) and
   fast corners, in ``func`` mode.
+
+9. Correction
+=============
+
+Section 3 put the ``TM2.c`` item down to the sign-off command, and that
+was wrong. The locked limits of this run asked for the kit's density deck
+on the block. The deck judges a die, and the command judged every rule of
+it, as the limits asked. TopMetal2 density belongs to the chip, whose
+straps and fill over the block must meet the die's minimum of 25%. The
+limits have since been corrected. Density is no longer among the block's
+limits, the block's share of 1% of the static drop is locked, and the
+reason marked ``tool:`` was withdrawn. From the sign-off of release 1.1
+in run 12 on, the densities are measured in a configuration of their own
+(``signoff/mattole_fwd_eco1_density.toml``, run with ``--only drc`` after
+the sign-off), where the TopMetal2 item stays pending because TopMetal2 is
+the chip's layer.
