@@ -8,22 +8,23 @@ SHELL       := /bin/bash
 DESIGN      := mattole_fwd
 BUILD       := build
 CONFIG      := signoff/$(DESIGN).toml
-ECO_CONFIG  := signoff/$(DESIGN)_eco1.toml
-DENSITY_CONFIG := signoff/$(DESIGN)_eco1_density.toml
 SIGNOFF_J   ?= 8
 SIGNOFF_FLAGS ?=
 PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
-FINAL       := $(BUILD)/$(DESIGN)/eco1
-PARASITICS  := $(BUILD)/signoff/$(DESIGN)_eco1/parasitics
+
+# The release's ECO stage: eco2 for release 1.2, eco1 for release 1.1
+ECO_STAGE   ?= eco2
+FINAL       := $(BUILD)/$(DESIGN)/$(ECO_STAGE)
+PARASITICS  := $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)/parasitics
 
 export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x cells-test table-inputs-test \
-        early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.0 density own-checks \
-        wire-cap-margin views clean
+        early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.1 signoff-1.0 \
+        density own-checks wire-cap-margin views clean
 
-all: eco1
+all: eco2
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -31,6 +32,7 @@ all: eco1
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco2.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -91,7 +93,7 @@ test ci: function reference reset-x cells-test table-inputs-test topmetal2-test 
 
 # On the ECO database, after its sign-off run, whose parasitics the clock
 # figures are timed on
-own-checks: eco1 reset-x
+own-checks: $(ECO_STAGE) reset-x
 	python3 scripts/approved_cells.py check $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def
 	HOLD_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -106,7 +108,7 @@ own-checks: eco1 reset-x
 # will add it, outside CI and sign-off. Run after make signoff. Each corner
 # is first timed unscaled and must give sign-off's own slacks.
 WIRE_FACTORS ?= 1.02 1.05 1.10
-WIRE_DIR     := $(BUILD)/wire_cap_margin
+WIRE_DIR     := $(BUILD)/wire_cap_margin/$(ECO_STAGE)
 WIRE_THREADS := 4
 WIRE_TIMER   := NUM_THREADS=$(WIRE_THREADS) openroad -exit -no_init -no_splash -threads $(WIRE_THREADS)
 SPEF_slow    := slow_1p08V_125C
@@ -117,6 +119,7 @@ SPEF_fast    := fast_1p32V_m40C
 define wire_point
 	python3 scripts/wire_cap_margin.py --corner $(1) --factor $(2) $(PARASITICS)/$(SPEF_$(1)).spef $(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef
 	WIRE_CORNER=$(1) WIRE_FACTOR=$(2) WIRE_SPEF=$(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef \
+	  WIRE_ODB=$(FINAL)/$(DESIGN).odb WIRE_REPORT=$(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)/report.json \
 	  $(WIRE_TIMER) scripts/wire_cap_margin.tcl > $(WIRE_DIR)/$(1).x$(2).log 2>&1 || { tail -5 $(WIRE_DIR)/$(1).x$(2).log; exit 1; }
 	rm $(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef
 	grep -h '^RESULT' $(WIRE_DIR)/$(1).x$(2).log | tee -a $(WIRE_DIR)/results.txt
@@ -132,9 +135,9 @@ wire-cap-margin:
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode
 VIEWS := $(BUILD)/$(DESIGN)/views
-VIEW  := VIEW_STAGE=eco1 $(OPENROAD) flow/views.tcl
+VIEW  := VIEW_STAGE=$(ECO_STAGE) $(OPENROAD) flow/views.tcl
 
-views: eco1
+views: $(ECO_STAGE)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	python3 scripts/pin_order.py --out $(VIEWS)/$(DESIGN).pin_order.txt
@@ -144,15 +147,19 @@ views: eco1
 	VIEW_STEP=sdc   VIEW_MODE=func  VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_func.log 2>&1
 	VIEW_STEP=sdc   VIEW_MODE=shift VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_shift.log 2>&1
 
-# Release 1.1: the ECO database, its views and its sign-off, then the kit's
-# density rules on the same GDS in a configuration of their own
-signoff: eco1 views
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
+# Release 1.2: both ECOs, the views and the sign-off, then the kit's density
+# rules on the same GDS in a configuration of their own, and the own checks
+signoff: $(ECO_STAGE) views
+	signoff run signoff/$(DESIGN)_$(ECO_STAGE).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)
 	$(MAKE) density
 	$(MAKE) own-checks
 
-density: eco1
-	signoff run $(DENSITY_CONFIG) -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_eco1_density
+density: $(ECO_STAGE)
+	signoff run signoff/$(DESIGN)_$(ECO_STAGE)_density.toml -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)_density
+
+# Release 1.1: the hold-margin ECO alone, with its density run and own checks
+signoff-1.1:
+	$(MAKE) signoff ECO_STAGE=eco1
 
 # Release 1.0: the final database of the flow, without views or own checks
 signoff-1.0: finish

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -12,7 +13,8 @@ from pathlib import Path
 DESIGN = "mattole_fwd"
 
 # Sign-off spreads the kit's nominal extraction rules through C_UNIT
-CAP_UNITS = {"slow": "1.12 PF", "typ": "1 PF", "fast": "0.88 PF"}
+CORNERS = json.loads((Path(__file__).resolve().parent.parent / "eco" / "corners.json").read_text())
+CAP_UNITS = {name: f"{corner['cap_factor']:g} PF" for name, corner in CORNERS.items()}
 
 HEADER_KEYS = {
     "*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW",

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # Case analysis on test_mode and scan_en, as in sign-off
 set ::test_controls_free 0
 
-set odb_file $build_dir/eco1/$design.odb
+set odb_file $build_dir/eco2/$design.odb
 if {[info exists ::env(WIRE_ODB)]} {
   set odb_file [file normalize $::env(WIRE_ODB)]
 }
@@ -22,22 +22,16 @@ foreach {name variable} {corner WIRE_CORNER factor WIRE_FACTOR spef_file WIRE_SP
 if {$spef_file ne ""} {
   set spef_file [file normalize $spef_file]
 }
-set report    $root_dir/build/signoff/${design}_eco1/report.json
-
-# Typical corner, as the ECO loads it
-set corner_cells(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set corner_libs(typ)  [list $corner_cells(typ)]
-foreach macro $macro_names {
-  lappend corner_libs(typ) $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+set report    $root_dir/build/signoff/${design}_eco2/report.json
+if {[info exists ::env(WIRE_REPORT)]} {
+  set report [file normalize $::env(WIRE_REPORT)]
 }
 
-# Sign-off's corner names and capacitance units
-set signoff_corner(slow) slow_1p08V_125C
-set signoff_corner(typ)  typ_1p20V_25C
-set signoff_corner(fast) fast_1p32V_m40C
-set cap_unit(slow)       "1.12 PF"
-set cap_unit(typ)        "1 PF"
-set cap_unit(fast)       "0.88 PF"
+# Corner libraries, sign-off's corner names and capacitance units
+source [file join $root_dir eco corners.tcl]
+foreach name [array names cap_factor] {
+  set cap_unit($name) "[format %g $cap_factor($name)] PF"
+}
 
 # ----------------------------------------------------------------------------
 # Inputs
