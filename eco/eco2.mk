@@ -44,7 +44,8 @@ $(ECO2)/$(DESIGN).gds: $(ECO2)/fill.sha
 # ----------------------------------------------------------------------------
 
 # The search sizes drivers through the timer on the release 1.1 database,
-# with the slow corner timed on the fill-included parasitics and on the
+# with the slow corner timed on the parasitics with both fills (the GDS fill
+# and the flow's metal fill, neither of which sign-off extracts) and on the
 # sign-off's with 10% more capacitance. It runs outside the build, after
 # make signoff-1.1 and make fill-parasitics FILL_STAGE=eco1, and its list
 # is committed.
@@ -56,7 +57,7 @@ setup-search:
 	python3 scripts/wire_cap_margin.py --corner slow --factor 1.10 \
 	  $(SEARCH_SIGNOFF)/slow_1p08V_125C.spef $(SEARCH_DIR)/slow_1p08V_125C.x1.10.spef
 	SEARCH_DIR=$(SEARCH_DIR) SEARCH_MARGIN=0.1 \
-	  SEARCH_SLOW_SPEFS="$(BUILD)/fill_parasitics/eco1/slow_1p08V_125C.spef $(SEARCH_DIR)/slow_1p08V_125C.x1.10.spef" \
+	  SEARCH_SLOW_SPEFS="$(BUILD)/fill_parasitics/eco1/with_database_fill/slow_1p08V_125C.spef $(SEARCH_DIR)/slow_1p08V_125C.x1.10.spef" \
 	  SEARCH_FAST_SPEF=$(SEARCH_SIGNOFF)/fast_1p32V_m40C.spef \
 	  ECO_STEP=search NUM_THREADS=4 openroad -exit -no_init -no_splash -threads 4 eco/setup_margin.tcl > $(SEARCH_DIR)/search.log 2>&1
 	cp $(SEARCH_DIR)/setup_margin.changes $(ECO2_CHANGES)

@@ -72,10 +72,13 @@ if {$step eq "search"} {
   }
   dict set before fast [worst_slack min fast]
 
-  # Every cell keeps its place. A larger size is kept only where the fill
-  # to the right of the cell makes room for it, and otherwise the cell goes
-  # back to its size and the search runs again without it. A cell flipped
-  # left to right is left alone, because its pins would move with the width.
+  # A larger size is kept only where the fill beside the cell makes room
+  # for it, and otherwise the cell goes back to its size and the search runs
+  # again without it. The cell grows to the right, or slides left by up to
+  # its growth, so that its new outline covers the old one. Registers and
+  # clock gates only grow to the right, so that no clock pin moves, and a
+  # cell flipped left to right is left alone, because its pins would move
+  # with the width.
   set rows [dict create]
   set fills {}
   foreach inst [$block getInsts] {
@@ -83,19 +86,35 @@ if {$step eq "search"} {
     if {[[$inst getMaster] getName] in $fill_cells} {
       lappend fills [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } else {
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+      dict set rows [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
     }
   }
-  proc fits {inst} {
+  proc room {inst y x0 x1} {
     global rows
-    set box [$inst getBBox]
-    foreach span [dict get $rows [$box yMin]] {
-      lassign $span x0 x1 name
-      if {$name ne [$inst getName] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+    dict for {name span} [dict get $rows $y] {
+      lassign $span other0 other1
+      if {$name ne [$inst getName] && $other0 < $x1 && $other1 > $x0} {
         return 0
       }
     }
     return 1
+  }
+  proc place_in_fill {inst start_master} {
+    global rows start_places
+    lassign [dict get $start_places [$inst getName]] x y
+    set width [[$inst getMaster] getWidth]
+    set growth [expr {$width - [$start_master getWidth]}]
+    set slide [expr {[regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp)} [$start_master getName]] ? 0 : $growth}]
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    for {set shift 0} {$shift <= $slide} {incr shift $site} {
+      set x0 [expr {$x - $shift}]
+      if {[room $inst $y $x0 [expr {$x0 + $width}]]} {
+        $inst setLocation $x0 $y
+        dict set rows $y [$inst getName] [list $x0 [expr {$x0 + $width}]]
+        return 1
+      }
+    }
+    return 0
   }
   proc keep_size {inst} {
     set cell [get_cells -quiet [$inst getName]]
@@ -112,26 +131,33 @@ if {$step eq "search"} {
 
   # The resizer's master swaps call the global router back on each net
   global_route -start_incremental
-  for {set round 1} {$round <= 5} {incr round} {
+  set start_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [$inst getLocation]
+  }
+  for {set round 1} {$round <= 8} {incr round} {
     repair_timing -setup -setup_margin $margin -sequence sizeup \
       -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
       -skip_vt_swap -skip_crit_vt_swap
     set resized {}
     set blocked 0
     foreach inst [$block getInsts] {
-      set start_master [dict get $masters [$inst getName]]
-      if {$start_master eq [[$inst getMaster] getName]} {
+      set start_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+      if {$start_master eq [$inst getMaster]} {
         continue
       }
-      if {[fits $inst]} {
+      if {[place_in_fill $inst $start_master]} {
         lappend resized $inst
       } else {
-        $inst swapMaster [[ord::get_db] findMaster $start_master]
+        lassign [dict get $start_places [$inst getName]] x y
+        $inst swapMaster $start_master
+        $inst setLocation $x $y
+        dict set rows $y [$inst getName] [list $x [expr {$x + [$start_master getWidth]}]]
         keep_size $inst
         incr blocked
       }
     }
-    utl::info FLW 90 "round $round: [llength $resized] cells resized in place, $blocked back to their size for want of room"
+    utl::info FLW 90 "round $round: [llength $resized] cells resized, $blocked back to their size for want of room"
     set after [dict create]
     foreach corner $searched {
       dict set after $corner [worst_slack max $corner]
@@ -154,7 +180,8 @@ if {$step eq "search"} {
     }
   }
 
-  # Nets on pins whose shapes differ between the two sizes are routed again
+  # Every net of a cell that slid, and of a cell kept in place the nets on
+  # pins whose shapes differ between the two sizes, are routed again
   proc pin_shapes {mterm} {
     set shapes {}
     foreach mpin [$mterm getMPins] {
@@ -165,20 +192,25 @@ if {$step eq "search"} {
     return $shapes
   }
   set rerouted [dict create]
+  set moved 0
   foreach inst $resized {
     set old_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    set same_place [expr {[$inst getLocation] eq [dict get $start_places [$inst getName]]}]
+    if {!$same_place} {
+      incr moved
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
       set mterm [$iterm getMTerm]
-      if {[pin_shapes $mterm] ne [pin_shapes [$old_master findMTerm [$mterm getName]]]} {
+      if {!$same_place || [pin_shapes $mterm] ne [pin_shapes [$old_master findMTerm [$mterm getName]]]} {
         dict set rerouted [$net getName] 1
       }
     }
   }
-  utl::info FLW 91 "[dict size $taken] fill cells taken, [dict size $rerouted] nets to route again"
+  utl::info FLW 91 "$moved cells slid into fill, [dict size $taken] fill cells taken, [dict size $rerouted] nets to route again"
 
   set channel [open $search_dir/setup_margin.changes w]
   puts $channel "# Written by eco/setup_margin.tcl (ECO_STEP=search); make applies it with ECO_STEP=apply"

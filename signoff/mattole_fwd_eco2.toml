@@ -17,10 +17,17 @@ gds   = "build/mattole_fwd/eco2/mattole_fwd.gds"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# Drivers are resized in place, each growing into the fill beside it
+# Drivers are resized, each growing into the fill beside it. The cells
+# below slide left by up to their growth into that fill, their new outline
+# covering the old one; they are those of eco/setup_margin.changes whose
+# place differs from the start's.
 [frozen]
 start  = "build/mattole_fwd/eco1/mattole_fwd.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["_100930_", "_108809_", "_118750_", "_134689_", "_138050_", "_150147_",
+          "_150462_", "_150676_", "_164893_", "_165052_", "_165121_", "_186507_",
+          "place20887", "place21408", "place21530", "place25506", "place25538"]
+reason = "with the fill's capacitance included, resizing in place left slow-corner setup at -0.023 ns in the search, and these 17 logic cells have fill only to their left; each moves 0.48 to 1.92 um left within its own row"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
