@@ -22,7 +22,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.1 signoff-1.0 \
-        density own-checks wire-cap-margin views clean
+        density own-checks wire-cap-margin fill-parasitics views clean
 
 all: eco2
 
@@ -131,6 +131,52 @@ wire-cap-margin:
 	rm -f $(WIRE_DIR)/results.txt
 	$(foreach corner,slow typ fast,$(call wire_point,$(corner),1.00))
 	$(foreach factor,$(WIRE_FACTORS),$(call wire_point,slow,$(factor))$(call wire_point,fast,$(factor)))
+
+# Parasitics with the block's GDS fill, drawn into a copy of the database
+# as ground special wires, outside CI and sign-off. Run after make signoff.
+# The extraction without that fill must give sign-off's own SPEF.
+FILL_STAGE   ?= $(ECO_STAGE)
+FILL_DIR     := $(BUILD)/fill_parasitics/$(FILL_STAGE)
+FILL_SIGNOFF := $(BUILD)/signoff/$(DESIGN)_$(FILL_STAGE)/parasitics
+FILL_LAYOUT  := $(BUILD)/$(DESIGN)/$(FILL_STAGE)/$(DESIGN)
+FILL_ALL     := $(FILL_DIR)/with_database_fill
+FILL_METALS  := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_LAYERS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+FILL_PYTHON  := $(PYTHON_EXE) scripts/fill_parasitics.py
+FILL_TOOL    := NUM_THREADS=$(WIRE_THREADS) FILL_STAGE=$(FILL_STAGE) \
+                openroad -exit -no_init -no_splash -threads $(WIRE_THREADS) scripts/fill_parasitics.tcl
+
+# One openroad session, with its log kept
+define fill_session
+	$(2) $(FILL_TOOL) > $(FILL_DIR)/$(1).log 2>&1 || { tail -5 $(FILL_DIR)/$(1).log; exit 1; }
+
+endef
+
+# Outputs are replaced in place, so that the corner SPEFs stay readable
+# during a run. The results file is written last.
+fill-parasitics:
+	rm -f $(FILL_DIR)/results.txt
+	mkdir -p $(FILL_DIR)/extract
+	$(FILL_PYTHON) shapes --filled $(FILL_LAYOUT).gds --unfilled $(FILL_LAYOUT).unfilled.gds \
+	  --layers $(FILL_LAYERS) --require $(FILL_METALS) --out $(FILL_DIR)/fill_shapes.txt
+	$(call fill_session,extract_unfilled,FILL_STEP=extract FILL_RUN=unfilled)
+	$(FILL_PYTHON) calibrate --signoff $(FILL_SIGNOFF)/$(SPEF_slow).spef --unfilled $(FILL_DIR)/extract/unfilled.spef
+	$(call fill_session,extract_fill,FILL_STEP=extract FILL_RUN=fill FILL_LAYERS="$(FILL_METALS)" FILL_CORNERS=$(FILL_DIR))
+	$(call fill_session,extract_all_fill,FILL_STEP=extract FILL_RUN=all_fill FILL_LAYERS="$(FILL_METALS)" FILL_DATABASE_FILL=ground FILL_CORNERS=$(FILL_ALL))
+	$(call fill_session,extract_database_fill_removed,FILL_STEP=extract FILL_RUN=database_fill_removed FILL_DATABASE_FILL=remove)
+	$(call fill_session,extract_database_fill_grounded,FILL_STEP=extract FILL_RUN=database_fill_grounded FILL_DATABASE_FILL=ground)
+	$(foreach layer,$(FILL_METALS),$(call fill_session,extract_$(layer),FILL_STEP=extract FILL_RUN=$(layer) FILL_LAYERS=$(layer)))
+	$(foreach corner,slow fast,$(call fill_session,time_$(corner)_signoff,FILL_STEP=time FILL_CORNER=$(corner) FILL_LABEL=signoff FILL_CALIBRATE=1 FILL_SPEF=$(FILL_SIGNOFF)/$(SPEF_$(corner)).spef))
+	$(foreach corner,slow fast,$(call fill_session,time_$(corner)_fill,FILL_STEP=time FILL_CORNER=$(corner) FILL_LABEL=fill FILL_SPEF=$(FILL_DIR)/$(SPEF_$(corner)).spef FILL_WATCH=$(FILL_DIR)/time_$(corner)_signoff.log))
+	$(foreach corner,slow fast,$(call fill_session,time_$(corner)_all_fill,FILL_STEP=time FILL_CORNER=$(corner) FILL_LABEL=all_fill FILL_SPEF=$(FILL_ALL)/$(SPEF_$(corner)).spef FILL_WATCH=$(FILL_DIR)/time_$(corner)_signoff.log))
+	$(FILL_PYTHON) report --signoff $(FILL_SIGNOFF)/$(SPEF_slow).spef --unfilled $(FILL_DIR)/extract/unfilled.spef \
+	  --fill $(FILL_DIR)/$(SPEF_slow).spef --all-fill $(FILL_ALL)/$(SPEF_slow).spef --shapes $(FILL_DIR)/fill_shapes.txt \
+	  --database-fill-removed $(FILL_DIR)/extract/database_fill_removed.spef \
+	  --database-fill-grounded $(FILL_DIR)/extract/database_fill_grounded.spef \
+	  $(foreach layer,$(FILL_METALS),--layer $(layer) $(FILL_DIR)/extract/$(layer).spef) \
+	  $(foreach corner,slow fast,$(foreach run,signoff fill all_fill,--timing $(corner) $(run) $(FILL_DIR)/time_$(corner)_$(run).log)) \
+	  --out $(FILL_DIR)/results.txt
+	rm -f $(FILL_DIR)/extract/*.spef
 
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode

@@ -196,7 +196,13 @@ checks; `SIGNOFF_FLAGS=--record` makes the run write its figures to
 `runs/signoff.csv`. `make signoff-1.0` runs the sign-off of the flow's final
 database. `make model` runs the Murphi models, `make mutant-proofs` the
 proofs of the surviving mutants, and `make wire-cap-margin`, after `make
-signoff`, the timing on scaled parasitics, all outside CI.
+signoff`, the timing on scaled parasitics, all outside CI. `make
+fill-parasitics`, also after `make signoff`, draws the GDS fill into a copy
+of the ECO database as ground shapes, extracts it as the sign-off does, and
+times it at the slow and fast corners. Its results, with the SPEF of each
+corner, are written to `build/fill_parasitics/eco1`, and `FILL_STAGE`
+selects another ECO stage. `scripts/test_fill_parasitics.sh` shows it
+failing on bad inputs.
 
 ## Tools
 
