@@ -4,6 +4,13 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
+# Corner libraries, sign-off's corner names and capacitance units. The
+# table is read first, because its loop variable is named corner too.
+source [file join $root_dir eco corners.tcl]
+foreach name [array names cap_factor] {
+  set cap_unit($name) "[format %g $cap_factor($name)] PF"
+}
+
 # Case analysis on test_mode and scan_en, as in sign-off
 set ::test_controls_free 0
 
@@ -25,12 +32,6 @@ if {$spef_file ne ""} {
 set report    $root_dir/build/signoff/${design}_eco2/report.json
 if {[info exists ::env(WIRE_REPORT)]} {
   set report [file normalize $::env(WIRE_REPORT)]
-}
-
-# Corner libraries, sign-off's corner names and capacitance units
-source [file join $root_dir eco corners.tcl]
-foreach name [array names cap_factor] {
-  set cap_unit($name) "[format %g $cap_factor($name)] PF"
 }
 
 # ----------------------------------------------------------------------------
