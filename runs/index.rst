@@ -4,7 +4,7 @@ Mattole-FWD Run Table
 
 Each run that decided something is listed below, with the stage it
 reached. Slacks are at the slow corner for setup and the fast corner for
-hold, with 5% derate, at the stage named. Those of runs 05 to 10 are the
+hold, with 5% derate, at the stage named. Those of runs 05 to 13 are the
 sign-off command's. Overflow is that of a global route of the stage's
 database. The area is that of the cells and macros. The DRC column is the
 router's own count. A dash means that the run did not reach the stage that
@@ -24,4 +24,6 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 09   91bc9ee     signoff  +0.03       0.00          +0.04      -         0      1,853,894   ``09_release_1_1.rst``
 10   f0497fa     release  +0.03       0.00          +0.04      -         0      1,853,894   ``10_release_run.rst``
 11   e575905     release  +0.03       0.00          +0.04      -         0      1,853,894   ``11_rebuild_retry.rst``
+12   02cae7b     release  +0.03       0.00          +0.04      -         0      1,853,894   ``12_release_1_1_signoff.rst``
+13   d9bb55c     release  +0.31       0.00          +0.04      -         0      1,854,112   ``13_release_1_2.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

@@ -29,3 +29,18 @@ mattole_fwd_eco1,setup_slack_ns,0.028341
 mattole_fwd_eco1,synth_cells,102892
 mattole_fwd_eco1,timed_endpoints,36294
 mattole_fwd_eco1,wire_length_um,4.63666e+06
+mattole_fwd_eco2,bench_flits_per_kcycle,500
+mattole_fwd_eco2,bench_latency_cycles,12
+mattole_fwd_eco2,cell_area_um2,1.14656e+06
+mattole_fwd_eco2,core_area_um2,3.59395e+06
+mattole_fwd_eco2,die_area_um2,3.67758e+06
+mattole_fwd_eco2,excepted_endpoints,3670
+mattole_fwd_eco2,exceptions,24
+mattole_fwd_eco2,hold_slack_ns,0.039035
+mattole_fwd_eco2,max_delays_ns,67.5
+mattole_fwd_eco2,period_ns,7.5
+mattole_fwd_eco2,power_mw,120.185
+mattole_fwd_eco2,setup_slack_ns,0.306292
+mattole_fwd_eco2,synth_cells,102892
+mattole_fwd_eco2,timed_endpoints,36294
+mattole_fwd_eco2,wire_length_um,4.63671e+06
