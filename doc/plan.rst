@@ -502,15 +502,17 @@ register
 APB pin to register                 11.75 ns                                      8.698 ns
 ==================================  =========  =================================  =========
 
-The CRC step of the egress rewriter is the tightest path in the block, and the
-receive control pins are the tightest port paths. The input registers of the
-data pins sit 53 to 63 um from their pins (median per port) and at most
-1,074 um away. All of them are in the south band except 16 of the ``byp_rx``
-registers, which sit above it. The output registers of the transmit data are
-all in the south band, 48 to 233 um from their pins (median) and at most
-744 um. The credit registers of the receive ports sit 580 to 850 um from their
-pins, and one of them is in the street. Global placement chooses all of these
-sites, because the flow fixes no port register.
+In run 08 the CRC step of the egress rewriter was the tightest path in the
+block, and the receive control pins were the tightest port paths. Release 1.2
+sizes up drivers for setup margin, and its smallest setup slack at the slow
+corner is +0.306 ns, at ``g_ingress[1].u_fifo.offset[13]_reg`` (run 13). The
+input registers of the data pins sit 53 to 63 um from their pins (median per
+port) and at most 1,074 um away. All of them are in the south band except 16
+of the ``byp_rx`` registers, which sit above it. The output registers of the
+transmit data are all in the south band, 48 to 233 um from their pins (median)
+and at most 744 um. The credit registers of the receive ports sit 580 to 850
+um from their pins, and one of them is in the street. Global placement chooses
+all of these sites, because the flow fixes no port register.
 
 The FIFO read keeps 1.78 ns because every capture register stands in the first
 two rows under its macro, 15.7 to 20.1 um from its output pin, with no logic
@@ -586,7 +588,8 @@ smaller, so that the routed net into the macro and its slew stay as they
 are. A buffer at the macro pin would sharpen the slew and raise the macro's
 hold time by about as much as it adds. In run 09 the smallest hold slack is
 +0.039 ns at the fast corner, and the hold buffers take 0.87% of the cell
-area (1,370 cells, 9,945 um2).
+area (1,370 cells, 9,945 um2). Release 1.2 keeps these buffers, and in
+run 13 its smallest hold slack is again +0.039 ns with the same 0.87%.
 
 9. Floorplan
 ============
@@ -720,9 +723,10 @@ low holds three of its write-data registers. The channels of FIFO
 610 other cells, where the street's logic spreads into them.
 
 Release 1.1 keeps every cell of run 08 in its place, so the sites above
-hold for it as well. The flow fixes only the following, and leaves every
-other register to timing-driven global placement and the repair and
-legalization after it.
+hold for it as well. Release 1.2 moves no register and slides 17 logic
+cells left by 0.48 to 1.92 um within their rows (run 13). The flow fixes
+only the following, and leaves every other register to timing-driven global
+placement and the repair and legalization after it.
 
 * The floorplan places the macros at exact locations, stops the rows 5.04 um
   short of every macro and places the pins. It places the tie cells next to
@@ -851,12 +855,12 @@ apart, the ``VDD`` points from the core's south edge (y = 11.34 um) and the
 The static drops of the block are given in the Mattole-FWD Integration
 Notes, section 3.3, for two cases. The block's 1% is held to the case of
 the sign-off, the typical corner with the workload's activity and the feed
-at the crossings, where the sign-off of release 1.1 in run 09 gives under
-a quarter of it on either rail. The drop there is set by the rails and via
-stacks rather than by the straps. At the slow corner with a vectorless
-activity of 0.2 the block alone exceeds the whole 3%, so a chip that
-analyses that case must budget the block's drop or feed it more densely,
-as the notes state.
+at the crossings, where the sign-offs of release 1.1 in run 09 and of
+release 1.2 in run 13 give under a quarter of it on either rail. The drop
+there is set by the rails and via stacks rather than by the straps. At the
+slow corner with a vectorless activity of 0.2 the block alone exceeds the
+whole 3%, so a chip that analyses that case must budget the block's drop
+or feed it more densely, as the notes state.
 
 11. Clock structure
 ===================

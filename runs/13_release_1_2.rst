@@ -106,7 +106,7 @@ then ``make fill-parasitics``, ``make wire-cap-margin`` and ``make images
 IMAGE_STAGE=eco2`` on the same build. The wire-capacitance analysis first
 stopped at its own input check, because the corner table that it now
 reads left its corner variable set to the table's last entry; the script
-reads the table first since then (the next commit), and it ran on
+reads the table first since then (commit 34c40a7), and it ran on
 this script. Run 12's sign-off ran beside this one until 03:11.
 
 ==========  ==========  ====================================================
@@ -258,3 +258,11 @@ Fast-corner hold rises with the factor in both releases (+0.041 ns at
   a field solver.
 * The extra 36 rerouted nets of section 4 were not traced.
 * The run's build folder was not empty at its start (section 3).
+* Between its rounds the search puts cells that do not fit back to their
+  size by a swap in the database, and the next round's sizing times the
+  design after it. Whether every required time was refreshed after such a
+  swap was not checked on its own. The list's result is timed in fresh
+  sessions only, by the stage's extraction and by the sign-off.
+* The search and the apply step of ``eco/setup_margin.tcl`` each define
+  the same small procedure for a pin's shapes. It stays so in this
+  release, because the script is an input of the signed-off stage.
