@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] signoff_session.tcl]
 source $root_dir/eco/corners.tcl
 
 proc fail {message} {
@@ -245,33 +246,7 @@ if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
   fail "$spef_file has no *DIVIDER"
 }
 
-define_corners $corner
-foreach lib $corner_libs($corner) {
-  read_liberty -corner $corner $lib
-}
-read_db $odb_file
-
-proc read_parasitics {} {
-  global spef_file divider
-  sta::set_path_divider $divider
-  read_spef $spef_file
-  sta::set_path_divider /
-}
-
-# Parasitics before the SDC for the port budgets' clock arrivals, and again
-# after it, so that no net keeps a reduced model without the SDC's set_load
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-read_parasitics
+time_as_signoff $corner $odb_file $spef_file $divider $sdc_file
 
 # ----------------------------------------------------------------------------
 # Worst endpoints

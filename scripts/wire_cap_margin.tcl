@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] signoff_session.tcl]
 
 # Corner libraries, sign-off's corner names and capacitance units. The
 # table is read first, because its loop variable is named corner too.
@@ -79,34 +80,7 @@ if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
 # ----------------------------------------------------------------------------
 
 set_thread_count $threads
-define_corners $corner
-foreach lib $corner_libs($corner) {
-  read_liberty -corner $corner $lib
-}
-read_db $odb_file
-
-proc read_parasitics {} {
-  global spef_file divider
-  sta::set_path_divider $divider
-  read_spef $spef_file
-  sta::set_path_divider /
-}
-
-# The port budgets ask for clock arrivals, so the parasitics are read ahead
-# of the SDC. They are read again after it, because a net whose arrival was
-# asked for keeps its reduced model and misses the SDC's later set_load.
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-read_parasitics
+time_as_signoff $corner $odb_file $spef_file $divider $sdc_file
 
 # ----------------------------------------------------------------------------
 # Worst setup and hold

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# signoff_session.tcl    One corner timed as sign-off times it
+# ----------------------------------------------------------------------------
+
+# The port budgets ask for clock arrivals, so the parasitics are read ahead
+# of the SDC. They are read again after it, because a net whose arrival was
+# asked for keeps its reduced model and misses the SDC's later set_load.
+proc time_as_signoff {corner odb_file spef_file divider sdc_file} {
+  global corner_libs
+  define_corners $corner
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+  read_db $odb_file
+
+  sta::set_path_divider $divider
+  read_spef $spef_file
+  sta::set_path_divider /
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  sta::set_path_divider $divider
+  read_spef $spef_file
+  sta::set_path_divider /
+}

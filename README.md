@@ -81,10 +81,12 @@ list `eco/setup_margin.changes`, which is committed. The stage only
 applies that list (`eco/setup_margin.tcl`, `eco/eco2.mk`), checks it
 against the database, routes the changed nets and writes the density fill.
 `scripts/test_setup_changes.sh` shows the stage stopping on planted
-lists. To rebuild the release's figures, clone the repository at d9bb55c
-or later (later commits change only documents, run records, the
-wire-capacitance analysis script and tests, none of them an input of the
-build or the sign-off) and run
+lists. To rebuild the release's figures, clone the repository at 2166ac5
+or later and run the commands below. Its build inputs are those of
+d9bb55c, and it adds the release's recorded figures to
+`runs/signoff.csv`, which the release run compares. Later commits change
+only documents, run records, the analysis scripts and tests, none of them
+an input of the build or the sign-off.
 
     make signoff NUM_THREADS=8 SIGNOFF_J=8
     signoff run signoff/mattole_fwd_eco2.toml --release -j 8 --out build/signoff/release
@@ -225,7 +227,8 @@ results in `build/fill_parasitics/eco2`. `make setup-search`, after `make
 signoff-1.1` and `make fill-parasitics ECO_STAGE=eco1`, writes the
 setup-margin change list again. `scripts/test_fill_parasitics.sh` and
 `scripts/test_setup_changes.sh` show the fill tool and the ECO stage
-failing on bad inputs; they take minutes and run outside CI.
+failing on bad inputs, on a build that holds release 1.1 and its
+sign-off (`make signoff-1.1`); they take minutes and run outside CI.
 
 ## Tools
 
