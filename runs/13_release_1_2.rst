@@ -257,7 +257,8 @@ Fast-corner hold rises with the factor in both releases (+0.041 ns at
 * The figures with fill rest on the kit's pattern-rule extraction, not on
   a field solver.
 * The extra 36 rerouted nets of section 4 were not traced.
-* The run's build folder was not empty at its start (section 3).
+* The run's build folder was not empty at its start (section 3). Section
+  8 rebuilds the layout from an empty folder.
 * Between its rounds the search puts cells that do not fit back to their
   size by a swap in the database, and the next round's sizing times the
   design after it. Whether every required time was refreshed after such a
@@ -266,3 +267,20 @@ Fast-corner hold rises with the factor in both releases (+0.041 ns at
 * The search and the apply step of ``eco/setup_margin.tcl`` each define
   the same small procedure for a pin's shapes. It stays so in this
   release, because the script is an input of the signed-off stage.
+
+8. Rebuild from an empty build folder
+=====================================
+
+To show that the signed-off layout follows from committed files alone,
+a clean checkout of ``5181250`` (build inputs of ``d9bb55c``) ran
+
+.. code-block:: text
+
+   make eco2 NUM_THREADS=8
+
+into an empty build folder, from 04:08 to 05:48 (1 h 40 min, with CI
+running beside it for 8 minutes). Its final, ``eco1`` and ``eco2`` DEF
+files and netlists are identical to those of runs 12 and 13 byte for
+byte, ``strmcmp`` finds no difference between its ``eco2`` GDS and run
+13's, and the stage's setup reports at the slow and fast corners are the
+same. The sign-off itself was not run again on this build.

@@ -95,8 +95,9 @@ From an empty build folder this takes about 1 h 40 min to the `eco2`
 database on 8 threads, then about 41 minutes of sign-off (most of it DRC
 with the kit's extra rules), 11 for the density configuration, 3 for the
 own checks and 11 for the release run (runs 12 and 13). The figures were
-made on 8 threads. The flow's stages and `eco1` were seen to repeat
-exactly at that count (runs 09, 11 and 12); `eco2` was built once at it.
+made on 8 threads. The flow's stages and both ECOs were seen to repeat
+exactly at that count (runs 09, 11, 12 and 13, and the rebuild in
+section 8 of the run 13 record).
 
 ## Release 1.1
 
@@ -178,8 +179,9 @@ Open (in the pending list or listed here):
   out the kit's extra DRC rules for a block of this size; they ran in the
   sign-off runs of runs 12 and 13 on the same GDS as their release runs;
 * run 13 reused run 12's stages up to `eco1` by their content stamps
-  rather than starting from an empty build folder; run 12 built those
-  stages from empty.
+  rather than starting from an empty build folder. A later `make eco2`
+  from an empty folder at 5181250 gave the same DEF, netlist and GDS as
+  run 13 (run 13 record, section 8), but its sign-off was not run again.
 
 ## Use
 
