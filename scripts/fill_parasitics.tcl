@@ -232,19 +232,7 @@ if {![file readable $spef_file]} {
   fail "FILL_SPEF '$spef_file' does not exist or cannot be read"
 }
 
-set channel [open $spef_file]
-set header [read $channel 2000]
-close $channel
-if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $header -> spef_design] || $spef_design ne $design} {
-  fail "$spef_file is not a SPEF of $design"
-}
-set unit "[format %g $cap_factor($corner)] PF"
-if {![regexp -line {^\*C_UNIT\s+(\S+\s+\S+)} $header -> spef_unit] || $spef_unit ne $unit} {
-  fail "$spef_file does not carry the $corner corner's C_UNIT $unit"
-}
-if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
-  fail "$spef_file has no *DIVIDER"
-}
+set divider [spef_divider $spef_file $corner]
 
 time_as_signoff $corner $odb_file $spef_file $divider $sdc_file
 

@@ -5,12 +5,9 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] signoff_session.tcl]
 
-# Corner libraries, sign-off's corner names and capacitance units. The
+# Corner libraries, sign-off's corner names and capacitance factors. The
 # table is read first, because its loop variable is named corner too.
 source [file join $root_dir eco corners.tcl]
-foreach name [array names cap_factor] {
-  set cap_unit($name) "[format %g $cap_factor($name)] PF"
-}
 
 # Case analysis on test_mode and scan_en, as in sign-off
 set ::test_controls_free 0
@@ -62,18 +59,7 @@ set stem $signoff_corner($corner).x$factor.spef
 if {[file tail $spef_file] ne $stem} {
   fail "$spef_file is not named $stem"
 }
-set channel [open $spef_file]
-set header [read $channel 2000]
-close $channel
-if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $header -> spef_design] || $spef_design ne $design} {
-  fail "$spef_file is not a SPEF of $design"
-}
-if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $header -> scale unit] || "$scale $unit" ne $cap_unit($corner)} {
-  fail "$spef_file does not carry the $corner corner's C_UNIT $cap_unit($corner)"
-}
-if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
-  fail "$spef_file has no *DIVIDER"
-}
+set divider [spef_divider $spef_file $corner]
 
 # ----------------------------------------------------------------------------
 # Session as sign-off builds it
