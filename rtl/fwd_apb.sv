@@ -22,6 +22,7 @@ module fwd_apb
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            xing_srst_n,
+  input  logic                            scan_en,
 
   output logic [PORTS-1:0]                enable,
 
@@ -169,12 +170,17 @@ module fwd_apb
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (start) begin
-      apb_data <= pwdata;
-    end else if (finish) begin
-      apb_data <= read_data;
-    end
+  logic data_clk;
+
+  fwd_clock_gate u_data_gate (
+    .clk    (pclk),
+    .enable (start | finish),
+    .scan_en(scan_en),
+    .gclk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    apb_data <= start ? pwdata : read_data;
   end
 
   assign prdata = apb_data;
@@ -197,14 +203,21 @@ module fwd_apb
   assign core_idle  = armed & ~execute & ~table_busy & ~acknowledge;
   assign core_start = core_idle & request_seen;
 
-  always_ff @(posedge clk) begin
-    if (core_start) begin
-      page        <= request_address[11:10];
-      table_index <= request_address[9:2];
-      byte_offset <= request_address[1:0];
-      table_write <= request_write;
-      table_wdata <= apb_data;
-    end
+  logic request_clk;
+
+  fwd_clock_gate u_request_gate (
+    .clk    (clk),
+    .enable (core_start),
+    .scan_en(scan_en),
+    .gclk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    page        <= request_address[11:10];
+    table_index <= request_address[9:2];
+    byte_offset <= request_address[1:0];
+    table_write <= request_write;
+    table_wdata <= apb_data;
   end
 
   // --------------------------------------------------------------------------
@@ -280,12 +293,17 @@ module fwd_apb
   // Response
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (register_done) begin
-      read_data <= register_value;
-    end else if (table_finish) begin
-      read_data <= table_value;
-    end
+  logic response_clk;
+
+  fwd_clock_gate u_response_gate (
+    .clk    (clk),
+    .enable (register_done | table_finish),
+    .scan_en(scan_en),
+    .gclk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    read_data <= register_done ? register_value : table_value;
   end
 
   always_ff @(posedge clk) begin

@@ -5,16 +5,18 @@
 module fwd_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
   // The kit has this gate only at drive 1; it is the one drive-1 cell
-  // allowed on a clock net.
+  // allowed on a clock net. The test input takes scan_en rather than
+  // test_mode, so that every gate is open in shift and follows its enable
+  // in capture.
   sg13g2_slgcp_1 u_cell (
     .CLK (clk),
     .GATE(enable),
-    .SCE (test_mode),
+    .SCE (scan_en),
     .GCLK(gclk)
   );
 

@@ -9,7 +9,7 @@ module fwd_egress_buf
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
+  input  logic              scan_en,
 
   // From the rewriter
   input  logic              in_valid,
@@ -156,7 +156,7 @@ module fwd_egress_buf
     fwd_clock_gate u_gate (
       .clk      (clk),
       .enable   (slot_write[k]),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gclk     (slot_clk)
     );
 
@@ -174,28 +174,39 @@ module fwd_egress_buf
   // Output register
   // --------------------------------------------------------------------------
 
+  logic tx_clk;
+
+  fwd_clock_gate u_tx_gate (
+    .clk    (clk),
+    .enable (send),
+    .scan_en(scan_en),
+    .gclk   (tx_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
-      tx_sop   <= 1'b0;
-      tx_eop   <= 1'b0;
-      tx_bcnt  <= '0;
-      tx_err   <= 1'b0;
     end else begin
       tx_valid <= send;
-      if (send) begin
-        tx_sop  <= outgoing[SLOT_W-1];
-        tx_eop  <= outgoing[SLOT_W-2];
-        tx_bcnt <= outgoing[SLOT_W-3 -: BCNT_W];
-        tx_err  <= outgoing[DATA_W];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      tx_data <= outgoing[DATA_W-1:0];
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_sop  <= 1'b0;
+      tx_eop  <= 1'b0;
+      tx_bcnt <= '0;
+      tx_err  <= 1'b0;
+    end else begin
+      tx_sop  <= outgoing[SLOT_W-1];
+      tx_eop  <= outgoing[SLOT_W-2];
+      tx_bcnt <= outgoing[SLOT_W-3 -: BCNT_W];
+      tx_err  <= outgoing[DATA_W];
     end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    tx_data <= outgoing[DATA_W-1:0];
   end
 
   assign stat_tx_packet = tx_valid & tx_eop;

@@ -7,6 +7,7 @@ module fwd_ingress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Link pins
   input  logic              rx_valid,
@@ -114,7 +115,17 @@ module fwd_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Data fields load only with a flit on the pins
+  logic in_clk;
+
+  fwd_clock_gate u_in_gate (
+    .clk    (clk),
+    .enable (rx_valid),
+    .scan_en(scan_en),
+    .gclk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_bcnt <= rx_bcnt;
     in_err  <= rx_err;
     in_keep <= pin_keep;
@@ -189,10 +200,17 @@ module fwd_ingress
 
   // Discarded flits leave no open packet behind, so the state may follow
   // every arriving flit.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      crc_state <= crc_next;
-    end
+  logic crc_clk;
+
+  fwd_clock_gate u_crc_gate (
+    .clk    (clk),
+    .enable (in_valid),
+    .scan_en(scan_en),
+    .gclk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc_state <= crc_next;
   end
 
   // An AND-OR select, because an indexed constant table is turned into a

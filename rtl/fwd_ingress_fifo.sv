@@ -7,6 +7,7 @@ module fwd_ingress_fifo
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Credit return to the sender
   input  logic                   enable,
@@ -145,14 +146,21 @@ module fwd_ingress_fifo
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fill) begin
-        desc_drop[n]   <= hdr_drop;
-        desc_mask[n]   <= hdr_mask;
-        desc_prio[n]   <= hdr_prio;
-        desc_new_id[n] <= hdr_new_id;
-        desc_hop[n]    <= hdr_hop;
-      end
+    logic lookup_clk;
+
+    fwd_clock_gate u_lookup_gate (
+      .clk    (clk),
+      .enable (fill),
+      .scan_en(scan_en),
+      .gclk   (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+      desc_drop[n]   <= hdr_drop;
+      desc_mask[n]   <= hdr_mask;
+      desc_prio[n]   <= hdr_prio;
+      desc_new_id[n] <= hdr_new_id;
+      desc_hop[n]    <= hdr_hop;
     end
 
   end
@@ -415,29 +423,47 @@ module fwd_ingress_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid | read_token) begin
-      access_dest   <= read_dest;
-      access_sop    <= read_sop;
-      access_eop    <= read_eop;
-      access_bcnt   <= read_bcnt;
-      access_err    <= read_err;
-      access_short  <= read_short;
-      access_abort  <= read_token;
-      access_new_id <= read_new_id;
-      access_hop    <= read_hop;
-    end
-    if (access_valid) begin
-      cap_dest   <= access_dest;
-      cap_sop    <= access_sop;
-      cap_eop    <= access_eop;
-      cap_bcnt   <= access_bcnt;
-      cap_err    <= access_err;
-      cap_short  <= access_short;
-      cap_abort  <= access_abort;
-      cap_new_id <= access_new_id;
-      cap_hop    <= access_hop;
-    end
+  logic access_clk;
+  logic side_clk;
+
+  fwd_clock_gate u_access_gate (
+    .clk    (clk),
+    .enable (read_valid | read_token),
+    .scan_en(scan_en),
+    .gclk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_dest   <= read_dest;
+    access_sop    <= read_sop;
+    access_eop    <= read_eop;
+    access_bcnt   <= read_bcnt;
+    access_err    <= read_err;
+    access_short  <= read_short;
+    access_abort  <= read_token;
+    access_new_id <= read_new_id;
+    access_hop    <= read_hop;
+  end
+
+  // The side fields are not macro captures, so they may be gated; cap_data
+  // below may not, because the macros take their clock from its tree.
+  fwd_clock_gate u_side_gate (
+    .clk    (clk),
+    .enable (access_valid),
+    .scan_en(scan_en),
+    .gclk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    cap_dest   <= access_dest;
+    cap_sop    <= access_sop;
+    cap_eop    <= access_eop;
+    cap_bcnt   <= access_bcnt;
+    cap_err    <= access_err;
+    cap_short  <= access_short;
+    cap_abort  <= access_abort;
+    cap_new_id <= access_new_id;
+    cap_hop    <= access_hop;
   end
 
   // The capture register loads every cycle with nothing between it and the

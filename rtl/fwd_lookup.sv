@@ -8,6 +8,7 @@ module fwd_lookup
   input  logic               clk,
   input  logic               core_srst_n,
   input  logic               xing_srst_n,
+  input  logic               scan_en,
 
   // Lookup
   input  logic               lookup_req,
@@ -58,7 +59,22 @@ module fwd_lookup
     table_enable <= core_srst_n & (lookup_req | apb_slot);
     table_write  <= core_srst_n & apb_slot & apb_write;
     table_addr   <= lookup_req ? lookup_id : apb_index;
-    table_wdata  <= apb_wdata;
+  end
+
+  // Write data is held for the whole APB access, so it may load on the
+  // registered request rather than on the slot, whose cone starts at the
+  // link pins.
+  logic wdata_clk;
+
+  fwd_clock_gate u_wdata_gate (
+    .clk    (clk),
+    .enable (apb_req | apb_pending),
+    .scan_en(scan_en),
+    .gclk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    table_wdata <= apb_wdata;
   end
 
   fwd_sram_256x32 u_table (

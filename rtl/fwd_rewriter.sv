@@ -7,6 +7,7 @@ module fwd_rewriter
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              in_valid,
   input  logic              in_sop,
@@ -130,7 +131,18 @@ module fwd_rewriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage registers load only with a flit, so the gate takes the valid that
+  // enters with it
+  logic mid_clk;
+
+  fwd_clock_gate u_mid_gate (
+    .clk    (clk),
+    .enable (in_valid),
+    .scan_en(scan_en),
+    .gclk   (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk) begin
     mid_sop        <= first;
     mid_eop        <= in_eop | in_abort;
     mid_bcnt       <= in_abort ? BCNT_W'(CRC_BYTES) : in_bcnt;
@@ -182,10 +194,17 @@ module fwd_rewriter
   );
 
   // Running state
-  always_ff @(posedge clk) begin
-    if (mid_valid) begin
-      crc_state <= crc_next;
-    end
+  logic state_clk;
+
+  fwd_clock_gate u_state_gate (
+    .clk    (clk),
+    .enable (mid_valid),
+    .scan_en(scan_en),
+    .gclk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    crc_state <= crc_next;
   end
 
   // With no payload the pad would be 16 bytes, so no rewind was applied and
@@ -218,7 +237,16 @@ module fwd_rewriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  fwd_clock_gate u_out_gate (
+    .clk    (clk),
+    .enable (mid_valid),
+    .scan_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_sop  <= mid_sop;
     out_eop  <= mid_eop;
     out_bcnt <= mid_bcnt;

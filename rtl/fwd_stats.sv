@@ -7,6 +7,7 @@ module fwd_stats
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [PORTS-1:0] rx_packet,
   input  logic [PORTS-1:0] drop_packet,
@@ -32,16 +33,27 @@ module fwd_stats
   // Counters
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      for (int n = 0; n < COUNTERS; n++) begin
-        if (count_event[n]) begin
-          count[n] <= count[n] + 32'd1;
-        end
+  // Each counter is clocked only on its event
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    logic        count_clk;
+    logic [31:0] value;
+
+    fwd_clock_gate u_gate (
+      .clk    (clk),
+      .enable (count_event[n]),
+      .scan_en(scan_en),
+      .gclk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'd1;
       end
     end
+
+    assign count[n] = value;
   end
 
   // --------------------------------------------------------------------------

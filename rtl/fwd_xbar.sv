@@ -7,6 +7,7 @@ module fwd_xbar
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // Per ingress FIFO
   input  logic [PORTS-1:0]              cap_valid,
@@ -99,18 +100,25 @@ module fwd_xbar
     end
 
     // Flit and side fields
-    always_ff @(posedge clk) begin
-      if (any) begin
-        x_sop[d]    <= sop;
-        x_eop[d]    <= eop;
-        x_bcnt[d]   <= bcnt;
-        x_err[d]    <= err;
-        x_short[d]  <= short_end;
-        x_abort[d]  <= abort;
-        x_new_id[d] <= new_id;
-        x_hop[d]    <= hop;
-        x_data[d]   <= data;
-      end
+    logic flit_clk;
+
+    fwd_clock_gate u_gate (
+      .clk    (clk),
+      .enable (any),
+      .scan_en(scan_en),
+      .gclk   (flit_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+      x_sop[d]    <= sop;
+      x_eop[d]    <= eop;
+      x_bcnt[d]   <= bcnt;
+      x_err[d]    <= err;
+      x_short[d]  <= short_end;
+      x_abort[d]  <= abort;
+      x_new_id[d] <= new_id;
+      x_hop[d]    <= hop;
+      x_data[d]   <= data;
     end
 
   end

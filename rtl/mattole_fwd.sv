@@ -237,6 +237,7 @@ module mattole_fwd
     .clk        (clk),
     .rst_n      (core_rst_n),
     .xing_srst_n(xing_srst_n),
+    .scan_en    (scan_en),
     .enable     (enable),
     .table_req  (table_req),
     .table_write(table_write),
@@ -305,6 +306,7 @@ module mattole_fwd
     fwd_ingress u_ingress (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .rx_valid        (rx_valid[i]),
       .rx_sop          (rx_sop[i]),
       .rx_eop          (rx_eop[i]),
@@ -340,6 +342,7 @@ module mattole_fwd
       .clk         (clk),
       .core_srst_n (core_srst_n),
       .xing_srst_n (xing_srst_n),
+      .scan_en     (scan_en),
       .lookup_req  (lookup_req[i]),
       .lookup_id   (lookup_id[i]),
       .lookup_valid(lookup_valid[i]),
@@ -356,6 +359,7 @@ module mattole_fwd
     fwd_ingress_fifo u_fifo (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .enable      (enable[i]),
       .hold_credit (table_wait[i]),
       .rx_credit   (rx_credit[i]),
@@ -415,6 +419,7 @@ module mattole_fwd
   fwd_xbar u_xbar (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .cap_valid (cap_valid),
     .cap_dest  (cap_dest),
     .cap_sop   (cap_sop),
@@ -476,6 +481,7 @@ module mattole_fwd
     fwd_rewriter u_rewriter (
       .clk      (clk),
       .rst_n    (core_rst_n),
+      .scan_en  (scan_en),
       .in_valid (x_valid[d]),
       .in_sop   (x_sop[d]),
       .in_eop   (x_eop[d]),
@@ -499,7 +505,7 @@ module mattole_fwd
     ) u_buf (
       .clk           (clk),
       .rst_n         (core_rst_n),
-      .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .in_valid      (out_valid[d]),
       .in_sop        (out_sop[d]),
       .in_eop        (out_eop[d]),
@@ -527,6 +533,7 @@ module mattole_fwd
   fwd_stats u_stats (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .rx_packet  (stat_rx_packet),
     .drop_packet(stat_drop_packet),
     .drop_flit  (stat_drop_flit),
