@@ -20,7 +20,7 @@ PARASITICS  := $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)/parasitics
 export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all test ci function reference reset-x cells-test table-inputs-test \
+.PHONY: all test ci function reference reset-x gating-test cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.1 signoff-1.0 \
         density own-checks wire-cap-margin fill-parasitics views clean
 
@@ -47,6 +47,11 @@ reference:
 
 reset-x:
 	bash tests/reset_x/run.sh
+
+# Gated banks on the RTL, then each planted fault caught by its case
+gating-test:
+	bash tests/gating/run.sh
+	bash tests/gating/run.sh --faults
 
 cells-test: $(BUILD)/cells/dont_use.txt
 	bash scripts/test_check_cells.sh
@@ -85,7 +90,7 @@ check-tests: gplace
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test ci: function reference reset-x cells-test table-inputs-test topmetal2-test early checks scan-shift check-tests
+test ci: function reference reset-x gating-test cells-test table-inputs-test topmetal2-test early checks scan-shift check-tests
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
