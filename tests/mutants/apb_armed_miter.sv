@@ -13,6 +13,7 @@ module apb_armed_miter
   input  logic                          pclk,
   input  logic                          rst_n,
   input  logic                          presetn,
+  input  logic                          scan_en,
   input  logic                          psel,
   input  logic                          penable,
   input  logic                          pwrite,
@@ -96,6 +97,7 @@ module apb_armed_miter
     .clk        (clk),
     .rst_n      (core_rst_n),
     .xing_srst_n(xing_srst_n),
+    .scan_en    (scan_en),
     .enable     (enable[0]),
     .table_req  (table_req[0]),
     .table_write(table_write[0]),
@@ -123,6 +125,7 @@ module apb_armed_miter
     .clk        (clk),
     .rst_n      (core_rst_n),
     .xing_srst_n(xing_srst_n),
+    .scan_en    (scan_en),
     .enable     (enable[1]),
     .table_req  (table_req[1]),
     .table_write(table_write[1]),
@@ -184,6 +187,9 @@ module apb_armed_miter
       assume (!rst_n && !presetn);
     end
     assume (!pclk_ahead);
+
+    // No shift, whichever level test_mode holds
+    assume (!scan_en);
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module descriptor_end_top
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              enable,
   input  logic              hold_credit,
   input  logic              rx_valid,
@@ -54,6 +55,7 @@ module descriptor_end_top
   fwd_ingress_fifo u_original (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .enable      (enable),
     .hold_credit (hold_credit),
     .rx_credit   (rx_credit[0]),
@@ -96,6 +98,7 @@ module descriptor_end_top
   fwd_ingress_fifo_mutant u_mutant (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .enable      (enable),
     .hold_credit (hold_credit),
     .rx_credit   (rx_credit[1]),

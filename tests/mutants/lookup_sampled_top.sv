@@ -9,6 +9,7 @@ module lookup_sampled_top
   input  logic               rst_n,
   input  logic               presetn,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               rx_valid,
   input  logic               rx_sop,
   input  logic               rx_eop,
@@ -81,6 +82,7 @@ module lookup_sampled_top
   fwd_ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rx_valid        (rx_valid),
     .rx_sop          (rx_sop),
     .rx_eop          (rx_eop),
@@ -126,6 +128,7 @@ module lookup_sampled_top
     .clk         (clk),
     .core_srst_n (core_srst_n),
     .xing_srst_n (xing_srst_n),
+    .scan_en     (scan_en),
     .lookup_req  (lookup_req),
     .lookup_id   (lookup_id),
     .lookup_valid(lookup_valid),
@@ -143,6 +146,7 @@ module lookup_sampled_top
     .clk         (clk),
     .core_srst_n (core_srst_n),
     .xing_srst_n (xing_srst_n),
+    .scan_en     (scan_en),
     .lookup_req  (lookup_req),
     .lookup_id   (lookup_id),
     .lookup_valid(mutant_valid),
@@ -181,6 +185,9 @@ module lookup_sampled_top
 `else
     assume (!test_mode);
 `endif
+
+    // No shift in any task
+    assume (!scan_en);
   end
 
   // --------------------------------------------------------------------------
