@@ -11,7 +11,7 @@ plan as it then stood, that fails. Every finding is fixed in the
 specification, and each fix is covered by a testbench run, a Murphi model or a
 check of the flow.
 
-The testbench runs are named as in the Mattole-FWD Specification, section 12.1.
+The testbench runs are named as in the Mattole-FWD Specification, section 13.1.
 A flow check is one of the project's own scripts or the sign-off command.
 Later work that changes the architecture is reviewed in the same way and added
 here.
@@ -139,3 +139,66 @@ register must have its asynchronous reset tied off, and its functional input
 cone must hold no flop with an asynchronous reset. On the synthesized netlist
 it finds the three tables fed by 62 registers, with 49 flops in their cones and
 none of them asynchronously reset. The final netlist has not been built yet.
+
+4. Review of the clock-gating change
+====================================
+
+The clock gating of release 2.0 (Mattole-FWD Specification, section 12) was
+reviewed once before design work, by one pass that was given the
+requirements, the plan and the released RTL and flow scripts. Each finding
+was checked against those files, and the plan was changed as the fix says.
+The runs and tests named below are those of release 2.0, which have not
+been run yet. The findings are listed below.
+
+===  ==============================================  ========  ==========================================  ==================================
+ID   Failing case                                    Severity  Fix                                         Covered by
+===  ==============================================  ========  ==========================================  ==================================
+G1   The FIFO capture register cap_data and the      serious   The nine SRAM capture banks stay ungated,   locked bench runs on the RTL, the
+     table result register table_result load every             and the specification gives the reason.     synthesized and the final
+     cycle and count only with their valid, so the                                                         netlists; the clock stage's log
+     first draft gated them. The clock stage taps                                                          line naming an ungated tap for
+     each macro's A_CLK by climbing from the leaf                                                          every macro
+     net of its capture registers, so the macro
+     would take the gated clock. A header written
+     at the edge after the pins gets no macro edge
+     and is never stored, and no lookup or APB
+     table write is sampled. RTL simulation and
+     timing pass, and only gate-level simulation
+     of the final netlist shows it.
+G2   The first draft built a tree below each gate    serious   Gate copies stay among at most eight        worst clock-gating check at the
+     and budgeted its enable one tree level (about             registers as sinks of the register tree,    slow and fast corners in the
+     0.38 ns) ahead. A bank of 16 or more flops                as in release 1.2. Gated banks are chosen   release run record; the list of
+     below a drive-1 gate needs two buffer stages,             from the slack of their enable cones on     ungated banks in the specification
+     about 0.6 ns at the slow corner by the kit's              the release 1.2 database, with a
+     Liberty and 1.2 ns measured in run 03, plus               registered enable where a cone is near the
+     the gate's setup. The lookup's write data,                worst (the lookup's write data takes the
+     gated by core_srst_n & apb_slot & apb_write,              registered APB request).
+     has an enable cone from the loc_rx pins that
+     kept 0.425 ns of slack in run 08, so it misses
+     by about 0.27 to 0.87 ns.
+G3   Gating mid_data by mid_valid itself loads it    minor     A free-running data register is gated by    locked bench runs on the RTL, the
+     one edge late, so stage 2 of the rewriter                 the valid that enters with its data, the D  synthesized and the final netlists
+     works on the previous flit.                               input of its valid bit.
+G4   The macros already take their chip enable only  minor     The rule is dropped, and the macros'        per-unit power table in the
+     for an access, and the FIFO pairs are busy at             24.9 mW is stated as fixed.                 release 2.0 run record
+     the port rate, so a rule on macro enables
+     saves nothing, and the 20 mW must come from
+     the registers and their clock.
+G5   About 3,000 hold multiplexers go, so the core   minor     The arrangement and pin order stay, and     flow check: floorplan; die and
+     at 52% is about 2,360 x 1,475 um, and keeping             the macro and pin places are derived again  utilization in the run record
+     the macro and pin places of release 1.2                   for the new core.
+     contradicts the smaller core.
+G6   A gate's delay raises the mean clock arrival,   minor     The integration notes give the new mean as  Mattole-FWD Integration Notes,
+     and the chip clocks its link registers at its             a change of the hand-off.                   clock section
+     pin arrival plus the block's mean. A chip kept
+     at the mean of release 1.2 loses that shift on
+     input hold, where the block keeps about
+     0.02 ns.
+G7   With the gates' test input on test_mode, every  minor     The test input is driven from scan_en,      tests/gating (reset alone,
+     gate is open in capture as well as in shift,              which keeps shift as it was and lets        multicast with a stalled
+     so no scan pattern can observe a stuck enable.            capture see the enables. The choice and     destination, APB write into an
+                                                               its reason are in the specification.        idle slot, scan shift through
+                                                                                                           every chain); flow check: scan
+                                                                                                           shift simulation through every
+                                                                                                           chain
+===  ==============================================  ========  ==========================================  ==================================

@@ -643,7 +643,7 @@ surviving mutants                       Three mutants survive the testbench in t
                                         ``fwd_ingress_fifo`` and ``fwd_apb``. Each is
                                         proved to change no output that the interface
                                         lets a user observe (Mattole-FWD
-                                        Specification, section 12.4).
+                                        Specification, section 13.4).
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
 drop at the slow corner                 With a vectorless activity of 0.2 the block's
                                         own drop on ``VDD`` is 3.42% (run 09), above

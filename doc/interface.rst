@@ -594,5 +594,6 @@ Chain    Clock     Content
 =======  ========  ===============================================
 
 While ``test_mode`` is 1 the resets come straight from the ``rst_n`` and
-``presetn`` pins, and the clock gates are open. The chain lengths are set by
-scan insertion and are given in the Mattole-FWD Integration Notes.
+``presetn`` pins. While ``scan_en`` is 1 the clock gates are open, so every
+register shifts. The chain lengths are set by scan insertion and are given
+in the Mattole-FWD Integration Notes.

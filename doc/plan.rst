@@ -265,7 +265,7 @@ one flit every two cycles, so a depth of 4 would cover those 7 cycles and let
 the egress port resume at full rate after a credit stall. A depth of 2 leaves
 gaps after a stall but changes nothing else. It was chosen because the first
 synthesis came out well above the cell estimate (section 9.1), and every
-testbench run passes at depth 2 with the figures of section 12.1.
+testbench run passes at depth 2 with the figures of section 13.1.
 
 4.6 Retire
 ----------
@@ -432,14 +432,13 @@ synchronizer. In ``shift`` every ``fwd_reset_sync`` passes the pin reset
 straight through on ``test_mode``, and no chain ends on the first stage of a
 synchronizer.
 
-7.3 Clock gate
---------------
+7.3 Clock gates
+---------------
 
-The clock gate is ``sg13g2_slgcp_1`` behind ``fwd_clock_gate``, with its test
-enable on ``test_mode``. The requirements keep the clock gate among the
-allowed latches, and the kit has it only at drive 1. The approved-list script
-therefore names ``sg13g2_slgcp_1`` as the one drive-1 cell allowed on a clock
-net. Its output drives a tree buffer of drive 2 or more.
+Registers that load only on a condition are clocked through
+``fwd_clock_gate``. Every gate is open while ``scan_en`` is 1, and so
+throughout ``shift``. The gate cell, the gated banks and their clock
+structure are given in section 12.
 
 8. Timing budget
 ================
@@ -884,13 +883,323 @@ Three rules set the skew:
   corner.
 * The port registers are clocked within 500 ps of the mean arrival of the
   tree, because the port budgets count from that mean (section 8.2).
-* Each clock gate drives one buffer of drive 2 or more, and the gated
-  registers are balanced with the rest of the tree.
+* Each copy of a clock gate drives one buffer of drive 2 or more, and the
+  gated registers are balanced with the rest of the tree (section 12.5).
 
-12. Verification and sign-off
+12. Clock gating
+================
+
+Release 2.0 clocks every register bank that loads only on a condition (a
+flit's valid, a header, a state step, an APB access) through a clock gate.
+The bank's hold multiplexer goes, and its clock stops while it holds its
+value. Release 1.2 gates only the egress buffer slots. Banks that the
+macros' clocks depend on, narrow banks and every synchronizer stay on the
+ungated tree. The reason for the change is the power of release 1.2
+(section 12.7), and every other target of this specification stays as it
+is.
+
+12.1 Gate cell and test input
+-----------------------------
+
+Every gate is an instance of ``fwd_clock_gate``, which wraps
+``sg13g2_slgcp_1``. The cell latches its enable, or its test input
+``SCE``, while the clock is low and passes the clock while the latch holds
+a 1. The requirements keep the clock gate among the allowed latches, and
+the kit has it only at drive 1, so the approved-list script names
+``sg13g2_slgcp_1`` as the one drive-1 cell allowed on a clock net. Its
+output drives a tree buffer of drive 2 or more (section 12.5).
+
+The test input of every gate is driven from the ``scan_en`` port. In the
+``shift`` mode ``scan_en`` is 1, so every gate is open and each chain shifts
+through the gated banks exactly as through the others. In a capture cycle
+``scan_en`` is 0 and each gate follows its enable, so a gated bank loads
+only when its enable is 1, and an enable stuck at either value can be
+seen in the values that the next shift unloads. With the test input on
+``test_mode``, every gate would stay open through capture as well, and no
+scan pattern could observe an enable. In ``func`` both pins are 0 and
+every gate follows its enable.
+
+``test_mode`` keeps its other uses. It passes the pin resets through every
+``fwd_reset_sync`` in ``shift`` (section 7.2), and the constraints of both
+modes hold it by case analysis.
+
+12.2 Enables
+------------
+
+A gated bank takes, as its enable, the condition under which it must load
+at the next edge. For a bank that had a load condition in release 1.2 this
+is that condition, and its hold multiplexer goes.
+
+A free-running data register whose value is used only with its valid bit
+is gated by the valid that enters with its data, which is the D input of
+its valid bit, and never by the valid bit itself. The rewriter's stage-1
+registers (``mid_data``, ``mid_aligned`` and the other ``mid_*`` fields)
+load every cycle in release 1.2 and count only while ``mid_valid`` is 1.
+Their gate takes the rewriter's ``in_valid``, which is the crossbar's
+``x_valid`` and which ``mid_valid`` registers at the same edge. Gated by
+``mid_valid`` itself, they would load one edge late, and stage 2 would work
+on the previous flit. The ingress input register follows the same rule
+with ``rx_valid``, the D input of ``in_valid``, and the rewriter's output
+register with ``mid_valid``, the D input of ``out_valid``. The FIFO's access
+and capture side fields, the crossbar register and the egress output
+register already loaded with the D input of their valid bits in release
+1.2, and keep those enables.
+
+An enable must reach its gate earlier than a D input reaches its register
+(section 12.5), so it comes from registers or from a short cone behind
+them. The banks are therefore chosen from the slack of their enable cones
+on the release 1.2 database (run 13), where the design's worst setup slack
+is +0.306 ns. A bank whose enable cone is within about 0.5 ns of that worst
+stays ungated or takes a registered enable. Two enables start at pins.
+``rx_valid`` passes only its port buffer on the way to the gate and keeps
++1.713 ns to the D input of ``in_valid``. The APB data register's enable
+starts at ``psel`` and ``penable`` and keeps +8.698 ns on ``pclk``.
+
+The lookup's write data ``table_wdata`` loads every cycle in release 1.2
+and counts only with ``table_write``, so by the rule above it would take
+the D input of ``table_write`` (``core_srst_n & apb_slot & apb_write``).
+That cone starts at the link pins through ``lookup_req``, on the receive
+control paths that bind the ports (0.425 ns of setup slack for ``loc_rx``
+in run 08, section 8.2). The bank takes the registered APB request
+(``apb_req`` or ``apb_pending``) instead. Its data comes from the APB
+slave's core half, which holds it for the whole access, so every load
+during the request takes the same value. Each lookup now has a bank of its
+own, where release 1.2 shared one set of 32 registers among the three
+tables (section 8.3), because registers on different gated clocks are not
+merged by synthesis.
+
+12.3 Gated banks
+----------------
+
+The gated banks of release 2.0 are listed below. Each row is one gate of
+the RTL, with its number of instances and its width per instance. The
+enable is the signal on the gate's input, and the next column gives the
+registers or pins where its cone starts. The slack, in ns, is the worst
+setup slack at the slow corner on the release 1.2 database (run 13) from
+those sources to the bank's D inputs, or to the D input of the valid bit
+for a bank gated by it. For the lookup's write data, which has neither, it
+is the worst slack of any path from its sources.
+
+====================  ============================  =====  =====  ========================  ========================  ========
+Unit                  Registers                     Width  Count  Enable                    Enable from               Slack
+====================  ============================  =====  =====  ========================  ========================  ========
+``fwd_ingress``       ``in_data``, ``in_bcnt``,     150    3      ``rx_valid``, D of        link pin, port buffer     +1.713
+                      ``in_err``, ``in_keep``                     ``in_valid``              only
+``fwd_ingress``       ``crc_state``                 32     3      ``in_valid``              register                  +3.919
+``fwd_lookup``        ``table_wdata``               32     3      ``apb_req`` or            registered APB request    +2.981
+                                                                  ``apb_pending``
+``fwd_ingress_fifo``  ``desc_drop``,                22     48     ``hdr_valid`` and         ``header_due_2`` of the   +2.372
+                      ``desc_mask``,                              ``desc_fill`` = *n*       ingress, ``desc_fill``
+                      ``desc_prio``,
+                      ``desc_new_id``,
+                      ``desc_hop`` of
+                      descriptor *n*
+``fwd_ingress_fifo``  ``access_*``: dest, sop,      29     3      ``read_valid`` or         registers                 +3.389
+                      eop, bcnt, err, short,                      ``read_token``, D of
+                      abort, new_id, hop                          ``access_valid``
+``fwd_ingress_fifo``  ``cap_*`` side fields, the    29     3      ``access_valid``, D of    register                  +3.959
+                      same nine, not                              ``cap_valid``
+                      ``cap_data``
+``fwd_xbar``          ``x_*`` of egress *d*:        154    3      ``any``, a ``cap_valid``  ``cap_valid`` and         +1.461
+                      sop, eop, bcnt, err,                        whose ``cap_dest``        ``cap_dest`` registers
+                      short, abort, new_id, hop,                  holds *d*, D of
+                      data                                        ``x_valid``
+``fwd_rewriter``      ``mid_*``: sop, eop, bcnt,    298    3      ``in_valid``              crossbar register         +6.478
+                      err, regenerate, abort,                     (``x_valid``), D of       ``x_valid``
+                      state, data, aligned                        ``mid_valid``
+``fwd_rewriter``      ``crc_state``                 32     3      ``mid_valid``             register                  +3.909
+``fwd_rewriter``      ``out_sop``, ``out_eop``,     136    3      ``mid_valid``, D of       register                  +4.110
+                      ``out_bcnt``, ``out_err``,                  ``out_valid``
+                      ``out_data``
+``fwd_egress_buf``    ``tx_sop``, ``tx_eop``,       136    3      ``send``, D of            registers ``credits``,    +2.305
+                      ``tx_bcnt``, ``tx_err``,                    ``tx_valid``              ``tx_valid``, ``fill``,
+                      ``tx_data`` (output port                                              ``in_valid``
+                      register)
+``fwd_egress_buf``    ``stored`` of slot *k*        136    6      ``slot_write`` [*k*]      registers                 +2.037
+                      (gated in every release)
+``fwd_stats``         ``count`` [*n*], *n* = 0 to   32     15     ``count_event`` [*n*]     ``stat_*`` registers of   +0.531
+                      14                                                                    the ingress,
+                                                                                            ``tx_valid`` and
+                                                                                            ``tx_eop``
+``fwd_apb`` core      ``page``, ``table_index``,    45     1      ``core_start``            registers                 +4.032
+                      ``byte_offset``,
+                      ``table_write``,
+                      ``table_wdata``
+``fwd_apb`` core      ``read_data``                 32     1      ``register_done`` or      registers and the         +0.892
+                                                                  ``table_finish``          tables' done registers
+``fwd_apb`` ``pclk``  ``apb_data``                  32     1      ``start`` or ``finish``   ``pclk`` registers, pins  +8.698
+                                                                                            ``psel``, ``penable``
+====================  ============================  =====  =====  ========================  ========================  ========
+
+``fwd_apb`` core and ``fwd_apb`` ``pclk`` are the halves of the APB slave
+on ``clk`` and on ``pclk``. The RTL elaborates to 7,744 flops, 64 more than
+the 7,680 scan flops of release 1.2 because the three write-data banks are
+no longer shared. Its 102 gates, 96 of them new, clock 5,545 of those
+flops. Cloning at most eight registers per copy gives 713 gate cells at
+the RTL's widths, 709 on ``clk`` and 4 on ``pclk``.
+
+The counters are the one gated bank within 0.5 ns of the worst (+0.531 ns,
+0.225 ns above it). In release 1.2 that path runs from ``dn_tx_valid_reg``
+through the 32-bit increment of a transmit counter, because synthesis
+folded the event into the increment's carry. Gated, the event drives only
+the gate, and every event is a register (``stat_*`` of the ingress) or the
+AND of two (``tx_valid`` and ``tx_eop`` of the egress output register), so
+the counters are kept gated on registered enables. The next tightest is the
+APB read data at +0.892 ns.
+
+12.4 Banks left ungated
+-----------------------
+
+The banks that stay on the ungated tree are listed below with the reason
+for each.
+
+====================  ============================  =====  =====  ==============================================
+Unit                  Registers                     Width  Count  Reason
+====================  ============================  =====  =====  ==============================================
+``fwd_ingress_fifo``  ``cap_data``, capture of the  128    3      Each macro's clock pin is tapped from the tree
+                      macro pair                                  of its capture registers (section 12.5). With
+                                                                  the bank gated, the macro would take the gated
+                                                                  clock. A flit written at the edge after the
+                                                                  pins would get no macro edge and never be
+                                                                  stored, and no lookup or APB table access
+                                                                  would be sampled.
+``fwd_lookup``        ``table_result``, capture of  32     3      as ``cap_data``
+                      the table macro
+``fwd_ingress_fifo``  ``read_*``: address, dest,    36     3      The enable is ``|chosen``, the reader choice
+                      sop, eop, bcnt, err, short,                 behind the egress grant. Its cone keeps
+                      new_id, hop                                 +0.532 ns to the bank, 0.226 ns above the
+                                                                  design's worst of +0.306 ns, which starts in
+                                                                  the same choice.
+``fwd_lookup``        ``table_enable``,             10     3      loads every cycle and drives the table
+                      ``table_write``,                            macro's inputs, under 16 flops
+                      ``table_addr``
+``fwd_ingress``       ``hop_1``, ``hop_2``          8      6      under 16 flops
+``fwd_ingress_fifo``  ``desc_bcnt``, ``desc_err``,  7      48     under 16 flops
+                      ``desc_short`` of
+                      descriptor *n*
+``fwd_apb`` ``pclk``  ``request_address``,          13     1      under 16 flops
+                      ``request_write``
+every unit            valid and state bits, credit  \-     \-     under 16 flops in each bank
+                      counters, pointers,
+                      descriptor counts, enable
+                      bits
+every unit            synchronizers, ``fwd_sync``   2      \-     sample their input at every edge
+                      and ``fwd_reset_sync``
+====================  ============================  =====  =====  ==============================================
+
+A gate and its buffer would replace at most 15 hold multiplexers in a
+narrow bank, which saves little. Apart from the read register, no bank of
+16 or more flops in the RTL loads on a condition without a gate, and the
+nine capture banks are its only free-running banks of that width outside
+the gates.
+
+12.5 Clock structure
+--------------------
+
+The gates keep the structure of release 1.2. The clock stage
+(``flow/clock.tcl``) clones each gate of the RTL for every group of at most
+eight of its registers, split by position, and places each copy at the
+centre of its group. The copies are sinks of the register tree on its leaf
+nets, and the tree builder balances them with the ungated registers. No
+tree over a whole bank is built below a gate. Each copy drives one tree
+buffer of drive 2 or more. In release 1.2 the tree builder gave every one
+of the 102 slot-gate copies one ``sg13g2_buf_16`` with two more behind it,
+each clocking four registers.
+
+An enable must reach its gate by the clock arrival at the gate, which is
+the leaf arrival of the register tree, less the gate's setup. A D input has
+until the arrival at its own register, which is later by the gate's delay
+and the buffers below it. A gated bank therefore gives up that much of the
+period against the hold multiplexer that it replaces, which is why the
+banks are chosen from the slack of their enable cones (section 12.2).
+Every gate's enable is timed by a clock-gating setup and hold check at the
+slow and fast corners, and the release run record gives the worst of each.
+
+Every macro clock pin stays on an ungated tap. The clock stage connects it
+three tree buffers above the leaf net that clocks most of its capture
+registers (section 11), and its log names the tap of every macro. The nine
+capture banks therefore stay ungated (section 12.4).
+
+Some gated registers are port registers: the input registers of the receive
+pins (``in_data``, ``in_bcnt``, ``in_err``, and ``in_keep``, which is
+decoded from them) and the output registers of the transmit pins (every
+``tx_*`` register but ``tx_valid``). Every port register must still be
+clocked within 500 ps of the mean arrival of the register tree (section
+8.2). The gates' delay moves that mean, and the chip clocks its link
+registers at its own arrival at the clock pin plus the block's mean. A chip
+kept at the mean of release 1.2 would lose the shift on input hold, where
+the block keeps about 0.02 ns (section 8.3). The new mean is therefore given
+in the Mattole-FWD Integration Notes as a change of the hand-off.
+
+12.6 Floorplan
+--------------
+
+The arrangement of section 9.2 and the pin order of section 9.3 stay. The
+core is derived again as section 9.1 gives it, from the cell area of release
+2.0 after clock tree synthesis and hold repair, which no longer holds the
+gated banks' hold multiplexers, and the macro sites, pin sites and straps
+are derived again for that core. The die can only shrink below the
+specification's 3.68 mm2.
+
+12.7 Power
+----------
+
+Release 1.2 draws 120.18 mW at the typical corner over the whole workload
+run (run 13), with only the egress buffer slots gated. Release 2.0 must draw
+at most 100 mW on the same basis, which is the locked testbench's workload
+run taken over the whole run at the typical corner, with no window. The nine
+macros draw 24.9 mW of it, which is taken as fixed. They take their chip
+enable only for an access, and the FIFO pairs are busy at the port rate, so
+a rule on the macro enables would save nothing. The 20 mW that the goal asks
+for must therefore come from the registers and their clock, which draw
+41.5 mW and 40.0 mW (the tree and the slot gates).
+
+The power of release 1.2 by unit and the saving expected from the gates
+are listed below. The release 1.2 figures are from the release 1.2
+database (run 13) with the workload's activity, where a cell that serves
+several units is split by sink count. The clock tree and the macros are
+listed apart, and the clock gates of release 1.2 are counted in
+``fwd_egress_buf``. The gated flops are those on a gated clock in release
+2.0, the egress slots included.
+
+====================  ========  ==========  ======  ============
+Unit                  Power     Sequential  Gated   Expected
+                      (mW)      (mW)        flops   saving (mW)
+====================  ========  ==========  ======  ============
+``fwd_ingress``       5.40      4.23        546     2.8
+``fwd_lookup``        1.02      0.96        96      0.2
+``fwd_ingress_fifo``  20.96     16.60       1,230   9.6
+``fwd_xbar``          5.27      3.06        462     2.2
+``fwd_egress_arb``    0.25      0.25        0       \-
+``fwd_rewriter``      14.13     9.18        1,398   6.8
+``fwd_egress_buf``    5.03      3.80        1,224   1.9
+``fwd_apb``           0.64      0.62        109     0.8
+``fwd_stats``         2.74      2.74        480     4.3
+reset synchronizers   0.04      0.04        0       \-
+clock tree            39.76     \-          \-      in the units
+macros                24.95     \-          \-      \-
+total                 120.18    41.48       5,545   28.6
+====================  ========  ==========  ======  ============
+
+The expected saving is an estimate from the same database and activity, and
+is 28.6 mW in all, 18.0 mW in the registers and 10.6 mW in the clock tree,
+which gives about 91.6 mW. A gated register is taken at its own release 1.2
+power while its enable is 1 and at 0.96 uW while it is 0, the figure of the
+egress slot registers, whose enables stay 0 in the workload run because,
+with credits held, every flit passes the empty buffer. Each enable is taken
+at the duty of its release 1.2 signal in that run (about 0.32 for the
+ingress and FIFO banks, 0.35 for the crossbar, rewriter and output banks,
+and below 0.06 for the descriptors, counters and APB banks). The ungated
+tree is taken to fall with its sinks from 5.10 uW per sink, and each gate
+copy is charged 2.0 uW and, while open, three ``sg13g2_buf_16`` below it at
+22.7 uW each, as the slot gates of release 1.2 have them. The hold
+multiplexers that go are not counted. The saving in the clock tree is given
+to the unit whose registers leave it.
+
+13. Verification and sign-off
 =============================
 
-12.1 Reference model and testbench
+13.1 Reference model and testbench
 ----------------------------------
 
 The reference model ``model/fwd_model.py`` implements the framing rules, drop
@@ -939,7 +1248,7 @@ Figure                   Measured as                                      Limit 
 The window starts after the first flit has left, because a count from cycle 0
 includes the pipeline fill and reads about 494.
 
-12.2 Model checking
+13.2 Model checking
 -------------------
 
 The credit, descriptor, abort and retire rules of the ingress FIFO are
@@ -1018,7 +1327,7 @@ read not gated by the ``rx_valid`` pin          read and write in one macro
 one start flag shared by the FIFO               start flag on the wrong flit
 ==============================================  ================================
 
-12.3 Sign-off
+13.3 Sign-off
 -------------
 
 Sign-off is the ``signoff`` command with the locked limits of ``mattole_fwd``,
@@ -1040,7 +1349,7 @@ control output is unknown after reset. CI runs the bench and the flow through
 global placement on every landing, and ``make signoff`` rebuilds the block to
 GDS and runs the command with those scripts.
 
-12.4 Mutant proofs
+13.4 Mutant proofs
 ------------------
 
 Three mutants of the sign-off draw survive the testbench. Each is compared
@@ -1112,14 +1421,14 @@ Task                            Condition             Engine    Verdict  Time
 The verdicts were settled with Yosys 0.69 (with its ``read_slang``), SBY 0.68
 and Yices 2.7.0, and the script stops on any other version.
 
-12.5 RTL freeze
+13.5 RTL freeze
 ---------------
 
 The RTL is frozen at commit ``2149190``, the last change to ``rtl/`` before
 the first whole sign-off run of the routed block. A later RTL change needs a
 reason from a report, a review or a failing test, and its commit gives it.
 
-13. Integration
+14. Integration
 ===============
 
 The hand-off views, the supplies and layers, the clocks and port budgets as

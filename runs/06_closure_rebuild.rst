@@ -85,7 +85,7 @@ The run 11 record corrects two of these causes from formal proofs
 mutant; it needs at least five ``pclk`` edges between two ``clk`` edges.
 The FIFO mutant leaves every output of the FIFO equal for any input,
 aborted packets included, with the capture fields compared while they are
-valid (Mattole-FWD Specification, section 12.4).
+valid (Mattole-FWD Specification, section 13.4).
 
 A grid estimate made with the flow's own analyzer before this run (input
 activity 0.2, slow corner) read 8% of drop in the south band, and a denser

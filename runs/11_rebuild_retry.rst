@@ -146,7 +146,7 @@ pclk    60 registers           0.429 to 0.480 ns                  0.210 to 0.237
 The sign-off's mutant draw leaves the same three survivors as in runs 06
 to 10 (29 of 30 caught, 18 of 20 in control logic). ``make
 mutant-proofs``, added in ``4d88939``, compares each with the original RTL
-in SymbiYosys (Mattole-FWD Specification, section 12.4). It passed on
+in SymbiYosys (Mattole-FWD Specification, section 13.4). It passed on
 ``3c35716`` in 93 s on 4 jobs, with every task at its expected verdict:
 
 ==============================  ========  =======  ====

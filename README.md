@@ -158,7 +158,7 @@ Open (in the pending list or listed here):
   `fwd_lookup`, the end-of-packet term of the FIFO's descriptor fields, and
   the armed term of the APB bridge). `make mutant-proofs` proves with
   SymbiYosys that none of them changes an output that the interface lets a
-  user observe (section 12.4 of the specification). Each proof is also run
+  user observe (section 13.4 of the specification). Each proof is also run
   once where it must fail: with `test_mode` at 1 in operation, with the end
   fields of aborted descriptors compared, which the FIFO never reads, and
   with five `pclk` edges between two `clk` edges. No bench test can kill
