@@ -1100,11 +1100,14 @@ The gates keep the structure of release 1.2. The clock stage
 (``flow/clock.tcl``) clones each gate of the RTL for every group of at most
 eight of its registers, split by position, and places each copy at the
 centre of its group. The copies are sinks of the register tree on its leaf
-nets, and the tree builder balances them with the ungated registers. No
-tree over a whole bank is built below a gate. Each copy drives one tree
-buffer of drive 2 or more. In release 1.2 the tree builder gave every one
-of the 102 slot-gate copies one ``sg13g2_buf_16`` with two more behind it,
-each clocking four registers.
+nets, and the tree builder balances them with the ungated registers. Each
+copy drives one ``sg13g2_buf_4`` placed beside it, and that buffer clocks
+the copy's registers, so no tree is built below a gate. The buffer is
+there for the slew at the registers' clock pins, which the drive-1 gate
+alone left at 0.57 ns at the typical corner against the 0.15 ns of
+section 11. In release 1.2 the tree builder gave every one of the
+102 slot-gate copies one ``sg13g2_buf_16`` with two more behind it, each
+clocking four registers.
 
 An enable must reach its gate by the clock arrival at the gate, which is
 the leaf arrival of the register tree, less the gate's setup. A D input has
@@ -1192,8 +1195,9 @@ ingress and FIFO banks, 0.35 for the crossbar, rewriter and output banks,
 and below 0.06 for the descriptors, counters and APB banks). The ungated
 tree is taken to fall with its sinks from 5.10 uW per sink, and each gate
 copy is charged 2.0 uW and, while open, three ``sg13g2_buf_16`` below it at
-22.7 uW each, as the slot gates of release 1.2 have them. The hold
-multiplexers that go are not counted. The saving in the clock tree is given
+22.7 uW each, as the slot gates of release 1.2 have them, where release
+2.0 has one ``sg13g2_buf_4``. The hold multiplexers that go are not
+counted. The saving in the clock tree is given
 to the unit whose registers leave it.
 
 13. Verification and sign-off

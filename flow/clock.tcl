@@ -29,10 +29,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The kit has the clock gate only at drive 1, and a gated net of a whole
-# slot would need a tree of its own below it, whose latency the gate's
+# bank would need a tree of its own below it, whose latency the gate's
 # enable path then loses. The gate is cloned instead, one copy for each
 # group of at most eight registers, split by position and placed among
-# them; the copies are the sinks of the register tree.
+# them; the copies are the sinks of the register tree. A drive-1 gate gave
+# 0.57 ns of slew at the registers' clock pins at the typical corner, so
+# each copy drives one buffer beside it, and the buffer its registers.
 proc split_by_position {iterms} {
   if {[llength $iterms] <= 8} {
     return [list $iterms]
@@ -54,7 +56,8 @@ proc split_by_position {iterms} {
                  [split_by_position [lrange $sorted $half end]]]
 }
 
-set gate_master [[ord::get_db] findMaster $clock_gate]
+set gate_master   [[ord::get_db] findMaster $clock_gate]
+set gate_buffer   [[ord::get_db] findMaster sg13g2_buf_4]
 set clones 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} {
@@ -79,31 +82,39 @@ foreach gate [$block getInsts] {
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
     if {$copy == 0} {
-      $gate setLocation $x $y
-      incr copy
-      continue
-    }
-    set name "[$gate getName]_$copy"
-    set clone [odb::dbInst_create $block $gate_master $name]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$gated getName]_$copy"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
+      set clone $gate
+      set net $gated
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$copy"]
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$copy"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      incr clones
     }
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
+
+    # Buffer below the copy
+    set leaf [odb::dbNet_create $block "[$net getName]_leaf"]
+    $leaf setSigType CLOCK
+    set buffer [odb::dbInst_create $block $gate_buffer "[$clone getName]_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr copy
-    incr clones
   }
 }
 global_connect
 detailed_placement
-utl::info FLW 22 "$clones clock gate copies added"
+utl::info FLW 22 "$clones clock gate copies added, each gate with one buffer below it"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -116,11 +127,17 @@ foreach cell $clock_buffers {
   }
 }
 
-# Leaves drive at most eight sinks, the Liberty's fanout limit
+# Leaves drive at most eight sinks, the Liberty's fanout limit. The builder
+# puts the gate copies on a tree of their own beside the registers' and
+# balances the two; its copies are grouped like registers, since by default
+# it groups four across the whole core. Only the port nets are named, so
+# that the gated nets, each of at most eight registers, get no tree.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -clk_nets {clk pclk} \
   -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
