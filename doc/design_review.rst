@@ -202,3 +202,57 @@ G7   With the gates' test input on test_mode, every  minor     The test input is
                                                                                                            shift simulation through every
                                                                                                            chain
 ===  ==============================================  ========  ==========================================  ==================================
+
+5. Review of the clock-gating specification
+===========================================
+
+Section 12 of the specification, as first written for release 2.0, was
+then given to a reviewer who had only the requirements, the specification
+and the interface description. The reviewer found no gated bank that
+misses a load or loads one edge early or late, and no gated register read
+before its first load after a reset of either domain alone. The findings
+are listed below, and the specification was changed as the fix says.
+
+===  ==============================================  ========  ==========================================  ==================================
+ID   Failing case                                    Severity  Fix                                         Covered by
+===  ==============================================  ========  ==========================================  ==================================
+N1   Section 11 balanced the gated registers with    serious   The copies' tree is balanced so that gated  gated and ungated arrivals per
+     the ungated ones, and section 12.5 put them               registers are clocked with the ungated      corner in the release run record;
+     later by the gate and buffer delay, so the                ones, the copies earlier by their own       sign-off clock and port-skew
+     tree, the skew check and the port budgets had             delay (sections 11 and 12.5). Section 11's  checks
+     no single rule. Section 11 also kept release              sink counts are those of release 2.0.
+     1.2's sink counts.
+N2   With gated registers clocked late, every path   serious   Follows from N1: both ends of such a path   sign-off setup and hold at every
+     from a gated register into an ungated one                 are clocked alike, and only the enables     corner in both modes
+     (descriptor fields into the grant loop) loses             lose the copies' delay.
+     the gate and buffer delay, on top of the
+     design's worst +0.306 ns.
+N3   With 72% of the registers clocked late, the     serious   Follows from N1: the mean moves only with   sign-off port budgets and port
+     mean moves by 0.72 of the gate and buffer                 the rebuilt tree, and the integration       skew; Mattole-FWD Integration
+     delay, and the binding receive paths, which               notes give the new mean.                    Notes, clock section
+     end at ungated registers, lose that much of
+     their budget.
+N4   rx_valid now also drives 19 gate enables per    serious   No change to the specification. The flow's  sign-off setup of the receive
+     port on the net that carries the binding                  repair buffers the net, and the release     paths and port budgets in the
+     valid-to-offset path of byp_rx (0.459 ns in               run record gives the slack of that path.    release run record
+     run 08), so that path may lose slack.
+N5   The reason given for keeping cap_data           minor     The reason now says that the tap climbs     clock stage's log line naming an
+     ungated assumed that the macro tap stands                 tree buffers from the capture registers'    ungated tap for every macro
+     above any gate copy; it did not say that the              clock net and stops at a gate copy.
+     climb stops at a gate.
+N6   The reader pointers (offset, position and       minor     Listed as ungated, with the reason.         specification, section 12.4
+     done, 19 flops per destination) load on a
+     condition and were in neither table.
+N7   The power estimate charged three buffers per    minor     The estimate stays marked as one; the       power check of the release run
+     gate copy and mixed duties of 0.32 and 0.35               release figure is the sign-off command's.   and its per-unit table
+     for flits that pass every stage once.
+N8   The core is derived from the area after the     minor     The derivation of section 9.1 stands, and   flow check: floorplan; die and
+     tree and hold repair, which exists only after             the run record gives the measured core,     utilization in the release run
+     a run, and the growth allowance was measured              die and utilization.                        record
+     on release 1.x.
+N9   "The one drive-1 cell allowed on a clock net"   minor     Reworded to "allowed to drive a clock       approved-list check; sign-off
+     also covers every drive-1 flop's clock pin.               net". The buffer's slew is measured at the  clock-pin slew at the typical
+     The buffer below each copy had no slew                    typical corner.                             corner
+     figure, and the core half's gated APB banks
+     had no stated reset.
+===  ==============================================  ========  ==========================================  ==================================

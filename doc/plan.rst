@@ -867,11 +867,11 @@ or feed it more densely, as the notes state.
 ``clk`` and ``pclk`` each get their own tree, rooted at its pin on the west
 edge. Trees use only approved buffers and inverters of drive 2 or more, and a
 leaf buffer drives at most eight sinks, which is the kit's fanout limit and
-keeps the clock-pin slew under 150 ps at the typical corner. The ``clk`` tree
-has about 7,500 register sinks and the nine macro clock pins, so it needs
-about 950 leaf buffers in five levels, with an insertion delay of about 1.5 ns
-at the slow corner. The ``pclk`` tree serves
-the APB slave and the ``pclk`` half of the crossing.
+keeps the clock-pin slew under 150 ps at the typical corner. In release 2.0
+the ``clk`` tree has about 2,200 ungated register sinks, 709 clock gate
+copies and the nine macro clock pins. The tree builder gives the registers
+one tree and the gate copies another, and balances the two. The ``pclk``
+tree serves the APB slave and the ``pclk`` half of the crossing.
 
 Three rules set the skew:
 
@@ -883,8 +883,10 @@ Three rules set the skew:
   corner.
 * The port registers are clocked within 500 ps of the mean arrival of the
   tree, because the port budgets count from that mean (section 8.2).
-* Each copy of a clock gate drives one buffer of drive 2 or more, and the
-  gated registers are balanced with the rest of the tree (section 12.5).
+* Each copy of a clock gate drives one buffer of drive 2 or more. The
+  copies' tree is balanced so that the gated registers' clock pins arrive
+  with the ungated ones, and each copy's own clock pin arrives earlier by
+  the delay of the copy and its buffer (section 12.5).
 
 12. Clock gating
 ================
@@ -906,7 +908,7 @@ Every gate is an instance of ``fwd_clock_gate``, which wraps
 ``SCE``, while the clock is low and passes the clock while the latch holds
 a 1. The requirements keep the clock gate among the allowed latches, and
 the kit has it only at drive 1, so the approved-list script names
-``sg13g2_slgcp_1`` as the one drive-1 cell allowed on a clock net. Its
+``sg13g2_slgcp_1`` as the one drive-1 cell allowed to drive a clock net. Its
 output drives a tree buffer of drive 2 or more (section 12.5).
 
 The test input of every gate is driven from the ``scan_en`` port. In the
@@ -1056,9 +1058,11 @@ for each.
 ====================  ============================  =====  =====  ==============================================
 Unit                  Registers                     Width  Count  Reason
 ====================  ============================  =====  =====  ==============================================
-``fwd_ingress_fifo``  ``cap_data``, capture of the  128    3      Each macro's clock pin is tapped from the tree
-                      macro pair                                  of its capture registers (section 12.5). With
-                                                                  the bank gated, the macro would take the gated
+``fwd_ingress_fifo``  ``cap_data``, capture of the  128    3      Each macro's clock pin is tapped by climbing
+                      macro pair                                  the tree buffers up from the clock net of its
+                                                                  capture registers (section 12.5). With the
+                                                                  bank gated, the climb would stop at the gate
+                                                                  copy's net, and the macro would take the gated
                                                                   clock. A flit written at the edge after the
                                                                   pins would get no macro edge and never be
                                                                   stored, and no lookup or APB table access
@@ -1073,6 +1077,10 @@ Unit                  Registers                     Width  Count  Reason
 ``fwd_lookup``        ``table_enable``,             10     3      loads every cycle and drives the table
                       ``table_write``,                            macro's inputs, under 16 flops
                       ``table_addr``
+``fwd_ingress_fifo``  ``offset``, ``position``,     19     9      Reader pointers, loaded when the head moves on
+                      ``done`` of destination *d*                 or the reader is served. The enable takes the
+                                                                  pin valid (``go``) and the reader choice, and
+                                                                  the design's worst path ends at ``offset``.
 ``fwd_ingress``       ``hop_1``, ``hop_2``          8      6      under 16 flops
 ``fwd_ingress_fifo``  ``desc_bcnt``, ``desc_err``,  7      48     under 16 flops
                       ``desc_short`` of
@@ -1088,35 +1096,41 @@ every unit            synchronizers, ``fwd_sync``   2      \-     sample their i
 ====================  ============================  =====  =====  ==============================================
 
 A gate and its buffer would replace at most 15 hold multiplexers in a
-narrow bank, which saves little. Apart from the read register, no bank of
-16 or more flops in the RTL loads on a condition without a gate, and the
-nine capture banks are its only free-running banks of that width outside
-the gates.
+narrow bank, which saves little. Apart from the read register and the
+reader pointers, no bank of 16 or more flops in the RTL loads on a
+condition without a gate, and the nine capture banks are its only
+free-running banks of that width outside the gates. The request, response
+and write-data banks of the APB slave's core half have no reset, as in
+release 1.2, and are read only after a request has loaded them.
 
 12.5 Clock structure
 --------------------
 
-The gates keep the structure of release 1.2. The clock stage
+The gates keep the copies of release 1.2. The clock stage
 (``flow/clock.tcl``) clones each gate of the RTL for every group of at most
 eight of its registers, split by position, and places each copy at the
-centre of its group. The copies are sinks of the register tree on its leaf
-nets, and the tree builder balances them with the ungated registers. Each
-copy drives one ``sg13g2_buf_4`` placed beside it, and that buffer clocks
-the copy's registers, so no tree is built below a gate. The buffer is
+centre of its group. The copies are sinks of the clock tree, and the tree
+builder balances their tree against the registers' tree with the delay of
+each copy and its buffer counted, so that a gated register is clocked with
+the ungated ones. At the clock stage the gated registers' mean arrival was
+2.725 ns at the slow corner and the ungated registers' 2.694 ns (placement
+parasitics). Each copy drives one ``sg13g2_buf_4`` placed beside it, and
+that buffer clocks the copy's registers, so no tree is built below a gate. The buffer is
 there for the slew at the registers' clock pins, which the drive-1 gate
 alone left at 0.57 ns at the typical corner against the 0.15 ns of
 section 11. In release 1.2 the tree builder gave every one of the
 102 slot-gate copies one ``sg13g2_buf_16`` with two more behind it, each
 clocking four registers.
 
-An enable must reach its gate by the clock arrival at the gate, which is
-the leaf arrival of the register tree, less the gate's setup. A D input has
-until the arrival at its own register, which is later by the gate's delay
-and the buffers below it. A gated bank therefore gives up that much of the
-period against the hold multiplexer that it replaces, which is why the
+An enable must reach its gate by the clock arrival at the gate less the
+gate's setup. The gate's clock arrives earlier than the registers' by the
+delay of the gate and its buffer, so the enable gives up that delay and
+the setup against the hold multiplexer that it replaces, which is why the
 banks are chosen from the slack of their enable cones (section 12.2).
-Every gate's enable is timed by a clock-gating setup and hold check at the
-slow and fast corners, and the release run record gives the worst of each.
+Paths from gated to ungated registers and back lose nothing, since both
+ends are clocked alike. Every gate's enable is timed by a clock-gating
+setup and hold check at the slow and fast corners, and the release run
+record gives the worst of each.
 
 Every macro clock pin stays on an ungated tap. The clock stage connects it
 three tree buffers above the leaf net that clocks most of its capture
@@ -1128,11 +1142,12 @@ pins (``in_data``, ``in_bcnt``, ``in_err``, and ``in_keep``, which is
 decoded from them) and the output registers of the transmit pins (every
 ``tx_*`` register but ``tx_valid``). Every port register must still be
 clocked within 500 ps of the mean arrival of the register tree (section
-8.2). The gates' delay moves that mean, and the chip clocks its link
-registers at its own arrival at the clock pin plus the block's mean. A chip
-kept at the mean of release 1.2 would lose the shift on input hold, where
-the block keeps about 0.02 ns (section 8.3). The new mean is therefore given
-in the Mattole-FWD Integration Notes as a change of the hand-off.
+8.2). The tree is built again for release 2.0, so its mean moves, and the
+chip clocks its link registers at its own arrival at the clock pin plus the
+block's mean. A chip kept at the mean of release 1.2 would lose the shift
+on input hold, where the block keeps about 0.02 ns (section 8.3). The new
+mean is therefore given in the Mattole-FWD Integration Notes as a change of
+the hand-off.
 
 12.6 Floorplan
 --------------
