@@ -28,17 +28,8 @@ foreach inst [$block getInsts] {
 # Gated clocks
 # ----------------------------------------------------------------------------
 
-# The kit has the clock gate only at drive 1, and a gated net of a whole
-# bank would need a tree of its own below it, whose latency the gate's
-# enable path then loses. The gate is cloned instead, one copy for each
-# group of at most eight registers, split by position and placed among
-# them; the copies are the sinks of the register tree. A drive-1 gate gave
-# 0.57 ns of slew at the registers' clock pins at the typical corner, so
-# each copy drives one buffer beside it, and the buffer its registers.
-proc split_by_position {iterms} {
-  if {[llength $iterms] <= 8} {
-    return [list $iterms]
-  }
+# Groups hold at most eight loads, and with a span given, lie within it
+proc split_by_position {iterms {span_um 0}} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -46,16 +37,34 @@ proc split_by_position {iterms} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $iterms]
+  set span [expr {$span_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$count == 1 || ($count <= 8 && ($span_um == 0 || max($span_x, $span_y) <= $span))} {
+    return [list $iterms]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
   set sorted [lsort -command [list apply {{axis a b} {
       expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $iterms]
-  set groups [expr {int(ceil([llength $iterms] / 8.0))}]
-  set half [expr {($groups / 2) * 8}]
-  return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [split_by_position [lrange $sorted $half end]]]
+  if {$count <= 8} {
+    set half [expr {($count + 1) / 2}]
+  } else {
+    set half [expr {(int(ceil($count / 8.0)) / 2) * 8}]
+  }
+  return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $span_um] \
+                 [split_by_position [lrange $sorted $half end] $span_um]]
 }
 
+# The kit has the clock gate only at drive 1, and a gated net of a whole
+# bank would need a tree of its own below it, whose latency the gate's
+# enable path then loses. The gate is cloned instead, one copy for each
+# group of registers, placed among them; the copies are the sinks of the
+# register tree. A drive-1 gate gave 0.57 ns of slew at the registers'
+# clock pins at the typical corner, so each copy drives one buffer beside
+# it, and the buffer its registers. A copy's registers lie within 60 um, as
+# the tree builder's own clusters do: a group spread over 540 um left
+# 0.17 ns of slew at the typical corner behind its buffer.
 set gate_master   [[ord::get_db] findMaster $clock_gate]
 set gate_buffer   [[ord::get_db] findMaster sg13g2_buf_4]
 set clones 0
@@ -71,7 +80,7 @@ foreach gate [$block getInsts] {
     }
   }
   set copy 0
-  foreach group [split_by_position $sinks] {
+  foreach group [split_by_position $sinks 60] {
     set x 0
     set y 0
     foreach iterm $group {

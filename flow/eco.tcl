@@ -319,6 +319,31 @@ foreach pin [electrical_misses $out_dir/electrical_slowed.rpt] {
     utl::info FLW 55 "[$inst getName] back to [[$inst getMaster] getName] for $pin"
   }
 }
+# A smaller driver must also leave a tenth of its loads' slew limit, since
+# its net is routed again: a table's A_DIN[30] met its 0.595 ns here and
+# read 0.608 ns once routed again
+proc slew_fraction {net file} {
+  report_check_types -max_slew -net $net -digits 4 > $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set fraction 1.0
+  foreach line $lines {
+    if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+)} $line -> limit slack] && $limit > 0} {
+      set fraction [expr {min($fraction, $slack / $limit)}]
+    }
+  }
+  return $fraction
+}
+
+dict for {name master} $slowed {
+  set inst [$block findInst $name]
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {[slew_fraction [get_nets -of_objects $output] $out_dir/slew_margin.rpt] < 0.1} {
+    $inst swapMaster [resized $inst larger]
+    utl::info FLW 57 "$name back to [[$inst getMaster] getName] for its slew margin"
+  }
+}
 dict for {name master} $slowed {
   utl::info FLW 56 "$name made smaller, now [[[$block findInst $name] getMaster] getName]"
 }
