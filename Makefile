@@ -11,28 +11,24 @@ CONFIG      := signoff/$(DESIGN).toml
 SIGNOFF_J   ?= 8
 SIGNOFF_FLAGS ?=
 PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
-
-# The release's ECO stage: eco2 for release 1.2, eco1 for release 1.1
-ECO_STAGE   ?= eco2
-FINAL       := $(BUILD)/$(DESIGN)/$(ECO_STAGE)
-PARASITICS  := $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)/parasitics
+FINAL       := $(BUILD)/$(DESIGN)/final
+REPORT      := $(BUILD)/signoff/$(DESIGN)/report.json
+PARASITICS  := $(BUILD)/signoff/$(DESIGN)/parasitics
 
 export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x gating-test cells-test table-inputs-test \
-        early checks scan-shift topmetal2-test mutant-proofs signoff signoff-1.1 signoff-1.0 \
+        early checks scan-shift topmetal2-test mutant-proofs signoff \
         density own-checks wire-cap-margin fill-parasitics views clean
 
-all: eco2
+all: final
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
-include eco/eco.mk
-include eco/eco2.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -96,9 +92,9 @@ test ci: function reference reset-x gating-test cells-test table-inputs-test top
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
-# On the ECO database, after its sign-off run, whose parasitics the clock
+# On the final database, after its sign-off run, whose parasitics the clock
 # figures are timed on
-own-checks: $(ECO_STAGE) reset-x
+own-checks: final reset-x
 	python3 scripts/approved_cells.py check $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def
 	HOLD_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -113,7 +109,7 @@ own-checks: $(ECO_STAGE) reset-x
 # will add it, outside CI and sign-off. Run after make signoff. Each corner
 # is first timed unscaled and must give sign-off's own slacks.
 WIRE_FACTORS ?= 1.02 1.05 1.10
-WIRE_DIR     := $(BUILD)/wire_cap_margin/$(ECO_STAGE)
+WIRE_DIR     := $(BUILD)/wire_cap_margin/final
 WIRE_THREADS := 4
 WIRE_TIMER   := NUM_THREADS=$(WIRE_THREADS) openroad -exit -no_init -no_splash -threads $(WIRE_THREADS)
 SPEF_slow    := slow_1p08V_125C
@@ -124,7 +120,7 @@ SPEF_fast    := fast_1p32V_m40C
 define wire_point
 	python3 scripts/wire_cap_margin.py --corner $(1) --factor $(2) $(PARASITICS)/$(SPEF_$(1)).spef $(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef
 	WIRE_CORNER=$(1) WIRE_FACTOR=$(2) WIRE_SPEF=$(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef \
-	  WIRE_ODB=$(FINAL)/$(DESIGN).odb WIRE_REPORT=$(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)/report.json \
+	  WIRE_ODB=$(FINAL)/$(DESIGN).odb WIRE_REPORT=$(REPORT) \
 	  $(WIRE_TIMER) scripts/wire_cap_margin.tcl > $(WIRE_DIR)/$(1).x$(2).log 2>&1 || { tail -5 $(WIRE_DIR)/$(1).x$(2).log; exit 1; }
 	rm $(WIRE_DIR)/$(SPEF_$(1)).x$(2).spef
 	grep -h '^RESULT' $(WIRE_DIR)/$(1).x$(2).log | tee -a $(WIRE_DIR)/results.txt
@@ -140,15 +136,15 @@ wire-cap-margin:
 # Parasitics with the block's GDS fill, drawn into a copy of the database
 # as ground special wires, outside CI and sign-off. Run after make signoff.
 # The extraction without that fill must give sign-off's own SPEF.
-FILL_STAGE   ?= $(ECO_STAGE)
+FILL_STAGE   := final
 FILL_DIR     := $(BUILD)/fill_parasitics/$(FILL_STAGE)
-FILL_SIGNOFF := $(BUILD)/signoff/$(DESIGN)_$(FILL_STAGE)/parasitics
-FILL_LAYOUT  := $(BUILD)/$(DESIGN)/$(FILL_STAGE)/$(DESIGN)
+FILL_SIGNOFF := $(PARASITICS)
+FILL_LAYOUT  := $(FINAL)/$(DESIGN)
 FILL_ALL     := $(FILL_DIR)/with_database_fill
 FILL_METALS  := Metal1 Metal2 Metal3 Metal4 Metal5
 FILL_LAYERS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 FILL_PYTHON  := $(PYTHON_EXE) scripts/fill_parasitics.py
-FILL_TOOL    := NUM_THREADS=$(WIRE_THREADS) FILL_STAGE=$(FILL_STAGE) \
+FILL_TOOL    := NUM_THREADS=$(WIRE_THREADS) FILL_STAGE=$(FILL_STAGE) FILL_REPORT=$(REPORT) \
                 openroad -exit -no_init -no_splash -threads $(WIRE_THREADS) scripts/fill_parasitics.tcl
 
 # One openroad session, with its log kept
@@ -186,9 +182,9 @@ fill-parasitics:
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode
 VIEWS := $(BUILD)/$(DESIGN)/views
-VIEW  := VIEW_STAGE=$(ECO_STAGE) $(OPENROAD) flow/views.tcl
+VIEW  := VIEW_STAGE=final $(OPENROAD) flow/views.tcl
 
-views: $(ECO_STAGE)
+views: final
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	python3 scripts/pin_order.py --out $(VIEWS)/$(DESIGN).pin_order.txt
@@ -198,23 +194,16 @@ views: $(ECO_STAGE)
 	VIEW_STEP=sdc   VIEW_MODE=func  VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_func.log 2>&1
 	VIEW_STEP=sdc   VIEW_MODE=shift VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_shift.log 2>&1
 
-# Release 1.2: both ECOs, the views and the sign-off, then the kit's density
-# rules on the same GDS in a configuration of their own, and the own checks
-signoff: $(ECO_STAGE) views
-	signoff run signoff/$(DESIGN)_$(ECO_STAGE).toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)
+# The flow's final database, the views and the sign-off, then the kit's
+# density rules on the same GDS in a configuration of their own, and the
+# own checks
+signoff: final views
+	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) density
 	$(MAKE) own-checks
 
-density: $(ECO_STAGE)
-	signoff run signoff/$(DESIGN)_$(ECO_STAGE)_density.toml -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_$(ECO_STAGE)_density
-
-# Release 1.1: the hold-margin ECO alone, with its density run and own checks
-signoff-1.1:
-	$(MAKE) signoff ECO_STAGE=eco1
-
-# Release 1.0: the final database of the flow, without views or own checks
-signoff-1.0: finish
-	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+density: final
+	signoff run signoff/$(DESIGN)_density.toml -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_density
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff

@@ -136,6 +136,33 @@ proc detailed_route_with_antenna_rounds {out_dir} {
   check_antennas -report_file $out_dir/antenna.rpt
 }
 
+# The kit's fill rules also cover TopMetal2, which belongs to the chip, so a
+# run-time copy leaves that layer out
+proc write_fill_rules {file} {
+  global platform_dir
+  exec python3 -c {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+del rules["layers"]["TopMetal2"]
+json.dump(rules, open(sys.argv[2], "w"), indent=2)
+} $platform_dir/fill.json $file
+  return $file
+}
+
+# The cell and macro layouts are merged into the DEF by KLayout, with every
+# LEF named by its full path
+proc write_layout_gds {def_file gds_file} {
+  global design flow_dir platform_dir tech_lef cell_lef macro_lefs cell_gds macro_gds
+  exec klayout -zz -r $flow_dir/gds.py \
+    -rd design=$design \
+    -rd def_file=$def_file \
+    -rd gds_file=$gds_file \
+    -rd tech_file=$platform_dir/sg13g2.lyt \
+    -rd map_file=$platform_dir/sg13g2.map \
+    -rd lef_files=[join [concat $tech_lef $cell_lef $macro_lefs] ,] \
+    -rd layouts=[join [concat $cell_gds $macro_gds] ,] >@ stdout 2>@ stderr
+}
+
 proc write_stage {stage} {
   global build_dir design sdc_file
   file mkdir $build_dir/$stage

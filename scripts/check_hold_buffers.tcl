@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The resizer names every buffer that repair_timing -hold inserts hold<n>,
-# and the hold-margin ECO names its own hold_eco_<n>_<m>. No other step uses
+# and the hold stage names its own hold_margin_<n>_<m>. No other step uses
 # either name, so the name alone finds them.
 set cell_area 0.0
 set hold_area 0.0
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold(\d+|_eco_\d+_\d+)$} [$inst getName]]} {
+  if {[regexp {^hold(\d+|_margin_\d+_\d+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr masters [$master getName]

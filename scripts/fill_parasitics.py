@@ -15,7 +15,7 @@ from pathlib import Path
 import klayout.db as db
 
 DESIGN = "mattole_fwd"
-CORNERS = Path(__file__).resolve().parent.parent / "eco" / "corners.json"
+CORNERS = Path(__file__).resolve().parent.parent / "flow" / "corners.json"
 
 
 class FillError(Exception):

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] signoff_session.tcl]
-source $root_dir/eco/corners.tcl
+source $root_dir/flow/corners.tcl
 
 proc fail {message} {
   puts "FAIL  fill parasitics  $message"
@@ -18,10 +18,10 @@ proc setting {variable {default ""}} {
   return $default
 }
 
-set stage    [setting FILL_STAGE eco1]
+set stage    [setting FILL_STAGE final]
 set step     [setting FILL_STEP]
 set out_dir  [file normalize [setting FILL_DIR $root_dir/build/fill_parasitics/$stage]]
-set odb_file $build_dir/$stage/$design.odb
+set odb_file [file normalize [setting FILL_ODB $build_dir/$stage/$design.odb]]
 if {![file exists $odb_file]} {
   fail "$odb_file does not exist"
 }
@@ -224,7 +224,7 @@ set ::test_controls_free 0
 set corner    [setting FILL_CORNER]
 set spef_file [file normalize [setting FILL_SPEF]]
 set label     [setting FILL_LABEL]
-set report    $root_dir/build/signoff/${design}_$stage/report.json
+set report    [file normalize [setting FILL_REPORT $root_dir/build/signoff/$design/report.json]]
 if {![info exists signoff_corner($corner)]} {
   fail "FILL_CORNER '$corner' is none of [array names signoff_corner]"
 }

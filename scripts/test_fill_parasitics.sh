@@ -5,9 +5,9 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-stage=${FILL_STAGE:-eco1}
+stage=${FILL_STAGE:-final}
 layout=build/mattole_fwd/$stage/mattole_fwd
-spef=build/signoff/mattole_fwd_$stage/parasitics/slow_1p08V_125C.spef
+spef=build/signoff/mattole_fwd/parasitics/slow_1p08V_125C.spef
 out=build/fill_parasitics/test
 rm -rf "$out"
 mkdir -p "$out"

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# test_setup_changes.sh    Change-list checks of the setup-margin ECO
+# test_setup_changes.sh    Change-list checks of the margin stage
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 out=build/checks/setup_changes
 mkdir -p "$out"
-changes=eco/setup_margin.changes
+changes=build/mattole_fwd/margin/changes.txt
 threads=4
 
 # Each planted fault must stop the apply step with its own message, before
@@ -26,12 +26,12 @@ for case in unknown_line:FLW-0095 wrong_master:FLW-0098 missing_route:FLW-0099 n
   label=${case%%:*}
   message=${case##*:}
   if cmp -s "$changes" "$out/$label.changes"; then
-    echo "FAIL  $label: the planted list equals the committed one"
+    echo "FAIL  $label: the planted list equals the search's"
     status=1
     continue
   fi
-  if ECO_STEP=apply ECO_CHANGES="$out/$label.changes" NUM_THREADS=$threads \
-      openroad -exit -no_init -no_splash -threads $threads eco/setup_margin.tcl > "$out/$label.log" 2>&1; then
+  if MARGIN_STEP=apply MARGIN_CHANGES="$out/$label.changes" NUM_THREADS=$threads \
+      openroad -exit -no_init -no_splash -threads $threads flow/margin.tcl > "$out/$label.log" 2>&1; then
     echo "FAIL  $label: the apply step passed a planted list"
     status=1
   elif grep -q "$message" "$out/$label.log"; then

@@ -13,7 +13,7 @@ from pathlib import Path
 DESIGN = "mattole_fwd"
 
 # Sign-off spreads the kit's nominal extraction rules through C_UNIT
-CORNERS = json.loads((Path(__file__).resolve().parent.parent / "eco" / "corners.json").read_text())
+CORNERS = json.loads((Path(__file__).resolve().parent.parent / "flow" / "corners.json").read_text())
 CAP_UNITS = {name: f"{corner['cap_factor']:g} PF" for name, corner in CORNERS.items()}
 
 HEADER_KEYS = {

@@ -7,12 +7,12 @@ source [file join [file dirname [info script]] signoff_session.tcl]
 
 # Corner libraries, sign-off's corner names and capacitance factors. The
 # table is read first, because its loop variable is named corner too.
-source [file join $root_dir eco corners.tcl]
+source [file join $root_dir flow corners.tcl]
 
 # Case analysis on test_mode and scan_en, as in sign-off
 set ::test_controls_free 0
 
-set odb_file $build_dir/eco2/$design.odb
+set odb_file $build_dir/final/$design.odb
 if {[info exists ::env(WIRE_ODB)]} {
   set odb_file [file normalize $::env(WIRE_ODB)]
 }
@@ -27,7 +27,7 @@ foreach {name variable} {corner WIRE_CORNER factor WIRE_FACTOR spef_file WIRE_SP
 if {$spef_file ne ""} {
   set spef_file [file normalize $spef_file]
 }
-set report    $root_dir/build/signoff/${design}_eco2/report.json
+set report    $root_dir/build/signoff/$design/report.json
 if {[info exists ::env(WIRE_REPORT)]} {
   set report [file normalize $::env(WIRE_REPORT)]
 }

@@ -1,42 +1,80 @@
 # ----------------------------------------------------------------------------
-# setup_margin.tcl    Setup-margin ECO on the release 1.1 database
+# margin.tcl    Setup margin on parasitics with the block's fill
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-set start_dir $build_dir/eco1
-set out_dir   $build_dir/eco2
-file mkdir $out_dir
+set start_dir $build_dir/hold
+set out_dir   $build_dir/margin
+set fill_dir  $out_dir/fill
+file mkdir $fill_dir
 
-set step $::env(ECO_STEP)
+set step $::env(MARGIN_STEP)
+
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $shapes
+}
+
+# Slow-corner setup with both fills, and fast-corner hold in the search
+# session, over the 0.020 ns goal for the extraction of the rerouted nets
+set setup_margin 0.1
+set hold_floor   0.030
+
+# A drive-1 buffer on a long net near the worst path is what the fill
+# breaks first, so one stays only below this load or outside this window
+set weak_buffer  sg13g2_buf_1
+set weak_load    0.050
+set weak_window  0.1
+
+# ----------------------------------------------------------------------------
+# Fill: both fills drawn into a copy of the hold database
+# ----------------------------------------------------------------------------
+
+# The copy is filled as the final stage fills the released database: the
+# flow's metal fill in the database, then the GDS fill of flow/fill.py,
+# which the stage's next steps add and extract. The sizing below swaps
+# masters into the filler cells beside them and routes again only the nets
+# on pins that moved or changed shape, a hundred or so of 70,000, each
+# along its old path. Fill keeps a fixed space to signal metal and takes
+# the room left between wires, so the capacitance that it adds to a net
+# follows the net's length and neighbours, which the sizing leaves as they
+# are. The fill drawn here before the sizing therefore stands for the one
+# that the final stage draws after it.
+if {$step eq "fill"} {
+  read_db $start_dir/$design.odb
+  if {[llength [[ord::get_db_block] getFills]] > 0} {
+    utl::error FLW 104 "the hold database already holds metal fill"
+  }
+  density_fill -rules [write_fill_rules $fill_dir/fill.json]
+  write_db $fill_dir/$design.odb
+  write_def $fill_dir/$design.def
+  write_layout_gds $fill_dir/$design.def $fill_dir/$design.unfilled.gds
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Search: sizing through the timer, written as a change list
 # ----------------------------------------------------------------------------
 
 if {$step eq "search"} {
-  set search_dir  $::env(SEARCH_DIR)
-  set slow_spefs  $::env(SEARCH_SLOW_SPEFS)
-  set fast_spef   $::env(SEARCH_FAST_SPEF)
-  set margin      $::env(SEARCH_MARGIN)
-  file mkdir $search_dir
+  set spef_of [dict create \
+    slow $fill_dir/$signoff_corner(slow).spef \
+    fast $start_dir/$design.hold.fast.spef]
+  set searched slow
 
-  # Setup is searched at the slow corner on each set of parasitics given,
-  # every one a corner of its own, and hold is watched at the fast corner
-  set searched {}
-  set spef_of [dict create]
-  foreach file $slow_spefs {
-    set corner slow[expr {[llength $searched] + 1}]
-    lappend searched $corner
-    dict set spef_of $corner $file
-    set corner_libs($corner) $corner_libs(slow)
-  }
-  dict set spef_of fast $fast_spef
-
+  # Setup is searched at the slow corner with both fills, and hold is
+  # watched at the fast corner on the hold stage's own extraction, in
+  # sign-off's functional mode
   set ::test_controls_free 0
   set_thread_count $threads
-  define_corners {*}$searched fast
+  define_corners slow fast
   foreach corner [dict keys $spef_of] {
     foreach lib $corner_libs($corner) {
       read_liberty -corner $corner $lib
@@ -116,12 +154,15 @@ if {$step eq "search"} {
     }
     return 0
   }
+  set kept [dict create]
   proc keep_size {inst} {
+    global kept
     set cell [get_cells -quiet [$inst getName]]
     if {[llength $cell] != 1} {
       utl::error FLW 93 "no timing cell for [$inst getName]"
     }
     set_dont_touch $cell
+    dict set kept [$inst getName] 1
   }
   foreach inst [$block getInsts] {
     if {[$inst getOrient] ni {R0 MX} && [$inst getPlacementStatus] eq "PLACED"} {
@@ -135,12 +176,95 @@ if {$step eq "search"} {
   foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [$inst getLocation]
   }
+  # Drive-1 buffers on long nets near the worst path, by the pins' slack
+  proc weak_buffers {} {
+    global weak_buffer weak_load weak_window out_dir
+    set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+    set found {}
+    foreach cell [get_cells -quiet -filter "ref_name == $weak_buffer"] {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[get_property $output slack_max] > $worst + $weak_window} {
+        continue
+      }
+      set net [get_nets -of_objects $output]
+      report_net -corner slow -digits 6 [get_full_name $net] > $out_dir/net.rpt
+      set channel [open $out_dir/net.rpt]
+      set text [read $channel]
+      close $channel
+      if {![regexp {Total capacitance:\s+(?:[-0-9.e]+-)?([-0-9.e]+)} $text -> load]} {
+        utl::error FLW 105 "no capacitance for [get_full_name $net]: $text"
+      }
+      if {$load > $weak_load} {
+        lappend found [get_full_name $cell] $load
+      }
+    }
+    return $found
+  }
+
+  # Resized cells on the fast-corner hold paths under the floor
+  proc hold_losers {} {
+    global hold_floor masters
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $hold_floor] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst ne "NULL" && [dict exists $masters [$inst getName]]
+            && [[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+          dict set found [$inst getName] $inst
+        }
+      }
+    }
+    return [dict values $found]
+  }
+
+  proc restore {inst} {
+    global masters start_places rows
+    set start_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    lassign [dict get $start_places [$inst getName]] x y
+    $inst swapMaster $start_master
+    $inst setLocation $x $y
+    dict set rows $y [$inst getName] [list $x [expr {$x + [$start_master getWidth]}]]
+    keep_size $inst
+  }
+
+  # Each round sizes, raises the weak buffers, puts back the cells that cost
+  # hold, and keeps a new size only where it fits. A cell put back is kept
+  # at its size from then on, and the next round sizes without it.
+  set weak_master [[ord::get_db] findMaster sg13g2_buf_2]
   for {set round 1} {$round <= 8} {incr round} {
-    repair_timing -setup -setup_margin $margin -sequence sizeup \
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup \
       -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
       -skip_vt_swap -skip_crit_vt_swap
-    set resized {}
+
+    set raised 0
+    foreach {name load} [weak_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {![dict exists $kept [$inst getName]]} {
+        $inst swapMaster $weak_master
+        incr raised
+      }
+    }
+
     set blocked 0
+    set losers [hold_losers]
+    foreach inst $losers {
+      restore $inst
+      incr blocked
+    }
+    set resized {}
     foreach inst [$block getInsts] {
       set start_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
       if {$start_master eq [$inst getMaster]} {
@@ -149,21 +273,18 @@ if {$step eq "search"} {
       if {[place_in_fill $inst $start_master]} {
         lappend resized $inst
       } else {
-        lassign [dict get $start_places [$inst getName]] x y
-        $inst swapMaster $start_master
-        $inst setLocation $x $y
-        dict set rows $y [$inst getName] [list $x [expr {$x + [$start_master getWidth]}]]
-        keep_size $inst
+        restore $inst
         incr blocked
       }
     }
-    utl::info FLW 90 "round $round: [llength $resized] cells resized, $blocked back to their size for want of room"
+    utl::info FLW 90 "round $round: [llength $resized] cells resized, $raised weak buffers raised,\
+      [llength $losers] back to their size for hold, [expr {$blocked - [llength $losers]}] for want of room"
     set after [dict create]
     foreach corner $searched {
       dict set after $corner [worst_slack max $corner]
     }
     dict set after fast [worst_slack min fast]
-    if {$blocked == 0} {
+    if {$blocked == 0 && $raised == 0} {
       break
     }
   }
@@ -182,15 +303,6 @@ if {$step eq "search"} {
 
   # Every net of a cell that slid, and of a cell kept in place the nets on
   # pins whose shapes differ between the two sizes, are routed again
-  proc pin_shapes {mterm} {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-    return $shapes
-  }
   set rerouted [dict create]
   set moved 0
   foreach inst $resized {
@@ -212,9 +324,9 @@ if {$step eq "search"} {
   }
   utl::info FLW 91 "$moved cells slid into fill, [dict size $taken] fill cells taken, [dict size $rerouted] nets to route again"
 
-  set channel [open $search_dir/setup_margin.changes w]
-  puts $channel "# Written by eco/setup_margin.tcl (ECO_STEP=search); make applies it with ECO_STEP=apply"
-  puts $channel "# Setup margin $margin ns. Worst slack in the search session, before and after:"
+  set channel [open $out_dir/changes.txt w]
+  puts $channel "# Written by flow/margin.tcl (MARGIN_STEP=search) for its apply step"
+  puts $channel "# Setup margin $setup_margin ns. Worst slack in the search session, before and after:"
   dict for {corner file} $spef_of {
     set side [expr {$corner eq "fast" ? "hold" : "setup"}]
     puts $channel [format "#   %-5s %s on %s  %+.4f -> %+.4f ns" $side $corner \
@@ -233,6 +345,23 @@ if {$step eq "search"} {
     puts $channel "route $name"
   }
   close $channel
+
+  # Goals in the search session, after the list is written for the record
+  set weak_left [weak_buffers]
+  foreach {name load} $weak_left {
+    utl::warn FLW 106 [format "%s drives %.1f fF within %.2f ns of the worst" $name [expr {$load * 1000}] $weak_window]
+  }
+  if {[dict get $after slow] < $setup_margin} {
+    utl::warn FLW 107 [format "slow setup with the fill %+.4f ns, under the %.3f ns margin" [dict get $after slow] $setup_margin]
+  }
+  # Hold below the floor fails the stage only where the sizing lowered it
+  set hold_lost [expr {[dict get $after fast] < $hold_floor
+                       && [dict get $after fast] < [dict get $before fast] - 0.0005}]
+  if {$hold_lost || [llength $weak_left] > 0} {
+    utl::error FLW 108 [format "fast hold %+.4f ns against %.3f ns, %d weak buffers left" \
+      [dict get $after fast] $hold_floor [expr {[llength $weak_left] / 2}]]
+  }
+
   exit
 }
 
@@ -254,9 +383,9 @@ proc report_ends {corner tag} {
 }
 
 if {$step eq "report"} {
-  set corner $::env(ECO_CORNER)
-  set tag    $::env(ECO_DATABASE)
-  set odb    [dict get [dict create start $start_dir/$design.odb eco2 $out_dir/$design.odb] $tag]
+  set corner $::env(MARGIN_CORNER)
+  set tag    margin
+  set odb    $out_dir/$design.odb
   set spef   $out_dir/$design.$tag.$corner.spef
 
   set_thread_count $threads
@@ -282,11 +411,11 @@ if {$step eq "report"} {
 }
 
 # ----------------------------------------------------------------------------
-# Apply: the committed change list on the release 1.1 database
+# Apply: the search's change list on the hold database
 # ----------------------------------------------------------------------------
 
 if {$step ne "apply"} {
-  utl::error FLW 94 "ECO_STEP '$step' is none of search, report and apply"
+  utl::error FLW 94 "MARGIN_STEP '$step' is none of fill, search, apply and report"
 }
 
 read_libraries
@@ -299,7 +428,12 @@ set block [ord::get_db_block]
 set resizes {}
 set removals {}
 set routes {}
-set channel [open $::env(ECO_CHANGES)]
+# A planted list stands in for the search's in scripts/test_setup_changes.sh
+set changes_file $out_dir/changes.txt
+if {[info exists ::env(MARGIN_CHANGES)]} {
+  set changes_file $::env(MARGIN_CHANGES)
+}
+set channel [open $changes_file]
 foreach line [split [read $channel] \n] {
   set fields [regexp -all -inline {\S+} $line]
   switch -- [lindex $fields 0] {
@@ -314,10 +448,6 @@ foreach line [split [read $channel] \n] {
 close $channel
 utl::info FLW 96 "[llength $resizes] cells to resize, [llength $removals] fill cells to take, [llength $routes] nets to route again"
 
-# Metal fill is drawn again after routing
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
 global_route -start_incremental
 
 foreach name $removals {
@@ -326,16 +456,6 @@ foreach name $removals {
     utl::error FLW 97 "$name is not a fill cell of the start database"
   }
   odb::dbInst_destroy $inst
-}
-
-proc pin_shapes {mterm} {
-  set shapes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-  return $shapes
 }
 
 # Nets of a moved cell, and of a cell kept in place the nets on pins whose
@@ -397,20 +517,9 @@ if {[string match *VIOLATED* $antenna_text]} {
 }
 
 # ----------------------------------------------------------------------------
-# Metal fill, database and GDS
+# Database
 # ----------------------------------------------------------------------------
 
-density_fill -rules $build_dir/final/fill.json
+report_design_area
 write_db $out_dir/$design.odb
 file copy -force $start_dir/$design.sdc $out_dir/$design.sdc
-write_def $out_dir/$design.def
-write_verilog $out_dir/$design.v
-
-exec klayout -zz -r $flow_dir/gds.py \
-  -rd design=$design \
-  -rd def_file=$out_dir/$design.def \
-  -rd gds_file=$out_dir/$design.unfilled.gds \
-  -rd tech_file=$platform_dir/sg13g2.lyt \
-  -rd map_file=$platform_dir/sg13g2.map \
-  -rd lef_files=[join [concat $tech_lef $cell_lef $macro_lefs] ,] \
-  -rd layouts=[join [concat $cell_gds $macro_gds] ,] >@ stdout 2>@ stderr

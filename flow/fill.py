@@ -33,7 +33,7 @@ def to_dbu(value):
 # Rules and fill settings (um)
 # ----------------------------------------------------------------------------
 
-threads     = 4
+threads     = int(globals().get("threads", 4))
 tile        = 20.0
 tile_border = 2.0
 edge_margin = 1.0

@@ -1,14 +1,15 @@
 # ----------------------------------------------------------------------------
-# hold_margin.tcl    Hold-margin ECO on the released final database
+# hold.tcl    Hold repair to the fast-corner margin
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-set start_dir $build_dir/final
-set out_dir   $build_dir/eco1
+set start_dir $build_dir/eco
+set out_dir   $build_dir/hold
 file mkdir $out_dir
 
-set step $::env(ECO_STEP)
+set step $::env(HOLD_STEP)
 
 # In-session target at the fast corner. New nets are timed without wires,
 # which only adds hold, and the margin over the 0.020 ns goal covers the
@@ -25,16 +26,6 @@ set hold_buffer  sg13g2_buf_1
 # the corner that is loaded, so each corner is timed in a session of its own
 # with the SDC read after the parasitics, and the parasitics read again
 # after the SDC's loads.
-set corner_cells(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set corner_macro(typ) typ_1p20V_25C
-set corner_libs(typ)  [list $corner_cells(typ)]
-foreach macro $macro_names {
-  lappend corner_libs(typ) $sram_dir/lib/${macro}_typ_1p20V_25C.lib
-}
-set cap_factor(slow) 1.12
-set cap_factor(typ)  1.00
-set cap_factor(fast) 0.88
-
 proc read_corner {corners odb} {
   global corner_libs threads
   set_thread_count $threads
@@ -78,8 +69,8 @@ proc report_ends {corner tag} {
 # ----------------------------------------------------------------------------
 
 if {$step eq "report"} {
-  set corner $::env(ECO_CORNER)
-  set tag    $::env(ECO_DATABASE)
+  set corner $::env(HOLD_CORNER)
+  set tag    $::env(HOLD_DATABASE)
   if {$tag eq "start"} {
     set odb $start_dir/$design.odb
   } else {
@@ -93,6 +84,9 @@ if {$step eq "report"} {
   time_corner $corner $tag $start_dir/$design.sdc
   report_ends $corner $tag
   exit
+}
+if {$step ne "repair"} {
+  utl::error FLW 87 "HOLD_STEP '$step' is neither report nor repair"
 }
 
 # ----------------------------------------------------------------------------
@@ -113,11 +107,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Metal fill is drawn again after routing
-set fills [$block getFills]
-utl::info FLW 70 "[llength $fills] metal fill shapes removed"
-foreach fill $fills {
-  odb::dbFill_destroy $fill
+# Metal fill comes in the final stage
+if {[llength [$block getFills]] > 0} {
+  utl::error FLW 70 "the start database holds metal fill"
 }
 global_route -start_incremental
 
@@ -333,7 +325,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       set cell $hold_buffer
     }
     insert_buffer -buffer_cell $cell -load_pins $where \
-      -buffer_name hold_eco_[llength $added]_ -net_name hold_eco_[llength $added]_net
+      -buffer_name hold_margin_[llength $added]_ -net_name hold_margin_[llength $added]_net
     if {$wire ne {}} {
       set_load $wire [get_nets -of_objects [lindex $where 0]]
       utl::info FLW 85 "[get_full_name [get_nets -of_objects [lindex $where 0]]] timed with $wire pF of wire"
@@ -352,7 +344,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 utl::info FLW 76 "[llength $added] hold buffers added, [dict size $resized] cells made smaller, [llength $removed_fills] fill cells taken"
 
 set changes [open $out_dir/changes.txt w]
-puts $changes "# Written by eco/hold_margin.tcl: cells added, resized and taken out"
+puts $changes "# Written by flow/hold.tcl: cells added, resized and taken out"
 foreach name $added {
   puts $changes "added $name"
 }
@@ -488,20 +480,9 @@ foreach name $diode_fills {
 close $changes
 
 # ----------------------------------------------------------------------------
-# Metal fill, database and GDS
+# Database
 # ----------------------------------------------------------------------------
 
-density_fill -rules $start_dir/fill.json
+report_design_area
 write_db $out_dir/$design.odb
 file copy -force $start_dir/$design.sdc $out_dir/$design.sdc
-write_def $out_dir/$design.def
-write_verilog $out_dir/$design.v
-
-exec klayout -zz -r $flow_dir/gds.py \
-  -rd design=$design \
-  -rd def_file=$out_dir/$design.def \
-  -rd gds_file=$out_dir/$design.unfilled.gds \
-  -rd tech_file=$platform_dir/sg13g2.lyt \
-  -rd map_file=$platform_dir/sg13g2.map \
-  -rd lef_files=[join [concat $tech_lef $cell_lef $macro_lefs] ,] \
-  -rd layouts=[join [concat $cell_gds $macro_gds] ,] >@ stdout 2>@ stderr

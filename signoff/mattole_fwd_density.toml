@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mattole_fwd_eco2_density.toml    Density of the release 1.2 layout
+# mattole_fwd_density.toml    Density of the final layout
 # ----------------------------------------------------------------------------
 
 # The block owns the fill of Activ and Metal1 to Metal5, so the kit's
@@ -14,8 +14,8 @@ patience = 4
 
 [files]
 synth = "build/mattole_fwd/synth/mattole_fwd.v"
-odb   = "build/mattole_fwd/eco2/mattole_fwd.odb"
-gds   = "build/mattole_fwd/eco2/mattole_fwd.gds"
+odb   = "build/mattole_fwd/final/mattole_fwd.odb"
+gds   = "build/mattole_fwd/final/mattole_fwd.gds"
 
 # The sign-off run has checked the extra rules on the same GDS
 [decks]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# corners.tcl    Corner libraries and capacitance factors of the ECOs
+# corners.tcl    Corner libraries and sign-off capacitance factors
 # ----------------------------------------------------------------------------
 
 package require json
