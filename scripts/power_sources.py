@@ -64,7 +64,7 @@ def feed_points(straps, start, pitch, dbu):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=str(ROOT / "build/mattole_fwd/final/mattole_fwd.odb"))
-    parser.add_argument("--out", default=str(ROOT / "signoff/mattole_fwd_eco1.power.toml"))
+    parser.add_argument("--out", default=str(ROOT / "signoff/mattole_fwd.power.toml"))
     args = parser.parse_args()
 
     # The reader aborts on a missing file rather than raising
