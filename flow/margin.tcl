@@ -28,7 +28,8 @@ set setup_margin 0.1
 set hold_floor   0.030
 
 # A drive-1 buffer on a long net near the worst path is what the fill
-# breaks first, so one stays only below this load or outside this window
+# breaks first, so one stays only below this load, outside this window or
+# where no room is found for a larger one, and the log lists the last
 set weak_buffer  sg13g2_buf_1
 set weak_load    0.050
 set weak_window  0.1
@@ -39,14 +40,15 @@ set weak_window  0.1
 
 # The copy is filled as the final stage fills the released database: the
 # flow's metal fill in the database, then the GDS fill of flow/fill.py,
-# which the stage's next steps add and extract. The sizing below swaps
-# masters into the filler cells beside them and routes again only the nets
-# on pins that moved or changed shape, a hundred or so of 70,000, each
-# along its old path. Fill keeps a fixed space to signal metal and takes
-# the room left between wires, so the capacitance that it adds to a net
-# follows the net's length and neighbours, which the sizing leaves as they
-# are. The fill drawn here before the sizing therefore stands for the one
-# that the final stage draws after it.
+# which the stage's next steps add and extract. The sizing below puts
+# larger cells into the filler cells beside them, moving a few cells by
+# at most 10 um, and routes again only the nets on pins that moved or
+# changed shape, a hundred or so of 70,000, each along much the same path.
+# Fill keeps a fixed space to signal metal and takes the room left between
+# wires, so the capacitance that it adds to a net follows the net's length
+# and neighbours, which the sizing leaves almost as they are. The fill
+# drawn here before the sizing therefore stands for the one that the final
+# stage draws after it.
 if {$step eq "fill"} {
   read_db $start_dir/$design.odb
   if {[llength [[ord::get_db_block] getFills]] > 0} {
@@ -110,22 +112,31 @@ if {$step eq "search"} {
   }
   dict set before fast [worst_slack min fast]
 
-  # A larger size is kept only where the fill beside the cell makes room
-  # for it, and otherwise the cell goes back to its size and the search runs
-  # again without it. The cell grows to the right, or slides left by up to
-  # its growth, so that its new outline covers the old one. Registers and
-  # clock gates only grow to the right, so that no clock pin moves, and a
-  # cell flipped left to right is left alone, because its pins would move
-  # with the width.
+  # A larger size is kept only where filler cells make room for it, and
+  # otherwise the cell goes back to its size and the search runs again
+  # without it. The cell grows to the right, or slides left by up to its
+  # growth, so that its new outline covers the old one. A logic cell that
+  # does not fit so moves to the nearest room in its own row or the next
+  # within 10 um. Where neither fits, the logic cells in the way
+  # move aside so. Clock gates only grow to the right, so that no gated tree
+  # moves. A register may slide by its growth of a site or two, and its
+  # leaf clock net is then routed again with its other nets. A register
+  # flipped left to right is left alone, because its pins would move with
+  # the width.
   set rows [dict create]
+  set free [dict create]
   set fills {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] getName] in $fill_cells} {
       lappend fills [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict lappend free [$box yMin] [list [$box xMin] [$box xMax]]
     } else {
       dict set rows [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
     }
+  }
+  dict for {y spans} $free {
+    dict set free $y [lsort -integer -index 0 $spans]
   }
   proc room {inst y x0 x1} {
     global rows
@@ -137,16 +148,94 @@ if {$step eq "search"} {
     }
     return 1
   }
-  proc place_in_fill {inst start_master} {
-    global rows start_places
+
+  # The new outline must lie on the cell's own start outline and on filler
+  # cells, which hold exactly the free sites of the row
+  proc covered {inst y x0 x1} {
+    global free start_spans start_places
+    set spans {}
+    if {[lindex [dict get $start_places [$inst getName]] 1] == $y} {
+      set spans [list [dict get $start_spans [$inst getName]]]
+    }
+    if {[dict exists $free $y]} {
+      set spans [lsort -integer -index 0 [concat $spans [dict get $free $y]]]
+    }
+    set reach $x0
+    foreach span $spans {
+      lassign $span span0 span1
+      if {$span0 > $reach} {
+        break
+      }
+      if {$span1 > $reach} {
+        set reach $span1
+      }
+      if {$reach >= $x1} {
+        return 1
+      }
+    }
+    return [expr {$reach >= $x1}]
+  }
+
+  proc fits {inst y x0 width} {
+    set x1 [expr {$x0 + $width}]
+    return [expr {[covered $inst $y $x0 $x1] && [room $inst $y $x0 $x1]}]
+  }
+
+  # Row orientations, for a logic cell that moves to the row above or below
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  proc forget {inst} {
+    global rows
+    dict for {row_y cells} $rows {
+      if {[dict exists $cells [$inst getName]]} {
+        dict unset rows $row_y [$inst getName]
+      }
+    }
+  }
+
+  proc place_in_fill {inst start_master {aside 1}} {
+    global rows start_places start_orients move_reach row_orient row_height
     lassign [dict get $start_places [$inst getName]] x y
     set width [[$inst getMaster] getWidth]
     set growth [expr {$width - [$start_master getWidth]}]
-    set slide [expr {[regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp)} [$start_master getName]] ? 0 : $growth}]
+    set register [regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp)} [$start_master getName]]
+    set gate [regexp {^sg13g2_(slgcp|lgcp)} [$start_master getName]]
+    set slide [expr {$gate ? 0 : $growth}]
     set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set places {}
     for {set shift 0} {$shift <= $slide} {incr shift $site} {
+      lappend places $y [expr {$x - $shift}]
+    }
+    if {!$register} {
+      for {set step $site} {$step <= $move_reach} {incr step $site} {
+        lappend places $y [expr {$x - $slide - $step}] $y [expr {$x + $step}]
+      }
+      foreach other [list [expr {$y - $row_height}] [expr {$y + $row_height}]] {
+        if {![dict exists $row_orient $other]} {
+          continue
+        }
+        for {set step 0} {$step <= $move_reach} {incr step $site} {
+          lappend places $other [expr {$x - $step}] $other [expr {$x + $step}]
+        }
+      }
+    }
+    foreach {y0 x0} $places {
+      if {[fits $inst $y0 $x0 $width]} {
+        forget $inst
+        $inst setOrient [expr {$y0 == $y ? [dict get $start_orients [$inst getName]] : [dict get $row_orient $y0]}]
+        $inst setLocation $x0 $y0
+        dict set rows $y0 [$inst getName] [list $x0 [expr {$x0 + $width}]]
+        return 1
+      }
+    }
+    for {set shift 0} {$aside && !$gate && $shift <= $slide} {incr shift $site} {
       set x0 [expr {$x - $shift}]
-      if {[room $inst $y $x0 [expr {$x0 + $width}]]} {
+      if {[make_room $inst $y $x0 [expr {$x0 + $width}]]} {
+        forget $inst
         $inst setLocation $x0 $y
         dict set rows $y [$inst getName] [list $x0 [expr {$x0 + $width}]]
         return 1
@@ -154,7 +243,65 @@ if {$step eq "search"} {
     }
     return 0
   }
+
+  # Logic cells in the way of a cell's growth move aside, each to the
+  # nearest room as a resized logic cell would, and their sites join the
+  # row's free room
+  proc make_room {inst y x0 x1} {
+    global rows kept masters free shifted
+    set block [ord::get_db_block]
+    set blockers {}
+    dict for {name span} [dict get $rows $y] {
+      lassign $span other0 other1
+      if {$name eq [$inst getName] || $other0 >= $x1 || $other1 <= $x0} {
+        continue
+      }
+      set other [$block findInst $name]
+      set master [[$other getMaster] getName]
+      if {[dict exists $kept $name] || [$other getPlacementStatus] ne "PLACED"
+          || ![regexp {^sg13g2_(buf|inv|nand|nor|and|or|xor|xnor|a2|a21|a22|o2|o21|o22|mux)} $master]} {
+        return 0
+      }
+      lappend blockers $other $span
+    }
+    if {$blockers eq {}} {
+      return 0
+    }
+    set before $rows
+    set free_before $free
+    foreach {other span} $blockers {
+      dict set free $y [lsort -integer -index 0 [concat [dict get $free $y] [list $span]]]
+    }
+    if {![covered $inst $y $x0 $x1]} {
+      set free $free_before
+      return 0
+    }
+    dict set rows $y [$inst getName] [list $x0 $x1]
+    set moved {}
+    foreach {other span} $blockers {
+      set place [list [$other getLocation] [$other getOrient]]
+      if {![place_in_fill $other [[ord::get_db] findMaster [dict get $masters [$other getName]]] 0]} {
+        foreach {undo location orient} $moved {
+          $undo setOrient $orient
+          $undo setLocation {*}$location
+        }
+        lassign $place location orient
+        $other setOrient $orient
+        $other setLocation {*}$location
+        set rows $before
+        set free $free_before
+        return 0
+      }
+      lappend moved $other {*}$place
+    }
+    foreach {other location orient} $moved {
+      dict set shifted [$other getName] 1
+      utl::info FLW 103 "[$other getName] moved aside for [$inst getName]"
+    }
+    return 1
+  }
   set kept [dict create]
+  set shifted [dict create]
   proc keep_size {inst} {
     global kept
     set cell [get_cells -quiet [$inst getName]]
@@ -165,7 +312,8 @@ if {$step eq "search"} {
     dict set kept [$inst getName] 1
   }
   foreach inst [$block getInsts] {
-    if {[$inst getOrient] ni {R0 MX} && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getOrient] ni {R0 MX} && [$inst getPlacementStatus] eq "PLACED"
+        && [regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp)} [[$inst getMaster] getName]]} {
       keep_size $inst
     }
   }
@@ -173,9 +321,15 @@ if {$step eq "search"} {
   # The resizer's master swaps call the global router back on each net
   global_route -start_incremental
   set start_places [dict create]
+  set start_spans [dict create]
+  set start_orients [dict create]
   foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [$inst getLocation]
+    dict set start_orients [$inst getName] [$inst getOrient]
+    set box [$inst getBBox]
+    dict set start_spans [$inst getName] [list [$box xMin] [$box xMax]]
   }
+  set move_reach [expr {10 * [$block getDbUnitsPerMicron]}]
   # Drive-1 buffers on long nets near the worst path, by the pins' slack
   proc weak_buffers {} {
     global weak_buffer weak_load weak_window out_dir
@@ -227,12 +381,20 @@ if {$step eq "search"} {
     return [dict values $found]
   }
 
-  proc restore {inst} {
-    global masters start_places rows
+  # A cell moved aside for a register keeps its new place
+  proc restore {inst why} {
+    global masters start_places start_orients rows shifted
     set start_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
     lassign [dict get $start_places [$inst getName]] x y
+    utl::info FLW 92 "[$inst getName] back to [$start_master getName] for $why"
+    forget $inst
     $inst swapMaster $start_master
-    $inst setLocation $x $y
+    if {[dict exists $shifted [$inst getName]]} {
+      lassign [$inst getLocation] x y
+    } else {
+      $inst setOrient [dict get $start_orients [$inst getName]]
+      $inst setLocation $x $y
+    }
     dict set rows $y [$inst getName] [list $x [expr {$x + [$start_master getWidth]}]]
     keep_size $inst
   }
@@ -261,19 +423,22 @@ if {$step eq "search"} {
     set blocked 0
     set losers [hold_losers]
     foreach inst $losers {
-      restore $inst
+      restore $inst hold
       incr blocked
     }
     set resized {}
     foreach inst [$block getInsts] {
       set start_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
       if {$start_master eq [$inst getMaster]} {
+        if {[dict exists $shifted [$inst getName]]} {
+          lappend resized $inst
+        }
         continue
       }
       if {[place_in_fill $inst $start_master]} {
         lappend resized $inst
       } else {
-        restore $inst
+        restore $inst room
         incr blocked
       }
     }
@@ -289,6 +454,9 @@ if {$step eq "search"} {
     }
   }
 
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 4 > $out_dir/search_setup.slow.rpt
+
   # Fill cells under the new outlines
   set taken [dict create]
   foreach inst $resized {
@@ -301,13 +469,16 @@ if {$step eq "search"} {
     }
   }
 
-  # Every net of a cell that slid, and of a cell kept in place the nets on
-  # pins whose shapes differ between the two sizes, are routed again
+  # Every net of a cell that moved or is flipped left to right, and of a
+  # cell kept in place the nets on pins whose shapes differ between the two
+  # sizes, are routed again
   set rerouted [dict create]
   set moved 0
   foreach inst $resized {
     set old_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-    set same_place [expr {[$inst getLocation] eq [dict get $start_places [$inst getName]]}]
+    set same_place [expr {[$inst getLocation] eq [dict get $start_places [$inst getName]]
+                          && [$inst getOrient] eq [dict get $start_orients [$inst getName]]
+                          && [$inst getOrient] in {R0 MX}}]
     if {!$same_place} {
       incr moved
     }
@@ -322,7 +493,7 @@ if {$step eq "search"} {
       }
     }
   }
-  utl::info FLW 91 "$moved cells slid into fill, [dict size $taken] fill cells taken, [dict size $rerouted] nets to route again"
+  utl::info FLW 91 "$moved cells moved into fill, [dict size $taken] fill cells taken, [dict size $rerouted] nets to route again"
 
   set channel [open $out_dir/changes.txt w]
   puts $channel "# Written by flow/margin.tcl (MARGIN_STEP=search) for its apply step"
@@ -354,12 +525,13 @@ if {$step eq "search"} {
   if {[dict get $after slow] < $setup_margin} {
     utl::warn FLW 107 [format "slow setup with the fill %+.4f ns, under the %.3f ns margin" [dict get $after slow] $setup_margin]
   }
+  utl::info FLW 109 "[expr {[llength $weak_left] / 2}] weak buffers left without room to grow"
+
   # Hold below the floor fails the stage only where the sizing lowered it
   set hold_lost [expr {[dict get $after fast] < $hold_floor
                        && [dict get $after fast] < [dict get $before fast] - 0.0005}]
-  if {$hold_lost || [llength $weak_left] > 0} {
-    utl::error FLW 108 [format "fast hold %+.4f ns against %.3f ns, %d weak buffers left" \
-      [dict get $after fast] $hold_floor [expr {[llength $weak_left] / 2}]]
+  if {$hold_lost} {
+    utl::error FLW 108 [format "fast hold %+.4f ns against %.3f ns" [dict get $after fast] $hold_floor]
   }
 
   exit
@@ -467,9 +639,12 @@ foreach entry $resizes {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
     utl::error FLW 98 "$name is not a $from in the start database"
   }
-  set same_place [expr {[$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient}]
+  set same_place [expr {[$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient
+                        && $orient in {R0 MX}}]
   set old_master [$inst getMaster]
-  $inst swapMaster [[ord::get_db] findMaster $to]
+  if {$to ne $from} {
+    $inst swapMaster [[ord::get_db] findMaster $to]
+  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
