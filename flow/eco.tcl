@@ -18,7 +18,10 @@ read_stage route
 set out_dir $build_dir/eco
 file mkdir $out_dir
 
-set setup_margin      0.02
+# Setup to the release's 0.050 ns on sign-off's parasitics, with room for
+# the extraction of the rerouted nets; the fill's share is left to the
+# margin stage, which times it
+set setup_margin      0.10
 set hold_margin       0.03
 set sram_hold_margin  0.06
 set sram_slow_margin  0.03
