@@ -23,8 +23,12 @@ proc pin_shapes {mterm} {
 }
 
 # Slow-corner setup with both fills, and fast-corner hold in the search
-# session, over the 0.020 ns goal for the extraction of the rerouted nets
-set setup_margin 0.1
+# session, over the 0.020 ns goal for the extraction of the rerouted nets.
+# Sizing aims 0.02 ns over the target, which the rerouted nets and the
+# final fill took back on the release 1.0 database (+0.101 ns in the
+# search, +0.093 ns on the final database with its own fill).
+set setup_target 0.10
+set setup_margin 0.12
 set hold_floor   0.030
 
 # A drive-1 buffer on a long net near the worst path is what the fill
@@ -522,8 +526,8 @@ if {$step eq "search"} {
   foreach {name load} $weak_left {
     utl::warn FLW 106 [format "%s drives %.1f fF within %.2f ns of the worst" $name [expr {$load * 1000}] $weak_window]
   }
-  if {[dict get $after slow] < $setup_margin} {
-    utl::warn FLW 107 [format "slow setup with the fill %+.4f ns, under the %.3f ns margin" [dict get $after slow] $setup_margin]
+  if {[dict get $after slow] < $setup_target} {
+    utl::warn FLW 107 [format "slow setup with the fill %+.4f ns, under the %.3f ns target" [dict get $after slow] $setup_target]
   }
   utl::info FLW 109 "[expr {[llength $weak_left] / 2}] weak buffers left without room to grow"
 
