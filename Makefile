@@ -178,6 +178,7 @@ fill-parasitics:
 	  $(foreach corner,slow fast,$(foreach run,signoff fill all_fill,--timing $(corner) $(run) $(FILL_DIR)/time_$(corner)_$(run).log)) \
 	  --out $(FILL_DIR)/results.txt
 	rm -f $(FILL_DIR)/extract/*.spef
+	$(FILL_PYTHON) check --results $(FILL_DIR)/results.txt --min 0
 
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode
@@ -195,12 +196,13 @@ views: final
 	VIEW_STEP=sdc   VIEW_MODE=shift VIEW_CORNERS="slow fast" $(VIEW) > $(VIEWS)/sdc_shift.log 2>&1
 
 # The flow's final database, the views and the sign-off, then the kit's
-# density rules on the same GDS in a configuration of their own, and the
-# own checks
+# density rules on the same GDS in a configuration of their own, the own
+# checks, and slow setup with the block's fill drawn into the extraction
 signoff: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) density
 	$(MAKE) own-checks
+	$(MAKE) fill-parasitics
 
 density: final
 	signoff run signoff/$(DESIGN)_density.toml -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_density

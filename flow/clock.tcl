@@ -62,9 +62,11 @@ proc split_by_position {iterms {span_um 0}} {
 # group of registers, placed among them; the copies are the sinks of the
 # register tree. A drive-1 gate gave 0.57 ns of slew at the registers'
 # clock pins at the typical corner, so each copy drives one buffer beside
-# it, and the buffer its registers. A copy's registers lie within 60 um, as
-# the tree builder's own clusters do: a group spread over 540 um left
-# 0.17 ns of slew at the typical corner behind its buffer.
+# it, and the buffer its registers. A copy's registers lie within 150 um:
+# a group spread over 540 um left 0.17 ns of slew at the typical corner
+# behind its buffer, and one over 250 um 0.134 ns. A 60 um bound, as the
+# tree builder's own clusters have, doubled the copies to 1,497 and put
+# the core at 52.3%.
 set gate_master   [[ord::get_db] findMaster $clock_gate]
 set gate_buffer   [[ord::get_db] findMaster sg13g2_buf_4]
 set clones 0
@@ -80,7 +82,7 @@ foreach gate [$block getInsts] {
     }
   }
   set copy 0
-  foreach group [split_by_position $sinks 60] {
+  foreach group [split_by_position $sinks 150] {
     set x 0
     set y 0
     foreach iterm $group {

@@ -424,6 +424,18 @@ def report(args):
     print(text, end="")
 
 
+# Slow-corner setup with both fills, against the specification's floor
+def check_setup(args):
+    text = args.results.read_text()
+    found = re.search(r"^RESULT  slow setup  .*all fill (\S+) ns,", text, re.M)
+    if not found:
+        raise FillError(f"{args.results} has no slow setup line with both fills")
+    slack = float(found.group(1))
+    if slack < args.min:
+        raise FillError(f"slow setup with both fills {slack:+.6f} ns is below {args.min:+.3f} ns")
+    print(f"PASS  fill setup  slow setup with both fills {slack:+.6f} ns, at least {args.min:+.3f} ns")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -448,6 +460,11 @@ def main():
     results.add_argument("--layer", nargs=2, action="append", default=[], metavar=("NAME", "SPEF"))
     results.add_argument("--timing", nargs=3, action="append", default=[], metavar=("CORNER", "RUN", "LOG"))
     results.set_defaults(run=report)
+
+    floor = commands.add_parser("check")
+    floor.add_argument("--results", required=True, type=Path)
+    floor.add_argument("--min", type=float, default=0.0)
+    floor.set_defaults(run=check_setup)
 
     args = parser.parse_args()
     start = time.time()

@@ -69,5 +69,13 @@ expect_failure other_design "SPEF of 'other_block'" \
 expect_failure wrong_corner "does not carry the fast corner's C_UNIT" \
   env FILL_STEP=time FILL_CORNER=fast FILL_LABEL=test FILL_SPEF="$spef" "${tool[@]}"
 
+# Setup floor on a results file with a miss, and on one without its line
+printf 'RESULT  slow setup  without fill +0.100000 ns, tns 0.000 ns over 0 endpoints  all fill -0.001000 ns, tns -0.001 ns over 1 endpoints\n' >"$out/results_miss.txt"
+expect_failure setup_below_floor "is below" \
+  "$PYTHON_EXE" scripts/fill_parasitics.py check --results "$out/results_miss.txt"
+printf 'RESULT  fast hold  without fill +0.040000 ns\n' >"$out/results_short.txt"
+expect_failure setup_line_missing "no slow setup line" \
+  "$PYTHON_EXE" scripts/fill_parasitics.py check --results "$out/results_short.txt"
+
 rm -f "$out"/*.spef "$out"/*.txt
 echo "PASS  fill parasitics fails every bad input"
