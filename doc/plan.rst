@@ -868,8 +868,8 @@ or feed it more densely, as the notes state.
 edge. Trees use only approved buffers and inverters of drive 2 or more, and a
 leaf buffer drives at most eight sinks, which is the kit's fanout limit and
 keeps the clock-pin slew under 150 ps at the typical corner. In release 2.0
-the ``clk`` tree has about 2,200 ungated register sinks, 709 clock gate
-copies and the nine macro clock pins. The tree builder gives the registers
+the ``clk`` tree has about 2,200 ungated register sinks, about 800 clock
+gate copies and the nine macro clock pins. The tree builder gives the registers
 one tree and the gate copies another, and balances the two. The ``pclk``
 tree serves the APB slave and the ``pclk`` half of the crossing.
 
@@ -1037,8 +1037,7 @@ Unit                  Registers                     Width  Count  Enable        
 on ``clk`` and on ``pclk``. The RTL elaborates to 7,744 flops, 64 more than
 the 7,680 scan flops of release 1.2 because the three write-data banks are
 no longer shared. Its 102 gates, 96 of them new, clock 5,545 of those
-flops. Cloning at most eight registers per copy gives 713 gate cells at
-the RTL's widths, 709 on ``clk`` and 4 on ``pclk``.
+flops. The clock stage clones them into 801 gate cells (section 12.5).
 
 The counters are the one gated bank within 0.5 ns of the worst (+0.531 ns,
 0.225 ns above it). In release 1.2 that path runs from ``dn_tx_valid_reg``
@@ -1108,17 +1107,20 @@ release 1.2, and are read only after a request has loaded them.
 
 The gates keep the copies of release 1.2. The clock stage
 (``flow/clock.tcl``) clones each gate of the RTL for every group of at most
-eight of its registers, split by position, and places each copy at the
-centre of its group. The copies are sinks of the clock tree, and the tree
+eight of its registers lying within 150 um, split by position, and places
+each copy at the centre of its group. The 102 gates of the RTL become 801
+gate cells. The copies are sinks of the clock tree, and the tree
 builder balances their tree against the registers' tree with the delay of
 each copy and its buffer counted, so that a gated register is clocked with
 the ungated ones. At the clock stage the gated registers' mean arrival was
 2.725 ns at the slow corner and the ungated registers' 2.694 ns (placement
 parasitics). Each copy drives one ``sg13g2_buf_4`` placed beside it, and
-that buffer clocks the copy's registers, so no tree is built below a gate. The buffer is
-there for the slew at the registers' clock pins, which the drive-1 gate
-alone left at 0.57 ns at the typical corner against the 0.15 ns of
-section 11. In release 1.2 the tree builder gave every one of the
+that buffer clocks the copy's registers, so no tree is built below a gate.
+The buffer is there for the slew at the registers' clock pins, which the
+drive-1 gate alone left at 0.57 ns at the typical corner against the
+0.15 ns of section 11. The span bound is there for the same slew: eight
+registers over 540 um read 0.173 ns behind their buffer at the typical
+corner, and over 250 um 0.134 ns. In release 1.2 the tree builder gave every one of the
 102 slot-gate copies one ``sg13g2_buf_16`` with two more behind it, each
 clocking four registers.
 
