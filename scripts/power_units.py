@@ -16,8 +16,9 @@ DESIGN = "mattole_fwd"
 UNITS = ["fwd_ingress", "fwd_lookup", "fwd_ingress_fifo", "fwd_xbar", "fwd_egress_arb",
          "fwd_rewriter", "fwd_egress_buf", "fwd_apb", "fwd_stats", "reset synchronizers",
          "clock tree", "macros"]
-KINDS = ["sequential", "clock gates", "clock tree buffers", "combinational", "macros",
-         "tie", "antenna", "fill"]
+KINDS = ["sequential", "clock gates", "gate buffers", "clock tree buffers", "combinational",
+         "macros", "tie", "antenna", "fill"]
+KIND_LABELS = {"clock gates": "gates", "clock tree buffers": "tree buffers"}
 OWN_ROWS = {"tie": "tie cells", "antenna": "antenna cells", "fill": "fill cells"}
 
 # ----------------------------------------------------------------------------
@@ -188,6 +189,7 @@ REGISTER_NAMES = [
     ("g_ingress[].u_fifo",     "enable",          "fwd_apb",             "enable"),
 
     ("u_stats",                "count",           "fwd_stats",           "count"),
+    ("u_stats.g_counter[]",    "value",           "fwd_stats",           "count"),
 
     ("u_(core|apb)_reset",     "meta|held",       "reset synchronizers", "u_core_reset, u_apb_reset"),
     ("u_xing_preset",          "meta|held",       "reset synchronizers", "u_xing_preset"),
@@ -196,13 +198,29 @@ REGISTER_NAMES = [
     ("g_ingress[].u_lookup",   "xing_srst_n",     "reset synchronizers", "u_xing_srst q"),
 ]
 
-# Clock gates and macros by instance scope. A macro's power has its own
-# row; its pins count as cone sinks of the unit that holds it.
+# Macros by instance scope. A macro's power has its own row; its pins
+# count as cone sinks of the unit that holds it.
 INSTANCE_SCOPES = [
-    (r"g_egress\[\d+\]\.u_buf\.g_slot\[\d+\]\.u_gate\.u_cell(_\d+)?", "fwd_egress_buf"),
     (r"g_ingress\[\d+\]\.u_fifo\.u_(low|high)\.u_macro",             "fwd_ingress_fifo"),
     (r"g_ingress\[\d+\]\.u_lookup\.u_table\.u_macro",                "fwd_lookup"),
 ]
+
+# Clock gates by the scope of their wrapper. The flow clones each gate of
+# the RTL as u_cell_N, one copy per group of registers, and puts one
+# buffer named after the copy below it; gate and buffer go to the unit of
+# the wrapper.
+GATE_CELL = r"\.u_(?:\w+_)?gate\.u_cell(?:_\d+)?"
+GATE_SCOPES = [
+    (r"g_ingress\[\d+\]\.u_ingress",                  "fwd_ingress"),
+    (r"g_ingress\[\d+\]\.u_lookup",                   "fwd_lookup"),
+    (r"g_ingress\[\d+\]\.u_fifo(?:\.g_desc\[\d+\])?",  "fwd_ingress_fifo"),
+    (r"u_xbar\.g_egress\[\d+\]",                      "fwd_xbar"),
+    (r"g_egress\[\d+\]\.u_rewriter",                  "fwd_rewriter"),
+    (r"g_egress\[\d+\]\.u_buf(?:\.g_slot\[\d+\])?",    "fwd_egress_buf"),
+    (r"u_apb",                                       "fwd_apb"),
+    (r"u_stats\.g_counter\[\d+\]",                    "fwd_stats"),
+]
+GATE_BUFFER_SUFFIX = "_buffer"
 
 # Top-level ports as sinks and sources of a cone
 PORT_UNITS = [
@@ -447,6 +465,12 @@ def classify(cell):
     return "combinational"
 
 
+def outputs_of(instances, cells, instance):
+    cell_name, pins = instances[instance]
+    return [net for pin, nets in pins.items()
+            if cells[cell_name]["pins"][pin]["direction"] == "output" for net in nets if net]
+
+
 def attribute(ports, instances, cells):
     table = compile_names()
     kind = {}
@@ -478,8 +502,16 @@ def attribute(ports, instances, cells):
                     loads[net].append(("cell", instance, pin))
 
     # Named registers, clock gates and macros
+    gate_scopes = [(scope + GATE_CELL, owner) for scope, owner in GATE_SCOPES]
     for instance, category in kind.items():
-        if category in ("sequential", "clock gates", "macros"):
+        if category == "clock gates":
+            owner = scope_unit(instance, gate_scopes)
+            if owner is None:
+                fail(f"clock gate {instance} matches no row of the gate table")
+            unit[instance] = {owner: 1.0}
+            home[instance] = owner
+            rule[instance] = "name"
+        elif category in ("sequential", "macros"):
             owner = scope_unit(instance, INSTANCE_SCOPES) or register_unit(instance, table)
             if owner is not None:
                 unit[instance] = {"macros" if category == "macros" else owner: 1.0}
@@ -520,6 +552,27 @@ def attribute(ports, instances, cells):
             unit[instance] = {"clock tree": 1.0}
             rule[instance] = "clock net"
             pending.extend(net for net in instances[instance][1][single_input(instance)] if net)
+
+    # Buffers below a gate copy belong to the gate's unit. Each must carry
+    # its copy's name, as the clock stage writes it; a tree below a gate,
+    # which the plan rules out, shows as a buffer driven by a gate buffer.
+    for instance in [name for name, category in kind.items() if category == "clock tree buffers"]:
+        cell_name, pins = instances[instance]
+        source = drivers.get(pins[single_input(instance)][0])
+        if source is None or source[0] == "port":
+            continue
+        if kind[source[1]] == "clock gates":
+            if instance != source[1] + GATE_BUFFER_SUFFIX:
+                fail(f"buffer {instance} below clock gate {source[1]} is not named {source[1]}{GATE_BUFFER_SUFFIX}")
+            kind[instance] = "gate buffers"
+            unit[instance] = {home[source[1]]: 1.0}
+            rule[instance] = "gate buffer"
+    for instance, category in kind.items():
+        if category == "gate buffers":
+            for net in outputs_of(instances, cells, instance):
+                for load in loads[net]:
+                    if load[0] == "cell" and kind[load[1]] in ("clock tree buffers", "gate buffers"):
+                        fail(f"{load[1]} is a clock buffer below gate buffer {instance}")
 
     # Output nets per cell
     outputs = {}
@@ -696,8 +749,8 @@ def attribute(ports, instances, cells):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--power", default=str(ROOT / f"build/signoff/{DESIGN}_eco2/power/instances.tsv"))
-    parser.add_argument("--netlist", default=str(ROOT / f"build/{DESIGN}/eco2/{DESIGN}.v"))
+    parser.add_argument("--power", default=str(ROOT / f"build/signoff/{DESIGN}/power/instances.tsv"))
+    parser.add_argument("--netlist", default=str(ROOT / f"build/{DESIGN}/final/{DESIGN}.v"))
     parser.add_argument("--liberty", nargs="+")
     parser.add_argument("--macro-liberty", nargs="+")
     parser.add_argument("--out")
@@ -789,8 +842,8 @@ def main():
     lines.append(row("total", len(power), file_total))
     lines.append("")
     lines.append("Total by unit and kind")
-    shown = [category for category in KINDS[:5] if category in by_kind]
-    lines.append(f"{'':24}" + "".join(f"{category.replace(' buffers', ''):>14}" for category in shown))
+    shown = [category for category in KINDS[:6] if category in by_kind]
+    lines.append(f"{'':24}" + "".join(f"{KIND_LABELS.get(category, category):>14}" for category in shown))
     for owner in UNITS:
         if owner in by_unit:
             lines.append(f"{owner:24}" + "".join(f"{unit_kind[(owner, category)] * 1e3:>14.3f}"
@@ -798,8 +851,8 @@ def main():
     lines.append("")
     lines.append("Attribution rules")
     lines.append(f"{'':24}{'cells':>10}{'total':>10}{'share':>8}")
-    for name in ("name", "register by D cone", "clock net", "forward cone", "backward cone",
-                 "own row", "unattributed"):
+    for name in ("name", "register by D cone", "clock net", "gate buffer", "forward cone",
+                 "backward cone", "own row", "unattributed"):
         count, figure = by_rule.get(name, [0, 0.0])
         lines.append(f"{name:24}{count:>10}{figure * 1e3:>10.3f}{100 * figure / total:>7.1f}%")
     lines.append("")
