@@ -20,7 +20,8 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x gating-test cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff \
-        density own-checks wire-cap-margin fill-parasitics views clean
+        density own-checks wire-cap-margin fill-parasitics views clean \
+        power-units clock-figures slow-power vectorless-drop release-figures
 
 all: final
 
@@ -179,6 +180,59 @@ fill-parasitics:
 	  --out $(FILL_DIR)/results.txt
 	rm -f $(FILL_DIR)/extract/*.spef
 	$(FILL_PYTHON) check --results $(FILL_DIR)/results.txt --min 0
+
+# ----------------------------------------------------------------------------
+# Figures of the release run record, outside CI and sign-off
+# ----------------------------------------------------------------------------
+
+# Each runs after make signoff and reads its outputs
+
+# Sign-off power by unit and cell kind
+UNITS_DIR := $(BUILD)/power_units/final
+
+power-units:
+	mkdir -p $(UNITS_DIR)
+	python3 scripts/power_units.py --power $(BUILD)/signoff/$(DESIGN)/power/instances.tsv \
+	  --netlist $(FINAL)/$(DESIGN).v --out $(UNITS_DIR)/units.txt
+
+# Gated and ungated insertion delay, gate copies, port registers and the
+# clock-gating checks, one corner a session on sign-off's parasitics
+CLOCK_DIR := $(BUILD)/clock_figures/final
+
+define clock_point
+	FIGURES_ODB=$(FINAL)/$(DESIGN).odb FIGURES_CORNER=$(1) FIGURES_SPEF=$(PARASITICS)/$(SPEF_$(1)).spef \
+	  FIGURES_REPORT=$(REPORT) $(WIRE_TIMER) scripts/clock_figures.tcl > $(CLOCK_DIR)/$(1).log 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/$(1).log; exit 1; }
+	grep -h '^RESULT' $(CLOCK_DIR)/$(1).log
+
+endef
+
+clock-figures:
+	mkdir -p $(CLOCK_DIR)
+	$(foreach corner,slow typ fast,$(call clock_point,$(corner)))
+
+# Workload power and static drop at the slow corner, fed as in sign-off
+slow-power:
+	signoff run signoff/$(DESIGN)_slow_power.toml -j $(SIGNOFF_J) --only power,ir \
+	  --out $(BUILD)/signoff/$(DESIGN)_slow_power
+
+# Static drop at the slow corner with a vectorless activity at the inputs,
+# the case that a chip's static analysis commonly takes
+DROP_DIR      := $(BUILD)/vectorless_drop/final
+DROP_ACTIVITY ?= 0.2
+
+vectorless-drop:
+	mkdir -p $(DROP_DIR)
+	DROP_ODB=$(FINAL)/$(DESIGN).odb DROP_CORNER=slow DROP_ACTIVITY=$(DROP_ACTIVITY) \
+	  DROP_SPEF=$(PARASITICS)/$(SPEF_slow).spef DROP_DIR=$(DROP_DIR) \
+	  $(WIRE_TIMER) scripts/vectorless_drop.tcl > $(DROP_DIR)/slow.log 2>&1 \
+	  || { tail -5 $(DROP_DIR)/slow.log; exit 1; }
+	grep -h '^RESULT' $(DROP_DIR)/slow.log
+
+# Worst endpoints, size and instance count of the sign-off
+release-figures:
+	python3 scripts/release_figures.py --report $(REPORT) --timing $(BUILD)/signoff/$(DESIGN)/timing \
+	  --netlist $(FINAL)/$(DESIGN).v
 
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode
