@@ -206,9 +206,8 @@ INSTANCE_SCOPES = [
 ]
 
 # Clock gates by the scope of their wrapper. The flow clones each gate of
-# the RTL as u_cell_N, one copy per group of registers, and puts one
-# buffer named after the copy below it; gate and buffer go to the unit of
-# the wrapper.
+# the RTL as u_cell_N, one copy per group of registers, with one buffer
+# below each copy; gate and buffers go to the unit of the wrapper.
 GATE_CELL = r"\.u_(?:\w+_)?gate\.u_cell(?:_\d+)?"
 GATE_SCOPES = [
     (r"g_ingress\[\d+\]\.u_ingress",                  "fwd_ingress"),
@@ -220,7 +219,6 @@ GATE_SCOPES = [
     (r"u_apb",                                       "fwd_apb"),
     (r"u_stats\.g_counter\[\d+\]",                    "fwd_stats"),
 ]
-GATE_BUFFER_SUFFIX = "_buffer"
 
 # Top-level ports as sinks and sources of a cone
 PORT_UNITS = [
@@ -553,26 +551,19 @@ def attribute(ports, instances, cells):
             rule[instance] = "clock net"
             pending.extend(net for net in instances[instance][1][single_input(instance)] if net)
 
-    # Buffers below a gate copy belong to the gate's unit. Each must carry
-    # its copy's name, as the clock stage writes it; a tree below a gate,
-    # which the plan rules out, shows as a buffer driven by a gate buffer.
-    for instance in [name for name, category in kind.items() if category == "clock tree buffers"]:
-        cell_name, pins = instances[instance]
-        source = drivers.get(pins[single_input(instance)][0])
-        if source is None or source[0] == "port":
-            continue
-        if kind[source[1]] == "clock gates":
-            if instance != source[1] + GATE_BUFFER_SUFFIX:
-                fail(f"buffer {instance} below clock gate {source[1]} is not named {source[1]}{GATE_BUFFER_SUFFIX}")
-            kind[instance] = "gate buffers"
-            unit[instance] = {home[source[1]]: 1.0}
-            rule[instance] = "gate buffer"
-    for instance, category in kind.items():
-        if category == "gate buffers":
-            for net in outputs_of(instances, cells, instance):
-                for load in loads[net]:
-                    if load[0] == "cell" and kind[load[1]] in ("clock tree buffers", "gate buffers"):
-                        fail(f"{load[1]} is a clock buffer below gate buffer {instance}")
+    # Buffers below a gate belong to the gate's unit: the one buffer that the
+    # clock stage puts below each copy, or a whole tree below a gate, as in
+    # release 1.2
+    for gate in [name for name, category in kind.items() if category == "clock gates"]:
+        pending = list(outputs_of(instances, cells, gate))
+        while pending:
+            net = pending.pop()
+            for load in loads[net]:
+                if load[0] == "cell" and kind[load[1]] == "clock tree buffers":
+                    kind[load[1]] = "gate buffers"
+                    unit[load[1]] = {home[gate]: 1.0}
+                    rule[load[1]] = "gate buffer"
+                    pending.extend(outputs_of(instances, cells, load[1]))
 
     # Output nets per cell
     outputs = {}

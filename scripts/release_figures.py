@@ -30,6 +30,7 @@ SIZE_FIGURES = [
     ("placed_cells",    "placed cells",          ""),
     ("logic_cells",     "logic cells, synthesis", ""),
     ("synth_cells",     "cells, synthesis",      ""),
+    ("registers",       "registers",             ""),
 ]
 
 # Check roles of each side in sign-off's timing facts; recovery and
@@ -132,6 +133,12 @@ def main():
         value = figures[key]
         text = f"{value:,.0f}" if unit in ("", "um2") else f"{value:,.2f}"
         lines.append(f"{label:24}{text:>16} {unit}".rstrip())
+    lines.append("")
+
+    lines.append("Power and static drop, from the sign-off's power and ir checks")
+    lines.append("")
+    for group, name in (("power", "total"), ("ir", "drop/VDD"), ("ir", "drop/VSS")):
+        lines.append(f"{group + ' ' + name:24}{signoff_item(checks, group, name)}")
     lines.append("")
 
     total, kinds = instance_counts(args.netlist)

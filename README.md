@@ -232,6 +232,25 @@ setup-margin change list again. `scripts/test_fill_parasitics.sh` and
 failing on bad inputs, on a build that holds release 1.1 and its
 sign-off (`make signoff-1.1`); they take minutes and run outside CI.
 
+The figures of a release run record come from five more targets, each run
+after `make signoff` on its outputs. `make power-units` splits the
+sign-off power by unit and cell kind, with each clock gate copy and its
+buffer in the unit of its gate and the register tree in a row of its own.
+`make clock-figures` times the final database on the sign-off SPEF of
+each corner, one corner a session, and reports the insertion delay of
+gated and ungated registers and SRAM clock pins, the gate copies' own
+arrival and the gate and buffer delay, the port registers' spread around
+the mean and the worst clock-gating checks. Each session must first give
+the sign-off's worst slacks, mean arrivals and port skew. `make
+slow-power` runs the power and drop checks of
+`signoff/mattole_fwd_slow_power.toml`, which takes the workload at the
+slow corner. `make vectorless-drop` gives the drop at the slow corner
+with a vectorless activity of 0.2 at the inputs, from the flow's analyzer
+with the kit's resistances and the block fed along its whole straps.
+`make release-figures` prints the ten worst setup endpoints at the slow
+corner and hold endpoints at the fast corner from the sign-off's timing
+output, the size figures of its report and the final instance count.
+
 ## Tools
 
 * `signoff` (the machine's sign-off command); only its SIGNOFF PASS signs
