@@ -193,8 +193,12 @@ proc wire_capacitance {net} {
   set channel [open $out_dir/net.rpt]
   set text [read $channel]
   close $channel
-  if {![regexp {Wire capacitance:\s+([-0-9.e]+)} $text -> value]} {
+  # A range of two values is printed where the edges differ
+  if {![regexp {Wire capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $text -> value upper]} {
     utl::error FLW 86 "no wire capacitance for [get_full_name $net]: $text"
+  }
+  if {$upper ne {}} {
+    set value [expr {max($value, $upper)}]
   }
   return $value
 }
