@@ -434,9 +434,6 @@ if {$step eq "search"} {
     foreach inst [$block getInsts] {
       set start_master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
       if {$start_master eq [$inst getMaster]} {
-        if {[dict exists $shifted [$inst getName]]} {
-          lappend resized $inst
-        }
         continue
       }
       if {[place_in_fill $inst $start_master]} {
@@ -444,6 +441,15 @@ if {$step eq "search"} {
       } else {
         restore $inst room
         incr blocked
+      }
+    }
+
+    # Cells moved aside at their own size, counted once the loop is over,
+    # since a cell can be moved after its turn in it
+    foreach name [dict keys $shifted] {
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] eq [dict get $masters $name]} {
+        lappend resized $inst
       }
     }
     utl::info FLW 90 "round $round: [llength $resized] cells resized, $raised weak buffers raised,\
