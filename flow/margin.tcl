@@ -693,12 +693,25 @@ if {$faults > 0} {
   utl::info FLW 101 "$faults routing faults after 20 passes, routed again"
   detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 }
+# A rerouted net can break an antenna rule again (Metal3 at 220.9 against
+# 200 on one), so diodes are added in up to three rounds, as the route
+# stage does
+set round 0
+while {[check_antennas] && $round < 3} {
+  remove_fillers
+  repair_antennas -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+  incr round
+}
+utl::info FLW 110 "$round rounds of antenna repair"
 check_antennas -report_file $out_dir/antenna.rpt
 set channel [open $out_dir/antenna.rpt]
 set antenna_text [read $channel]
 close $channel
 if {[string match *VIOLATED* $antenna_text]} {
-  utl::error FLW 102 "antenna misses on the rerouted nets; see $out_dir/antenna.rpt"
+  utl::error FLW 102 "antenna misses on the rerouted nets after $round rounds of diodes; see $out_dir/antenna.rpt"
 }
 
 # ----------------------------------------------------------------------------
