@@ -263,6 +263,23 @@ var cuts = metal_cuts;
 processor.execute("Density fill")
 print(f"fill computed in {time.time() - start_time:.0f} s")
 
+# Two pieces that touch only at a corner pass the checks above, which read
+# them as one shape, and break the deck's fill width and space rules
+# (M3Fil.a1 and M3Fil.b at one such corner). Every piece that touches
+# another is dropped; the densities below still count it.
+for name, region in fill_shapes.items():
+    pieces = region.merged(False, 0)
+    grown = pya.Region()
+    grown.merged_semantics = False
+    for polygon in pieces.each():
+        grown.insert(polygon.sized(1))
+    touching = grown.merged(False, 1)
+    dropped = pieces.interacting(touching)
+    if not dropped.is_empty():
+        print(f"{name}: {dropped.count()} fill pieces that touch another dropped,"
+              f" {dropped.area() * dbu * dbu:.1f} um2")
+        fill_shapes[name] = pieces - dropped
+
 # ----------------------------------------------------------------------------
 # Densities
 # ----------------------------------------------------------------------------

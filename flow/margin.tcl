@@ -322,6 +322,34 @@ if {$step eq "search"} {
     }
   }
 
+  # Drivers of SRAM inputs within 0.1 ns of their hold limit keep their
+  # size. A larger driver sharpens the pin's slew, which raises the macro's
+  # hold time, and the net is then routed again: in the first release
+  # build a buffer that the hold stage had made smaller for A_DIN[4] was
+  # raised here at +0.038 ns and read +0.004 ns once routed again.
+  set sram_drivers 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max 0.1] {
+    set pin [get_property $path endpoint]
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_names} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst ne "NULL" && ![dict exists $kept [$inst getName]]} {
+      keep_size $inst
+      incr sram_drivers
+    }
+  }
+  utl::info FLW 111 "$sram_drivers drivers of SRAM inputs near their hold limit keep their size"
+
   # The resizer's master swaps call the global router back on each net
   global_route -start_incremental
   set start_places [dict create]
