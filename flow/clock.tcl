@@ -158,7 +158,30 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 # Where the sinks of a tree lie close together, the builder leaves out the
 # upper levels and its root drives every leaf buffer (16 on pclk). Such a
 # net gets one more level: a buffer of the driver's kind for each group of
-# at most eight loads, placed among them.
+# at most eight loads, placed among them. A net that clocks registers over
+# more than 150 um gets the same, in groups within 150 um: with the gated
+# registers off the tree, one level-6 net clocked a register 335 um from
+# its other loads at 158 ps of slew at the typical corner.
+proc register_span {loads} {
+  set xs {}
+  set ys {}
+  set registers 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    return 0
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 set wide 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
@@ -173,11 +196,15 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
-  if {[llength $loads] <= 8 || $driver eq ""} {
+  set span_um 0
+  if {[llength $loads] <= 8 && [register_span $loads] > 150} {
+    set span_um 150
+  }
+  if {$driver eq "" || ([llength $loads] <= 8 && $span_um == 0)} {
     continue
   }
   set copy 0
-  foreach group [split_by_position $loads] {
+  foreach group [split_by_position $loads $span_um] {
     set x 0
     set y 0
     foreach iterm $group {
