@@ -268,17 +268,14 @@ print(f"fill computed in {time.time() - start_time:.0f} s")
 # (M3Fil.a1 and M3Fil.b at one such corner). Every piece that touches
 # another is dropped; the densities below still count it.
 for name, region in fill_shapes.items():
-    pieces = region.merged(False, 0)
-    grown = pya.Region()
-    grown.merged_semantics = False
-    for polygon in pieces.each():
-        grown.insert(polygon.sized(1))
-    touching = grown.merged(False, 1)
-    dropped = pieces.interacting(touching)
+    pieces = region.merged(True, 0)
+    joined = region.merged(False, 0)
+    dropped = pieces.interacting(joined.interacting(pieces, 2))
     if not dropped.is_empty():
         print(f"{name}: {dropped.count()} fill pieces that touch another dropped,"
               f" {dropped.area() * dbu * dbu:.1f} um2")
         fill_shapes[name] = pieces - dropped
+        fill_shapes[name].min_coherence = True
 
 # ----------------------------------------------------------------------------
 # Densities
