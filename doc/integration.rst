@@ -14,34 +14,63 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-This is release 1.2 of the block, built from the inputs of commit
-``d9bb55c`` and signed off in run 13 (section 10). Release 1.2 is release
-1.1 with a second ECO on its database (stage ``eco2``), which adds setup
-margin at the slow corner for the capacitance of the block's own fill
-(section 3.4). The script ``eco/setup_margin.tcl`` applies the committed
-change list ``eco/setup_margin.changes``. It sizes up 59 drivers, each of
-which grows into the fill beside it, and takes 69 fill cells. Registers
-grow only to the right, so that no clock pin moves, and 17 logic cells
-slide left by 0.48 to 1.92 um within their rows. No cell is added or
-removed. The stage routes 129 nets again, and the frozen check of the
-sign-off counts 165 nets as rerouted.
+This is release 2.0 of the block. It is built by the flow in one pass from
+the inputs of commit ``c90e9a7``, from synthesis to the GDS, and the release
+database is the flow's final stage, ``build/mattole_fwd/final``. It is
+signed off under ``signoff/mattole_fwd.toml`` in run 16 (section 10), whose
+goals are at most 100 mW at the typical corner over the workload run, setup
+slack of at least +0.050 ns and hold slack of at least +0.020 ns at every
+corner in both modes.
 
-Release 1.1 (commit ``91bc9ee``, run 09, signed off again in run 12) is
-release 1.0 (commit ``6a27a4e``, run 08) with an ECO on the final database
-that keeps a fast-corner hold margin of at least 0.020 ns at every
-endpoint, and with density fill on Activ and Metal1 to Metal5 in the GDS.
-No cell of release 1.0 moved in that ECO. The pins, pin order, outline,
-clock tree and logic of release 1.2 are those of releases 1.1 and 1.0. The
-items still open are listed in section 10.
+Release 2.0 is a full rebuild from changed RTL. Every register bank that
+loads only on a condition is clocked through a clock gate, so its hold
+multiplexer goes and its clock stops while it holds its value (Mattole-FWD
+Specification, section 12). The reason is the 120.18 mW that release 1.2
+draws. The flow itself now closes what releases 1.1 and 1.2 added as ECOs.
+After the timing repair on the routed database (stage ``eco``), the stage
+``hold`` repairs fast-corner hold to the goal of +0.020 ns, the stage
+``margin`` sizes drivers for slow-corner setup on parasitics that include
+the block's fill, and the stage ``final`` adds the metal fill, writes the
+GDS and adds the density fill of Activ and Metal1 to Metal5 to it. No ECO
+follows the final stage.
 
-The behaviour at the pins is specified in the Mattole-FWD Interface, and the
-structure, floorplan and clocking in the Mattole-FWD Specification.
+Every view changes against release 1.2. The changes that the chip must act
+on are listed below.
+
+======================  ====================================  ====================================  ========
+Item                    Release 1.2                           Release 2.0                           Section
+======================  ====================================  ====================================  ========
+logic                   only the egress buffer slots gated    register banks gated, 102 gates of    4, 8
+                                                              the RTL cloned into 801 gate cells
+                                                              by the clock stage
+gates' test input       ``test_mode``                         ``scan_en``                           8
+outline                 core 2,400.96 x 1,496.88 um           core 2,373.60 x 1,485.54 um           2, 10
+macro and pin places    derived for the outline above         derived again for the new outline,    2, 3.2
+                                                              same arrangement and pin order
+supply straps           16 ``VDD``, 16 ``VSS``                15 ``VDD``, 16 ``VSS``                3.2
+feed points             128 ``VDD``, 128 ``VSS``              120 ``VDD``, 112 ``VSS``              3.3
+clock mean              timed on the release 1.2 tree         moved with the gates                  4.3
+======================  ====================================  ====================================  ========
+
+The core of release 2.0 is taken from the floorplan log of run 16, and the
+gate cells from its clock stage log, which adds 699 copies to the 102 gates
+of the RTL. The behaviour at the pins is unchanged and is specified in the
+Mattole-FWD Interface, and the structure, floorplan and clocking in the
+Mattole-FWD Specification.
+
+Releases 1.0 to 1.2 were each built from their own commit, 1.0 from
+``6a27a4e`` (run 08), 1.1 from ``02cae7b`` (run 12) and 1.2 from
+``d9bb55c`` (run 13). Release 1.1 added a hold-margin ECO and density fill
+to the final database of release 1.0, and release 1.2 a setup-margin ECO
+for the capacitance of the fill. All three kept the pins, outline, clock
+tree and logic of release 1.0, and each can still be rebuilt from its
+commit. Release 2.0 replaces them.
 
 2. Views
 ========
 
-``make views`` writes the hand-off views of the database of release 1.2
-(``build/mattole_fwd/eco2``) into ``build/mattole_fwd/views``. The files
+``make views`` writes the hand-off views of the release database
+(``build/mattole_fwd/final``) into ``build/mattole_fwd/views``. The files
 are listed below.
 
 ================================  ========================================  ==========================
@@ -81,7 +110,8 @@ included, would contain the driver that the block's constraints assume, and
 the chip would add its own driver again, which shortens the hold times that
 the model gives. The clock pins get an ideal edge of 0.15 ns (section 4.1)
 in place of the driver. The models contain no OCV derate and no port budget,
-so the chip applies its own.
+so the chip applies its own. The gates' clock-gating checks are inside the
+models' arcs, and the chip sees none of them.
 
 Both SDC files are written by the timer from the committed constraints, with
 ``test_mode`` and ``scan_en`` held by case analysis as in sign-off. They no
@@ -93,36 +123,6 @@ Figures read from the timing models or the abstract are estimates of the
 block. The netlist with its SPEF and SDC gives the block's own timing. The
 pin order file is generated by ``scripts/pin_order.py`` from the top-level
 ports of the RTL, the script that also gives the floorplan its pin order.
-
-The views of release 1.2 were written in run 13. Their abstract, pin order
-file and both SDC files are identical to those of release 1.1 in run 12.
-The netlists, parasitics and timing models change with the ECO.
-
-The sizes of the netlists are listed below, so that the chip can size its
-flat jobs. They were taken from the build of run 13. The synthesized
-netlist is counted as the sign-off command counts it (``logic_cells`` and
-``synth_cells``). The final netlist of release 1.2 was counted by cell name
-in the DEF and the netlist of the ``eco2`` stage, which agree, and the
-floorplan check of run 13 counts the same 69,901 standard cells in its
-database. Fill cells are the kit's ``sg13g2_fill_1`` to ``sg13g2_fill_8``.
-
-=================================  ========  ================================================
-Netlist and count                  Cells     Contents
-=================================  ========  ================================================
-synthesized, logic cells           48,681    standard cells without buffers and tie cells,
-                                             no macros (the synthesis report's 48,692
-                                             includes the 9 macros and the 2 tie cells)
-synthesized, all instances         102,892   standard cells with the buffers that the
-                                             mapper inserts, no macros
-final, without fill                69,910    69,901 standard cells, with the clock tree,
-                                             repair and hold buffers, tie cells and antenna
-                                             diodes, and the 9 macros
-final, with fill                   228,154   the instances above and 158,244 fill cells
-=================================  ========  ================================================
-
-The ECO of release 1.2 took 69 fill cells and placed 89 fill cells in the
-sites left free (run 13). The final netlist with fill therefore holds
-20 instances more than the 228,134 of release 1.1.
 
 3. Supplies and layers
 ======================
@@ -151,26 +151,9 @@ The kit's density deck judges a die. TopMetal2 density is therefore the
 chip's, and the chip's straps and fill over the block must meet the die's
 minimum of 25% there, since the block draws nothing on TopMetal2. The
 block fills Activ and Metal1 to Metal5 in its GDS. The densities of its
-own layers are measured by the kit's deck on the GDS of each release, in a
-sign-off configuration of their own, after the sign-off. For release 1.2
-this is ``signoff/mattole_fwd_eco2_density.toml``, and the densities that
-the deck read in run 13 are listed below. Every rule of the block's own
-layers passed, and only the die-wide TopMetal2 minimum stays open, as a
-pending item.
-
-============  ==========  ====================================
-Layer         Density     Rule of the kit's deck
-============  ==========  ====================================
-Activ         36.21%      35% to 55%
-GatPoly       24.37%      at least 15%
-Metal1        44.99%      35% to 60%
-Metal2        40.45%      35% to 60%
-Metal3        39.57%      35% to 60%
-Metal4        43.95%      35% to 60%
-Metal5        42.55%      35% to 60%
-TopMetal1     36.25%      25% to 70%
-TopMetal2     0.00%       25% to 70%, the chip's, pending
-============  ==========  ====================================
+own layers are measured by the kit's deck on the release GDS in a sign-off
+configuration of their own, ``signoff/mattole_fwd_density.toml``, after
+the sign-off.
 
 3.2 Supplies
 ------------
@@ -181,10 +164,13 @@ slow corner and 1.32 V at the fast one). The SRAM pins ``VDD!`` and
 switches or isolates a supply.
 
 The supply pins are the TopMetal1 straps of the block's grid. Each strap is
-2.2 um wide and runs the whole height of the block. ``VDD`` and ``VSS``
-straps alternate 75.6 um apart, so each net repeats every 151.2 um. Their
-exact positions are in the abstract. The straps feed the Metal1 rails through
-via stacks and the Metal5 straps over the macros directly.
+2.2 um wide and runs the whole height of the core. ``VDD`` and ``VSS``
+straps alternate 75.6 um apart, so each net repeats every 151.2 um. The
+grid of release 2.0 is derived again for the new outline and has 15 ``VDD``
+and 16 ``VSS`` straps, where release 1.2 had 16 of each, so every strap
+lies at a new position. The straps' exact positions are in the abstract.
+The straps feed the Metal1 rails through via stacks and the Metal5 straps
+over the macros directly.
 
 3.3 Static drop and feed
 ------------------------
@@ -205,53 +191,31 @@ block: crossings to the cells               1%              12 mV
 The chip's TopMetal2 straps of both nets must run east to west across the
 block and cross every block strap of their net at most 200 um apart, with
 TopVia2 cuts at each such crossing. The block's drop is signed off with the
-block fed only at such points, on the centre line of every strap. The
-``VDD`` points lie at y = 11.34 um + k x 200 um and the ``VSS`` points
-100 um north of them (k = 0 to 7, from the block's south-west corner), as
-listed in ``signoff/mattole_fwd_eco1.power.toml``, which the sign-off of
-release 1.2 includes as well.
+block fed only at such points, on the centre line of every strap. They are
+listed in ``signoff/mattole_fwd.power.toml``, which
+``scripts/power_sources.py`` writes from the straps of the release 2.0
+floorplan and the sign-off includes. Counted from the block's south-west
+corner, the ``VDD`` points lie at y = 11.34 um + k x 200 um (k = 0 to 7),
+eight on each of the 15 ``VDD`` straps, and the ``VSS`` points 100 um north
+of them (k = 0 to 6), seven on each of the 16 ``VSS`` straps. That gives
+120 ``VDD`` and 112 ``VSS`` points, where release 1.2 had eight points on
+each of its 16 straps of either net.
 
-The drop of the block is listed below for two cases. The first is the case
-of the sign-off. The second, the slow corner with a vectorless activity of
-0.2, is the case that a chip's static analysis commonly takes. The current
-of each rail is the power divided by the corner's supply voltage, and each
-drop is that of the worst cell, as a share of the same voltage.
+The drop of the block is given for three cases. The first is the case of
+the sign-off, the typical corner with the workload's activity and the feed
+at the crossings. The second is the slow corner with the workload's
+activity, and the third the slow corner with a vectorless activity of 0.2,
+which is the case that a chip's static analysis commonly takes. The last
+two are measured by scripts of their own outside the sign-off, and neither
+was run on release 2.0 for these notes, so only the first case is listed
+below.
 
-========================  ===================================  ===================================
-Figure                    Typical corner, workload             Slow corner, vectorless
-========================  ===================================  ===================================
-corner                    typical, 1.2 V, 25 C                 slow, 1.08 V, 125 C
-activity                  workload run of the testbench        vectorless, 0.2
-power                     120.18 mW                            422 mW
-current per rail          100.2 mA                             391 mA
-feed                      TopMetal2 crossings 200 um apart     every strap along its whole length
-analysis                  sign-off command, ECO database       flow's analyzer with the kit's
-                          of release 1.1                       resistances, final database of
-                                                               release 1.0
-run                       09                                   09
-drop on ``VDD``           0.241% (2.89 mV)                     3.42% (36.9 mV)
-drop on ``VSS``           0.234% (2.81 mV)                     not analysed
-========================  ===================================  ===================================
-
-In the first case the sign-offs of release 1.1 in run 12 and of release 1.2
-in run 13 gave the same 0.241% (2.89 mV) on the worse rail.
-
-The block's share of 1% is held to the first case, the typical corner with
-the workload's activity and the feed at the crossings, where the drop is
-under a quarter of the share. Its worst cells are ``clk`` tree buffers in
-the macro columns, so the drop is set by the rails and via stacks rather
-than by the straps. With every strap held at the supply along its whole
-length, the sign-off of release 1.0 in run 08 gave 0.230% (2.76 mV) on
-``VDD`` and 0.219% (2.63 mV) on ``VSS`` at the same corner and activity.
-
-In the second case the block's own drop on ``VDD`` is 3.42%, above the
-whole budget of 3%. Its worst cell lies in the south band, where that
-activity puts most of the power into the pin and checksum logic. The
-analyzer feeds a net at its pins, the whole straps, so this figure leaves
-out the sag between crossings. A chip whose static analysis takes this
-case must budget that drop for the block, or feed the block more densely
-than the crossings above. How far a denser feed would lower the drop has
-not been analysed, and neither has ``VSS`` in this case.
+The block's share of 1% is held to the first case. On release 1.0 the
+third case gave 3.42% (36.9 mV) on ``VDD`` (run 09), above the whole
+budget of 3%, with every strap fed along its whole length. A chip whose
+static analysis takes that case must budget the block's drop for it, or
+feed the block more densely than the crossings above, and must not take
+the figure of release 1.0 for release 2.0.
 
 The chip's own drop is counted to the crossings, with its TopVia2 cuts
 included, and must stay within its 24 mV.
@@ -259,13 +223,13 @@ included, and must stay within its 24 mV.
 A strap that is fed only at crossings *s* apart sags by
 *i* x *r* x *s*\ :sup:`2` / 8 between them, where *r* is 9.5 ohm/mm
 (TopMetal1 at 0.021 ohm per square, 2.2 um wide) and *i* the current per mm
-of strap. With 124.8 mW over 16 straps of each net, 1.5 mm long, *i* is
-about 4.3 mA/mm, and the added drop follows as listed below. These figures
-are estimates, taken at the 124.8 mW of the workload run on the final
-database of run 05, which run 06 made.
+of strap. The added drop is listed below as it was estimated on the final
+database of run 05, at 124.8 mW over 16 straps of each net, 1.5 mm long,
+which gives *i* of about 4.3 mA/mm. These estimates were not made again
+for release 2.0.
 
 ==========================================  ==============================
-Feed of each strap                          Added drop (estimate)
+Feed of each strap                          Added drop (estimate, run 05)
 ==========================================  ==============================
 TopMetal2 crossings 200 um apart            0.2 mV (0.02%)
 TopMetal2 crossings 400 um apart            0.8 mV (0.07%)
@@ -279,52 +243,27 @@ four TopVia2 cuts at a crossing             0.5 mV (0.04%) at 200 um
 
 The block's fill is not in its own sign-off extraction, and the SPEF of
 the views does not contain it. The Activ and metal fill that
-``eco/fill.py`` adds lies in the GDS alone, and the flow's metal fill lies
+``flow/fill.py`` adds lies in the GDS alone, and the flow's metal fill lies
 in the database as fill objects, which the extractor skips. The chip's
 extraction of the whole GDS will see both, and will give the block less
 setup slack at the slow corner than its sign-off does.
 
-``make fill-parasitics`` draws the GDS fill and the flow's metal fill into
-a copy of the database as grounded shapes and extracts it as sign-off
-does. Without the added shapes, this extraction equals the sign-off SPEF
-on all 70,440 nets. The slow-corner setup slack on each set of parasitics
-is listed below, for release 1.1 on the build of run 12 and for release
-1.2 in run 13. Both were made after the sign-off and outside it.
+In release 2.0 the flow itself keeps the margin for that fill. The stage
+``margin`` draws both fills into a copy of the hold database as grounded
+shapes, extracts it, and sizes drivers at the slow corner on those
+parasitics toward +0.10 ns (``flow/margin.tcl``). After the sign-off,
+``make fill-parasitics`` draws both fills into a copy of the release
+database in the same way and extracts it as the sign-off does. Without the
+added shapes, this extraction must equal the sign-off SPEF, and the step
+fails when slow-corner setup with both fills is below zero.
 
-============================================  =================  ===========  ===========
-Parasitics at the slow corner                 Added capacitance  Release 1.1  Release 1.2
-============================================  =================  ===========  ===========
-sign-off extraction                           none               +0.028 ns    +0.306 ns
-with the GDS fill                             +8.95%             -0.234 ns    +0.154 ns
-with the GDS fill and the flow's metal fill   +12.91%            -0.302 ns    +0.062 ns
-============================================  =================  ===========  ===========
-
-With both fills, release 1.2 keeps +0.062 ns of setup at the slow corner,
-at ``g_ingress[1].u_ingress.stat_err_packet_reg/D``. This is the margin
-that remains for the chip's extraction of the block's fill. Grounded fill
-bounds floating fill from above. The Activ fill is left out, because
-Activ has no routing layer in the database, and the chip's own TopMetal2
-straps and fill over the block are not in these figures either. The
-figures rest on the kit's pattern-rule extraction, not on a field solver.
-Fast-corner hold improves with the fill, to +0.043 ns against +0.039 ns
-without it.
-
-``make wire-cap-margin`` scales every capacitance of the sign-off SPEF by
-one factor and times the block again. Its slow-corner setup slack is
-listed below for the same two builds, with the number of failing
-endpoints where the slack is negative.
-
-======  ==============================  ==============================
-Factor  Release 1.1                     Release 1.2
-======  ==============================  ==============================
-1.00    +0.028 ns                       +0.306 ns
-1.02    -0.033 ns, 2 endpoints          +0.268 ns
-1.05    -0.124 ns, 40 endpoints         +0.210 ns
-1.10    -0.277 ns, 130 endpoints        +0.085 ns
-======  ==============================  ==============================
-
-Fast-corner hold rises with the factor in both releases (+0.041 ns at
-1.10 in release 1.2).
+Grounded fill bounds floating fill from above. The Activ fill is left out,
+because Activ has no routing layer in the database, and the chip's own
+TopMetal2 straps and fill over the block are not in these figures either.
+The figures rest on the kit's pattern-rule extraction, not on a field
+solver. ``make wire-cap-margin``, which scales every capacitance of the
+sign-off SPEF by one factor, is not part of ``make signoff`` and was not
+run on release 2.0.
 
 4. Clocks
 =========
@@ -334,74 +273,53 @@ the block, built from approved buffers and inverters of drive 2 or more and
 the clock gates. The chip sees the insertion delay inside the timing models'
 arcs and must not add it again.
 
+The gates are inside the ``clk`` and ``pclk`` trees, and nothing of them is
+seen at the pins. The clock stage clones each of the 102 gates of the RTL
+for every group of at most eight of its registers within 150 um, which
+gives 801 gate cells in run 16. Each gate cell is a sink of its clock's
+tree and drives one ``sg13g2_buf_4`` beside it, which clocks the cell's
+registers, so no tree is built below a gate. The tree builder balances the
+gate cells' tree against the ungated registers, so that gated and ungated
+registers are clocked alike, and each gate cell's own clock pin arrives
+earlier by the delay of the cell and its buffer (Mattole-FWD
+Specification, section 12.5). Every macro clock pin is tapped from the
+ungated tree, three buffers above the leaf of its capture registers, which
+the clock stage's log of run 16 names for all nine macros.
+
 4.1 Clock pins
 --------------
 
 The chip's own clock buffer drives each clock pin. Its load is the input of
 the first tree cell, a ``sg13g2_buf_16`` in both trees, and the wire from the
-pin to that cell, as listed below for the database of release 1.2 in the
-own checks of run 13. Release 1.1 gave the same figures in run 09. The wire
-capacitance is that of the sign-off extraction, which is 12% above the kit's
-nominal extraction at the slow corner and 12% below it at the fast one.
-
-========  ======  ===============  ========  ========
-Pin       Corner  First tree cell  Wire      Total
-========  ======  ===============  ========  ========
-``clk``   slow    16.2 fF          78.4 fF   94.6 fF
-``clk``   fast    18.6 fF          61.6 fF   80.2 fF
-``pclk``  slow    16.2 fF          57.0 fF   73.2 fF
-``pclk``  fast    18.6 fF          44.8 fF   63.4 fF
-========  ======  ===============  ========  ========
+pin to that cell.
 
 The chip must deliver each clock edge at the pin with a transition (20% to
-80%) of 0.10 to 0.20 ns. The figures of section 4.2 are timed at 0.15 ns,
-and across this range each of them moves by at most 24 ps at the slow corner
-and 14 ps at the fast one, later for a slower edge. Above 0.20 ns the table
-no longer holds, and the chip's flat timing of the netlist must give the
-arrivals. The block's own slew limits hold far beyond that. The first tree
-cell accepts up to 2.507 ns at its input in the kit's Liberty, and the pin
-wire adds about 0.03 ns to the pin's transition. The slew at the register
-clock pins (at most 69 ps at the slow corner, against the specification's
-150 ps at the typical corner) and at the SRAM clock pins (at most 165 ps,
-against the macros' 595 ps) does not change with the pin's transition.
+80%) of 0.10 to 0.20 ns. The figures of section 4.2 are timed at 0.15 ns.
+Above 0.20 ns the tables no longer hold, and the chip's
+flat timing of the netlist must give the arrivals.
 
 4.2 Insertion delay
 -------------------
 
-The insertion delays of release 1.2 are listed below. They are timed by
-``scripts/clock_tree.tcl`` on the ``eco2`` database in the own checks of run
-13, with the parasitics that its sign-off run extracted for each corner. The
-ECO of release 1.2 left the clock tree as it was, which the frozen check of
-its sign-off confirmed, and resized nine registers to ``sg13g2_sdfrbpq_2``.
-Their clock pin has the same shape, offset and capacitance in the kit's LEF
-and Liberty as that of ``sg13g2_sdfrbpq_1``. The figures of release 1.1 in
-run 09 differ from these by at most 1 ps, and release 1.0 gave those of
-release 1.1 within 1 ps. Each is counted from an ideal rising edge at the
-clock pin with a transition of 0.15 ns and no driving cell, which is what
-the chip's flat timing sees when its own buffer drives the pin. The block's
-sign-off constraints drive the clock pins with ``sg13g2_buf_2`` instead
-(section 5), which would add about 0.26 ns to the ``clk`` mean at the slow
-corner. The first arrival takes the early 5% derate and the last arrival the
-late one. The mean counts each sink at the midpoint of its early and late
-arrival, and the register mean is the one that the port budgets count from
-(section 5). The SRAM clock pins are listed separately, because they are
-tapped three tree buffers ahead of their capture registers on purpose.
+Each figure below is counted from an ideal rising edge at the clock pin with
+a transition of 0.15 ns and no driving cell, which is what the chip's flat
+timing sees when its own buffer drives the pin. The first arrival takes the
+early 5% derate and the last arrival the late one. The mean counts each
+sink at the midpoint of its early and late arrival, and the register mean
+is the one that the port budgets count from (section 5). The SRAM clock
+pins are listed separately, because they are tapped three tree buffers
+ahead of their capture registers on purpose.
 
-========  ======  =================  ========  ========  ========  ========
-Clock     Corner  Sinks              First     Last      Mean      Skew
-========  ======  =================  ========  ========  ========  ========
-``clk``   slow    7,620 registers    1.664 ns  2.173 ns  1.923 ns  0.509 ns
-``clk``   slow    9 SRAM clock pins  1.415 ns  1.593 ns  1.507 ns  0.178 ns
-``clk``   fast    7,620 registers    0.767 ns  1.028 ns  0.895 ns  0.261 ns
-``clk``   fast    9 SRAM clock pins  0.678 ns  0.765 ns  0.720 ns  0.086 ns
-``pclk``  slow    60 registers       0.429 ns  0.480 ns  0.455 ns  0.051 ns
-``pclk``  fast    60 registers       0.210 ns  0.237 ns  0.224 ns  0.028 ns
-========  ======  =================  ========  ========  ========  ========
+4.3 Mean arrival, a change of the hand-off
+------------------------------------------
 
-An sta session on the views' netlist and parasitics of run 08, with the
-same edge and derates, gave the same first and last arrivals and register
-means to within 1 ps. The views' clock reports (``mattole_fwd.slow.clocks.rpt``
-and ``mattole_fwd.fast.clocks.rpt``) are written from the same 0.15 ns edge.
+The chip clocks its registers on the link and APB ports at its own arrival
+at the block's clock pin plus the block's mean arrival (section 5). The
+tree of release 2.0 is built again with the gates in it, so the mean moves,
+and the chip must take the mean of release 2.0. A chip kept at the mean of
+release 1.2 loses the difference at its ports, on input hold where the
+block keeps only about 0.02 ns when the mean has grown (Mattole-FWD
+Specification, section 12.5).
 
 5. Port timing
 ==============
@@ -410,8 +328,12 @@ The port budgets of the specification count from the mean arrival of the
 clock at the block's registers, not from the clock pin. The chip's registers
 that drive or capture a port must therefore be clocked at the same instant,
 which is the chip's arrival at the block's clock pin plus the mean arrival of
-section 4, or the chip must add the difference to the budget. Sign-off holds
-every register on a port path within 500 ps of that mean.
+section 4.3, or the chip must add the difference to the budget. Sign-off
+holds every register on a port path within 500 ps of that mean. In release
+2.0 some port registers are gated, among them the input registers of the
+receive data pins (``in_data``, ``in_bcnt``, ``in_err``) and every output
+register of the transmit pins but ``tx_valid``, and they are clocked with
+the ungated ones (section 4).
 
 The budgets of the ``func`` mode are listed below as the time that the
 outside takes from the clock edge, with the minimum in parentheses. The
@@ -518,19 +440,35 @@ shift    1              1            40 ns         40 ns
 
 In operation ``test_mode`` and ``scan_en`` must be tied or held low. In
 ``shift`` the resets come straight from the ``rst_n`` and ``presetn`` pins,
-the clock gates are open, and each chain shifts one bit per clock from
-``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by location after
-placement. Their lengths, the same from run 06 to the scan check of run 13,
-are listed below. The flow writes the order of each chain, position 0 next
-to ``scan_in``, to ``build/mattole_fwd/gplace/scan_chains.txt``.
+and each chain shifts one bit per clock from ``scan_in[n]`` to
+``scan_out[n]``.
+
+The test input ``SCE`` of every clock gate is driven from ``scan_en``, where
+release 1.2 drove it from ``test_mode``. While ``scan_en`` is 1 every gate
+is open, so the chains shift through the gated banks as through the others.
+In a capture cycle ``scan_en`` is 0 and every gate follows its enable, so a
+gated bank loads only when its enable is 1, and an enable stuck at either
+value shows in the values that the next shift unloads. The chip's test
+patterns must therefore be generated from the release 2.0 netlist with the
+gates' enables modelled, and must not assume that every register loads at a
+capture edge. ``test_mode`` keeps its other uses, the pin resets in
+``shift`` and the case analysis of both modes. A capture cycle
+(``test_mode`` at 1, ``scan_en`` at 0) is timed by neither mode.
+
+The chains are stitched by location after placement. The flow writes the
+order of each chain, position 0 next to ``scan_in``, to
+``build/mattole_fwd/gplace/scan_chains.txt``. The chain lengths of release
+2.0, from that file in run 16, are listed below. The 7,744 scan flops are
+64 more than the 7,680 of release 1.2, because the three lookups no longer
+share one bank of table write data.
 
 =======  ========  ============  =====================================
 Chain    Clock     Flops         Content
 =======  ========  ============  =====================================
-0 to 7   ``clk``   952 or 953    core registers, 7,620 in all
+0 to 7   ``clk``   960 or 961    core registers, 7,684 in all
 8        ``pclk``  60            APB slave and the APB half of the
                                  crossing
-Total              7,680
+Total              7,744
 =======  ========  ============  =====================================
 
 No chain ends on the first stage of a synchronizer.
@@ -578,74 +516,31 @@ the kit or the platform marks as don't-use.
 10. Sign-off and open items
 ===========================
 
-Release 1.2 was signed off in run 13 from a clean checkout of
-``d9bb55c``. Its build started from a copy of run 12's stages from
-synthesis to ``eco1``, which make found unchanged, so the run built
-``eco2`` and every stage after it. The sign-off of ``signoff/mattole_fwd_eco2.toml`` and its
-release run both ended with SIGNOFF PASS, and every goal of the ECO was
-met. The density configuration left only the TopMetal2 item open, as
-pending (section 3.1), and the project's own checks all passed.
+Release 2.0 is signed off by ``make signoff`` from a clean checkout of
+``c90e9a7`` with ``SIGNOFF_FLAGS=--record`` (run 16). The command builds the
+flow's stages from synthesis to ``final``, writes the views, runs the
+sign-off of ``signoff/mattole_fwd.toml`` on the final database, then the
+density configuration, the project's own checks and ``make
+fill-parasitics``.
 
-Release 1.1 was signed off again in run 12, from a clean checkout of
-``02cae7b`` into an empty build folder, under the corrected limits. These
-leave the kit's density deck out and hold the static drop to the block's
-share of 1%. Its sign-off and its release run also ended with SIGNOFF
-PASS, with every figure as in run 09. Under the earlier limits, which also
-asked for the density deck, the sign-off of release 1.1 in run 09 and the
-release runs of runs 10 and 11 had ended with the deck's TopMetal2 minimum
-open.
-
-The sign-off figures of release 1.2 in run 13 are listed below.
-
-==========================================  ==========================================
-Figure                                      Release 1.2 (run 13)
-==========================================  ==========================================
-setup, ``func``, slow corner                +0.306292 ns
-setup, ``func``, typical and fast corners   +1.632614 ns, +2.251024 ns
-hold, ``func``, fast corner                 +0.039035 ns
-hold, ``func``, typical and slow corners    +0.074515 ns, +0.121280 ns
-``shift`` mode                              setup over 26 ns, hold +0.039036 ns at the
-                                            fast corner
-power, typical corner, workload run         120.18 mW
-static drop, worse rail, fed at the         0.241% (2.89 mV), against the share of 1%
-TopMetal2 crossings
-cell area                                   1,146,563 um2
-placed cells                                69,901 standard cells and 9 macros
-wire length                                 4,636,708 um
-hold buffers                                1,370 cells, 0.87% of the cell area
-utilization                                 51.6%
-==========================================  ==========================================
-
-Slew, load and fanout are within their limits, and the testbench passes on
-the synthesized and the final netlist (run 13). The items below are still
-open.
+The items below are still open.
 
 ======================================  ==================================================
 Item                                    State
 ======================================  ==================================================
 TopMetal2 density                       The chip's (section 3.1). The block draws none,
-                                        and the density configuration of each release
-                                        keeps the deck's TopMetal2 item pending for
-                                        that reason.
+                                        and the density configuration keeps the deck's
+                                        TopMetal2 item pending for that reason.
 capacitance of the fill                 The block's sign-off extraction leaves its fill
-                                        out. With the fill drawn as grounded shapes,
-                                        setup at the slow corner keeps +0.062 ns
-                                        (run 13, section 3.4). Grounded fill bounds
-                                        floating fill from above, and the Activ fill is
-                                        left out of that figure.
-cell count                              The synthesized netlist holds 48,681 logic
-                                        cells (run 13), about 1.5 times the
-                                        specification's estimate of 32,000. The core
-                                        is sized from the synthesized cell area
-                                        (Mattole-FWD Specification, section 9.1).
-surviving mutants                       Three mutants survive the testbench in the
-                                        sign-off of run 13, in ``fwd_lookup``,
-                                        ``fwd_ingress_fifo`` and ``fwd_apb``. Each is
-                                        proved to change no output that the interface
-                                        lets a user observe (Mattole-FWD
-                                        Specification, section 13.4).
+                                        out. The flow's margin stage and ``make
+                                        fill-parasitics`` time it with the fill drawn
+                                        as grounded shapes (section 3.4). Grounded fill
+                                        bounds floating fill from above, and the Activ
+                                        fill is left out of those figures.
+drop at the slow corner                 Neither the slow corner with the workload nor
+                                        the slow corner with a vectorless activity of
+                                        0.2 was run on release 2.0 (section 3.3).
+wire capacitance margin                 ``make wire-cap-margin`` was not run on
+                                        release 2.0 (section 3.4).
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
-drop at the slow corner                 With a vectorless activity of 0.2 the block's
-                                        own drop on ``VDD`` is 3.42% (run 09), above
-                                        the whole budget of 3% (section 3.3).
 ======================================  ==================================================
