@@ -15,9 +15,9 @@ scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
 This is release 2.0 of the block. It is built by the flow in one pass from
-the inputs of commit ``c90e9a7``, from synthesis to the GDS, and the release
-database is the flow's final stage, ``build/mattole_fwd/final``. It is
-signed off under ``signoff/mattole_fwd.toml`` in run 16 (section 10), whose
+the inputs of commit ``0b0c155``, from synthesis to the GDS, and the release
+database is the flow's final stage, ``build/mattole_fwd/final``. Its
+sign-off under ``signoff/mattole_fwd.toml`` is run 16 (section 10), whose
 goals are at most 100 mW at the typical corner over the workload run, setup
 slack of at least +0.050 ns and hold slack of at least +0.020 ns at every
 corner in both modes.
@@ -206,9 +206,8 @@ the sign-off, the typical corner with the workload's activity and the feed
 at the crossings. The second is the slow corner with the workload's
 activity, and the third the slow corner with a vectorless activity of 0.2,
 which is the case that a chip's static analysis commonly takes. The last
-two are measured by scripts of their own outside the sign-off, and neither
-was run on release 2.0 for these notes, so only the first case is listed
-below.
+two are measured outside the sign-off, by ``make slow-power`` and ``make
+vectorless-drop``. Neither was run on release 2.0 for these notes.
 
 The block's share of 1% is held to the first case. On release 1.0 the
 third case gave 3.42% (36.9 mV) on ``VDD`` (run 09), above the whole
@@ -295,20 +294,25 @@ pin to that cell.
 
 The chip must deliver each clock edge at the pin with a transition (20% to
 80%) of 0.10 to 0.20 ns. The figures of section 4.2 are timed at 0.15 ns.
-Above 0.20 ns the tables no longer hold, and the chip's
-flat timing of the netlist must give the arrivals.
+On release 1.2 this range moved each figure by at most 24 ps at the slow
+corner and 14 ps at the fast one (run 13), and it has not been measured on
+release 2.0.
+Above 0.20 ns these figures no longer hold, and the chip's flat timing of
+the netlist must give the arrivals.
 
 4.2 Insertion delay
 -------------------
 
-Each figure below is counted from an ideal rising edge at the clock pin with
-a transition of 0.15 ns and no driving cell, which is what the chip's flat
+The insertion delays are counted from an ideal rising edge at the clock pin
+with a transition of 0.15 ns and no driving cell, which is what the chip's flat
 timing sees when its own buffer drives the pin. The first arrival takes the
 early 5% derate and the last arrival the late one. The mean counts each
 sink at the midpoint of its early and late arrival, and the register mean
 is the one that the port budgets count from (section 5). The SRAM clock
-pins are listed separately, because they are tapped three tree buffers
-ahead of their capture registers on purpose.
+pins are counted apart from the registers, because they are tapped three
+tree buffers ahead of their capture registers on purpose. The views' clock reports
+(``mattole_fwd.slow.clocks.rpt`` and ``mattole_fwd.fast.clocks.rpt``) are
+written from the same edge, and give the register mean of each clock first.
 
 4.3 Mean arrival, a change of the hand-off
 ------------------------------------------
@@ -320,6 +324,11 @@ and the chip must take the mean of release 2.0. A chip kept at the mean of
 release 1.2 loses the difference at its ports, on input hold where the
 block keeps only about 0.02 ns when the mean has grown (Mattole-FWD
 Specification, section 12.5).
+
+The register means of release 1.2 were 1.923 ns at the slow corner and
+0.895 ns at the fast one for ``clk``, and 0.455 ns and 0.224 ns for
+``pclk`` (run 13). The means of release 2.0 are those of its views' clock
+reports.
 
 5. Port timing
 ==============
@@ -516,12 +525,15 @@ the kit or the platform marks as don't-use.
 10. Sign-off and open items
 ===========================
 
-Release 2.0 is signed off by ``make signoff`` from a clean checkout of
-``c90e9a7`` with ``SIGNOFF_FLAGS=--record`` (run 16). The command builds the
-flow's stages from synthesis to ``final``, writes the views, runs the
-sign-off of ``signoff/mattole_fwd.toml`` on the final database, then the
-density configuration, the project's own checks and ``make
-fill-parasitics``.
+Run 16 is ``make signoff`` on a checkout of ``0b0c155`` with
+``SIGNOFF_FLAGS=--record``. The command builds the flow's stages from
+synthesis to ``final``, writes the views, runs the sign-off of
+``signoff/mattole_fwd.toml`` on the final database, then the density
+configuration, the project's own checks and ``make fill-parasitics``.
+
+Run 16 had not ended when these notes were written, so its verdict and the
+figures that its outputs give are not in these notes, and they are listed
+as open below.
 
 The items below are still open.
 
@@ -542,5 +554,12 @@ drop at the slow corner                 Neither the slow corner with the workloa
                                         0.2 was run on release 2.0 (section 3.3).
 wire capacitance margin                 ``make wire-cap-margin`` was not run on
                                         release 2.0 (section 3.4).
+figures of run 16                       The sign-off verdict and figures, the layer
+                                        densities, the static drop of the sign-off,
+                                        the fill margin of ``make fill-parasitics``,
+                                        the clock-pin loads, insertion delays and
+                                        mean arrivals, and the netlist sizes of
+                                        release 2.0 are not given here, because run
+                                        16 had not ended.
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
 ======================================  ==================================================
