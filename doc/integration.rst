@@ -34,8 +34,8 @@ the block's fill, and the stage ``final`` adds the metal fill, writes the
 GDS and adds the density fill of Activ and Metal1 to Metal5 to it. No ECO
 follows the final stage.
 
-Every view changes against release 1.2. The changes that the chip must act
-on are listed below.
+Every view but the pin order file changes against release 1.2. The
+changes that the chip must act on are listed below.
 
 ======================  ====================================  ====================================  ========
 Item                    Release 1.2                           Release 2.0                           Section
@@ -44,17 +44,21 @@ logic                   only the egress buffer slots gated    register banks gat
                                                               the RTL cloned into 801 gate cells
                                                               by the clock stage
 gates' test input       ``test_mode``                         ``scan_en``                           8
-outline                 core 2,400.96 x 1,496.88 um           core 2,373.60 x 1,485.54 um           2, 10
-macro and pin places    derived for the outline above         derived again for the new outline,    2, 3.2
+outline                 core 2,400.96 x 1,496.88 um, die      core 2,373.60 x 1,485.54 um, die      2
+                        2,420.16 x 1,519.56 um (3.678 mm2)    2,392.80 x 1,508.22 um (3.609 mm2)
+macro and pin places    derived for the outline above         derived again for the new outline,    2
                                                               same arrangement and pin order
-supply straps           16 ``VDD``, 16 ``VSS``                15 ``VDD``, 16 ``VSS``                3.2
+supply straps           16 ``VDD``, 16 ``VSS``                15 ``VDD``, 16 ``VSS``, the ``VDD``   3.2
+                                                              strap at x = 2,391.0 um gone
 feed points             128 ``VDD``, 128 ``VSS``              120 ``VDD``, 112 ``VSS``              3.3
 clock mean              timed on the release 1.2 tree         moved with the gates                  4.3
 ======================  ====================================  ====================================  ========
 
-The core of release 2.0 is taken from the floorplan log of run 16, and the
-gate cells from its clock stage log, which adds 699 copies to the 102 gates
-of the RTL. The behaviour at the pins is unchanged and is specified in the
+The core and die of release 2.0 are taken from the floorplan log of run
+16, and the gate cells from its clock stage log, which adds 699 copies to
+the 102 gates of the RTL. The pin order file that the floorplan of run 16
+wrote is identical to the one of release 1.2, because the ports and their
+order are unchanged. The behaviour at the pins is unchanged and is specified in the
 Mattole-FWD Interface, and the structure, floorplan and clocking in the
 Mattole-FWD Specification.
 
@@ -166,9 +170,12 @@ switches or isolates a supply.
 The supply pins are the TopMetal1 straps of the block's grid. Each strap is
 2.2 um wide and runs the whole height of the core. ``VDD`` and ``VSS``
 straps alternate 75.6 um apart, so each net repeats every 151.2 um. The
-grid of release 2.0 is derived again for the new outline and has 15 ``VDD``
-and 16 ``VSS`` straps, where release 1.2 had 16 of each, so every strap
-lies at a new position. The straps' exact positions are in the abstract.
+grid of release 2.0 is derived again for the new outline. Its straps keep
+the positions of release 1.2, counted from the block's south-west corner
+(the first ``VSS`` strap at x = 47.4 um and the first ``VDD`` strap at
+x = 123.0 um), but the narrower core drops the ``VDD`` strap at
+x = 2,391.0 um, so release 2.0 has 15 ``VDD`` and 16 ``VSS`` straps. The
+straps' exact positions are in the abstract.
 The straps feed the Metal1 rails through via stacks and the Metal5 straps
 over the macros directly.
 
@@ -201,7 +208,7 @@ of them (k = 0 to 6), seven on each of the 16 ``VSS`` straps. That gives
 120 ``VDD`` and 112 ``VSS`` points, where release 1.2 had eight points on
 each of its 16 straps of either net.
 
-The drop of the block is given for three cases. The first is the case of
+Three cases of the block's drop matter to the chip. The first is the case of
 the sign-off, the typical corner with the workload's activity and the feed
 at the crossings. The second is the slow corner with the workload's
 activity, and the third the slow corner with a vectorless activity of 0.2,
@@ -256,11 +263,11 @@ database in the same way and extracts it as the sign-off does. Without the
 added shapes, this extraction must equal the sign-off SPEF, and the step
 fails when slow-corner setup with both fills is below zero.
 
-Grounded fill bounds floating fill from above. The Activ fill is left out,
-because Activ has no routing layer in the database, and the chip's own
-TopMetal2 straps and fill over the block are not in these figures either.
-The figures rest on the kit's pattern-rule extraction, not on a field
-solver. ``make wire-cap-margin``, which scales every capacitance of the
+Grounded fill bounds floating fill from above. The Activ fill is left out
+of both extractions, because Activ has no routing layer in the database,
+and the chip's own TopMetal2 straps and fill over the block are not in
+them either. Both rest on the kit's pattern-rule extraction, not on a
+field solver. ``make wire-cap-margin``, which scales every capacitance of the
 sign-off SPEF by one factor, is not part of ``make signoff`` and was not
 run on release 2.0.
 
@@ -460,8 +467,8 @@ gated bank loads only when its enable is 1, and an enable stuck at either
 value shows in the values that the next shift unloads. The chip's test
 patterns must therefore be generated from the release 2.0 netlist with the
 gates' enables modelled, and must not assume that every register loads at a
-capture edge. ``test_mode`` keeps its other uses, the pin resets in
-``shift`` and the case analysis of both modes. A capture cycle
+capture edge. ``test_mode`` still selects the pin resets in ``shift``,
+and both modes hold it by case analysis. A capture cycle
 (``test_mode`` at 1, ``scan_en`` at 0) is timed by neither mode.
 
 The chains are stitched by location after placement. The flow writes the
