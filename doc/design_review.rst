@@ -147,8 +147,12 @@ The clock gating of release 2.0 (Mattole-FWD Specification, section 12) was
 reviewed once before design work, by one pass that was given the
 requirements, the plan and the released RTL and flow scripts. Each finding
 was checked against those files, and the plan was changed as the fix says.
-The runs and tests named below are those of release 2.0, which have not
-been run yet. The findings are listed below.
+The runs and tests named below are those of release 2.0. The locked
+bench passed on the RTL and both netlists of run 16, the own tests of
+``tests/gating`` and the scan shift simulation pass, and run 16 gives the
+clock-gating checks, the clock taps, the power table, the die and the new
+clock mean. Run 16 itself was not signed off (its record says why). The
+findings are listed below.
 
 ===  ==============================================  ========  ==========================================  ==================================
 ID   Failing case                                    Severity  Fix                                         Covered by

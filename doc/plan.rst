@@ -845,10 +845,10 @@ nearly all of the block's 12 mV (Mattole-FWD Integration Notes,
 section 3.3). With crossings 200 um apart the strap pitch is set by the
 routing tracks that each via stack takes, not by the drop.
 
-The feed points stand in ``signoff/mattole_fwd_eco1.power.toml``, which
-``scripts/power_sources.py`` generates from the straps of the final database.
-Each net's points lie on the centre line of each of its 16 straps, 200 um
-apart, the ``VDD`` points from the core's south edge (y = 11.34 um) and the
+The feed points stand in ``signoff/mattole_fwd.power.toml``, which
+``scripts/power_sources.py`` generates from the straps of the floorplan.
+Each net's points lie on the centre line of each of its straps (16 of
+``VSS`` and, in release 2.0, 15 of ``VDD``), 200 um apart, the ``VDD`` points from the core's south edge (y = 11.34 um) and the
 ``VSS`` points 100 um north of them, eight on each strap.
 
 The static drops of the block are given in the Mattole-FWD Integration
@@ -1112,9 +1112,10 @@ each copy at the centre of its group. The 102 gates of the RTL become 801
 gate cells. The copies are sinks of the clock tree, and the tree
 builder balances their tree against the registers' tree with the delay of
 each copy and its buffer counted, so that a gated register is clocked with
-the ungated ones. At the clock stage the gated registers' mean arrival was
-2.725 ns at the slow corner and the ungated registers' 2.694 ns (placement
-parasitics). Each copy drives one ``sg13g2_buf_4`` placed beside it, and
+the ungated ones. In the first build of release 2.0 (run 16) the gated
+registers' mean arrival was 2.310 ns at the slow corner and the ungated
+registers' 2.271 ns, and each gate's own clock pin was 0.333 ns earlier
+on average. Each copy drives one ``sg13g2_buf_4`` placed beside it, and
 that buffer clocks the copy's registers, so no tree is built below a gate.
 The buffer is there for the slew at the registers' clock pins, which the
 drive-1 gate alone left at 0.57 ns at the typical corner against the

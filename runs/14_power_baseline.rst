@@ -1,6 +1,6 @@
-=====================================================
+===================================================
 Run 14: Power of release 1.2 by unit, before gating
-=====================================================
+===================================================
 
 1. Run
 ======
@@ -49,24 +49,24 @@ script stops on an unparsed line, a missing file or a netlist and table
 that disagree, and it was seen to stop on a truncated table and on a
 garbled netlist line.
 
-====================  ======  ===========  =========  =====
-Unit                  Cells   Sequential   Total      Share
-                              (mW)         (mW)
-====================  ======  ===========  =========  =====
-``fwd_ingress``       4,031   4.231        5.397      4.5%
-``fwd_lookup``        606     0.958        1.018      0.8%
-``fwd_ingress_fifo``  23,362  16.604       20.961     17.4%
-``fwd_xbar``          3,098   3.058        5.269      4.4%
-``fwd_egress_arb``    738     0.251        0.253      0.2%
-``fwd_rewriter``      18,966  9.181        14.126     11.8%
-``fwd_egress_buf``    5,152   3.800        5.028      4.2%
-``fwd_apb``           2,177   0.618        0.644      0.5%
-``fwd_stats``         2,082   2.737        2.739      2.3%
-reset synchronizers   14      0.044        0.044      0.0%
-clock tree            1,662   \-           39.756     33.1%
-macros                9       \-           24.949     20.8%
-total                 228,154 41.482       120.185    100%
-====================  ======  ===========  =========  =====
+====================  =======  ===========  =========  =====
+Unit                  Cells    Sequential   Total      Share
+                               (mW)         (mW)
+====================  =======  ===========  =========  =====
+``fwd_ingress``       4,031    4.231        5.397      4.5%
+``fwd_lookup``        606      0.958        1.018      0.8%
+``fwd_ingress_fifo``  23,362   16.604       20.961     17.4%
+``fwd_xbar``          3,098    3.058        5.269      4.4%
+``fwd_egress_arb``    738      0.251        0.253      0.2%
+``fwd_rewriter``      18,966   9.181        14.126     11.8%
+``fwd_egress_buf``    5,152    3.800        5.028      4.2%
+``fwd_apb``           2,177    0.618        0.644      0.5%
+``fwd_stats``         2,082    2.737        2.739      2.3%
+reset synchronizers   14       0.044        0.044      0.0%
+clock tree            1,662    \-           39.756     33.1%
+macros                9        \-           24.949     20.8%
+total                 228,154  41.482       120.185    100%
+====================  =======  ===========  =========  =====
 
 The egress buffer's total includes its 102 clock gates (0.205 mW), which
 the command counts as clock. Tie, antenna and fill cells draw nothing.
@@ -83,7 +83,7 @@ sign-off's) and reports, for each bank that release 2.0 gates, the worst
 slack from the enable's sources into the bank or into the D input of its
 valid bit. The figures are in the specification, section 12.3. Only the
 FIFO read register, whose enable is the reader choice behind the egress
-grant, comes within 0.5 ns of the worst (+0.532 ns), so it stays ungated.
+grant, comes within 0.5  ns of the worst (+0.532 ns), so it stays ungated.
 The statistics counters read +0.531 ns from their event registers, but
 that path is the counters' own increment, which the gate takes out of
 the enable.

@@ -1,6 +1,6 @@
-=================================================
+===============================================
 Run 15: Trial of the gated RTL through the flow
-=================================================
+===============================================
 
 1. Run
 ======

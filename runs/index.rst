@@ -4,7 +4,7 @@ Mattole-FWD Run Table
 
 Each run that decided something is listed below, with the stage it
 reached. Slacks are at the slow corner for setup and the fast corner for
-hold, with 5% derate, at the stage named. Those of runs 05 to 13 are the
+hold, with 5% derate, at the stage named. Those of runs 05 to 16 are the
 sign-off command's. Overflow is that of a global route of the stage's
 database. The area is that of the cells and macros. The DRC column is the
 router's own count. A dash means that the run did not reach the stage that
@@ -26,4 +26,7 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 11   e575905     release  +0.03       0.00          +0.04      -         0      1,853,894   ``11_rebuild_retry.rst``
 12   02cae7b     release  +0.03       0.00          +0.04      -         0      1,853,894   ``12_release_1_1_signoff.rst``
 13   d9bb55c     release  +0.31       0.00          +0.04      -         0      1,854,112   ``13_release_1_2.rst``
+14   d9bb55c     power    +0.31       0.00          +0.04      -         -      1,854,112   ``14_power_baseline.rst``
+15   e14d1ea     final    +0.09       0.00          +0.00      -         -      -           ``15_gating_trial.rst``
+16   0b0c155     signoff  +0.18       0.00          +0.00      -         0      1,814,906   ``16_release_2_0.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================
