@@ -231,31 +231,33 @@ the sign-off, the typical corner with the workload's activity and the feed
 at the crossings. The second is the slow corner with the workload's
 activity, and the third the slow corner with a vectorless activity of 0.2,
 which is the case that a chip's static analysis commonly takes. The last
-two are measured outside the sign-off, by ``make slow-power`` and ``make
-vectorless-drop``. Neither was run on release 2.0 for these notes.
+two are measured outside the sign-off, by ``make slow-power`` (the power
+and drop checks of the command at the slow corner) and ``make
+vectorless-drop`` (the flow's analyzer with the kit's resistances, the
+activity set at the inputs, every strap fed along its whole length).
 
-The first case, from the sign-off of release 2.0 in run 16, is listed
-below. Each drop is that of the worst cell, as a share of the supply
-voltage.
+The three cases of release 2.0 in run 16 are listed below. Each drop is
+that of the worst cell, as a share of the supply voltage.
 
-========================  ===================================
-Figure                    Typical corner, workload
-========================  ===================================
-corner                    typical, 1.2 V, 25 C
-activity                  workload run of the testbench
-power                     89.93 mW
-feed                      TopMetal2 crossings 200 um apart,
-                          120 ``VDD`` and 112 ``VSS`` points
-drop on ``VDD``           0.226% (2.72 mV)
-drop on ``VSS``           0.234% (2.81 mV)
-========================  ===================================
+==================  ====================  ====================  =====================
+Figure              Sign-off              Slow, workload        Slow, vectorless 0.2
+==================  ====================  ====================  =====================
+corner              typical, 1.2 V, 25 C  slow, 1.08 V, 125 C   slow, 1.08 V, 125 C
+power               89.93 mW              74.15 mW              207.04 mW
+feed                crossings             crossings             whole straps
+drop on ``VDD``     0.226% (2.72 mV)      \-                    2.411% (26.04 mV)
+drop on ``VSS``     0.234% (2.81 mV)      \-                    2.239% (24.18 mV)
+worse rail          0.234%                0.238% (2.57 mV)      2.411%
+==================  ====================  ====================  =====================
 
-The block's share of 1% is held to the first case. On release 1.0 the
-third case gave 3.42% (36.9 mV) on ``VDD`` (run 09), above the whole
-budget of 3%, with every strap fed along its whole length. A chip whose
-static analysis takes that case must budget the block's drop for it, or
-feed the block more densely than the crossings above, and must not take
-the figure of release 1.0 for release 2.0.
+The block's share of 1% is held to the first case, and the second keeps
+within it too. The third stays within the whole budget of 3% but not
+within the block's share. The script that gives it read 3.05% on release
+1.1's database, where run 09 had recorded 3.42% on release 1.0 by a
+session that was not kept, so the figures of releases 1.x and 2.0 in that
+case do not compare. A chip whose static analysis takes that case must
+budget the block's drop for it, or feed the block more densely than the
+crossings above.
 
 The chip's own drop is counted to the crossings, with its TopVia2 cuts
 included, and must stay within its 24 mV.
@@ -605,10 +607,16 @@ synthesis to ``final``, writes the views, runs the sign-off of
 configuration, the project's own checks and ``make fill-parasitics``.
 
 Run 16 ended with SIGNOFF FAIL, with 26 checks passed and three failed,
-so release 2.0 is not signed off. ``make signoff`` stopped there, so the
-density configuration, the own checks and ``make fill-parasitics`` did not
-run on release 2.0. The failures are listed below, from the sign-off
-command's report.
+so release 2.0 is not signed off. ``make signoff`` stopped there, and the
+density configuration, the own checks and ``make fill-parasitics`` were
+then run on the same build by hand. The density configuration passed every
+rule of the block's layers with TopMetal2 open as before, and the own
+checks all passed. With both fills drawn into the extraction, slow setup
+is +0.084 ns with the GDS fill alone and -0.005 ns with the flow's metal
+fill as well, at ``g_ingress[2].u_lookup.table_addr[2]`` alone, so the
+block keeps no margin for its fill on that one path. The sign-off's
+failures are listed below, from its report; the fixes that followed are in
+the run 16 record and have not been signed off.
 
 ==============  ===================================================================
 Check           Failure
@@ -660,16 +668,16 @@ capacitance of the fill                 The block's sign-off extraction leaves i
                                         as grounded shapes (section 3.4). Grounded fill
                                         bounds floating fill from above, and the Activ
                                         fill is left out of those figures.
-drop at the slow corner                 Neither the slow corner with the workload nor
-                                        the slow corner with a vectorless activity of
-                                        0.2 was run on release 2.0 (section 3.3).
+drop at the slow corner                 With the workload at the slow corner 74.15 mW
+                                        and 0.238% (2.57 mV) on the worse rail; with a
+                                        vectorless activity of 0.2 at the inputs,
+                                        207.04 mW and 2.411% on VDD, fed along the
+                                        whole straps (run 16 record, section 6).
 wire capacitance margin                 ``make wire-cap-margin`` was not run on
                                         release 2.0 (section 3.4).
 sign-off of run 16                      SIGNOFF FAIL on ``drc``, ``clocks`` and
                                         ``goals`` (hold), listed above.
-not run on release 2.0                  The density configuration, the own checks
-                                        (clock-pin loads among them) and ``make
-                                        fill-parasitics``, because ``make signoff``
-                                        stopped at the failed sign-off.
+setup with the fill                     -0.005 ns at one endpoint with both fills,
+                                        against 0 (above).
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
 ======================================  ==================================================
