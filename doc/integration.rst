@@ -359,9 +359,11 @@ written from the same edge, and give the register mean of each clock first.
 
 The insertion delays of release 2.0, from the views' clock reports of run
 16 (rising edge), are listed below. The first sink of ``clk`` is an SRAM
-clock pin at both corners. The split into gated registers, ungated
-registers and SRAM clock pins (``make clock-figures`` and the own checks)
-was not run on release 2.0.
+clock pin at both corners. ``make clock-figures`` splits the sinks on
+the sign-off's parasitics: at the slow corner the gated registers' mean is
+2.310 ns, the ungated registers' 2.271 ns and the SRAM clock pins' 1.841 ns,
+and the gate cells' own clock pins arrive 0.333 ns ahead of their
+registers on average (run 16 record, section 3).
 
 ========  ======  ========  ========  ========  ==============
 Clock     Corner  First     Last      Skew      Register mean
