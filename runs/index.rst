@@ -29,4 +29,5 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 14   d9bb55c     power    +0.31       0.00          +0.04      -         -      1,854,112   ``14_power_baseline.rst``
 15   e14d1ea     final    +0.09       0.00          +0.00      -         -      -           ``15_gating_trial.rst``
 16   0b0c155     signoff  +0.18       0.00          +0.00      -         0      1,814,906   ``16_release_2_0.rst``
+17   7e26997     signoff  -           -             -          -         0      1,820,434   ``17_release_2_0_rebuild.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

@@ -25,9 +25,13 @@ mW for release 1.2, and passed 26 of the sign-off's checks, but ended
 SIGNOFF FAIL on one register clock pin at 158 ps of slew (150 allowed),
 two Metal3 fill pieces touching at a corner, and hold at +0.0037 ns
 against the release's goal of +0.020 ns. With the block's fill drawn
-into the extraction one endpoint also misses setup by 5 ps. The fixes
-for the first three are committed and have not been through a build and
-a sign-off; each miss stands in `signoff/pending` with its figure.
+into the extraction one endpoint also misses setup by 5 ps. A rebuild
+with the fixes for the first three (run 17,
+`runs/17_release_2_0_rebuild.rst`) passed the clock check, and its hold
+stage and margin stage reported +0.024 ns of fast hold, but it missed the
+slew and load limits of two table write-data nets and was stopped before
+its DRC check and goals were judged. Each miss stands in
+`signoff/pending` with its figure.
 Release 1.2 (commit d9bb55c, run 13) is the last signed-off release:
 SIGNOFF PASS and its release run SIGNOFF PASS. The RTL of release 2.0 is
 frozen at b989737.
@@ -53,7 +57,8 @@ is the signed-off figure.
 | Static IR drop | 3% per rail, 1% of it in the block | met: 0.234% on the worse rail in the sign-off's case, 0.238% at the slow corner with the workload; 2.411% at the slow corner with a vectorless activity of 0.2 (integration notes, section 3.3) | 16 |
 | Hold buffers | < 8% of cell area | met: 1.03% (1,567 cells) | 16 |
 | Approved list | no instance off the list | met: 220,046 instances, fill and ties included | 16 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | slew missed on 1 of 7,744 pins (158.15 ps); port registers within 0.217 ns | 16 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | run 16: slew missed on 1 of 7,744 pins (158.15 ps); port registers within 0.217 ns. Run 17: clock check passed | 16, 17 |
+| Electrical limits | Liberty and SDC slew, load, fanout | run 16: met. Run 17: one table input at 0.6705 ns of slew (0.5952 allowed) and one write-data net at 301.8 fF (300 allowed) | 16, 17 |
 | DRC, LVS | the kit's decks | LVS passed; DRC 2 markers of M3Fil.a1 and 2 of M3Fil.b at one corner, the rest passed | 16 |
 | Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 16 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 16 |
@@ -64,11 +69,11 @@ is the signed-off figure.
 
 | Item | State |
 |---|---|
-| Commit of the build | 0b0c155 (run 16); fixes after it up to this README's commit, not yet built |
+| Commit of the build | 0b0c155 (run 16); 7e26997 with the fixes of run 16 (run 17, stopped during its sign-off) |
 | Build and sign-off | run 16, `make signoff NUM_THREADS=8 SIGNOFF_J=8 SIGNOFF_FLAGS=--record` on a clean checkout into an empty build folder: SIGNOFF FAIL, 26 checks passed, failed `clocks`, `drc` and `goals` (hold) |
 | Release run | not run |
 | Density, own checks, fill | run by hand on run 16's build: density passes on the block's layers (TopMetal2 pending), own checks all pass, setup with both fills -0.005 ns at one endpoint |
-| Pending list | TopMetal2 density (the chip's layer); the four run 16 sign-off items; setup with the fill |
+| Pending list | TopMetal2 density (the chip's layer); the fill DRC and hold items of run 16; the two electrical items of run 17; setup with the fill |
 | Changes against 1.2 | clock gating of 5,545 of 7,744 flops (102 gates in the RTL, 801 gate cells), the gates' test input on `scan_en`; the flow closes hold (+0.020 ns goal) and setup with fill in its own `hold` and `margin` stages and draws the density fill in `final`; core derived again (3,608,869 um2 die against 3,677,578), new straps and feed points, a new clock mean (hand-off changes in the integration notes) |
 
 The power of release 1.2 by unit is in run 14, the trial of the gated RTL
@@ -106,10 +111,11 @@ Open (in the pending list or listed here):
 
 * release 2.0 is not signed off: run 16 missed one clock pin's slew, two
   fill pieces broke M3Fil.a1 and M3Fil.b, and hold missed the release's
-  goal at two SRAM inputs; the fixes (clock stage, fill stage, margin
-  stage) are committed but have not been through a build, so the release
-  run, the wire-capacitance table and the release's views have not been
-  made from a signed-off database;
+  goal at two SRAM inputs. Run 17, with the fixes, passed the clock check
+  and its stages reported hold within the goal, but two table write-data
+  nets missed their slew and load limits, and it was stopped before its
+  DRC check and goals ended. The release run, the wire-capacitance table
+  and the release's views have not been made from a signed-off database;
 * setup with the block's fill: -0.005 ns at one endpoint in run 16,
   although the margin stage's search had timed +0.122 ns with both
   fills; the difference is not traced;
