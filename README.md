@@ -42,28 +42,28 @@ The targets of the specification are listed below with the figure of the
 release 2.0 build of run 16 (commit 0b0c155), and release 1.2's where it
 is the signed-off figure.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.180 ns (`func`, slow), +1.497 ns typical, +2.163 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.084 ns with the GDS fill, -0.005 ns at one endpoint with the flow's metal fill as well (open) | 16 |
-| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | >= 0 met; goal missed: +0.0037 ns fast, +0.031 ns typical, +0.054 ns slow (`func`; `shift` the same within 0.1 ps) | 16 |
-| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 89.93 mW (release 1.2: 120.18 mW, run 14) | 16 |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 16 |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 16 |
-| Utilization | 52% after clock tree and hold repair | 51.5% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 16 |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,373.60 x 1,485.54 um (1.598:1), die 3,608,869 um2 | 16 |
-| Cells | about 32,000 (estimate) | 45,175 logic cells synthesized, 93,958 synthesized instances, 66,791 final instances without fill (macros included), 220,046 with fill | 16 |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 16 |
-| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 16 |
-| Static IR drop | 3% per rail, 1% of it in the block | met: 0.234% on the worse rail in the sign-off's case, 0.238% at the slow corner with the workload; 2.411% at the slow corner with a vectorless activity of 0.2 (integration notes, section 3.3) | 16 |
-| Hold buffers | < 8% of cell area | met: 1.03% (1,567 cells) | 16 |
-| Approved list | no instance off the list | met: 220,046 instances, fill and ties included | 16 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | run 16: slew missed on 1 of 7,744 pins (158.15 ps); port registers within 0.217 ns. Run 17: clock check passed | 16, 17 |
-| Electrical limits | Liberty and SDC slew, load, fanout | run 16: met. Run 17: one table input at 0.6705 ns of slew (0.5952 allowed) and one write-data net at 301.8 fF (300 allowed) | 16, 17 |
-| DRC, LVS | the kit's decks | LVS passed; DRC 2 markers of M3Fil.a1 and 2 of M3Fil.b at one corner, the rest passed | 16 |
-| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 16 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 16 |
-| Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 16 |
-| CI time | aim 20 min | 5 min 58 s on a clean clone with an empty `HOME` | b989737 to 8e8692b |
+| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.180 ns (`func`, slow), +1.497 ns typical, +2.163 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.084 ns with the GDS fill, -0.005 ns at one endpoint with the flow's metal fill as well (open) | 16, 0b0c155 |
+| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | >= 0 met; goal missed: +0.0037 ns fast, +0.031 ns typical, +0.054 ns slow (`func`; `shift` the same within 0.1 ps) | 16, 0b0c155 |
+| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 89.93 mW (release 1.2: 120.18 mW, run 14) | 16, 0b0c155 |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 16, 0b0c155 |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 16, 0b0c155 |
+| Utilization | 52% after clock tree and hold repair | 51.5% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 16, 0b0c155 |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,373.60 x 1,485.54 um (1.598:1), die 3,608,869 um2 | 16, 0b0c155 |
+| Cells | about 32,000 (estimate) | 45,175 logic cells synthesized, 93,958 synthesized instances, 66,791 final instances without fill (macros included), 220,046 with fill | 16, 0b0c155 |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 16, 0b0c155 |
+| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 16, 0b0c155 |
+| Static IR drop | 3% per rail, 1% of it in the block | met: 0.234% on the worse rail in the sign-off's case, 0.238% at the slow corner with the workload; 2.411% at the slow corner with a vectorless activity of 0.2 (integration notes, section 3.3) | 16, 0b0c155 |
+| Hold buffers | < 8% of cell area | met: 1.03% (1,567 cells) | 16, 0b0c155 |
+| Approved list | no instance off the list | met: 220,046 instances, fill and ties included | 16, 0b0c155 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | run 16: slew missed on 1 of 7,744 pins (158.15 ps); port registers within 0.217 ns. Run 17: clock check passed | 16, 0b0c155; 17, 7e26997 |
+| Electrical limits | Liberty and SDC slew, load, fanout | run 16: met. Run 17: one table input at 0.6705 ns of slew (0.5952 allowed) and one write-data net at 301.8 fF (300 allowed) | 16, 0b0c155; 17, 7e26997 |
+| DRC, LVS | the kit's decks | LVS passed; DRC 2 markers of M3Fil.a1 and 2 of M3Fil.b at one corner, the rest passed | 16, 0b0c155 |
+| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 16, 0b0c155 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 16, 0b0c155 |
+| Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 16, 0b0c155 |
+| CI time | aim 20 min | 5 min 21 s on a clean clone with an empty `HOME` | CI, 2b7136e |
 
 ## Release 2.0
 
