@@ -25,6 +25,16 @@ set setup_margin      0.10
 set hold_margin       0.03
 set sram_hold_margin  0.06
 set sram_slow_margin  0.03
+# Slew and load limits are met with a tenth of each limit to spare, since
+# the hold and margin stages route some nets again: in run 17 a write-data
+# net that the repair left at 297.6 fF against its 300 fF came out at
+# 301.8 fF once the hold stage had routed it again
+set electrical_margin 0.10
+# A driver made smaller for an SRAM input's hold leaves a fifth of its
+# loads' slew limit: its net is routed again, and in run 17 a table's
+# A_DIN[22] read 0.509 ns against 0.595 ns here and 0.671 ns once routed
+# again (its wire capacitance 32% higher, beside a new diode)
+set slowed_slew_margin 0.20
 set cap_factor(slow) 1.12
 set cap_factor(fast) 0.88
 
@@ -88,16 +98,19 @@ foreach corner {slow fast} {
 # and is otherwise left to the routing stage
 set repair_hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
 
+
 set setup_worst  [worst_slack -max]
 set hold_worst   [worst_slack -min]
 set slew_misses  [sta::max_slew_violation_count]
 set cap_misses   [sta::max_capacitance_violation_count]
+set near_limits  [llength [electrical_misses $out_dir/electrical_start.rpt $electrical_margin]]
 set antenna_nets [check_antennas]
 utl::info FLW 43 "setup $setup_worst ns, hold $hold_worst ns, $slew_misses slew and\
-  $cap_misses load misses, $antenna_nets antenna nets"
+  $cap_misses load misses, $near_limits pins within the margin of a limit,\
+  $antenna_nets antenna nets"
 set hold_floor [expr {$repair_hold ? $hold_margin : 0.0}]
 if {$setup_worst >= $setup_margin && $hold_worst >= $hold_floor
-    && $slew_misses == 0 && $cap_misses == 0 && $antenna_nets == 0} {
+    && $near_limits == 0 && $antenna_nets == 0} {
   utl::info FLW 40 "no timing, electrical or antenna miss on the routed database; nothing to repair"
   write_stage eco
   exit
@@ -135,18 +148,6 @@ global_route -start_incremental
 # misses unchanged), so the drivers of the missing nets are sized up
 # instead. The nets keep their extracted wires, one size more than the
 # first that passes is kept for margin, and each later pass times again.
-proc electrical_misses {file} {
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set pins {}
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $channel
-  return [lsort -unique $pins]
-}
 
 # The database keeps brackets in instance names escaped
 proc pin_iterm {name} {
@@ -208,7 +209,7 @@ set sized [dict create]
 set no_larger {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set drivers [dict create]
-  foreach pin [electrical_misses $out_dir/electrical.rpt] {
+  foreach pin [electrical_misses $out_dir/electrical.rpt $electrical_margin] {
     set inst [pin_driver $pin]
     if {$inst ne "NULL"} {
       dict set drivers [$inst getName] $inst
@@ -243,7 +244,7 @@ dict for {name inst} $sized {
 # then ends on the buffer's input, whose limit is the cell's 2.5 ns rather
 # than the macro pin's 0.6 ns.
 set load_buffers 0
-foreach pin [electrical_misses $out_dir/electrical.rpt] {
+foreach pin [electrical_misses $out_dir/electrical.rpt $electrical_margin] {
   set inst [pin_driver $pin]
   if {$inst eq "NULL" || [$inst getName] ni $no_larger} {
     continue
@@ -315,34 +316,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # A smaller driver that now misses a slew or load limit goes back one size
-foreach pin [electrical_misses $out_dir/electrical_slowed.rpt] {
+foreach pin [electrical_misses $out_dir/electrical_slowed.rpt $electrical_margin] {
   set inst [pin_driver $pin]
   if {$inst ne "NULL" && [dict exists $slowed [$inst getName]]} {
     $inst swapMaster [resized $inst larger]
     utl::info FLW 55 "[$inst getName] back to [[$inst getMaster] getName] for $pin"
   }
 }
-# A smaller driver must also leave a tenth of its loads' slew limit, since
-# its net is routed again: a table's A_DIN[30] met its 0.595 ns here and
-# read 0.608 ns once routed again
-proc slew_fraction {net file} {
-  report_check_types -max_slew -net $net -digits 4 > $file
-  set channel [open $file]
-  set lines [split [read $channel] \n]
-  close $channel
-  set fraction 1.0
-  foreach line $lines {
-    if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+)} $line -> limit slack] && $limit > 0} {
-      set fraction [expr {min($fraction, $slack / $limit)}]
-    }
-  }
-  return $fraction
-}
+# A smaller driver must also leave slowed_slew_margin of its loads' slew
+# limit, since its net is routed again (see above)
 
 dict for {name master} $slowed {
   set inst [$block findInst $name]
   set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  if {[slew_fraction [get_nets -of_objects $output] $out_dir/slew_margin.rpt] < 0.1} {
+  if {[limit_fraction [get_nets -of_objects $output] $out_dir/slew_margin.rpt] < $slowed_slew_margin} {
     $inst swapMaster [resized $inst larger]
     utl::info FLW 57 "$name back to [[$inst getMaster] getName] for its slew margin"
   }

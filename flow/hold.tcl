@@ -17,6 +17,7 @@ set step $::env(HOLD_STEP)
 set hold_target  0.040
 set setup_floor  0.3
 set hold_buffer  sg13g2_buf_1
+set slowed_margin 0.20
 
 # ----------------------------------------------------------------------------
 # One corner a session
@@ -203,20 +204,6 @@ proc wire_capacitance {net} {
   return $value
 }
 
-proc electrical_misses {} {
-  global out_dir
-  set file $out_dir/electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set pins {}
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $channel
-  return [lsort -unique $pins]
-}
 
 set removed_fills {}
 set added {}
@@ -291,22 +278,22 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     utl::info FLW 80 "[$inst getName] from $before to [[$inst getMaster] getName] for $name ($slack ns)"
   }
 
-  # A smaller driver that breaks a slew or load limit at either corner goes
-  # back, and later passes put a buffer behind it instead
-  foreach pin [electrical_misses] {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set inst [inst_of $driver]
-    if {[dict exists $this_pass [$inst getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $this_pass [$inst getName]]]
-      dict unset this_pass [$inst getName]
-      if {[[$inst getMaster] getName] eq [dict get $resized [$inst getName]]} {
-        dict unset resized [$inst getName]
+  # A smaller driver that comes within a fifth of a slew or load limit at
+  # either corner goes back, and later passes put a buffer behind it
+  # instead; its net is routed again, which can add a third to its wire
+  # capacitance (the eco stage's slowed_slew_margin)
+  dict for {name before} $this_pass {
+    set inst [$block findInst $name]
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set fraction [limit_fraction [get_nets -of_objects $output] $out_dir/electrical.rpt]
+    if {$fraction < $slowed_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      dict unset this_pass $name
+      if {$before eq [dict get $resized $name]} {
+        dict unset resized $name
       }
-      lappend kept_size [$inst getName]
-      utl::info FLW 84 "[$inst getName] back to [[$inst getMaster] getName] for the limits at $pin"
+      lappend kept_size $name
+      utl::info FLW 84 [format "%s back to %s: %.2f of a slew or load limit left" $name $before $fraction]
     }
   }
 

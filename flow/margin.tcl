@@ -31,10 +31,15 @@ set setup_target 0.10
 set setup_margin 0.12
 set hold_floor   0.030
 
-# A drive-1 buffer on a long net near the worst path is what the fill
-# breaks first, so one stays only below this load, outside this window or
-# where no room is found for a larger one, and the log lists the last
-set weak_buffer  sg13g2_buf_1
+# A drive-1 cell on a long net near the worst path is what the fill and
+# the rerouting of nearby nets break first, so one stays only below this
+# load, outside this window, where its family has no drive 2 or where no
+# room is found for a larger one, and the log lists the last. Buffers and
+# the logic families below are raised. In release 2.0's first build an
+# a21oi_1 on 56 fF stayed at +0.137 ns in the search; the router then
+# lengthened its net by a quarter while it routed the resized cells' nets
+# beside it, and with the fill the endpoint read -0.005 ns.
+set weak_pattern {^sg13g2_(buf|inv|nand|nor|and|or|xor|xnor|a2|a21|a22|o2|o21|o22|mux)[a-z0-9]*_1$}
 set weak_load    0.050
 set weak_window  0.1
 
@@ -362,14 +367,21 @@ if {$step eq "search"} {
     dict set start_spans [$inst getName] [list [$box xMin] [$box xMax]]
   }
   set move_reach [expr {10 * [$block getDbUnitsPerMicron]}]
-  # Drive-1 buffers on long nets near the worst path, by the pins' slack
-  proc weak_buffers {} {
-    global weak_buffer weak_load weak_window out_dir
+  # Drive-1 cells on long nets near the worst path, by the pins' slack
+  proc weak_drivers {} {
+    global weak_pattern weak_load weak_window out_dir
     set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
     set found {}
-    foreach cell [get_cells -quiet -filter "ref_name == $weak_buffer"] {
+    foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*_1"] {
+      if {![regexp $weak_pattern [get_property $cell ref_name]]} {
+        continue
+      }
       set output [get_pins -of_objects $cell -filter "direction == output"]
-      if {[get_property $output slack_max] > $worst + $weak_window} {
+      if {[llength $output] != 1} {
+        continue
+      }
+      set slack [get_property $output slack_max]
+      if {$slack eq "INF" || $slack > $worst + $weak_window} {
         continue
       }
       set net [get_nets -of_objects $output]
@@ -385,6 +397,20 @@ if {$step eq "search"} {
       }
     }
     return $found
+  }
+
+  # Drive 2 of a cell's family, unless the family has none or it is not to
+  # be used
+  proc drive_two {inst} {
+    global dont_use_cells
+    if {![regexp {^(sg13g2_.*)_1$} [[$inst getMaster] getName] -> family]} {
+      return NULL
+    }
+    set master [[ord::get_db] findMaster ${family}_2]
+    if {$master eq "NULL" || "${family}_2" in $dont_use_cells} {
+      return NULL
+    }
+    return $master
   }
 
   # Resized cells on the fast-corner hold paths under the floor
@@ -434,20 +460,19 @@ if {$step eq "search"} {
   # Each round sizes, raises the weak buffers, puts back the cells that cost
   # hold, and keeps a new size only where it fits. A cell put back is kept
   # at its size from then on, and the next round sizes without it.
-  set weak_master [[ord::get_db] findMaster sg13g2_buf_2]
   for {set round 1} {$round <= 8} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup \
       -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
       -skip_vt_swap -skip_crit_vt_swap
 
     set raised 0
-    foreach {name load} [weak_buffers] {
+    foreach {name load} [weak_drivers] {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
       }
-      if {![dict exists $kept [$inst getName]]} {
-        $inst swapMaster $weak_master
+      if {![dict exists $kept [$inst getName]] && [drive_two $inst] ne "NULL"} {
+        $inst swapMaster [drive_two $inst]
         incr raised
       }
     }
@@ -556,14 +581,14 @@ if {$step eq "search"} {
   close $channel
 
   # Goals in the search session, after the list is written for the record
-  set weak_left [weak_buffers]
+  set weak_left [weak_drivers]
   foreach {name load} $weak_left {
     utl::warn FLW 106 [format "%s drives %.1f fF within %.2f ns of the worst" $name [expr {$load * 1000}] $weak_window]
   }
   if {[dict get $after slow] < $setup_target} {
     utl::warn FLW 107 [format "slow setup with the fill %+.4f ns, under the %.3f ns target" [dict get $after slow] $setup_target]
   }
-  utl::info FLW 109 "[expr {[llength $weak_left] / 2}] weak buffers left without room to grow"
+  utl::info FLW 109 "[expr {[llength $weak_left] / 2}] weak drivers left: no drive 2, size kept or no room"
 
   # Hold below the floor fails the stage only where the sizing lowered it
   set hold_lost [expr {[dict get $after fast] < $hold_floor

@@ -136,6 +136,74 @@ proc detailed_route_with_antenna_rounds {out_dir} {
   check_antennas -report_file $out_dir/antenna.rpt
 }
 
+# Pins whose slew or load slack is under a share (margin) of the limit, at
+# any loaded corner.
+# Each table lists the worst pins first, and a table that is full while its
+# last pin still lies within the margin of the largest limit in it would
+# leave pins out, which stops the stage.
+set electrical_count 500
+proc electrical_misses {file margin} {
+  global electrical_count
+  report_check_types -max_slew -max_capacitance -max_count $electrical_count \
+    -no_line_splits -digits 4 > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  set table {}
+  foreach line [split $text \n] {
+    if {$line in {"max slew" "max capacitance"}} {
+      set table $line
+      dict set rows $table 0
+      dict set largest $table 0.0
+    } elseif {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} \
+                 $line -> pin limit value slack]} {
+      if {$table eq {}} {
+        utl::error FLW 59 "a pin outside the slew and load tables in $file: $line"
+      }
+      dict incr rows $table
+      dict set largest $table [expr {max([dict get $largest $table], $limit)}]
+      dict set last $table $slack
+      if {$slack < $margin * $limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach table {"max slew" "max capacitance"} {
+    if {![info exists rows] || ![dict exists $rows $table]} {
+      utl::error FLW 58 "no $table table in $file"
+    }
+    if {[dict get $rows $table] >= $electrical_count
+        && [dict get $last $table] < $margin * [dict get $largest $table]} {
+      utl::error FLW 60 "the $table table of $file is full within the margin"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Smallest share of its limit that a slew or load slack of one net's pins
+# keeps, at any loaded corner
+proc limit_fraction {net file} {
+  report_check_types -max_slew -max_capacitance -net $net -max_count 1000 \
+    -no_line_splits -digits 4 > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach table {"max slew" "max capacitance"} {
+    if {[lsearch -exact [split $text \n] $table] < 0} {
+      utl::error FLW 61 "no $table table in $file"
+    }
+  }
+  set fraction 1.0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} \
+           $line -> pin limit value slack] && $limit > 0} {
+      set fraction [expr {min($fraction, $slack / $limit)}]
+    }
+  }
+  return $fraction
+}
+
 # The kit's fill rules also cover TopMetal2, which belongs to the chip, so a
 # run-time copy leaves that layer out
 proc write_fill_rules {file} {
