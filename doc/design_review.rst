@@ -148,11 +148,11 @@ reviewed once before design work, by one pass that was given the
 requirements, the plan and the released RTL and flow scripts. Each finding
 was checked against those files, and the plan was changed as the fix says.
 The runs and tests named below are those of release 2.0. The locked
-bench passed on the RTL and both netlists of run 16, the own tests of
-``tests/gating`` and the scan shift simulation pass, and run 16 gives the
-clock-gating checks, the clock taps, the power table, the die and the new
-clock mean. Run 16 itself was not signed off (its record says why). The
-findings are listed below.
+bench passed on the RTL and both netlists of runs 16 and 18, the own
+tests of ``tests/gating`` and the scan shift simulation pass, and run 18,
+the signed-off build, gives the clock-gating checks, the clock taps, the
+power table, the die and the new clock mean (run 16, the first build, gave
+them too and was not signed off). The findings are listed below.
 
 ===  ==============================================  ========  ==========================================  ==================================
 ID   Failing case                                    Severity  Fix                                         Covered by

@@ -4,8 +4,8 @@ Mattole-FWD Run Table
 
 Each run that decided something is listed below, with the stage it
 reached. Slacks are at the slow corner for setup and the fast corner for
-hold, with 5% derate, at the stage named. Those of runs 05 to 16 are the
-sign-off command's. Overflow is that of a global route of the stage's
+hold, with 5% derate, at the stage named. Those of runs 05 to 16 and 18 are
+the sign-off command's. Overflow is that of a global route of the stage's
 database. The area is that of the cells and macros. The DRC column is the
 router's own count. A dash means that the run did not reach the stage that
 gives the figure, or that the figure was not measured.
@@ -30,4 +30,5 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 15   e14d1ea     final    +0.09       0.00          +0.00      -         -      -           ``15_gating_trial.rst``
 16   0b0c155     signoff  +0.18       0.00          +0.00      -         0      1,814,906   ``16_release_2_0.rst``
 17   7e26997     signoff  -           -             -          -         0      1,820,434   ``17_release_2_0_rebuild.rst``
+18   cf158c9     release  +0.19       0.00          +0.02      -         0      1,821,070   ``18_release_2_0_signoff.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

@@ -10,79 +10,79 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Routed layout](runs/layout_final.png)
 
-The final database of the first release 2.0 build (run 16, commit
-0b0c155), cells and macros shown without wires. The nine SRAM macros
-stand in the west and east columns and at the north edge of the street.
-The logic fills the street and spreads over most of the south band down
-to the link pins; the band stays nearly empty only at its west end and
-in its south-east corner. The picture is written by `make images
-IMAGE_STAGE=final` after `make signoff` and reduced to 1,200 pixels wide.
+The final database of release 2.0 (run 18, commit cf158c9), cells and
+macros shown without wires. The nine SRAM macros stand in the west and
+east columns and at the north edge of the street. The logic fills the
+street and spreads over most of the south band down to the link pins; the
+band stays nearly empty only at its west end and in its south-east
+corner. The picture is written by `make images IMAGE_STAGE=final` after
+`make signoff` and reduced to 1,200 pixels wide.
 
-**Status: release 2.0 is built but not signed off.** Release 2.0 gates
-the clocks of the register banks to bring power under 100 mW. Its first
-build (run 16, `runs/16_release_2_0.rst`) draws 89.93 mW against 120.18
-mW for release 1.2, and passed 26 of the sign-off's checks, but ended
-SIGNOFF FAIL on one register clock pin at 158 ps of slew (150 allowed),
-two Metal3 fill pieces touching at a corner, and hold at +0.0037 ns
-against the release's goal of +0.020 ns. With the block's fill drawn
-into the extraction one endpoint also misses setup by 5 ps. A rebuild
-with the fixes for the first three (run 17,
-`runs/17_release_2_0_rebuild.rst`) passed the clock check, and its hold
-stage and margin stage reported +0.024 ns of fast hold, but it missed the
-slew and load limits of two table write-data nets and was stopped before
-its DRC check and goals were judged. Each miss stands in
-`signoff/pending` with its figure.
-Release 1.2 (commit d9bb55c, run 13) is the last signed-off release:
-SIGNOFF PASS and its release run SIGNOFF PASS. The RTL of release 2.0 is
-frozen at b989737.
+**Status: release 2.0 is signed off.** Release 2.0 gates the clocks of
+the register banks to bring power under 100 mW. Run 18
+(`runs/18_release_2_0_signoff.rst`) built commit cf158c9 from a clean
+checkout into an empty build folder with `make signoff`; its sign-off of
+`signoff/mattole_fwd.toml` ended SIGNOFF PASS (29 checks passed) once
+the pending list had lost five rows under which nothing failed any more
+(2d6b805, which changes only that list), and its release run
+(`signoff run signoff/mattole_fwd.toml --release`) on the same build
+ended SIGNOFF PASS (30 checks passed, the record check among them).
+Power is 92.44 mW against 120.18 mW for release 1.2, setup +0.189 ns and
+hold +0.024 ns against the release's goals of +0.050 and +0.020 ns.
+With the block's fill drawn into the extraction (`make fill-parasitics`)
+slow setup is +0.040 ns, so the floor of 0 with the fill is kept.
+A second build of cf158c9 into an empty folder gave the same final DEF,
+netlist and SDC byte for byte, and a GDS that `strmcmp` finds equal.
+Release 1.2 (commit d9bb55c, run 13) stays rebuildable from its own
+commit. The RTL of release 2.0 is frozen at b989737.
 
 ## Targets
 
-The targets of the specification are listed below with the figure of the
-release 2.0 build of run 16 (commit 0b0c155), and release 1.2's where it
-is the signed-off figure.
+The targets of the specification are listed below with the figure of run
+18 (commit cf158c9, sign-off at 2d6b805) unless another run is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.180 ns (`func`, slow), +1.497 ns typical, +2.163 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.084 ns with the GDS fill, -0.005 ns at one endpoint with the flow's metal fill as well (open) | 16, 0b0c155 |
-| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | >= 0 met; goal missed: +0.0037 ns fast, +0.031 ns typical, +0.054 ns slow (`func`; `shift` the same within 0.1 ps) | 16, 0b0c155 |
-| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 89.93 mW (release 1.2: 120.18 mW, run 14) | 16, 0b0c155 |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 16, 0b0c155 |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 16, 0b0c155 |
-| Utilization | 52% after clock tree and hold repair | 51.5% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 16, 0b0c155 |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,373.60 x 1,485.54 um (1.598:1), die 3,608,869 um2 | 16, 0b0c155 |
-| Cells | about 32,000 (estimate) | 45,175 logic cells synthesized, 93,958 synthesized instances, 66,791 final instances without fill (macros included), 220,046 with fill | 16, 0b0c155 |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 16, 0b0c155 |
-| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 16, 0b0c155 |
-| Static IR drop | 3% per rail, 1% of it in the block | met: 0.234% on the worse rail in the sign-off's case, 0.238% at the slow corner with the workload; 2.411% at the slow corner with a vectorless activity of 0.2 (integration notes, section 3.3) | 16, 0b0c155 |
-| Hold buffers | < 8% of cell area | met: 1.03% (1,567 cells) | 16, 0b0c155 |
-| Approved list | no instance off the list | met: 220,046 instances, fill and ties included | 16, 0b0c155 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | run 16: slew missed on 1 of 7,744 pins (158.15 ps); port registers within 0.217 ns. Run 17: clock check passed | 16, 0b0c155; 17, 7e26997 |
-| Electrical limits | Liberty and SDC slew, load, fanout | run 16: met. Run 17: one table input at 0.6705 ns of slew (0.5952 allowed) and one write-data net at 301.8 fF (300 allowed) | 16, 0b0c155; 17, 7e26997 |
-| DRC, LVS | the kit's decks | LVS passed; DRC 2 markers of M3Fil.a1 and 2 of M3Fil.b at one corner, the rest passed | 16, 0b0c155 |
-| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 16, 0b0c155 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 16, 0b0c155 |
-| Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 16, 0b0c155 |
-| CI time | aim 20 min | 5 min 21 s on a clean clone with an empty `HOME` | CI, 2b7136e |
+| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.189 ns (`func`, slow), +1.544 ns typical, +2.201 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.082 ns with the GDS fill, +0.040 ns with the flow's metal fill as well (floor 0) | 18, cf158c9 |
+| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0244 ns fast, +0.048 ns typical, +0.050 ns slow (`func`; `shift` the same within 0.1 ps) | 18, cf158c9 |
+| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 92.44 mW (release 1.2: 120.18 mW, run 14) | 18, cf158c9 |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 18, cf158c9 |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 18, cf158c9 |
+| Utilization | 52% after clock tree and hold repair | 51.6% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 18, cf158c9 |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,373.60 x 1,485.54 um (1.598:1), die 3,608,869 um2 | 18, cf158c9 |
+| Cells | about 32,000 (estimate) | 45,175 logic cells synthesized, 93,958 synthesized instances, 67,081 final instances without fill (macros included), 219,962 with fill | 18, cf158c9 |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 18, cf158c9 |
+| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 18, cf158c9 |
+| Static IR drop | 3% per rail, 1% of it in the block | met: 0.250% on the worse rail in the sign-off's case, 0.253% at the slow corner with the workload; 2.463% at the slow corner with a vectorless activity of 0.2 (integration notes, section 3.3) | 18, cf158c9 |
+| Hold buffers | < 8% of cell area | met: 1.09% (1,669 cells) | 18, cf158c9 |
+| Approved list | no instance off the list | met: 219,962 instances, fill and ties included | 18, cf158c9 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 109.35 ps worst of 7,744 pins; port registers within 0.206 ns | 18, cf158c9 |
+| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.527 ns against 0.5952 (an SRAM input), worst load 294.7 fF against 300 (an SRAM capture register) | 18, cf158c9 |
+| DRC, LVS | the kit's decks | met: both passed | 18, cf158c9 |
+| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row, run again in run 18 with the same result) | 18, cf158c9 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 18, cf158c9 |
+| Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 18, cf158c9 |
+| CI time | aim 20 min | 7 min 8 s on a clean clone with an empty `HOME` (the tree of the run 18 records before their release-run lines) | CI, run 18 records |
 
 ## Release 2.0
 
 | Item | State |
 |---|---|
-| Commit of the build | 0b0c155 (run 16); 7e26997 with the fixes of run 16 (run 17, stopped during its sign-off) |
-| Build and sign-off | run 16, `make signoff NUM_THREADS=8 SIGNOFF_J=8 SIGNOFF_FLAGS=--record` on a clean checkout into an empty build folder: SIGNOFF FAIL, 26 checks passed, failed `clocks`, `drc` and `goals` (hold) |
-| Release run | not run |
-| Density, own checks, fill | run by hand on run 16's build: density passes on the block's layers (TopMetal2 pending), own checks all pass, setup with both fills -0.005 ns at one endpoint |
-| Pending list | TopMetal2 density (the chip's layer); the fill DRC and hold items of run 16; the two electrical items of run 17; setup with the fill |
+| Commit of the build | cf158c9 (run 18); the sign-off, density run, own checks, fill figures and release run at 2d6b805, which changes only the pending list |
+| Build and sign-off | run 18, `make signoff NUM_THREADS=8 SIGNOFF_J=8 SIGNOFF_FLAGS=--record` on a clean checkout into an empty build folder: SIGNOFF PASS, 29 checks passed (the first sign-off of the same build failed only on the five stale pending rows) |
+| Release run | run 18, `signoff run signoff/mattole_fwd.toml --release` on the same build at 2d6b805: SIGNOFF PASS, 30 checks passed, `record` 17 of 17 figures equal to `runs/signoff.csv` |
+| Density, own checks, fill | in `make signoff` of run 18: the density configuration passes every rule of the block's layers (TopMetal2 pending), own checks all pass, setup with both fills +0.040 ns |
+| Rebuild | a second build of cf158c9 into an empty folder: final DEF, netlist and SDC identical, GDS equal under `strmcmp` |
+| Pending list | only TopMetal2 density (the chip's layer, density configuration); the rows of runs 16 and 17 went as their items passed |
 | Changes against 1.2 | clock gating of 5,545 of 7,744 flops (102 gates in the RTL, 801 gate cells), the gates' test input on `scan_en`; the flow closes hold (+0.020 ns goal) and setup with fill in its own `hold` and `margin` stages and draws the density fill in `final`; core derived again (3,608,869 um2 die against 3,677,578), new straps and feed points, a new clock mean (hand-off changes in the integration notes) |
 
 The power of release 1.2 by unit is in run 14, the trial of the gated RTL
-through the old flow in run 15, and the first release build in run 16.
-From an empty build folder `make signoff` takes about 60 minutes to the
-final database on 8 threads and 39 minutes of sign-off; the density run,
-own checks and `make fill-parasitics` add about 30 minutes. The flow's
-stages repeat exactly at a fixed thread count, which every OpenROAD stage
-stamps.
+through the old flow in run 15, the first release builds in runs 16 and
+17, and the signed-off build in run 18. From an empty build folder `make
+signoff` takes about 60 to 75 minutes to the final database on 8
+threads and 50 minutes of sign-off; the density run, own checks and
+`make fill-parasitics` add about 35 minutes. The flow's stages repeat
+exactly at a fixed thread count, which every OpenROAD stage stamps.
 
 ## Releases 1.0 to 1.2
 
@@ -104,25 +104,22 @@ the reference model, the Murphi models, the gated RTL, the locked
 testbench with all eleven runs passing on the RTL and on both netlists,
 the own gating tests with their planted faults, coverage and mutants, the
 four-state reset run, the constraints of both modes, the approved-cell
-list and its check, the flow from synthesis to the filled GDS, and the
-hand-off views (`make views`). Release 1.2 is signed off.
+list and its check, the flow from synthesis to the filled GDS, the
+hand-off views (`make views`), and release 2.0's sign-off (run 18).
+Releases 1.0 to 1.2 were signed off in their own runs.
 
 Open (in the pending list or listed here):
 
-* release 2.0 is not signed off: run 16 missed one clock pin's slew, two
-  fill pieces broke M3Fil.a1 and M3Fil.b, and hold missed the release's
-  goal at two SRAM inputs. Run 17, with the fixes, passed the clock check
-  and its stages reported hold within the goal, but two table write-data
-  nets missed their slew and load limits, and it was stopped before its
-  DRC check and goals ended. The release run, the wire-capacitance table
-  and the release's views have not been made from a signed-off database;
-* setup with the block's fill: -0.005 ns at one endpoint in run 16,
-  although the margin stage's search had timed +0.122 ns with both
-  fills; the difference is not traced;
 * TopMetal2 density: the kit's deck asks 25% TopMetal2 of every die, and
   the block draws none because TopMetal2 belongs to the chip; the block's
   own layers pass every density rule, and the TopMetal2 item stays in
   `signoff/pending`;
+* hold at the fast corner is +0.0244 ns at one SRAM data input, 4.4 ps
+  over the release's goal: the hold stage leaves that pin because its
+  driver also feeds a path with 0.22 ns of setup; putting the buffer at
+  the macro pin gave +0.039 ns in a trial of the hold stage alone, which
+  is not in the flow;
+* one SRAM capture register drives 294.7 fF against its 300 fF limit;
 * the cell count: the built design is about 1.4 times the specification's
   estimate of 32,000 cells;
 * three mutants survive the testbench (`lookup_sampled` stuck at 1 in
@@ -136,10 +133,14 @@ Open (in the pending list or listed here):
 * the fill figures rest on grounded fill (an upper bound for floating
   fill), leave out the Activ fill and use the kit's pattern-rule
   extraction;
-* the drop at the slow corner with a vectorless activity of 0.2 is 2.411%
+* the drop at the slow corner with a vectorless activity of 0.2 is 2.463%
   on `VDD`, within the 3% budget but above the block's share of 1%, and
   the script that gives it does not reproduce run 09's figure for
   release 1.0;
+* in the flow's scripts, the margin stage looks instances up by their
+  escaped names in three places, and the clock stage's span of a tree net
+  repeats a computation and counts gate clock pins with the registers;
+  the fill script's density report still counts the pieces that it drops;
 * the SRAM macros are black boxes to DRC and LVS.
 
 ## Use
