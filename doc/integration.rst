@@ -333,7 +333,9 @@ the clock stage's log of run 18 names for all nine macros.
 
 The chip's own clock buffer drives each clock pin. Its load is the input of
 the first tree cell, a ``sg13g2_buf_16`` in both trees, and the wire from the
-pin to that cell.
+pin to that cell. The sign-off of run 18 reads 132.4 fF on ``clk`` and
+81.0 fF on ``pclk`` at the slow corner, 121.0 and 78.0 fF typical, and
+109.9 and 75.4 fF fast, with each corner's capacitance factor.
 
 The chip must deliver each clock edge at the pin with a transition (20% to
 80%) of 0.10 to 0.20 ns. The figures of section 4.2 are timed at 0.15 ns.

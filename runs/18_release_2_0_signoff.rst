@@ -256,6 +256,11 @@ FIFO side-field gate). The worst register clock-pin slew at the typical
 corner is 109.35 ps against 150 ps. The ``clk`` mean moves from run 16's
 2.299, 1.459 and 0.987 ns to 2.316, 1.463 and 0.986 ns.
 
+The load on the clock pins, from the sign-off's timing reports (pin, wire
+and the first tree cell, with the corner's capacitance factor), is
+132.4 fF on ``clk`` and 81.0 fF on ``pclk`` at the slow corner, 121.0 and
+78.0 fF typical and 109.9 and 75.4 fF fast.
+
 7. Other checks
 ===============
 
