@@ -242,7 +242,7 @@ that of the worst cell, as a share of the supply voltage.
 Figure              Sign-off              Slow, workload        Slow, vectorless 0.2
 ==================  ====================  ====================  =====================
 corner              typical, 1.2 V, 25 C  slow, 1.08 V, 125 C   slow, 1.08 V, 125 C
-power               92.44 mW              76.15 mW                209.84 mW
+power               92.44 mW              76.15 mW              209.84 mW
 feed                crossings             crossings             whole straps
 drop on ``VDD``     0.235% (2.82 mV)      \-                    2.463% (26.60 mV)
 drop on ``VSS``     0.250% (3.00 mV)      \-                    2.289% (24.72 mV)
@@ -619,9 +619,9 @@ configuration passed every rule of the block's layers, with TopMetal2
 open as before (section 3.1), and the own checks all passed.
 With both fills drawn into the extraction, slow setup is
 +0.081668 ns with the GDS fill alone and +0.040221 ns with the flow's
-metal fill as well, so the block keeps a margin for its fill (section 3.4). The release run
-(``signoff run signoff/mattole_fwd.toml --release``) on the same build
-ended with SIGNOFF PASS.
+metal fill as well, so the block keeps a margin for its fill (section
+3.4). The release run (``signoff run signoff/mattole_fwd.toml
+--release``) on the same build ended with SIGNOFF PASS.
 
 The sign-off figures of release 2.0 in run 18 are listed below with those
 of release 1.2 in run 13.

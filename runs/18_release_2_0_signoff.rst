@@ -84,8 +84,8 @@ Run 17's two electrical misses were traced on its databases.
   stage made smaller, 26 changed by under 4% when routed again; one fell
   by 33%, one rose by 14% and this one by 32%.
 * ``apb_wdata[0]`` of the ingress 0 lookup left the eco stage at 297.6 fF
-  against 300 fF, and the hold stage's reroute of a neighbouring net took
-  it to 301.8 fF.
+  against 300 fF, and after the hold stage, which routed nets around it
+  again, it read 301.8 fF.
 
 The flow now keeps margin for that (cf158c9): the eco stage repairs every
 pin within a tenth of its slew or load limit, not only those over it (31
@@ -127,7 +127,8 @@ fast        +2.2009 ns      +0.024418 ns    +0.024441 ns
 Setup in ``shift`` is +26.166 ns or more. The goals of the release are
 met: setup +0.18869 ns against +0.050, hold +0.024418 ns against +0.020.
 The worst hold is ``A_DIN[2]`` of the ingress 2 FIFO's low macro, as in
-runs 16 and 17. Its driver, an ``sg13g2_buf_2``, also feeds a gate on a
+run 17's margin-stage report (run 16's were ``A_DIN[4]`` and ``A_DIN[2]``
+of the same macro). Its driver, an ``sg13g2_buf_2``, also feeds a gate on a
 path with 0.22 ns of setup, under the hold stage's floor of 0.3 ns, so
 the hold stage leaves it (+0.017 ns after that stage) and the margin
 stage's extraction gives +0.0244 ns.

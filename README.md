@@ -62,7 +62,7 @@ The targets of the specification are listed below with the figure of run
 | Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row, run again in run 18 with the same result) | 18, cf158c9 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 18, cf158c9 |
 | Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 18, cf158c9 |
-| CI time | aim 20 min | 7 min 8 s on a clean clone with an empty `HOME` (the tree of the run 18 records before their release-run lines) | CI, run 18 records |
+| CI time | aim 20 min | 6 min 56 s on a clean clone with an empty `HOME` | CI, 99db8c7 |
 
 ## Release 2.0
 
@@ -79,8 +79,9 @@ The targets of the specification are listed below with the figure of run
 The power of release 1.2 by unit is in run 14, the trial of the gated RTL
 through the old flow in run 15, the first release builds in runs 16 and
 17, and the signed-off build in run 18. From an empty build folder `make
-signoff` takes about 60 to 75 minutes to the final database on 8
-threads and 50 minutes of sign-off; the density run, own checks and
+signoff` takes about 60 to 80 minutes to the final database on 8
+threads (80 in run 18, beside other runs) and about 50 minutes of
+sign-off; the density run, own checks and
 `make fill-parasitics` add about 35 minutes. The flow's stages repeat
 exactly at a fixed thread count, which every OpenROAD stage stamps.
 
@@ -120,6 +121,10 @@ Open (in the pending list or listed here):
   the macro pin gave +0.039 ns in a trial of the hold stage alone, which
   is not in the flow;
 * one SRAM capture register drives 294.7 fF against its 300 fF limit;
+* with every capacitance 10% above the sign-off's, slow setup misses by
+  57 ps at one endpoint (+0.066 ns at 5%; run 18 record, section 4);
+* 11 drive-1 cells stay on nets over 50 fF near the worst path, because
+  their family has no drive 2 or their size is kept (margin stage log);
 * the cell count: the built design is about 1.4 times the specification's
   estimate of 32,000 cells;
 * three mutants survive the testbench (`lookup_sampled` stuck at 1 in
