@@ -7,13 +7,16 @@ SHELL       := /bin/bash
 
 DESIGN      := mattole_fwd
 BUILD       := build
-CONFIG      := signoff/$(DESIGN).toml
+RELEASE     := $(DESIGN)_timeout
+CONFIG      := signoff/$(RELEASE).toml
 SIGNOFF_J   ?= 8
 SIGNOFF_FLAGS ?=
 PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
-FINAL       := $(BUILD)/$(DESIGN)/final
-REPORT      := $(BUILD)/signoff/$(DESIGN)/report.json
-PARASITICS  := $(BUILD)/signoff/$(DESIGN)/parasitics
+FINAL_STAGE := timeout_final
+FINAL       := $(BUILD)/$(DESIGN)/$(FINAL_STAGE)
+CHAINS      := $(BUILD)/$(DESIGN)/timeout_apply/scan_chains.txt
+REPORT      := $(BUILD)/signoff/$(RELEASE)/report.json
+PARASITICS  := $(BUILD)/signoff/$(RELEASE)/parasitics
 
 export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
@@ -23,13 +26,15 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
         density own-checks wire-cap-margin fill-parasitics views clean \
         power-units clock-figures slow-power vectorless-drop release-figures
 
-all: final
+# The release is the time-out ECO on the release 2.0 database
+all: timeout-final
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include eco/eco.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -95,7 +100,7 @@ test ci: function reference reset-x gating-test cells-test table-inputs-test top
 
 # On the final database, after its sign-off run, whose parasitics the clock
 # figures are timed on
-own-checks: final reset-x
+own-checks: timeout-final reset-x
 	python3 scripts/approved_cells.py check $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def
 	HOLD_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -103,7 +108,7 @@ own-checks: final reset-x
 	CLOCK_ODB=$(FINAL)/$(DESIGN).odb CLOCK_CORNER=slow CLOCK_SPEF=$(PARASITICS)/slow_1p08V_125C.spef openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 	CLOCK_ODB=$(FINAL)/$(DESIGN).odb CLOCK_CORNER=fast CLOCK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
-	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(BUILD)/$(DESIGN)/gplace/scan_chains.txt --out $(BUILD)/scan_shift/final
+	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(CHAINS) --out $(BUILD)/scan_shift/final
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/$(DESIGN).gds
 
 # Extra wire capacitance on the sign-off parasitics, as the chip's fill
@@ -137,7 +142,7 @@ wire-cap-margin:
 # Parasitics with the block's GDS fill, drawn into a copy of the database
 # as ground special wires, outside CI and sign-off. Run after make signoff.
 # The extraction without that fill must give sign-off's own SPEF.
-FILL_STAGE   := final
+FILL_STAGE   := $(FINAL_STAGE)
 FILL_DIR     := $(BUILD)/fill_parasitics/$(FILL_STAGE)
 FILL_SIGNOFF := $(PARASITICS)
 FILL_LAYOUT  := $(FINAL)/$(DESIGN)
@@ -231,15 +236,15 @@ vectorless-drop:
 
 # Worst endpoints, size and instance count of the sign-off
 release-figures:
-	python3 scripts/release_figures.py --report $(REPORT) --timing $(BUILD)/signoff/$(DESIGN)/timing \
+	python3 scripts/release_figures.py --report $(REPORT) --timing $(BUILD)/signoff/$(RELEASE)/timing \
 	  --netlist $(FINAL)/$(DESIGN).v
 
 # Layout, netlists and parasitics, then one timing model a corner, each in a
 # session with only its own corner loaded, then the constraints of each mode
 VIEWS := $(BUILD)/$(DESIGN)/views
-VIEW  := VIEW_STAGE=final $(OPENROAD) flow/views.tcl
+VIEW  := VIEW_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/views.tcl
 
-views: final
+views: timeout-final
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	python3 scripts/pin_order.py --out $(VIEWS)/$(DESIGN).pin_order.txt
@@ -252,13 +257,13 @@ views: final
 # The flow's final database, the views and the sign-off, then the kit's
 # density rules on the same GDS in a configuration of their own, the own
 # checks, and slow setup with the block's fill drawn into the extraction
-signoff: final views
-	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+signoff: timeout-final views
+	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE)
 	$(MAKE) density
 	$(MAKE) own-checks
 	$(MAKE) fill-parasitics
 
-density: final
+density: timeout-final
 	signoff run signoff/$(DESIGN)_density.toml -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_density
 
 clean:
