@@ -17,6 +17,7 @@
     "rtl/fwd_egress_buf.sv",
     "rtl/fwd_apb.sv",
     "rtl/fwd_stats.sv",
+    "rtl/fwd_timeout.sv",
     "rtl/mattole_fwd.sv"
   ],
   "inc": [],
@@ -42,7 +43,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=timeout"
     ]
   },
   "spec": "doc/plan.rst",

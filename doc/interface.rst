@@ -13,10 +13,10 @@ with a new stream ID, a decremented hop count and a regenerated CRC-32. Both
 directions of every link use credit flow control, so no flit is sent without
 space for it at the receiver.
 
-The tables, the ingress enable bits and the counters are reached over an APB
-slave on its own clock (``pclk``). Every other pin except the scan pins is
-synchronous to the core clock (``clk``) and is sampled or driven at its rising
-edge.
+The tables, the ingress enable bits, the packet time-out and the counters are
+reached over an APB slave on its own clock (``pclk``). Every other pin except
+the scan pins is synchronous to the core clock (``clk``) and is sampled or
+driven at its rising edge.
 
 This document describes what is seen at the pins. The structure behind them is
 given in the Mattole-FWD Specification.
@@ -146,8 +146,9 @@ Every sender, the switch included, must keep these rules:
   that follows another in the next cycle is a burst. It is accepted and stored,
   but the latency given in section 5.3 then does not hold.
 * Every packet that is started is ended, with the end flit or a later start
-  flit. The switch has no time-out. An open packet holds its egress ports until
-  it is closed.
+  flit. An open packet holds its egress ports until it is closed. With
+  ``TIMEOUT`` set, the switch closes a packet whose sender stops inside it
+  (section 5.7), and the packet then leaves in error.
 * ``bcnt`` is 16 on every flit without ``eop``, and 1 to 16 on an end flit.
 
 The switch's egress ports keep the port rate, so a switch can feed the
@@ -288,6 +289,8 @@ a flit arrived with ``err``                          packet with ``err``, CRC in
 start flit inside an open packet                     stored flits of the open packet and the      RX, ERR, TX
                                                      appended end flit
 256th flit without ``eop``                           255 stored flits and the appended end flit   RX, ERR, TX, DFLIT
+time-out of an open packet (section 5.7)             stored flits of the open packet and the      RX, ERR, TX
+                                                     appended end flit
 flits after the 256th, up to the next start flit     nothing                                      DFLIT per flit
 flit without ``sop`` and no open packet (stray)      nothing                                      DFLIT
 none of the above                                    packet rewritten                             RX, TX
@@ -297,12 +300,17 @@ A start flit inside an open packet closes the open packet and then starts a new
 packet, which is handled by the same table. If the new start flit is a runt,
 the open packet is closed and the runt is dropped. The framing rules apply
 whatever the lookup result. A packet dropped by its lookup is never seen at the
-egress, even when it is later cut short, and its flits are not counted in
-``DROP_FLITS`` unless the framing rules discard them (its 256th flit and those
-after it).
+egress, even when it is later cut short or timed out, and its flits are not
+counted in ``DROP_FLITS`` unless the framing rules discard them (its 256th flit
+and those after it).
 
 The 256th flit of a packet without ``eop`` is discarded, and so are the flits
 after it up to the next start flit, including any flit with ``eop``.
+
+A time-out closes the open packet, so every flit that follows it up to the next
+start flit is a stray and counts once in ``DROP_FLITS``. ``ERR_PACKETS`` counts
+a timed-out packet only if it is forwarded, because a packet dropped by its
+lookup matches the second row.
 
 5.5 Appended end flit
 ---------------------
@@ -334,6 +342,73 @@ ports once, with the same bytes. Each destination reads the packet at its own
 pace, so a stall at one egress port does not stop the others while the packet
 is in the FIFO. The packet's entries are freed, and their credits returned,
 only after every destination has read them.
+
+5.7 Packet time-out
+-------------------
+
+Each ingress port can close a packet whose sender stops inside it, so that the
+packet's egress ports are released for other traffic. The time-out *N* is set
+in ``TIMEOUT`` (section 6.3) and applies to all three ports. At 0, its value
+after a core reset, the time-out never closes a packet.
+
+A flit on the ingress pins in cycle *t* is at the port's framing stage in cycle
+*t* + 1, where the framing rules of section 5.4 are applied. One prescaler for
+the three ports gives a tick every 256 ``clk`` cycles, and each port counts the
+ticks while it has an open packet. The count is cleared in every cycle in
+which any of the following holds:
+
+* no packet is open at the port,
+* a flit of the port is at the framing stage,
+* the port's enable bit is 1 and no credit of the port is outstanding
+  (section 4.1),
+* ``TIMEOUT`` is 0.
+
+With the enable bit at 0 the count runs whatever the credits, so a sender that
+stops inside a packet after software has cleared its enable bit is closed even
+when it holds no credit.
+
+The close is taken in the cycle after the tick that brings the count to *N*.
+Its cycle is counted from the reference cycle, which is the later of the last
+cycle with a flit of the port at the framing stage and the last cycle in which
+the enable bit was 1 with no credit outstanding. The tick's phase is not seen
+at the pins, so the close falls within the bounds below.
+
+========  ===========================  =====  =====  =======
+Bound     Cycles after the reference   N = 1  N = 2  N = 255
+========  ===========================  =====  =====  =======
+earliest  (*N* - 1) x 256 + 2          2      258    65,026
+latest    *N* x 256 + 1                257    513    65,281
+========  ===========================  =====  =====  =======
+
+A packet whose flits reach the framing stage at most (*N* - 1) x 256 + 2 cycles
+apart is therefore never closed, and neither is one whose sender waits for
+credits while the port is enabled. A flit at the framing stage in the cycle in
+which the close falls due wins over it, and a flit still on the pins in the
+close cycle is handled after it (section 8.8).
+
+The close acts as a start flit inside an open packet does (section 5.4). The
+stored flits of the packet leave at each destination with the appended end flit
+of section 5.5, and each egress port is released after sending it. A forwarded
+packet counts once in ``ERR_PACKETS``, in the cycle after the close. The port
+then has no open packet, so the flits that follow up to the next start flit are
+strays (section 5.4), and a start flit after the close starts a new packet
+normally.
+
+A packet dropped by its lookup is closed in the same way. Nothing of it is
+seen at the egress, ``ERR_PACKETS`` does not count it, and its stored entries
+are freed with their credits returned.
+
+While the enable bit is 1, a sender that holds no credit of the port is never
+timed out. This holds while the FIFO is full or all its descriptors are in
+use, for example because an egress port of the packet is stalled, so a packet
+that waits for FIFO space keeps its count at 0.
+
+A write of ``TIMEOUT`` is used from the next tick on, and the counts are kept.
+A tick closes the packet when the count that it brings is *N* or more, so a
+write that lowers ``TIMEOUT`` to the count already reached, or below it, closes
+the packet at the next tick, and after a write that raises it the count goes on
+to the new value. A write of 0 clears every count. A close that falls due in
+the cycle in which that write takes effect is still taken.
 
 6. Registers
 ============
@@ -369,7 +444,7 @@ Offset         Name                  Access  Reset       Content
 0x000-0x3FC    ``TABLE_UP``          RW      none        ``up_rx`` lookup table
 0x400-0x7FC    ``TABLE_LOC``         RW      none        ``loc_rx`` lookup table
 0x800-0xBFC    ``TABLE_BYP``         RW      none        ``byp_rx`` lookup table
-0xC00          ``CTRL``              RW      0x00000000  ingress enable bits
+0xC00          ``CTRL``              RW      0x00000000  ingress enable bits, packet time-out
 0xC04          ``STATUS``            RO      0x00000000  FIFO entries in use
 0xC40          ``RX_PACKETS_UP``     RO      0x00000000  packets accepted, ``up_rx``
 0xC44          ``RX_PACKETS_LOC``    RO      0x00000000  packets accepted, ``loc_rx``
@@ -403,10 +478,15 @@ Register  Bits     Field
 CTRL      0        enable ``up_rx``: the port may issue credits
 CTRL      1        enable ``loc_rx``
 CTRL      2        enable ``byp_rx``
+CTRL      15:8     ``TIMEOUT``: packet time-out *N* of the ingress
+                   ports, 0 for none (section 5.7)
 STATUS    8:0      ``up_rx`` FIFO entries in use, 0 to 256
 STATUS    17:9     ``loc_rx`` FIFO entries in use
 STATUS    26:18    ``byp_rx`` FIFO entries in use
 ========  =======  ===================================================
+
+A write of ``CTRL`` sets the enable bits and ``TIMEOUT`` together. ``TIMEOUT``
+reads back as written and is reset to 0 by a core reset only.
 
 An entry is in use from the write of its flit until it is freed. ``STATUS`` is
 a sample taken during the access.
@@ -460,8 +540,8 @@ switch. Its assertion at any time:
 * drives every link output to 0 at once, ``credit`` and ``valid`` included,
 * empties the FIFOs, descriptors, egress buffers and pipelines, so packets in
   flight are lost and a packet cut on an egress port is not closed,
-* clears the credit counts of the egress ports, the enable bits and the
-  counters,
+* clears the credit counts of the egress ports, the enable bits, ``TIMEOUT``,
+  the time-out's prescaler and counts, and the counters,
 * discards every flit and credit that arrives while it lasts,
 * ends every APB access to the core with ``pslverr`` (section 8.7),
 * keeps the table contents.
@@ -474,10 +554,11 @@ ingress issues a credit until software sets its enable bit again.
 -------------------
 
 ``presetn`` resets the APB slave and the crossing, and nothing else.
-Forwarding, the tables, ``CTRL`` and the counters are not affected. The APB
-master must be reset with ``presetn``, so an access in progress is abandoned
-without a response. A table write that was in progress may or may not have
-taken effect. ``pready`` stays 0 after the reset until the crossing is idle.
+Forwarding, the tables, ``CTRL`` with ``TIMEOUT``, the time-out counts and the
+counters are not affected. The APB master must be reset with ``presetn``, so an
+access in progress is abandoned without a response. A table write that was in
+progress may or may not have taken effect. ``pready`` stays 0 after the reset
+until the crossing is idle.
 
 7.3 First access after a reset
 ------------------------------
@@ -577,6 +658,20 @@ forwarding continues. The first access after each reset is given in section
 An access that is in progress when ``rst_n`` is asserted ends with ``pslverr``.
 It is never performed later. A table write may already have been performed
 before the reset, and software must repeat it.
+
+8.8 Time-out and a flit of one port
+-----------------------------------
+
+A time-out close is taken at the framing stage, in order with the port's flits.
+When a flit is at the framing stage in the cycle in which a close falls due, the
+flit wins. No close is taken, the flit is handled by the framing rules, and the
+count is cleared, so the reference cycle of section 5.7 moves to that cycle.
+
+A flit on the pins in the close cycle reaches the framing stage in the next
+cycle, after the close. Unless it is a start flit, it is a stray and is
+discarded, counted in ``DROP_FLITS`` and its credit returned. A start flit
+starts a new packet normally. At the pins, a flit in the cycle before a close
+falls due keeps the packet open, and a flit in the close cycle comes too late.
 
 9. Scan
 =======

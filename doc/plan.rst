@@ -138,7 +138,10 @@ their credits returned, until the next start flit. A flit that does not start
 a packet while no packet is open is dropped as well.
 
 Every sender must end each packet that it starts. A packet that is never ended
-holds its egress ports, because the switch has no time-out.
+holds its egress ports until the packet time-out of section 15 closes it in the
+same way, with abort and an appended end flit. With ``TIMEOUT`` at 0, its value
+after a core reset, the time-out is off and such a packet holds its egress
+ports until a core reset.
 
 3.5 Reset of the links
 ----------------------
@@ -178,6 +181,8 @@ Module                 Count    Function
 ``fwd_crc32``          6        16-byte CRC step with a 0 to 15 byte rewind
 ``fwd_apb``            1        APB slave, registers, crossing into the core domain
 ``fwd_stats``          1        packet, drop, error and transmit counters
+``fwd_timeout``        1        prescaler, time-out count, close request and close
+                                of each ingress port
 ``fwd_sram_256x64``    6        FIFO half macro wrapper
 ``fwd_sram_256x32``    3        table macro wrapper
 ``fwd_clock_gate``     \-       clock gate wrapper
@@ -1457,3 +1462,142 @@ The hand-off views, the supplies and layers, the clocks and port budgets as
 the chip sees them, the reset and programming order, the test modes, the
 approved cell list and the sizes of the netlists are given in the
 Mattole-FWD Integration Notes.
+
+15. Packet time-out
+===================
+
+15.1 Function
+-------------
+
+Release 2.1 adds a time-out to each ingress port, so that a sender that stops
+inside a packet cannot hold that packet's egress ports for ever. ``CTRL``
+bits 15:8 hold ``TIMEOUT`` (*N*), and at 0 the switch behaves exactly as
+release 2.0. At *N* from 1 to 255 a port closes its open packet once it has
+counted *N* ticks of a 256-cycle prescaler with no flit at its framing stage,
+and the close has the outcome of a start flit inside an open packet
+(section 3.4). The counting rule, the bounds of the close in cycles, its order
+against flits and ``TIMEOUT`` writes, and the counters are given in the
+Mattole-FWD Interface, sections 5.7 and 8.8.
+
+The time-out is built as a functional ECO on the release 2.0 database. The RTL
+therefore adds one unit and joins it to existing logic only at the registers
+and enables of section 15.3. It adds no port, clock, memory or clock-domain
+crossing. ``TIMEOUT`` is a ``clk`` register of the APB slave's core half,
+written through the existing bridge with the enable bits.
+
+15.2 Unit fwd_timeout
+---------------------
+
+``fwd_timeout`` has one instance, ``u_timeout``, at the top level. Its ports
+are listed below.
+
+==================  =====  =========  =============================================
+Port                Width  Direction  Connection
+==================  =====  =========  =============================================
+``clk``             1      in         core clock, ungated
+``rst_n``           1      in         core reset (``core_rst_n``)
+``timeout``         8      in         ``fwd_apb`` ``timeout``, ``CTRL`` bits 15:8
+``enable``          3      in         ``fwd_apb`` ``enable``, ``CTRL`` bits 2:0
+``frame_valid``     3      in         ``fwd_ingress`` ``in_valid``, the framing
+                                      stage's registered valid
+``frame_open``      3      in         ``fwd_ingress`` ``packet_open``
+``credit_held``     3      in         ``fwd_ingress_fifo``, ``outstanding`` not 0
+``open_forwarded``  3      in         ``fwd_ingress`` ``open_forwarded``, the
+                                      lookup outcome of the open packet
+``close``           3      out        ``timeout_close`` of ``fwd_ingress`` and
+                                      ``fwd_ingress_fifo``
+``err_event``       3      out        ``timeout_err`` of ``fwd_stats``
+==================  =====  =========  =============================================
+
+The registers of the change are listed below. All of them are on the ungated
+``clk`` tree with an asynchronous reset by the core reset, like the other
+``clk`` units. Every bank is narrower than 16 flops and stays ungated by the
+rule of section 12.4, and the unit has no clock gate and no ``scan_en`` input.
+
+==================  ================  =====  ============================================
+Register            Unit              Flops  Function
+==================  ================  =====  ============================================
+``prescale``        ``fwd_timeout``   8      counts every cycle, a tick when it reads 255
+``count``           ``fwd_timeout``   3 x 8  ticks of each port while its packet is open
+``close_request``   ``fwd_timeout``   3      registered compare of the count with *N*
+``closed``          ``fwd_timeout``   3      the close, one cycle later
+``timeout``         ``fwd_apb``       8      ``CTRL`` bits 15:8
+total                                 46
+==================  ================  =====  ============================================
+
+A port's count is cleared in every cycle in which no packet is open, a flit is
+at the framing stage, ``TIMEOUT`` is 0, or the enable bit is 1 and
+``credit_held`` is 0. Otherwise it steps at each tick. ``close_request`` is
+set at a tick when the count plus one is at least ``TIMEOUT``, so the compare
+and its 9-bit sum sit between registers, and the close leaves a register. The
+close is ``close_request`` with no flit at the framing stage, so a flit at
+that stage in the same cycle wins and clears the count. ``closed`` follows
+the close by one cycle. At *N* = 1 the earliest close comes two cycles after
+the start flit was at the framing stage, and ``open_forwarded`` holds the
+packet's lookup outcome from the third cycle, so the ``ERR_PACKETS`` event
+``err_event`` is ``closed`` and ``open_forwarded``, both registers.
+
+The count is cleared from the framing stage's registered valid and never from
+the ``rx_valid`` pins. The pins arrive late in the cycle, and they start seven
+of the ten worst setup paths of release 2.0. A clear taken from them would
+put a new load and gate on those paths and rerouted nets beside them. The
+registered valid is judged at the same stage as the framing rules, so the
+close is ordered exactly with the port's flits, and a flit that is still in
+the pin register at the close reaches the stage after it and is dropped as a
+stray. The interface states that order.
+
+The time-out's ``ERR_PACKETS`` event enters ``fwd_stats`` as an event of its
+own at the counter's gate enable, and it never enters the ingress error
+logic behind ``stat_err_packet``. That cone holds the CRC check, whose path
+into ``stat_err_packet`` is the worst endpoint of release 2.0 (+0.189 ns,
++0.040 ns with the fill). Joining the close into ``err_counted`` would change
+a gate and reroute a net on that path, while the OR at the enable is one gate
+behind two registers on the counters' own gate path.
+
+15.3 Joins
+----------
+
+The change enters existing logic at the registers and enables listed below
+and nowhere else. Each join adds one term to the D input or the enable of an
+existing register, and the names of release 2.0 are kept.
+
+====================  ===================================  =============================================  ==========================================
+Unit                  Existing register or enable          New term                                       Reason
+====================  ===================================  =============================================  ==========================================
+``fwd_ingress``       ``packet_open``                      ``else if (timeout_close) packet_open <=       the port's framing state closes, so the
+                                                           1'b0`` after the ``in_valid`` branch           flits that follow are strays
+``fwd_ingress_fifo``  ``desc_closed`` and ``desc_abort``   ``cut = (wr_abort | timeout_close) &           the open descriptor is closed with abort,
+                      of each descriptor, through          (desc_open == n)``                             so the readers append the end flit and
+                      ``cut``                                                                             release the egress ports
+``fwd_stats``         gate enable of ``ERR_PACKETS``       ``err_packet | timeout_err``                   the time-out's own event, outside the CRC
+                      (``count_event`` of the ERR group)                                                  path into ``stat_err_packet``
+``fwd_apb``           ``CTRL`` write, the load condition   new register ``timeout`` from                  ``TIMEOUT`` is written with the enable
+                      of ``enable``                        ``table_wdata[15:8]``                          bits
+``fwd_apb``           ``register_value`` for               ``{timeout, 5'b0, enable}`` in place of        ``TIMEOUT`` reads back
+                      ``ctrl_hit``                         ``enable``
+====================  ===================================  =============================================  ==========================================
+
+The other new connections only read existing signals. ``fwd_ingress`` gives
+``in_valid``, ``packet_open`` and ``open_forwarded`` out as ``frame_valid``,
+``frame_open`` and ``open_forwarded``, and ``fwd_ingress_fifo`` gives
+``credit_held``, which is ``outstanding`` compared with 0. Nothing else of
+``fwd_ingress`` changes, and in particular ``wr_abort``, ``close_open_err``,
+``err_counted`` and ``stat_err_packet`` stay as they are. A close always
+falls in a cycle without a flit at the framing stage, so ``wr_valid`` is 0
+and the descriptor's allocate and append branches, which come first, are
+idle when ``cut`` acts.
+
+The two ``ERR_PACKETS`` events of a port never meet in one cycle, so the OR
+never loses a count. ``timeout_err`` is high in cycle *c* + 1 only after a
+close in cycle *c*. That close needs ``close_request`` in cycle *c*, which is
+registered from a cycle *c* - 1 in which the count was not cleared, so no
+flit was at the framing stage in cycles *c* - 1 and *c*, and a packet was
+open in cycle *c* - 1. ``stat_err_packet`` is high in cycle *c* + 1 only if
+``err_counted`` was 1 in cycle *c*. Every term of ``err_counted`` needs
+either ``close_open_err`` in cycle *c*, which needs a flit at the framing
+stage, or a header due with ``closed_err_2`` set. ``closed_err_2`` in cycle
+*c* needs ``close_open_err`` in cycle *c* - 1, which again needs a flit, or a
+single-flit packet closed with ``err`` at the framing stage in cycle *c* - 2.
+That packet would leave no packet open in cycle *c* - 1. Neither case is
+possible, and an assertion in ``fwd_stats`` checks this in every testbench
+run.

@@ -311,6 +311,14 @@ class Ingress:
         self.counters.err_packets[self.index] += 1
         self._emit(rewrite_aborted(packet_bytes(self.flits), self.entry))
 
+    def close_timeout(self):
+        """Close the open packet as a start flit would; True when ERR_PACKETS counts it."""
+        if not self.open:
+            return False
+        forwarded = not self.dropped
+        self._close_aborted()
+        return forwarded
+
 
 # ----------------------------------------------------------------------------
 # Switch
@@ -359,6 +367,427 @@ def matches(per_source, observed):
         if not states:
             return False
     return any(all(state[s] == len(queues[s]) for s in range(len(queues))) for state in states)
+
+
+# ----------------------------------------------------------------------------
+# Packet time-out
+# ----------------------------------------------------------------------------
+
+TICK_CYCLES = 256
+ALL_ENABLED = 0b111
+
+
+@dataclass
+class TimedResult:
+    expected: list
+    counters: Counters
+    closes: list
+    err_events: list
+
+
+def run_timed(tables, inputs, writes=(), no_credit=None, cycles=None):
+    """Ingress framing and time-out, cycle by cycle from a core reset in cycle 0.
+
+    Each flit carries the cycle in which it is on the pins, and is at the
+    framing stage one cycle later. The prescaler ticks in every cycle t with
+    t % 256 == 255. writes lists (cycle, timeout, enable): the first cycle in
+    which a CTRL value is in force. TIMEOUT starts at 0 and the enable bits
+    set, as after bring-up. no_credit[i] lists the (first, last) spans in which
+    the sender of ingress i holds no credit; outside them it holds one.
+
+    closes[i] lists (cycle, reference) for every time-out close of ingress i,
+    where reference is the later of its last flit at the framing stage and
+    its last cycle without a credit while enabled.
+    """
+    no_credit = no_credit or [[] for _ in range(PORTS)]
+    writes = sorted(writes)
+    counters = Counters()
+    ingresses = [Ingress(index, tables[index], counters) for index in range(PORTS)]
+
+    framing = []
+    for index in range(PORTS):
+        stage = {}
+        for flit in inputs[index]:
+            if flit.cycle + 1 in stage:
+                raise ValueError("two flits in cycle %d on ingress %s"
+                                 % (flit.cycle, INGRESS_NAMES[index]))
+            stage[flit.cycle + 1] = flit
+        framing.append(stage)
+
+    if cycles is None:
+        events = [cycle for stage in framing for cycle in stage]
+        events += [write[0] for write in writes]
+        events += [span[1] for spans in no_credit for span in spans]
+        longest = max([write[1] for write in writes] + [1])
+        cycles = max(events + [0]) + TICK_CYCLES * (longest + 1) + 2
+
+    timeout = 0
+    enable = ALL_ENABLED
+    count = [0] * PORTS
+    request = [False] * PORTS
+    reference = [0] * PORTS
+    closes = [[] for _ in range(PORTS)]
+    err_events = [[] for _ in range(PORTS)]
+    next_write = 0
+
+    # A port that never sees a flit never opens a packet
+    busy = [index for index in range(PORTS) if framing[index]]
+
+    for cycle in range(cycles):
+        while next_write < len(writes) and writes[next_write][0] <= cycle:
+            _, timeout, enable = writes[next_write]
+            next_write += 1
+        tick = cycle % TICK_CYCLES == TICK_CYCLES - 1
+
+        for index in busy:
+            ingress = ingresses[index]
+            flit = framing[index].get(cycle)
+            held = not any(first <= cycle <= last for first, last in no_credit[index])
+            starved = bool(enable >> index & 1) and not held
+            clear = not ingress.open or flit is not None or starved or timeout == 0
+            if flit is not None or starved:
+                reference[index] = cycle
+
+            # A flit at the framing stage wins over the registered request
+            if request[index] and flit is None:
+                if ingress.close_timeout():
+                    err_events[index].append(cycle + 1)
+                closes[index].append((cycle, reference[index]))
+            if flit is not None:
+                ingress.receive(flit)
+
+            request[index] = not clear and tick and count[index] + 1 >= timeout
+            if clear:
+                count[index] = 0
+            elif tick:
+                count[index] = (count[index] + 1) % TICK_CYCLES
+
+    expected = [[[] for _ in range(PORTS)] for _ in range(PORTS)]
+    for ingress in ingresses:
+        for packet in ingress.output:
+            for egress in range(PORTS):
+                if packet.mask >> egress & 1:
+                    expected[egress][ingress.index].append(packet.flits)
+    return TimedResult(expected, counters, closes, err_events)
+
+
+# ----------------------------------------------------------------------------
+# Time-out cases of the testbench
+# ----------------------------------------------------------------------------
+
+# Egress port of each ingress port in the unicast cases, and the stream IDs:
+# 0x40 + mask, class 0, hop limit 250, so 0x40 is dropped by its lookup
+HOME = (0, 2, 1)
+STREAM_BASE = 0x40
+
+
+def tick(number):
+    return TICK_CYCLES * (number + 1) - 1
+
+
+class TimedCase:
+    """Stimulus of one time-out case, placed against the ticks as the bench places it."""
+
+    def __init__(self, name, timeout=1, phase=False):
+        self.name = name
+        self.phase = phase
+        self.inputs = [[] for _ in range(PORTS)]
+        self.writes = [(0, timeout, ALL_ENABLED)]
+        self.no_credit = [[] for _ in range(PORTS)]
+        word = {STREAM_BASE + mask: Entry(mask, 0, 0x20 + mask, 250).word() for mask in range(8)}
+        self.tables = [dict(word) for _ in range(PORTS)]
+
+    def _flit(self, port, pin, sop, eop, bcnt, data):
+        self.inputs[port].append(Flit(sop=sop, eop=eop, bcnt=bcnt, err=False, cycle=pin,
+                                      data=bytes(data).ljust(FLIT_BYTES, b"\0")))
+
+    def open(self, port, mask, flits, last_pin):
+        """A packet that stops after its flits, at the port rate; gives the last one's framing cycle."""
+        first = last_pin - 2 * (flits - 1)
+        for number in range(flits):
+            head = [STREAM_BASE + mask, 5] if number == 0 else []
+            self._flit(port, first + 2 * number, number == 0, False, FLIT_BYTES,
+                       head + [number + 1] * (FLIT_BYTES - len(head)))
+        return last_pin + 1
+
+    def follow(self, port, pin, eop=False):
+        self._flit(port, pin, False, eop, FLIT_BYTES, [0xA5] * FLIT_BYTES)
+
+    def packet(self, port, mask, length, first_pin):
+        payload = bytes(number & 0xFF for number in range(max(0, length - 6)))
+        if length < RUNT_BYTES:
+            head = [STREAM_BASE + mask, 5]
+            self._flit(port, first_pin, True, True, length, head + [0] * (length - 2))
+            return
+        for number, flit in enumerate(to_flits(make_packet(STREAM_BASE + mask, 5, payload))):
+            flit.cycle = first_pin + 2 * number
+            self.inputs[port].append(flit)
+
+    def write(self, cycle, timeout, enable=ALL_ENABLED):
+        self.writes.append((cycle, timeout, enable))
+
+    def starve(self, port, first, last):
+        self.no_credit[port].append((first, last))
+
+    def run(self):
+        tables = []
+        for words in self.tables:
+            table = empty_table()
+            for index, word in words.items():
+                table[index] = word
+            tables.append(table)
+        return run_timed(tables, self.inputs, self.writes, self.no_credit)
+
+    def summary(self, result=None):
+        """The case's outcome, in the form of the bench's 'timeout case' line."""
+        result = result or self.run()
+        counters = result.counters
+        if self.phase:
+            closes = " phase"
+        else:
+            offsets = ["+%d" % (cycle - reference)
+                       for port in result.closes for cycle, reference in port]
+            closes = " " + " ".join(offsets) if offsets else " none"
+        flits = [sum(len(packet) for source in result.expected[egress] for packet in source)
+                 for egress in range(PORTS)]
+
+        def row(values):
+            return " ".join(str(value) for value in values)
+
+        return ("timeout case %s: closes%s; rx %s; drop %s; dflit %s; err %s; tx %s; egress flits %s"
+                % (self.name, closes, row(counters.rx_packets), row(counters.drop_packets),
+                   row(counters.drop_flits), row(counters.err_packets), row(counters.tx_packets),
+                   row(flits)))
+
+
+def timeout_cases():
+    """The bench's time-out cases, each from its own core reset, base tick T."""
+    T = tick(4)
+    cases = []
+
+    case = TimedCase("runt cut", timeout=0)
+    for port in range(PORTS):
+        last = case.open(port, 1 << HOME[port], 2, 100 + 200 * port)
+        case.packet(port, 1 << HOME[port], 4, last + 20)
+    cases.append(case)
+
+    case = TimedCase("phase", phase=True)
+    case.open(0, 1, 2, T + 50)
+    cases.append(case)
+
+    for port, name in enumerate(INGRESS_NAMES):
+        case = TimedCase("%s_rx latest" % name)
+        case.open(port, 1 << HOME[port], 2, T - 1)
+        cases.append(case)
+
+        case = TimedCase("%s_rx earliest, stray" % name)
+        case.open(port, 1 << HOME[port], 2, T - 2)
+        case.follow(port, T + 1)
+        cases.append(case)
+
+        case = TimedCase("%s_rx earliest, flit wins" % name)
+        case.open(port, 1 << HOME[port], 2, T - 2)
+        case.follow(port, T)
+        cases.append(case)
+
+    case = TimedCase("framing start flit wins")
+    case.open(0, 1, 2, T + 100)
+    case.packet(0, 1, 14, T + 256)
+    cases.append(case)
+
+    case = TimedCase("pin start flit")
+    case.open(1, 4, 2, T + 100)
+    case.packet(1, 4, 40, T + 257)
+    cases.append(case)
+
+    case = TimedCase("strays after close")
+    case.open(2, 2, 2, T + 100)
+    for number in range(3):
+        case.follow(2, T + 270 + 2 * number, eop=number == 2)
+    case.packet(2, 2, 50, T + 280)
+    cases.append(case)
+
+    case = TimedCase("dropped by lookup")
+    case.open(0, 0, 3, T + 100)
+    case.follow(0, T + 256)
+    case.follow(0, T + 513, eop=True)
+    cases.append(case)
+
+    case = TimedCase("timeout written down", timeout=8)
+    case.open(0, 1, 2, T + 100)
+    case.write(T + 3 * 256 + 60, 2)
+    cases.append(case)
+
+    case = TimedCase("timeout written up", timeout=2)
+    case.open(2, 2, 2, T + 100)
+    case.write(T + 256 + 60, 4)
+    cases.append(case)
+
+    case = TimedCase("timeout written to 0", timeout=3)
+    case.open(1, 4, 2, T + 100)
+    case.write(T + 2 * 256 + 60, 0)
+    case.write(T + 6 * 256 + 60, 2)
+    cases.append(case)
+
+    case = TimedCase("enable cleared, credits left")
+    case.open(1, 4, 2, T + 20)
+    case.write(T + 60, 1, 0b101)
+    cases.append(case)
+
+    # T3: enable cleared, then the 15 credits of an open packet spent
+    case = TimedCase("enable cleared, credits spent", timeout=2)
+    case.open(2, 2, 2, T + 2)
+    case.write(T + 100, 2, 0b011)
+    for number in range(15):
+        case.follow(2, T + 256 + 72 + 2 * number)
+    case.starve(2, T + 256 + 101, T + 4 * 256)
+    cases.append(case)
+
+    case = TimedCase("multicast, loc_tx stalled")
+    case.packet(2, 2, FLIT_BYTES * 16, 20)
+    case.open(0, 3, 3, T + 100)
+    cases.append(case)
+
+    # FIFO of 256 entries: 200 flits closed, 58 of the open packet less the
+    # two flits that the stalled egress buffer took, then one flit after
+    case = TimedCase("full FIFO", timeout=2)
+    case.packet(1, 1, FLIT_BYTES * 16, 10)
+    case.packet(0, 1, FLIT_BYTES * 200, 100)
+    case.open(0, 1, 58, 100 + 2 * 257)
+    case.starve(0, 100 + 2 * 258, tick(8) - 30)
+    case.follow(0, tick(8) - 2)
+    cases.append(case)
+
+    # 17 single-flit packets and one open start flit, first credit 65 cycles after a tick
+    case = TimedCase("descriptors full", timeout=2)
+    case.packet(1, 1, FLIT_BYTES * 16, 10)
+    for number in range(17):
+        case.packet(0, 1, 12, 100 + 4 * number)
+    case.open(0, 1, 1, 100 + 4 * 17)
+    case.starve(0, 100 + 4 * 17 + 2, tick(4) + 64)
+    cases.append(case)
+
+    case = TimedCase("APB reset", timeout=2)
+    case.open(1, 1, 2, T + 100)
+    cases.append(case)
+
+    # After the core reset TIMEOUT is 0 until it is written to 1
+    case = TimedCase("core reset", timeout=0)
+    case.open(0, 1, 2, T + 100)
+    case.write(T + 3 * 256 + 60, 1)
+    cases.append(case)
+
+    case = TimedCase("N 255", timeout=255)
+    case.open(0, 1 << HOME[0], 2, T - 2)
+    case.open(2, 1 << HOME[2], 2, T + 100)
+    case.open(1, 1 << HOME[1], 2, T + 255)
+    cases.append(case)
+    return cases
+
+
+# The bench's lines for the cases above, as its run prints them
+BENCH_LINES = """
+timeout case runt cut: closes none; rx 1 1 1; drop 1 1 1; dflit 1 1 1; err 1 1 1; tx 1 1 1; egress flits 3 3 3
+timeout case phase: closes phase; rx 1 0 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 1 0 0; egress flits 3 0 0
+timeout case up_rx latest: closes +257; rx 1 0 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 1 0 0; egress flits 3 0 0
+timeout case up_rx earliest, stray: closes +2; rx 1 0 0; drop 0 0 0; dflit 1 0 0; err 1 0 0; tx 1 0 0; egress flits 3 0 0
+timeout case up_rx earliest, flit wins: closes +256; rx 1 0 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 1 0 0; egress flits 4 0 0
+timeout case loc_rx latest: closes +257; rx 0 1 0; drop 0 0 0; dflit 0 0 0; err 0 1 0; tx 0 0 1; egress flits 0 0 3
+timeout case loc_rx earliest, stray: closes +2; rx 0 1 0; drop 0 0 0; dflit 0 1 0; err 0 1 0; tx 0 0 1; egress flits 0 0 3
+timeout case loc_rx earliest, flit wins: closes +256; rx 0 1 0; drop 0 0 0; dflit 0 0 0; err 0 1 0; tx 0 0 1; egress flits 0 0 4
+timeout case byp_rx latest: closes +257; rx 0 0 1; drop 0 0 0; dflit 0 0 0; err 0 0 1; tx 0 1 0; egress flits 0 3 0
+timeout case byp_rx earliest, stray: closes +2; rx 0 0 1; drop 0 0 0; dflit 0 0 1; err 0 0 1; tx 0 1 0; egress flits 0 3 0
+timeout case byp_rx earliest, flit wins: closes +256; rx 0 0 1; drop 0 0 0; dflit 0 0 0; err 0 0 1; tx 0 1 0; egress flits 0 4 0
+timeout case framing start flit wins: closes none; rx 2 0 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 2 0 0; egress flits 4 0 0
+timeout case pin start flit: closes +156; rx 0 2 0; drop 0 0 0; dflit 0 0 0; err 0 1 0; tx 0 0 2; egress flits 0 0 6
+timeout case strays after close: closes +156; rx 0 0 2; drop 0 0 0; dflit 0 0 3; err 0 0 2; tx 0 2 0; egress flits 0 7 0
+timeout case dropped by lookup: closes +256; rx 0 0 0; drop 1 0 0; dflit 1 0 0; err 0 0 0; tx 0 0 0; egress flits 0 0 0
+timeout case timeout written down: closes +924; rx 1 0 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 1 0 0; egress flits 3 0 0
+timeout case timeout written up: closes +924; rx 0 0 1; drop 0 0 0; dflit 0 0 0; err 0 0 1; tx 0 1 0; egress flits 0 3 0
+timeout case timeout written to 0: closes +1948; rx 0 1 0; drop 0 0 0; dflit 0 0 0; err 0 1 0; tx 0 0 1; egress flits 0 0 3
+timeout case enable cleared, credits left: closes +236; rx 0 1 0; drop 0 0 0; dflit 0 0 0; err 0 1 0; tx 0 0 1; egress flits 0 0 3
+timeout case enable cleared, credits spent: closes +412; rx 0 0 1; drop 0 0 0; dflit 0 0 0; err 0 0 1; tx 0 1 0; egress flits 0 18 0
+timeout case multicast, loc_tx stalled: closes +156; rx 1 0 1; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 1 2 0; egress flits 4 20 0
+timeout case full FIFO: closes +258; rx 2 1 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 3 0 0; egress flits 276 0 0
+timeout case descriptors full: closes +449; rx 18 1 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 19 0 0; egress flits 35 0 0
+timeout case APB reset: closes +412; rx 0 1 0; drop 0 0 0; dflit 0 0 0; err 0 1 0; tx 1 0 0; egress flits 3 0 0
+timeout case core reset: closes +924; rx 1 0 0; drop 0 0 0; dflit 0 0 0; err 1 0 0; tx 1 0 0; egress flits 3 0 0
+timeout case N 255: closes +65026 +65281 +65180; rx 1 1 1; drop 0 0 0; dflit 0 0 0; err 1 1 1; tx 1 1 1; egress flits 3 3 3
+""".strip().splitlines()
+
+
+def timeout_self_test(tally):
+    def one(timeout, last_pin, writes=(), starve=None, enable=ALL_ENABLED, extra=()):
+        case = TimedCase("one", timeout)
+        case.writes = [(0, timeout, enable)] + list(writes)
+        case.open(0, 1, 2, last_pin)
+        for pin in extra:
+            case.follow(0, pin)
+        if starve:
+            case.starve(0, *starve)
+        return case, case.run()
+
+    # Bounds at N = 1, 2 and 255 for every phase of the last flit
+    for timeout in (1, 2, 255):
+        offsets = set()
+        phases = range(TICK_CYCLES) if timeout < 255 else (0, 1, 254, 255)
+        for phase in phases:
+            last_frame = tick(3) + phase
+            _, result = one(timeout, last_frame - 1)
+            closes = result.closes[0]
+            ok = len(closes) == 1 and closes[0][1] == last_frame
+            offset = closes[0][0] - last_frame if ok else None
+            ok = ok and (timeout - 1) * 256 + 2 <= offset <= timeout * 256 + 1
+            ok = ok and result.err_events[0] == [closes[0][0] + 1]
+            tally.check("bounds N %d phase %d" % (timeout, phase), ok)
+            offsets.add(offset)
+        tally.check("bounds N %d reached" % timeout,
+                    min(offsets) == (timeout - 1) * 256 + 2 and max(offsets) == timeout * 256 + 1)
+
+    # A time-out cuts the packet as a start flit does
+    case, timed = one(1, tick(3))
+    untimed = [Flit(flit.sop, flit.eop, flit.bcnt, flit.data, flit.err) for flit in case.inputs[0]]
+    cut, _ = one_port({STREAM_BASE + 1: Entry(1, 0, 0x21, 250).word()},
+                      untimed + to_flits(make_packet(STREAM_BASE + 1, 5)))
+    tally.check("time-out cut as a start flit's",
+                [flit.key() for flit in timed.expected[0][0][0]] == [flit.key() for flit in cut[0][0][0]]
+                and timed.expected[0][0][0][-1].key()[:4] == (False, True, CRC_BYTES, True))
+
+    # N = 0 never closes
+    _, result = one(0, tick(3))
+    tally.check("N 0", not result.closes[0] and result.counters.err_packets[0] == 0)
+
+    # T3: credits spent and enable clear closes; enable set and no credit does not
+    _, result = one(1, tick(3) + 10, starve=(tick(3) + 12, tick(9)), enable=0b110)
+    tally.check("T3 enable clear", result.closes[0] == [(tick(4) + 1, tick(3) + 11)])
+    _, result = one(1, tick(3) + 10, starve=(tick(3) + 12, tick(9)))
+    tally.check("no credit, enable set", result.closes[0] == [(tick(10) + 1, tick(9))])
+
+    # Lack of credit restarts the count from its last cycle
+    _, result = one(1, tick(3) + 10, starve=(tick(3) + 12, tick(5) + 7))
+    tally.check("count from the last starved cycle",
+                result.closes[0] == [(tick(6) + 1, tick(5) + 7)])
+
+    # A TIMEOUT write applies from the next tick
+    _, result = one(8, tick(3) + 10, writes=[(tick(6) + 40, 8, ALL_ENABLED), (tick(6) + 50, 2, ALL_ENABLED)])
+    tally.check("write down", result.closes[0] and result.closes[0][0][0] == tick(7) + 1)
+
+    # Dropped by its lookup: closed with no ERR and no egress packet
+    case = TimedCase("dropped")
+    case.open(0, 0, 2, tick(3))
+    case.follow(0, tick(5), eop=True)
+    result = case.run()
+    tally.check("dropped closed", len(result.closes[0]) == 1 and not result.err_events[0]
+                and result.counters.drop_packets[0] == 1 and result.counters.drop_flits[0] == 1
+                and not any(result.expected[egress][0] for egress in range(PORTS)))
+
+    # Every bench case as the bench prints it
+    for case, line in zip(timeout_cases(), BENCH_LINES):
+        summary = case.summary()
+        tally.check("bench case %s" % case.name, summary == line)
+        if summary != line:
+            print("  model: " + summary)
+            print("  bench: " + line)
 
 
 # ----------------------------------------------------------------------------
@@ -569,6 +998,9 @@ def self_test():
     timed = to_flits(make_packet(0x05, 3, bytes(40)), start_cycle=10, spacing=1)
     tally.check("burst", bursts(timed) == [11, 12])
 
+    # Packet time-out
+    timeout_self_test(tally)
+
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return tally.failed == 0
 
@@ -577,9 +1009,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--run", metavar="CASE_JSON")
+    parser.add_argument("--timeout-cases", action="store_true",
+                        help="print the bench's time-out cases as the model sees them")
     arguments = parser.parse_args()
     if arguments.self_test:
         return 0 if self_test() else 1
+    if arguments.timeout_cases:
+        for case in timeout_cases():
+            print(case.summary())
+        return 0
     if arguments.run:
         run_json(arguments.run)
         return 0

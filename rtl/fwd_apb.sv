@@ -25,6 +25,7 @@ module fwd_apb
   input  logic                            scan_en,
 
   output logic [PORTS-1:0]                enable,
+  output logic [7:0]                      timeout,
 
   output logic [PORTS-1:0]                table_req,
   output logic                            table_write,
@@ -247,7 +248,7 @@ module fwd_apb
 
   always_comb begin
     register_value = '0;
-    register_value = register_value | ({32{ctrl_hit}} & 32'(enable));
+    register_value = register_value | ({32{ctrl_hit}} & 32'({timeout, 5'b0, enable}));
     register_value = register_value | ({32{status_hit}} & 32'(fifo_used));
     register_value = register_value | ({32{counter_hit}} & stat_rdata);
   end
@@ -313,14 +314,16 @@ module fwd_apb
   end
 
   // --------------------------------------------------------------------------
-  // Enable register
+  // Control register
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= '0;
+      enable  <= '0;
+      timeout <= '0;
     end else if (register_done & ctrl_hit & table_write & ~misaligned) begin
-      enable <= table_wdata[PORTS-1:0];
+      enable  <= table_wdata[PORTS-1:0];
+      timeout <= table_wdata[15:8];
     end
   end
 

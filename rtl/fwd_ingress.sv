@@ -25,6 +25,9 @@ module fwd_ingress
   input  logic              lookup_valid,
   input  logic [ENTRY_W-1:0] lookup_entry,
 
+  // Time-out close of the open packet
+  input  logic              timeout_close,
+
   // FIFO write, from the input register
   output logic              wr_valid,
   output logic              wr_sop,
@@ -48,7 +51,12 @@ module fwd_ingress
   output logic              stat_rx_packet,
   output logic              stat_drop_packet,
   output logic              stat_drop_flit,
-  output logic              stat_err_packet
+  output logic              stat_err_packet,
+
+  // Framing state, for the time-out
+  output logic              frame_valid,
+  output logic              frame_open,
+  output logic              open_forwarded
 );
 
   localparam logic [31:0] CHECK_RESIDUE    = 32'hDEBB20E3;
@@ -169,8 +177,13 @@ module fwd_ingress
         flit_count  <= flit_count + 8'd1;
         packet_err  <= packet_err | in_err;
       end
+    end else if (timeout_close) begin
+      packet_open <= 1'b0;
     end
   end
+
+  assign frame_valid = in_valid;
+  assign frame_open  = packet_open;
 
   // --------------------------------------------------------------------------
   // CRC check
@@ -257,7 +270,6 @@ module fwd_ingress
   logic       closed_err_2;
   logic [7:0] hop_1;
   logic [7:0] hop_2;
-  logic       open_forwarded;
 
   logic       close_new_err;
   logic       close_open_err;

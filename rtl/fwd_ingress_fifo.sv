@@ -17,6 +17,9 @@ module fwd_ingress_fifo
   // Pin valid: a flit enters the input register at this edge
   input  logic                   rx_valid,
 
+  // Time-out close of the open packet, at the framing stage
+  input  logic                   timeout_close,
+
   // Write, from the ingress input register
   input  logic                   wr_valid,
   input  logic                   wr_sop,
@@ -58,7 +61,10 @@ module fwd_ingress_fifo
   output logic [DATA_W-1:0]      cap_data,
 
   // Entries used, for status
-  output logic [COUNT_W-1:0]     used
+  output logic [COUNT_W-1:0]     used,
+
+  // A credit sent whose flit has not arrived
+  output logic                   credit_held
 );
 
   // Entry positions are kept modulo twice the depth, so that a full FIFO and
@@ -105,7 +111,7 @@ module fwd_ingress_fifo
 
     assign allocate = wr_valid & wr_sop & (desc_tail == DESC_W'(n));
     assign append   = wr_valid & ~wr_sop & (desc_open == DESC_W'(n));
-    assign cut      = wr_abort & (desc_open == DESC_W'(n));
+    assign cut      = (wr_abort | timeout_close) & (desc_open == DESC_W'(n));
     assign fill     = hdr_valid & (desc_fill == DESC_W'(n));
 
     // Framing fields
@@ -542,6 +548,8 @@ module fwd_ingress_fifo
       rx_credit   <= credit_next;
     end
   end
+
+  assign credit_held = (outstanding != '0);
 
   // --------------------------------------------------------------------------
   // Checks

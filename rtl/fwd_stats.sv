@@ -15,6 +15,9 @@ module fwd_stats
   input  logic [PORTS-1:0] err_packet,
   input  logic [PORTS-1:0] tx_packet,
 
+  // Time-out of a forwarded packet, an ERR_PACKETS event of its own
+  input  logic [PORTS-1:0] timeout_err,
+
   // Counter number: group * 3 + port, groups rx, drop, drop_flit, err, tx
   input  logic [3:0]       sel,
   output logic [31:0]      rdata
@@ -27,7 +30,7 @@ module fwd_stats
   logic [COUNTERS-1:0][31:0] count;
   logic [15:0][31:0]         readable;
 
-  assign count_event = {tx_packet, err_packet, drop_flit, drop_packet, rx_packet};
+  assign count_event = {tx_packet, err_packet | timeout_err, drop_flit, drop_packet, rx_packet};
 
   // --------------------------------------------------------------------------
   // Counters
@@ -63,5 +66,17 @@ module fwd_stats
   // Select 15 reads zero
   assign readable = {32'd0, count};
   assign rdata    = readable[sel];
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The OR counts one, so the two ERR_PACKETS events must never meet
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((err_packet & timeout_err) == '0)
+        else $error("statistics: CRC and time-out error events of one port in one cycle");
+    end
+  end
 
 endmodule

@@ -211,6 +211,7 @@ module mattole_fwd
   // --------------------------------------------------------------------------
 
   logic [PORTS-1:0]                enable;
+  logic [7:0]                      timeout;
   logic [PORTS-1:0]                table_req;
   logic                            table_write;
   logic [7:0]                      table_index;
@@ -239,6 +240,7 @@ module mattole_fwd
     .xing_srst_n(xing_srst_n),
     .scan_en    (scan_en),
     .enable     (enable),
+    .timeout    (timeout),
     .table_req  (table_req),
     .table_write(table_write),
     .table_index(table_index),
@@ -281,6 +283,12 @@ module mattole_fwd
   logic [PORTS-1:0]                stat_drop_flit;
   logic [PORTS-1:0]                stat_err_packet;
 
+  logic [PORTS-1:0]                timeout_close;
+  logic [PORTS-1:0]                frame_valid;
+  logic [PORTS-1:0]                frame_open;
+  logic [PORTS-1:0]                open_forwarded;
+  logic [PORTS-1:0]                credit_held;
+
   // Indexed [ingress][egress]
   logic [PORTS-1:0][PORTS-1:0]     req;
   logic [PORTS-1:0][1:0]           req_prio;
@@ -317,6 +325,7 @@ module mattole_fwd
       .lookup_id       (lookup_id[i]),
       .lookup_valid    (lookup_valid[i]),
       .lookup_entry    (lookup_entry[i]),
+      .timeout_close   (timeout_close[i]),
       .wr_valid        (wr_valid[i]),
       .wr_sop          (wr_sop[i]),
       .wr_eop          (wr_eop[i]),
@@ -335,7 +344,10 @@ module mattole_fwd
       .stat_rx_packet  (stat_rx_packet[i]),
       .stat_drop_packet(stat_drop_packet[i]),
       .stat_drop_flit  (stat_drop_flit[i]),
-      .stat_err_packet (stat_err_packet[i])
+      .stat_err_packet (stat_err_packet[i]),
+      .frame_valid     (frame_valid[i]),
+      .frame_open      (frame_open[i]),
+      .open_forwarded  (open_forwarded[i])
     );
 
     fwd_lookup u_lookup (
@@ -357,49 +369,70 @@ module mattole_fwd
     );
 
     fwd_ingress_fifo u_fifo (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .enable      (enable[i]),
-      .hold_credit (table_wait[i]),
-      .rx_credit   (rx_credit[i]),
-      .rx_valid    (rx_valid[i]),
-      .wr_valid    (wr_valid[i]),
-      .wr_sop      (wr_sop[i]),
-      .wr_eop      (wr_eop[i]),
-      .wr_bcnt     (wr_bcnt[i]),
-      .wr_err      (wr_err[i]),
-      .wr_short    (wr_short[i]),
-      .wr_abort    (wr_abort[i]),
-      .wr_discard  (wr_discard[i]),
-      .wr_data     (wr_data[i]),
-      .hdr_valid   (hdr_valid[i]),
-      .hdr_drop    (hdr_drop[i]),
-      .hdr_mask    (hdr_mask[i]),
-      .hdr_prio    (hdr_prio[i]),
-      .hdr_new_id  (hdr_new_id[i]),
-      .hdr_hop     (hdr_hop[i]),
-      .req         (req[i]),
-      .req_prio    (req_prio[i]),
-      .grant       (grant[i]),
-      .space_ok    (space_ok),
-      .read_issue  (read_issue[i]),
-      .release_lock(release_lock[i]),
-      .cap_valid   (cap_valid[i]),
-      .cap_dest    (cap_dest[i]),
-      .cap_sop     (cap_sop[i]),
-      .cap_eop     (cap_eop[i]),
-      .cap_bcnt    (cap_bcnt[i]),
-      .cap_err     (cap_err[i]),
-      .cap_short   (cap_short[i]),
-      .cap_abort   (cap_abort[i]),
-      .cap_new_id  (cap_new_id[i]),
-      .cap_hop     (cap_hop[i]),
-      .cap_data    (cap_data[i]),
-      .used        (fifo_used[i])
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .enable       (enable[i]),
+      .hold_credit  (table_wait[i]),
+      .rx_credit    (rx_credit[i]),
+      .rx_valid     (rx_valid[i]),
+      .timeout_close(timeout_close[i]),
+      .wr_valid     (wr_valid[i]),
+      .wr_sop       (wr_sop[i]),
+      .wr_eop       (wr_eop[i]),
+      .wr_bcnt      (wr_bcnt[i]),
+      .wr_err       (wr_err[i]),
+      .wr_short     (wr_short[i]),
+      .wr_abort     (wr_abort[i]),
+      .wr_discard   (wr_discard[i]),
+      .wr_data      (wr_data[i]),
+      .hdr_valid    (hdr_valid[i]),
+      .hdr_drop     (hdr_drop[i]),
+      .hdr_mask     (hdr_mask[i]),
+      .hdr_prio     (hdr_prio[i]),
+      .hdr_new_id   (hdr_new_id[i]),
+      .hdr_hop      (hdr_hop[i]),
+      .req          (req[i]),
+      .req_prio     (req_prio[i]),
+      .grant        (grant[i]),
+      .space_ok     (space_ok),
+      .read_issue   (read_issue[i]),
+      .release_lock (release_lock[i]),
+      .cap_valid    (cap_valid[i]),
+      .cap_dest     (cap_dest[i]),
+      .cap_sop      (cap_sop[i]),
+      .cap_eop      (cap_eop[i]),
+      .cap_bcnt     (cap_bcnt[i]),
+      .cap_err      (cap_err[i]),
+      .cap_short    (cap_short[i]),
+      .cap_abort    (cap_abort[i]),
+      .cap_new_id   (cap_new_id[i]),
+      .cap_hop      (cap_hop[i]),
+      .cap_data     (cap_data[i]),
+      .used         (fifo_used[i]),
+      .credit_held  (credit_held[i])
     );
 
   end
+
+  // --------------------------------------------------------------------------
+  // Packet time-out
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0]                timeout_err;
+
+  fwd_timeout u_timeout (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .timeout       (timeout),
+    .enable        (enable),
+    .frame_valid   (frame_valid),
+    .frame_open    (frame_open),
+    .credit_held   (credit_held),
+    .open_forwarded(open_forwarded),
+    .close         (timeout_close),
+    .err_event     (timeout_err)
+  );
 
   // --------------------------------------------------------------------------
   // Crossbar
@@ -539,6 +572,7 @@ module mattole_fwd
     .drop_flit  (stat_drop_flit),
     .err_packet (stat_err_packet),
     .tx_packet  (stat_tx_packet),
+    .timeout_err(timeout_err),
     .sel        (stat_sel),
     .rdata      (stat_rdata)
   );

@@ -265,6 +265,13 @@ module mattole_fwd_tb;
   int unsigned         model_err       [PORTS];
   int unsigned         model_tx        [PORTS];
 
+  // End flit cycle of every delivered packet, by serial and egress port
+  longint              end_seen        [int];
+  longint              core_release    = 0;
+
+  always @(posedge rst_n)
+    core_release = cycle;
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       sender_credits[p]  = 0;
@@ -488,6 +495,14 @@ module mattole_fwd_tb;
       model_close(port, 1'b0);
   endfunction
 
+  // A time-out closes the open packet as a start flit would cut it. The
+  // caller takes it in flit order, between the last flit at the framing
+  // stage before the close and the first flit on the pins from its cycle.
+  function automatic void model_timeout(int port);
+    if (in_open[port])
+      model_close(port, 1'b1);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Scoreboard
   // --------------------------------------------------------------------------
@@ -515,6 +530,7 @@ module mattole_fwd_tb;
         Queue #(int)    serials = delivered[port];
         Packet          want    = queue.items.pop_front();
         serials.items.push_back(want.serial);
+        end_seen[want.serial * 4 + port] = cycle;
         model_tx[port]++;
         if (want.timed) begin
           for (int k = 0; k < want.stamp.size(); k++) begin
@@ -1672,7 +1688,7 @@ module mattole_fwd_tb;
 
       // Control register
       apb_write(CTRL, 32'hA5A5_A5A7);
-      apb_expect(CTRL, 32'h7, "CTRL other bits");
+      apb_expect(CTRL, 32'h0000_A507, "CTRL other bits");
 
       // Enable bit stops new credits only
       set_enable(3'b101);
@@ -1964,6 +1980,821 @@ module mattole_fwd_tb;
       end
     endtask
 
+    // --------------------------------------------------------------------------
+    // Run: timeout
+    // --------------------------------------------------------------------------
+
+    // Egress port of each ingress port in the unicast cases
+    int          home           [PORTS] = '{DN, BYP, LOC};
+
+    longint      tick_phase     = -1;
+    longint      release_phase  = 0;
+    longint      cut_delay      = 0;
+    string       case_name      = "";
+    string       case_closes    = "";
+    int unsigned case_rx        [PORTS];
+    int unsigned case_drop      [PORTS];
+    int unsigned case_flits     [PORTS];
+    int unsigned case_err       [PORTS];
+    int unsigned case_tx        [PORTS];
+    longint      poll_start     [$];
+    longint      poll_end       [$];
+    int unsigned poll_value     [$];
+
+    // Prescaler ticks, known from the first close after a core reset
+    function longint tick_offset(longint t);
+      longint offset = (t - tick_phase) % 256;
+      return offset < 0 ? offset + 256 : offset;
+    endfunction
+
+    function longint next_tick(longint t);
+      return t + 256 - tick_offset(t);
+    endfunction
+
+    function longint close_cycle(longint last_frame, int n);
+      return next_tick(last_frame) + 256 * (n - 1) + 1;
+    endfunction
+
+    // Pin cycle of a last flit well away from a tick
+    function longint middle_pin();
+      return next_tick(cycle + 20) + 100;
+    endfunction
+
+    // Case bookkeeping, printed in the form of the model's time-out cases
+    function void case_begin(string name);
+      case_name   = name;
+      case_closes = "";
+      clear_logs();
+      for (int p = 0; p < PORTS; p++) begin
+        case_rx[p]    = model_rx[p];
+        case_drop[p]  = model_drop[p];
+        case_flits[p] = model_flits[p];
+        case_err[p]   = model_err[p];
+        case_tx[p]    = model_tx[p];
+      end
+    endfunction
+
+    task case_end();
+      string line;
+      drain();
+      check_counters();
+      line = $sformatf("timeout case %s: closes%s;", case_name,
+                       case_closes == "" ? " none" : case_closes);
+      line = {line, " rx"};
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" %0d", model_rx[p] - case_rx[p])};
+      line = {line, "; drop"};
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" %0d", model_drop[p] - case_drop[p])};
+      line = {line, "; dflit"};
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" %0d", model_flits[p] - case_flits[p])};
+      line = {line, "; err"};
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" %0d", model_err[p] - case_err[p])};
+      line = {line, "; tx"};
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" %0d", model_tx[p] - case_tx[p])};
+      line = {line, "; egress flits"};
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" %0d", out_cycles[p].items.size())};
+      $display("%s", line);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Time-out stimulus
+    // --------------------------------------------------------------------------
+
+    task ctrl_write(int timeout, bit [2:0] bits);
+      enable_seen = enable_seen | bits;
+      apb_write(CTRL, {16'd0, 8'(timeout), 5'd0, bits});
+      enable_seen = bits;
+    endtask
+
+    // A CTRL write that starts 40 cycles after a tick and ends before the next
+    task ctrl_write_at(int timeout, bit [2:0] bits, longint tick);
+      wait_cycle(tick + 40);
+      ctrl_write(timeout, bits);
+      if (cycle > tick + 250)
+        fail($sformatf("%s: CTRL write ran into the next tick", case_name));
+    endtask
+
+    task wait_cycle(longint t);
+      while (cycle < t)
+        @(posedge clk_probe);
+    endtask
+
+    task wait_sent(int port);
+      longint limit = cycle + 5000;
+      while (send_queue[port].items.size() > 0 && cycle < limit)
+        @(posedge clk_probe);
+      if (send_queue[port].items.size() > 0)
+        fail($sformatf("%s: %s still has %0d flits to send", case_name, in_name(port),
+                       send_queue[port].items.size()));
+    endtask
+
+    function wire_flit_t loose_flit(bit eop);
+      wire_flit_t flit;
+      flit.sop    = 1'b0;
+      flit.eop    = eop;
+      flit.err    = 1'b0;
+      flit.bcnt   = 5'd16;
+      flit.data   = {random_word(), random_word(), random_word(), random_word()};
+      flit.gap    = PORT_RATE;
+      flit.serial = 0;
+      flit.timed  = 1'b0;
+      return flit;
+    endfunction
+
+    // Gap that puts the next flit of a port on the pins in cycle pin
+    task gap_to(int port, longint pin, output int gap);
+      wait_sent(port);
+      if (pin <= cycle)
+        fail($sformatf("%s: %s flit for cycle %0d placed in cycle %0d", case_name, in_name(port),
+                       pin, cycle));
+      gap = int'(pin - last_sent[port]);
+    endtask
+
+    // A flit placed in an exact cycle must be sent in it, or the case is void
+    task expect_sent(int port, longint pin);
+      wait_cycle(pin);
+      if (last_sent[port] != pin)
+        fail($sformatf("%s: %s flit due in cycle %0d was sent in cycle %0d", case_name,
+                       in_name(port), pin, last_sent[port]));
+    endtask
+
+    task place_flit(int port, wire_flit_t flit, longint pin);
+      Queue #(wire_flit_t) queue = send_queue[port];
+      int                  gap;
+      gap_to(port, pin, gap);
+      flit.gap = gap;
+      queue.items.push_back(flit);
+    endtask
+
+    // A whole packet whose start flit is on the pins in cycle pin
+    task place_packet(int port, int id, int length, longint pin, output int serial);
+      byte_queue_t bytes = make_bytes(id, 5, length, 1'b0);
+      int          gap;
+      serial = new_serial();
+      gap_to(port, pin, gap);
+      queue_flits(port, bytes, 0, 1, gap, -1, 1'b1, serial);
+      queue_flits(port, bytes, 1, flit_count(length), PORT_RATE, -1, 1'b1, serial);
+    endtask
+
+    // A packet that stops after its flits, sent at the port rate. The last
+    // one is on the pins in cycle pin, or as soon as it can be for pin 0;
+    // last_frame is the cycle in which it is at the framing stage.
+    task open_packet(int port, int id, int flits, longint pin, output int serial,
+                     output longint last_frame);
+      byte_queue_t bytes = make_bytes(id, 5, 16 * flits, 1'b0);
+      int          gap   = PORT_RATE;
+      serial = new_serial();
+      if (pin > 0)
+        gap_to(port, pin - PORT_RATE * (flits - 1), gap);
+      queue_flits(port, bytes, 0, 1, gap, -1, 1'b0, serial);
+      queue_flits(port, bytes, 1, flits, PORT_RATE, -1, 1'b0, serial);
+      wait_sent(port);
+      if (pin > 0)
+        expect_sent(port, pin);
+      last_frame = last_sent[port] + 1;
+    endtask
+
+    task wait_end(int serial, int port, output longint at);
+      longint limit = cycle + 70000;
+      at = -1;
+      while (!end_seen.exists(serial * 4 + port) && cycle < limit)
+        @(posedge clk_probe);
+      if (end_seen.exists(serial * 4 + port)) begin
+        at = end_seen[serial * 4 + port];
+      end else begin
+        fail($sformatf("%s: packet %0d never ended on %s", case_name, serial, out_name(port)));
+        report_missing();
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Time-out checks
+    // --------------------------------------------------------------------------
+
+    // The close is seen by its appended end flit, which leaves cut_delay
+    // cycles after the cut as it does after a runt's cut. It must lie in the
+    // bounds after the last flit at the framing stage and, once the phase is
+    // known, at the tick that the count gives.
+    function void check_close(int port, longint end_cycle, longint last_frame, int n);
+      longint closed   = end_cycle - cut_delay;
+      longint earliest = last_frame + 256 * (n - 1) + 2;
+      longint latest   = last_frame + 256 * n + 1;
+      if (end_cycle < 0)
+        return;
+      if (closed < earliest || closed > latest)
+        fail($sformatf("%s: %s closed %0d cycles after its last flit, outside %0d to %0d at N = %0d",
+                       case_name, in_name(port), closed - last_frame, earliest - last_frame,
+                       latest - last_frame, n));
+      if (tick_phase < 0) begin
+        tick_phase    = closed - 1;
+        release_phase = (tick_phase - core_release) % 256;
+        case_closes   = {case_closes, " phase"};
+        return;
+      end
+      if (closed != close_cycle(last_frame, n))
+        fail($sformatf("%s: %s closed in cycle %0d instead of %0d, %0d cycles after a tick", case_name,
+                       in_name(port), closed, close_cycle(last_frame, n), tick_offset(closed)));
+      case_closes = {case_closes, $sformatf(" +%0d", closed - last_frame)};
+    endfunction
+
+    function void check_close_at(int port, longint end_cycle, longint last_frame, longint due);
+      if (end_cycle < 0)
+        return;
+      if (end_cycle - cut_delay != due)
+        fail($sformatf("%s: %s closed in cycle %0d instead of %0d", case_name, in_name(port),
+                       end_cycle - cut_delay, due));
+      case_closes = {case_closes, $sformatf(" +%0d", end_cycle - cut_delay - last_frame)};
+    endfunction
+
+    // ERR_PACKETS of a port, read back to back until a packet's end flit leaves
+    task poll_err(int port, int serial, int egress);
+      bit [31:0] data;
+      longint    limit = cycle + 2000;
+      poll_start = {};
+      poll_end   = {};
+      poll_value = {};
+      while (!end_seen.exists(serial * 4 + egress) && cycle < limit) begin
+        poll_start.push_back(cycle);
+        apb_read(ERR_PACKETS + 4 * port, data);
+        poll_end.push_back(cycle);
+        poll_value.push_back(data);
+      end
+    endtask
+
+    // The count moves at the end of the cycle after the close, so a read
+    // that returns the old value started by then, and one that returns the
+    // new value ended after it.
+    function void check_poll(int port, longint closed, int unsigned old_count);
+      for (int n = 0; n < poll_value.size(); n++) begin
+        if (poll_value[n] == old_count && poll_start[n] > closed + 1)
+          fail($sformatf("%s: ERR_PACKETS %s still %0d in a read from cycle %0d, close in %0d",
+                         case_name, in_name(port), old_count, poll_start[n], closed));
+        else if (poll_value[n] == old_count + 1 && poll_end[n] < closed + 2)
+          fail($sformatf("%s: ERR_PACKETS %s counted by cycle %0d, close in %0d", case_name,
+                         in_name(port), poll_end[n], closed));
+        else if (poll_value[n] != old_count && poll_value[n] != old_count + 1)
+          fail($sformatf("%s: ERR_PACKETS %s read %0d, from %0d", case_name, in_name(port),
+                         poll_value[n], old_count));
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Time-out cases
+    // --------------------------------------------------------------------------
+
+    // A runt that cuts an open packet gives the cycles from a cut to its
+    // appended end flit, with TIMEOUT at 0
+    task timeout_cut_delay();
+      int     serial;
+      int     runt;
+      longint last_frame;
+      longint pin;
+      longint at;
+      case_begin("runt cut");
+      for (int p = 0; p < PORTS; p++) begin
+        open_packet(p, stream(1 << home[p], 0), 2, 0, serial, last_frame);
+        pin = cycle + 20;
+        place_packet(p, stream(1 << home[p], 0), 4, pin, runt);
+        expect_sent(p, pin);
+        wait_end(serial, home[p], at);
+        if (p == 0)
+          cut_delay = at - (pin + 1);
+        else if (at - (pin + 1) != cut_delay)
+          fail($sformatf("runt cut: %s end flit %0d cycles after the cut, %s %0d", out_name(home[p]),
+                         at - (pin + 1), out_name(home[0]), cut_delay));
+      end
+      $display("timeout: appended end flit %0d cycles after the cut", cut_delay);
+      case_end();
+    endtask
+
+    // N = 1 on every port. The first close gives the prescaler's phase.
+    // With the last flit at the framing stage in a tick's own cycle, the
+    // close is the latest and is timed by its appended end flit. With the
+    // last flit one cycle before a tick, the close is the earliest, and the
+    // appended end flit waits behind the packet's own flits, so the close is
+    // timed by a flit on the pins: in the close's cycle it is a stray, one
+    // cycle earlier it wins and the count starts again.
+    task timeout_bounds();
+      int          serial;
+      longint      last_frame;
+      longint      closed;
+      longint      at;
+      int unsigned old_count;
+      ctrl_write(1, 3'b111);
+
+      // A close within 32 cycles of the last flit may be seen late behind
+      // that flit, so it gives no phase and is taken again
+      case_begin("phase");
+      for (int attempt = 0; attempt < 2 && tick_phase < 0; attempt++) begin
+        open_packet(UP, stream(1 << DN, 0), 2, 0, serial, last_frame);
+        old_count = model_err[UP];
+        model_timeout(UP);
+        poll_err(UP, serial, DN);
+        wait_end(serial, DN, at);
+        check_close(UP, at, last_frame, 1);
+        check_poll(UP, at - cut_delay, old_count);
+        if (at - cut_delay - last_frame < 32) begin
+          tick_phase = -1;
+          idle(64);
+        end
+      end
+      if (tick_phase < 0)
+        fail("phase: no close gave the prescaler's phase");
+      case_end();
+
+      for (int p = 0; p < PORTS; p++) begin
+        case_begin($sformatf("%s latest", in_name(p)));
+        open_packet(p, stream(1 << home[p], 0), 2, next_tick(cycle + 20) - 1, serial, last_frame);
+        old_count = model_err[p];
+        model_timeout(p);
+        poll_err(p, serial, home[p]);
+        wait_end(serial, home[p], at);
+        check_close(p, at, last_frame, 1);
+        check_poll(p, at - cut_delay, old_count);
+        case_end();
+
+        case_begin($sformatf("%s earliest, stray", in_name(p)));
+        open_packet(p, stream(1 << home[p], 0), 2, next_tick(cycle + 20) - 2, serial, last_frame);
+        closed = last_frame + 2;
+        place_flit(p, loose_flit(1'b0), closed);
+        wait_cycle(closed - 1);
+        model_timeout(p);
+        expect_sent(p, closed);
+        wait_end(serial, home[p], at);
+        if (at >= 0 && at - cut_delay < closed)
+          fail($sformatf("%s: closed in cycle %0d, before %0d", case_name, at - cut_delay, closed));
+        case_closes = {case_closes, " +2"};
+        case_end();
+
+        case_begin($sformatf("%s earliest, flit wins", in_name(p)));
+        open_packet(p, stream(1 << home[p], 0), 2, next_tick(cycle + 20) - 2, serial, last_frame);
+        closed = last_frame + 2;
+        place_flit(p, loose_flit(1'b0), closed - 1);
+        expect_sent(p, closed - 1);
+        model_timeout(p);
+        wait_end(serial, home[p], at);
+        check_close(p, at, closed, 1);
+        case_end();
+      end
+    endtask
+
+    // Flits that meet the close, N = 1
+    task timeout_races();
+      int     serial;
+      int     next;
+      longint last_frame;
+      longint closed;
+      longint at;
+      ctrl_write(1, 3'b111);
+
+      // A start flit at the framing stage then cuts the packet itself, so
+      // ERR_PACKETS counts it once
+      case_begin("framing start flit wins");
+      open_packet(UP, stream(1 << DN, 0), 2, middle_pin(), serial, last_frame);
+      closed = close_cycle(last_frame, 1);
+      place_packet(UP, stream(1 << DN, 0), 14, closed - 1, next);
+      expect_sent(UP, closed - 1);
+      wait_end(serial, DN, at);
+      if (at >= 0 && at - cut_delay != closed)
+        fail($sformatf("%s: start flit cut in cycle %0d instead of %0d", case_name, at - cut_delay,
+                       closed));
+      case_end();
+
+      // A start flit on the pins in the close's cycle begins a packet
+      case_begin("pin start flit");
+      open_packet(LOC, stream(1 << BYP, 0), 2, middle_pin(), serial, last_frame);
+      closed = close_cycle(last_frame, 1);
+      place_packet(LOC, stream(1 << BYP, 0), 40, closed, next);
+      wait_cycle(closed - 1);
+      model_timeout(LOC);
+      expect_sent(LOC, closed);
+      wait_end(serial, BYP, at);
+      check_close(LOC, at, last_frame, 1);
+      case_end();
+
+      // Flits after the close are strays up to the next start flit
+      case_begin("strays after close");
+      open_packet(BYP, stream(1 << LOC, 0), 2, middle_pin(), serial, last_frame);
+      model_timeout(BYP);
+      wait_end(serial, LOC, at);
+      check_close(BYP, at, last_frame, 1);
+      send_stray(BYP, 3);
+      void'(send(BYP, stream(1 << LOC, 0), 5, 50));
+      case_end();
+    endtask
+
+    // A packet dropped by its lookup: a flit at the framing stage wins, a
+    // flit on the pins in the later close's cycle is a stray, and nothing
+    // reaches an egress port
+    task timeout_dropped();
+      int     serial;
+      longint last_frame;
+      longint closed;
+      ctrl_write(1, 3'b111);
+      case_begin("dropped by lookup");
+      open_packet(UP, stream(0, 0), 3, middle_pin(), serial, last_frame);
+      closed = close_cycle(last_frame, 1);
+      place_flit(UP, loose_flit(1'b0), closed - 1);
+      expect_sent(UP, closed - 1);
+      last_frame = closed;
+      closed     = close_cycle(last_frame, 1);
+      place_flit(UP, loose_flit(1'b1), closed);
+      wait_cycle(closed - 1);
+      model_timeout(UP);
+      expect_sent(UP, closed);
+      case_closes = {case_closes, $sformatf(" +%0d", closed - last_frame)};
+      idle(100);
+      case_end();
+    endtask
+
+    // TIMEOUT written during a count
+    task timeout_writes();
+      int     serial;
+      longint last_frame;
+      longint tick;
+      longint at;
+
+      // From 8 down to 2 after three ticks: the count of 3 fires at the next tick
+      case_begin("timeout written down");
+      ctrl_write(8, 3'b111);
+      open_packet(UP, stream(1 << DN, 0), 2, middle_pin(), serial, last_frame);
+      model_timeout(UP);
+      tick = next_tick(last_frame) + 2 * 256;
+      ctrl_write_at(2, 3'b111, tick);
+      wait_end(serial, DN, at);
+      check_close_at(UP, at, last_frame, tick + 256 + 1);
+      case_end();
+
+      // From 2 up to 4 after one tick: the count goes on to 4
+      case_begin("timeout written up");
+      ctrl_write(2, 3'b111);
+      open_packet(BYP, stream(1 << LOC, 0), 2, middle_pin(), serial, last_frame);
+      model_timeout(BYP);
+      tick = next_tick(last_frame);
+      ctrl_write_at(4, 3'b111, tick);
+      wait_end(serial, LOC, at);
+      check_close_at(BYP, at, last_frame, tick + 3 * 256 + 1);
+      case_end();
+
+      // To 0 after two ticks of 3, and to 2 four ticks later: the count
+      // starts again from 0
+      case_begin("timeout written to 0");
+      ctrl_write(3, 3'b111);
+      open_packet(LOC, stream(1 << BYP, 0), 2, middle_pin(), serial, last_frame);
+      tick = next_tick(last_frame) + 256;
+      ctrl_write_at(0, 3'b111, tick);
+      wait_cycle(tick + 4 * 256);
+      apb_expect(ERR_PACKETS + 4 * LOC, model_err[LOC], "ERR_PACKETS loc_rx with TIMEOUT at 0");
+      model_timeout(LOC);
+      ctrl_write_at(2, 3'b111, tick + 4 * 256);
+      wait_end(serial, BYP, at);
+      check_close_at(LOC, at, last_frame, tick + 6 * 256 + 1);
+      case_end();
+    endtask
+
+    // Enable bit cleared inside a packet
+    task timeout_enable();
+      byte_queue_t bytes;
+      int          serial;
+      int          spend;
+      int          gap;
+      longint      last_frame;
+      longint      tick;
+      longint      limit;
+      longint      at;
+
+      // Credits left at the sender
+      case_begin("enable cleared, credits left");
+      ctrl_write(1, 3'b111);
+      open_packet(LOC, stream(1 << BYP, 0), 2, next_tick(cycle + 20) + 20, serial, last_frame);
+      model_timeout(LOC);
+      ctrl_write(1, 3'b101);
+      if (cycle >= close_cycle(last_frame, 1) || sender_credits[LOC] == 0)
+        fail($sformatf("%s: enable cleared too late or with no credits", case_name));
+      wait_end(serial, BYP, at);
+      check_close(LOC, at, last_frame, 1);
+      ctrl_write(1, 3'b111);
+      case_end();
+
+      // T3 credits spent inside the packet after the enable bit is cleared.
+      // An open packet holds a descriptor, so its sender has 15 credits.
+      // The packet starts after a tick and goes on in the next interval,
+      // so no two ticks pass without a flit until the sender stops.
+      case_begin("enable cleared, credits spent");
+      ctrl_write(2, 3'b111);
+      bytes = make_bytes(stream(1 << LOC, 0), 5, 16 * 40, 1'b0);
+      open_packet(BYP, stream(1 << LOC, 0), 2, next_tick(cycle + 20) + 2, serial, last_frame);
+      tick  = next_tick(last_frame);
+      limit = cycle + 200;
+      while (sender_credits[BYP] != DESCRIPTORS - 1 && cycle < limit)
+        @(posedge clk_probe);
+      ctrl_write(2, 3'b011);
+      idle(4);
+      spend = sender_credits[BYP];
+      gap_to(BYP, tick + 100 - PORT_RATE * (spend - 1), gap);
+      queue_flits(BYP, bytes, 2, 3, gap, -1, 1'b0, serial);
+      queue_flits(BYP, bytes, 3, 2 + spend, PORT_RATE, -1, 1'b0, serial);
+      wait_sent(BYP);
+      last_frame = last_sent[BYP] + 1;
+      if (spend != DESCRIPTORS - 1 || sender_credits[BYP] != 0 || last_frame != tick + 101)
+        fail($sformatf("%s: byp_rx spent %0d credits and kept %0d", case_name, spend,
+                       sender_credits[BYP]));
+      model_timeout(BYP);
+      wait_end(serial, LOC, at);
+      check_close(BYP, at, last_frame, 2);
+      ctrl_write(2, 3'b111);
+      case_end();
+    endtask
+
+    // Multicast packet closed while one destination has no credits
+    task timeout_multicast();
+      int     serial;
+      longint last_frame;
+      longint at;
+      longint limit;
+      case_begin("multicast, loc_tx stalled");
+      ctrl_write(1, 3'b111);
+      receiver_stall[LOC] = 1'b1;
+      void'(send(BYP, stream(1 << LOC, 0), 5, 16 * 16));
+      limit = cycle + 1000;
+      while (out_cycles[LOC].items.size() < 16 && cycle < limit)
+        @(posedge clk_probe);
+      open_packet(UP, stream(3, 0), 3, middle_pin(), serial, last_frame);
+      model_timeout(UP);
+      wait_end(serial, DN, at);
+      check_close(UP, at, last_frame, 1);
+      idle(100);
+      if (out_cycles[LOC].items.size() != 16)
+        fail($sformatf("%s: loc_tx sent %0d flits without credits", case_name,
+                       out_cycles[LOC].items.size() - 16));
+      receiver_stall[LOC] = 1'b0;
+      wait_end(serial, LOC, at);
+      case_end();
+    endtask
+
+    // FIFO full with the port enabled: no credit held, so no close. Once
+    // credits return, one more flit joins the packet, which proves it open.
+    task timeout_full_fifo();
+      Queue #(wire_flit_t) queue = send_queue[UP];
+      wire_flit_t          last;
+      byte_queue_t         bytes;
+      int                  serial;
+      longint              last_frame;
+      longint              limit;
+      longint              at;
+      case_begin("full FIFO");
+      ctrl_write(2, 3'b111);
+      receiver_stall[DN] = 1'b1;
+      void'(send(LOC, stream(1 << DN, 0), 5, 16 * 16));
+      limit = cycle + 1000;
+      while (out_cycles[DN].items.size() < 16 && cycle < limit)
+        @(posedge clk_probe);
+      void'(send(UP, stream(1 << DN, 0), 5, 16 * 200));
+      bytes  = make_bytes(stream(1 << DN, 0), 5, 16 * 120, 1'b0);
+      serial = new_serial();
+      queue_flits(UP, bytes, 0, 120, PORT_RATE, -1, 1'b0, serial);
+
+      // Sender out of credits, with one flit kept back
+      limit = cycle + 3000;
+      while (cycle < limit && (sender_credits[UP] > 0 || cycle < last_sent[UP] + 50))
+        @(posedge clk_probe);
+      last = queue.items.pop_front();
+      queue.items.delete();
+      last_frame = last_sent[UP] + 1;
+      $display("timeout: full FIFO holds %0d flits of the open packet", in_packet[UP].bcnt.size());
+      wait_cycle(last_frame + 3 * 256);
+      apb_expect(STATUS, 32'd256, "STATUS with up_rx full");
+      apb_expect(ERR_PACKETS + 4 * UP, model_err[UP], "ERR_PACKETS up_rx with its FIFO full");
+      if (sender_credits[UP] != 0)
+        fail($sformatf("%s: up_rx holds %0d credits", case_name, sender_credits[UP]));
+
+      // Credits return, the flit joins the packet before a tick, and the count runs
+      receiver_stall[DN] = 1'b0;
+      limit = cycle + 1000;
+      while (sender_credits[UP] == 0 && cycle < limit)
+        @(posedge clk_probe);
+      place_flit(UP, last, next_tick(cycle + 20) - 2);
+      wait_sent(UP);
+      last_frame = last_sent[UP] + 1;
+      model_timeout(UP);
+      wait_end(serial, DN, at);
+      if (at >= 0 && at - cut_delay < close_cycle(last_frame, 2))
+        fail($sformatf("%s: closed in cycle %0d, due in %0d", case_name, at - cut_delay,
+                       close_cycle(last_frame, 2)));
+      case_closes = {case_closes, $sformatf(" +%0d", close_cycle(last_frame, 2) - last_frame)};
+      case_end();
+    endtask
+
+    // Every descriptor in use with the port enabled: no credit held, so the
+    // count restarts from the last cycle without a credit, which the first
+    // credit after the stall ends
+    task timeout_descriptors();
+      Queue #(wire_flit_t) queue = send_queue[UP];
+      int                  serial;
+      int                  packets = 0;
+      longint              last_frame;
+      longint              limit;
+      longint              settled;
+      longint              at;
+      case_begin("descriptors full");
+      ctrl_write(2, 3'b111);
+      receiver_stall[DN] = 1'b1;
+      void'(send(LOC, stream(1 << DN, 0), 5, 16 * 16));
+      limit = cycle + 1000;
+      while (out_cycles[DN].items.size() < 16 && cycle < limit)
+        @(posedge clk_probe);
+
+      // Single-flit packets until one credit is left and no more come
+      settled = cycle;
+      limit   = cycle + 3000;
+      while (cycle < limit && !(sender_credits[UP] == 1 && queue.items.size() == 0
+                                && cycle > settled + 40)) begin
+        if (queue.items.size() == 0 && sender_credits[UP] > 1) begin
+          void'(send(UP, stream(1 << DN, 0), 5, 12));
+          packets++;
+          settled = cycle;
+        end
+        @(posedge clk_probe);
+      end
+      open_packet(UP, stream(1 << DN, 0), 1, 0, serial, last_frame);
+      $display("timeout: %0d single-flit packets and the open packet fill the descriptors", packets);
+      wait_cycle(last_frame + 3 * 256);
+      apb_expect(ERR_PACKETS + 4 * UP, model_err[UP], "ERR_PACKETS up_rx with its descriptors full");
+      if (sender_credits[UP] != 0)
+        fail($sformatf("%s: up_rx holds %0d credits", case_name, sender_credits[UP]));
+
+      // The pin, not the sender's count, which the probe process may not
+      // have updated yet in this cycle
+      wait_cycle(next_tick(cycle) + 60);
+      receiver_stall[DN] = 1'b0;
+      limit = cycle + 1000;
+      while (rx_credit[UP] !== 1'b1 && cycle < limit)
+        @(posedge clk_probe);
+      last_frame = cycle - 1;
+      $display("timeout: descriptors full, first credit %0d cycles after a tick", tick_offset(cycle));
+      model_timeout(UP);
+      wait_end(serial, DN, at);
+      check_close(UP, at, last_frame, 2);
+      case_end();
+    endtask
+
+    // APB reset alone during a count changes nothing of it
+    task timeout_apb_reset();
+      int     serial;
+      longint last_frame;
+      longint at;
+      case_begin("APB reset");
+      ctrl_write(2, 3'b111);
+      open_packet(LOC, stream(1 << DN, 0), 2, middle_pin(), serial, last_frame);
+      model_timeout(LOC);
+      wait_cycle(next_tick(last_frame) + 40);
+      apb_reset_pulse(2, 1'b0, CTRL, '0);
+      @(negedge pclk);
+      drive_apb_reset(1'b1);
+      if (cycle > next_tick(last_frame) + 250)
+        fail($sformatf("%s: APB reset ran into the next tick", case_name));
+      wait_end(serial, DN, at);
+      check_close(LOC, at, last_frame, 2);
+      apb_expect(CTRL, {16'd0, 8'd2, 5'd0, 3'b111}, "CTRL after the APB reset");
+      case_end();
+    endtask
+
+    // Core reset during a count clears TIMEOUT and the prescaler. With
+    // TIMEOUT at 0 after it nothing closes, and the ticks keep their phase
+    // from the release.
+    task timeout_core_reset();
+      int     serial;
+      longint last_frame;
+      longint tick;
+      longint at;
+      ctrl_write(2, 3'b111);
+      open_packet(BYP, stream(1 << DN, 0), 2, middle_pin(), serial, last_frame);
+      wait_cycle(next_tick(last_frame) + 40);
+      drive_core_reset(1'b0);
+      repeat (4) @(negedge pclk);
+      @(negedge clk);
+      drive_core_reset(1'b1);
+      repeat (8) @(negedge pclk);
+      tick_phase = core_release + release_phase;
+      apb_expect(CTRL, 32'h0, "CTRL after a core reset during a count");
+      check_counters();
+
+      case_begin("core reset");
+      set_enable(3'b111);
+      open_packet(UP, stream(1 << DN, 0), 2, middle_pin(), serial, last_frame);
+      wait_cycle(last_frame + 600);
+      apb_expect(ERR_PACKETS + 4 * UP, model_err[UP], "ERR_PACKETS up_rx with TIMEOUT at 0");
+      model_timeout(UP);
+      tick = next_tick(cycle);
+      ctrl_write_at(1, 3'b111, tick);
+      wait_end(serial, DN, at);
+      check_close_at(UP, at, last_frame, tick + 256 + 1);
+      case_end();
+    endtask
+
+    // N = 255 on the three ports at once: earliest, middle and latest
+    task timeout_longest();
+      int     serial     [PORTS];
+      longint last_frame [PORTS];
+      longint base;
+      longint at;
+      case_begin("N 255");
+      ctrl_write(255, 3'b111);
+      base = next_tick(cycle + 30);
+      open_packet(UP, stream(1 << home[UP], 0), 2, base - 2, serial[UP], last_frame[UP]);
+      open_packet(BYP, stream(1 << home[BYP], 0), 2, base + 100, serial[BYP], last_frame[BYP]);
+      open_packet(LOC, stream(1 << home[LOC], 0), 2, base + 255, serial[LOC], last_frame[LOC]);
+      for (int p = 0; p < PORTS; p++)
+        model_timeout(p);
+      wait_cycle(base + 128 * 256);
+      for (int p = 0; p < PORTS; p++)
+        apb_expect(ERR_PACKETS + 4 * p, model_err[p] - 1, "ERR_PACKETS half way to N = 255");
+      foreach (serial[p]) begin
+        wait_end(serial[p], home[p], at);
+        check_close(p, at, last_frame[p], 255);
+      end
+      case_end();
+    endtask
+
+    // Latency and throughput with TIMEOUT at 255
+    task timeout_traffic();
+      int     lengths[$] = '{6, 21, 100, 250};
+      int     masks[$]   = '{1, 2, 4, 7};
+      int     sink   [PORTS] = '{DN, BYP, LOC};
+      int     window = 3000;
+      longint start;
+      int     lowest = 1000;
+      int     rate;
+      ctrl_write(255, 3'b111);
+
+      latency_worst = 0;
+      latency_watch = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        foreach (masks[m])
+          foreach (lengths[n]) begin
+            void'(send(p, stream(masks[m], n % 4), 40, lengths[n]));
+            drain();
+          end
+      latency_watch = 1'b0;
+      if (latency_worst < 12 || latency_worst > LATENCY_MAX)
+        fail($sformatf("latency %0d cycles with TIMEOUT at 255", latency_worst));
+      $display("timeout: latency %0d cycles with TIMEOUT at 255", latency_worst);
+
+      clear_logs();
+      for (int n = 0; n < 30; n++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send(p, stream(1 << sink[p], 0), 20, 1000 + 8 * ((n + p) % 4)));
+      while (first_flit(DN) < 0 && first_flit(LOC) < 0 && first_flit(BYP) < 0)
+        @(posedge clk_probe);
+      start = cycle;
+      for (int p = 0; p < PORTS; p++)
+        if (first_flit(p) >= 0 && first_flit(p) < start)
+          start = first_flit(p);
+      while (cycle < start + window)
+        @(posedge clk_probe);
+      for (int p = 0; p < PORTS; p++) begin
+        if (send_queue[p].items.size() == 0)
+          fail($sformatf("%s ran dry inside the window", in_name(p)));
+        rate = flits_in_window(sink[p], start, window) * 1000 / window;
+        if (rate < lowest)
+          lowest = rate;
+      end
+      if (lowest < 495)
+        fail($sformatf("%0d flits per 1000 cycles with TIMEOUT at 255", lowest));
+      $display("timeout: %0d flits per 1000 cycles with TIMEOUT at 255", lowest);
+      drain(40000);
+      check_counters();
+    endtask
+
+    task run_timeout();
+      watchdog_cycles = 140000;
+      bring_up();
+
+      // Both fields read back, every other bit reads 0
+      apb_write(CTRL, 32'hFFFF_A5FF);
+      apb_expect(CTRL, 32'h0000_A507, "CTRL with TIMEOUT");
+      ctrl_write(0, 3'b111);
+
+      timeout_cut_delay();
+      timeout_bounds();
+      timeout_races();
+      timeout_dropped();
+      timeout_writes();
+      timeout_enable();
+      timeout_multicast();
+      timeout_full_fifo();
+      timeout_descriptors();
+      timeout_apb_reset();
+      timeout_core_reset();
+      timeout_longest();
+      timeout_traffic();
+    endtask
+
   endclass
 
   // --------------------------------------------------------------------------
@@ -1988,6 +2819,7 @@ module mattole_fwd_tb;
       "core_reset": bench.run_core_reset();
       "apb_reset":  bench.run_apb_reset();
       "random":     bench.run_random();
+      "timeout":    bench.run_timeout();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();

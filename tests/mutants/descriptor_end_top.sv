@@ -18,6 +18,7 @@ module descriptor_end_top
   input  logic              wr_err,
   input  logic              wr_short,
   input  logic              wr_abort,
+  input  logic              timeout_close,
   input  logic              wr_discard,
   input  logic [DATA_W-1:0] wr_data,
   input  logic              hdr_valid,
@@ -67,6 +68,7 @@ module descriptor_end_top
     .wr_err      (wr_err),
     .wr_short    (wr_short),
     .wr_abort    (wr_abort),
+    .timeout_close(timeout_close),
     .wr_discard  (wr_discard),
     .wr_data     (wr_data),
     .hdr_valid   (hdr_valid),
@@ -92,7 +94,8 @@ module descriptor_end_top
     .cap_new_id  (cap_new_id[0]),
     .cap_hop     (cap_hop[0]),
     .cap_data    (cap_data[0]),
-    .used        (used[0])
+    .used        (used[0]),
+    .credit_held ()
   );
 
   fwd_ingress_fifo_mutant u_mutant (
@@ -110,6 +113,7 @@ module descriptor_end_top
     .wr_err      (wr_err),
     .wr_short    (wr_short),
     .wr_abort    (wr_abort),
+    .timeout_close(timeout_close),
     .wr_discard  (wr_discard),
     .wr_data     (wr_data),
     .hdr_valid   (hdr_valid),
@@ -135,7 +139,8 @@ module descriptor_end_top
     .cap_new_id  (cap_new_id[1]),
     .cap_hop     (cap_hop[1]),
     .cap_data    (cap_data[1]),
-    .used        (used[1])
+    .used        (used[1]),
+    .credit_held ()
   );
 
   // --------------------------------------------------------------------------
