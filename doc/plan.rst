@@ -1285,8 +1285,14 @@ unexpected message in any state as an error. ``model/fifo_pipeline.m`` models
 the FIFO pipeline cycle by cycle as the RTL builds it, with its descriptors,
 readers and retire. Both run at a size where a packet is longer than half the
 FIFO and two multicast packets collide, and both check ownership of entries,
-data, order and deadlock. ``make model`` runs them with ``rumur`` outside CI.
-Their sizes and what they leave out are listed below.
+data, order and deadlock. Both include the time-out close of release 2.1 as an
+event of the framing stage, taken in order with the port's flits. The close
+may come in any cycle in which a packet is open at the framing stage and no
+flit is there, whatever credits the sender holds, since only the prescaler and
+count decide when. It cuts the open descriptor as a start flit inside an open
+packet does, and the flits that follow it up to the next start flit are
+dropped as strays with their credits returned. ``make model`` runs them with
+``rumur`` outside CI. Their sizes and what they leave out are listed below.
 
 ==============================  ===============================================
 Model                           Size and omissions
@@ -1299,27 +1305,68 @@ Model                           Size and omissions
                                 and over-long ones. The lookup is folded into
                                 the start flit, the arbiter is a free choice
                                 among requesting heads, each destination reads
-                                on its own, and there is no reset.
+                                on its own, and there is no reset. A run takes
+                                at most one time-out close, and a sender may
+                                stop for good inside its multicast packet,
+                                which only the close clears. After a close,
+                                one stray stands for any number of them.
 ``model/fifo_pipeline.m``       The same FIFOs, ports, entries and
                                 descriptors, with entry offsets, the
                                 registered retire point, pacing through
                                 ``space_ok`` and a dropped head kept until it
-                                is closed, over 24 packet plans. Runt packets
+                                is closed, over 6 packet plans. Only FIFO 0
+                                takes the time-out close. To make room for
+                                it, the 2-flit multicast and the unicast to
+                                port 0 of FIFO 0 and the over-long packet of
+                                FIFO 1 are left out, so no dropped packet is
+                                closed by the time-out (the one that can be
+                                dropped is a single flit). Runt packets
                                 are left out, and egress port 0 never stalls
                                 (only port 1 refuses flits). The crossbar,
                                 rewriter and egress buffer are folded into a
                                 check at the capture register. ``enable``
-                                stays set and ``hold_credit`` clear.
+                                stays set and ``hold_credit`` clear, so
+                                credits are issued as with the enable bit at
+                                1, while the close ignores them as with the
+                                bit at 0.
 ==============================  ===============================================
 
-The whole run takes about 4 min 50 s on 4 threads. Both models pass, with the
+The time-out adds the checks listed below to those of release 2.0. Each case
+is a cover property, which fails the run if it is never reached.
+
+================================  ============================================
+Model                             Time-out checks
+================================  ============================================
+``model/credit_messages.m``       After a close, every destination gets the
+                                  stored flits and one appended end flit at
+                                  the place of the close, never an end flit
+                                  or a flit past it, and a locked egress port
+                                  always waits on the head packet of its
+                                  source. Credits match between sender and
+                                  FIFO across strays, and an empty FIFO has
+                                  every credit out. Covers: a close with no
+                                  credit held, a stray after a close, a close
+                                  between the readers of a multicast, a close
+                                  of a dropped packet, a close after the
+                                  sender stopped.
+``model/fifo_pipeline.m``         The same delivery checks at the capture
+                                  register, the framing stage and the open
+                                  descriptor agree at the close, and credits
+                                  match across strays. Covers: the flit in
+                                  the pin register at the close dropped as a
+                                  stray, a start flit right behind a close, a
+                                  close ahead of the header result, a close
+                                  with port 0 done and port 1 stalled behind.
+================================  ============================================
+
+The whole run takes about 8 min 40 s on 4 threads. Both models pass, with the
 results listed below.
 
 ==============================  ==========  ========  ==============
 Model                           States      Time      Result
 ==============================  ==========  ========  ==============
-``model/credit_messages.m``     2,360,231   48 s      no error found
-``model/fifo_pipeline.m``       2,358,276   186 s     no error found
+``model/credit_messages.m``     8,559,658   237 s     no error found
+``model/fifo_pipeline.m``       2,305,766   226 s     no error found
 ==============================  ==========  ========  ==============
 
 The models showed which of the choices left to the RTL are safe. The rules
@@ -1352,6 +1399,9 @@ no read pacing                                  two reads for one egress port
 read not gated by the ``rx_valid`` pin          read and write in one macro
                                                 cycle
 one start flag shared by the FIFO               start flag on the wrong flit
+time-out close that ends the open packet at     only the newest descriptor is
+the framing stage but does not cut its          open (message model), deadlock
+descriptor                                      (pipeline model)
 ==============================================  ================================
 
 13.3 Sign-off

@@ -8,6 +8,11 @@
 -- of the start flit, the egress arbiter is a free choice among requesting
 -- heads, and each destination reads on its own. Shared reads, pacing and
 -- the cycle timing are left to the pipeline model.
+--
+-- The time-out close may come at any point while a packet is open, since
+-- only the prescaler and count decide when, and whatever credits the sender
+-- holds, as with the enable bit at 0. A sender may also stop for good inside
+-- a packet, which only the close can clear.
 
 const
   FIFOS:    2;
@@ -43,6 +48,8 @@ type
     sent:    sent_t;
     ended:   boolean;
     cut:     boolean;
+    timed:   boolean;
+    kept:    sent_t;
   end;
 
   sender_t: record
@@ -88,6 +95,9 @@ var
   fifo:    array[fifo_t] of fifo_state_t;
   egress:  array[port_t] of egress_t;
 
+  -- One time-out close in a run, to keep the state count down
+  timed_out: boolean;
+
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
@@ -105,6 +115,9 @@ end;
 
 function expected_stored(l: log_t): sent_t;
 begin
+  if l.timed then
+    return l.kept;
+  end;
   if overlong(l) then
     return ABORT_AT - 1;
   end;
@@ -245,6 +258,14 @@ begin
   end;
 end;
 
+-- The checkers read only the kept flits of a packet closed by the time-out
+procedure forget_strays(i: fifo_t; k: packet_t);
+begin
+  sender[i].log[k].sent := sender[i].log[k].kept;
+  sender[i].log[k].ended := false;
+  sender[i].log[k].cut := false;
+end;
+
 procedure send(i: fifo_t; f: flit_t);
 begin
   sender[i].credits := sender[i].credits - 1;
@@ -258,6 +279,9 @@ begin
   k := sender[i].next;
   if sender[i].inside then
     sender[i].log[k - 1].cut := true;
+    if sender[i].log[k - 1].timed then
+      forget_strays(i, k - 1);
+    end;
   end;
   sender[i].log[k].started := true;
   sender[i].log[k].mask := m;
@@ -271,6 +295,12 @@ begin
   sender[i].next := k + 1;
   sender[i].inside := !single;
   settle(i);
+end;
+
+-- Stopped inside its multicast packet, so packet 1 never starts
+function stopped(i: fifo_t): boolean;
+begin
+  return sender[i].next = PACKETS & !sender[i].log[1].started;
 end;
 
 -- Egress check: per source, packets in order, flits in order, exactly once
@@ -302,16 +332,18 @@ begin
     error "flit sent to a port outside the mask";
   end;
   if token then
-    if !(overlong(l) | l.cut) then
+    if !(overlong(l) | l.cut | l.timed) then
       error "abort of a packet that was not cut short";
     end;
     if seq != expected_stored(l) then
       error "abort token at the wrong place";
     end;
   elsif eop then
-    if !l.ended | overlong(l) | seq + 1 != l.sent then
+    if !l.ended | l.timed | overlong(l) | seq + 1 != l.sent then
       error "end flit at the wrong place";
     end;
+  elsif l.timed & seq >= l.kept then
+    error "flit past the time-out close";
   elsif overlong(l) & seq + 1 >= ABORT_AT then
     error "flit of an over-long packet past the limit";
   end;
@@ -361,6 +393,8 @@ begin
       sender[i].log[k].sent := 0;
       sender[i].log[k].ended := false;
       sender[i].log[k].cut := false;
+      sender[i].log[k].timed := false;
+      undefine sender[i].log[k].kept;
     end;
     fifo[i].outstanding := 0;
     fifo[i].used := 0;
@@ -377,6 +411,7 @@ begin
       egress[d].expect_seq[i] := 0;
     end;
   end;
+  timed_out := false;
   for i: fifo_t do
     settle(i);
   end;
@@ -426,11 +461,14 @@ ruleset i: fifo_t do
     end;
   end;
 
-  -- At most ENTRIES + 1 flits per packet, the last of them an end flit
+  -- At most ENTRIES + 1 flits per packet, the last of them an end flit.
+  -- After a time-out close one stray stands for any number of them.
   ruleset last: boolean do
     rule "next flit"
       sender[i].credits > 0 & sender[i].inside &
-      (sender[i].log[sender[i].next - 1].sent = ENTRIES -> last)
+      (sender[i].log[sender[i].next - 1].sent = ENTRIES -> last) &
+      (sender[i].log[sender[i].next - 1].timed &
+       sender[i].log[sender[i].next - 1].sent > sender[i].log[sender[i].next - 1].kept -> last)
     ==>
     var f: flit_t;
         k: packet_t;
@@ -444,10 +482,51 @@ ruleset i: fifo_t do
       sender[i].log[k].sent := sender[i].log[k].sent + 1;
       sender[i].log[k].ended := last;
       sender[i].inside := !last;
+      if last & sender[i].log[k].timed then
+        forget_strays(i, k);
+      end;
       settle(i);
     end;
   end;
 
+  -- Sender stops inside its multicast packet and sends nothing more
+  rule "stop"
+    sender[i].inside & sender[i].next = 1 & !timed_out &
+    forall j: fifo_t do j = i | !stopped(j) end
+  ==>
+  begin
+    sender[i].inside := false;
+    sender[i].next := PACKETS;
+    if sender[i].log[0].timed then
+      forget_strays(i, 0);
+    end;
+  end;
+
+end;
+
+-- ----------------------------------------------------------------------------
+-- Time-out close at the framing stage
+-- ----------------------------------------------------------------------------
+
+-- Later flits of the packet are strays, dropped on arrival with their
+-- credits returned
+ruleset i: fifo_t do
+  rule "time-out close"
+    fifo[i].open & !timed_out &
+    forall j: fifo_t do j = i | !(stopped(j) & fifo[j].open) end
+  ==>
+  var k: packet_t;
+  begin
+    k := fifo[i].desc[fifo[i].descs - 1].packet;
+    if !sender[i].log[k].started | sender[i].log[k].sent != fifo[i].desc[fifo[i].descs - 1].stored then
+      error "open packet and sender disagree at the close";
+    end;
+    sender[i].log[k].timed := true;
+    sender[i].log[k].kept := fifo[i].desc[fifo[i].descs - 1].stored;
+    close_newest(i, true);
+    timed_out := true;
+    settle(i);
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -557,6 +636,52 @@ invariant "only the newest descriptor is open"
       a >= fifo[i].descs | fifo[i].desc[a].closed |
       (fifo[i].open & a = fifo[i].descs - 1)
     end
+  end;
+
+invariant "a locked egress port waits on the head packet of its source"
+  forall d: port_t do
+    !egress[d].locked |
+    (fifo[egress[d].source].descs > 0 &
+     fifo[egress[d].source].desc[0].mask[d] &
+     !fifo[egress[d].source].desc[0].done[d])
+  end;
+
+invariant "an empty FIFO has every credit out"
+  forall i: fifo_t do
+    fifo[i].used > 0 | fifo[i].descs > 0 | fifo[i].outstanding = DESCS
+  end;
+
+-- Time-out cases that must be reached
+cover "time-out close with no credit held"
+  exists i: fifo_t do
+    fifo[i].descs = DESCS & fifo[i].desc[DESCS - 1].aborted &
+    sender[i].log[fifo[i].desc[DESCS - 1].packet].timed & sender[i].credits = 0
+  end;
+
+cover "stray flit after a time-out close"
+  exists i: fifo_t do
+    sender[i].inside & sender[i].log[sender[i].next - 1].timed &
+    sender[i].log[sender[i].next - 1].sent > sender[i].log[sender[i].next - 1].kept
+  end;
+
+cover "time-out close between the readers of a multicast"
+  exists i: fifo_t do
+    fifo[i].descs > 0 & fifo[i].desc[0].aborted &
+    sender[i].log[fifo[i].desc[0].packet].timed &
+    exists p: port_t do exists q: port_t do
+      p != q & fifo[i].desc[0].mask[q] & fifo[i].desc[0].done[p] &
+      fifo[i].desc[0].pointer[q] = 0
+    end end
+  end;
+
+cover "time-out close of a dropped packet"
+  exists i: fifo_t do exists k: packet_t do
+    sender[i].log[k].timed & dropped(sender[i].log[k].mask)
+  end end;
+
+cover "time-out close after the sender stopped"
+  exists i: fifo_t do
+    stopped(i) & sender[i].log[0].timed & fifo[i].descs > 0 & fifo[i].desc[0].aborted
   end;
 
 -- Deadlock. Every rule makes progress, so the state graph has no cycle and

@@ -8,6 +8,10 @@
 -- port 1 ever refuses a flit (space_ok low), and the crossbar, rewriter and
 -- egress buffer are folded into a check at the capture register. Enable
 -- stays set, hold credit stays clear, and runt packets are left out.
+--
+-- FIFO 0 may take the time-out close in any cycle with a packet open at the
+-- framing stage and no flit there, whatever its credits, since only the
+-- prescaler and count decide when.
 
 const
   FIFOS:   2;
@@ -41,6 +45,8 @@ type
     drop:    boolean;
     ending:  ending_t;
     length:  0..ENTRIES+1;
+    timed:   boolean;
+    kept:    seq_t;
   end;
 
   sender_t: record
@@ -224,6 +230,9 @@ end;
 
 function expected_stored(l: plan_t): seq_t;
 begin
+  if l.timed then
+    return l.kept;
+  end;
   if l.ending = LONG then
     return ENTRIES - 1;
   end;
@@ -266,17 +275,17 @@ begin
     error "flit sent to a port outside the mask";
   end;
   if c.token then
-    if l.ending = ENDED then
+    if l.ending = ENDED & !l.timed then
       error "abort of a packet that ended normally";
     end;
     if c.seq != expected_stored(l) then
       error "abort token at the wrong place";
     end;
   elsif c.eop then
-    if l.ending != ENDED | c.seq + 1 != l.length then
+    if l.ending != ENDED | l.timed | c.seq + 1 != l.length then
       error "end flit at the wrong place";
     end;
-  elsif c.seq + 1 >= expected_stored(l) & l.ending = ENDED then
+  elsif c.seq + 1 >= expected_stored(l) & l.ending = ENDED & !l.timed then
     error "end flag missing";
   elsif c.seq >= expected_stored(l) then
     error "flit past the stored part of the packet";
@@ -297,6 +306,8 @@ end;
 procedure set_plan(i: fifo_t; k: packet_t; code: 0..PLANS-1; mask: 0..MASKS-1);
 begin
   sender[i].plan[k].started := false;
+  sender[i].plan[k].timed := false;
+  undefine sender[i].plan[k].kept;
   sender[i].plan[k].ending := plan_ending(code);
   sender[i].plan[k].length := plan_length(code);
   sender[i].plan[k].drop := mask = 3;
@@ -324,7 +335,13 @@ end;
 -- One ingress FIFO for one cycle
 -- ----------------------------------------------------------------------------
 
-procedure fifo_cycle(i: fifo_t; pin: flit_t; ok: mask_t;
+-- A packet open at the framing stage and no flit there
+function can_close(i: fifo_t): boolean;
+begin
+  return fifo[i].front_open & !fifo[i].wr.valid & !fifo[i].wr.discard;
+end;
+
+procedure fifo_cycle(i: fifo_t; pin: flit_t; ok: mask_t; close: boolean;
                      var issue_out: mask_t);
 var f:        fifo_state_t;
     h:        descriptor_t;
@@ -493,7 +510,7 @@ begin
   tail := (f.head + f.descs) % DESCS;
   open_at := (f.head + f.descs + DESCS - 1) % DESCS;
   alloc := f.wr.valid & f.wr.sop;
-  if f.wr.abort then
+  if f.wr.abort | close then
     if !f.open then
       error "abort with no open packet";
     end;
@@ -557,6 +574,17 @@ begin
   fifo[i].outstanding := f.outstanding + (credit ? 1 : 0) - (arrived ? 1 : 0);
   fifo[i].credit := credit;
 
+  -- Time-out close, ahead of the flit now on the pins
+  if close then
+    if (f.desc[open_at].bound + WRAP - f.desc[open_at].first) % WRAP != f.front_count then
+      error "framing stage and open descriptor disagree at the close";
+    end;
+    sender[i].plan[f.desc[open_at].packet].timed := true;
+    sender[i].plan[f.desc[open_at].packet].kept := f.front_count;
+    fifo[i].front_open := false;
+    fifo[i].front_count := 0;
+  end;
+
   -- Ingress front: framing rules into the write register
   fifo[i].wr.valid := false;
   fifo[i].wr.sop := false;
@@ -569,15 +597,15 @@ begin
     fifo[i].wr.packet := pin.packet;
     fifo[i].wr.seq := pin.seq;
     if pin.sop then
-      fifo[i].wr.abort := f.front_open;
+      fifo[i].wr.abort := fifo[i].front_open;
       fifo[i].wr.valid := true;
       fifo[i].wr.sop := true;
       fifo[i].wr.eop := pin.eop;
       fifo[i].front_open := !pin.eop;
       fifo[i].front_count := 1;
-    elsif !f.front_open then
+    elsif !fifo[i].front_open then
       fifo[i].wr.discard := true;
-    elsif f.front_count = ENTRIES - 1 & !pin.eop then
+    elsif fifo[i].front_count = ENTRIES - 1 & !pin.eop then
       fifo[i].wr.abort := true;
       fifo[i].wr.discard := true;
       fifo[i].front_open := false;
@@ -586,7 +614,7 @@ begin
       fifo[i].wr.valid := true;
       fifo[i].wr.eop := pin.eop;
       fifo[i].front_open := !pin.eop;
-      fifo[i].front_count := f.front_count + 1;
+      fifo[i].front_count := fifo[i].front_count + 1;
     end;
     if !fifo[i].front_open then
       fifo[i].front_count := 0;
@@ -612,18 +640,17 @@ end;
 -- Reset
 -- ----------------------------------------------------------------------------
 
--- Packet plans are fixed at reset. FIFO 0 sends a multicast packet of 2 or
--- 4 flits, cut short after 3, or over-long, and then one flit to port 0,
--- to port 1 or dropped. FIFO 1 sends a multicast packet of 4 flits or an
--- over-long one.
-ruleset first0: 0..3 do
-ruleset mask0: 1..MASKS-1 do
-ruleset first1: 0..1 do
+-- Packet plans are fixed at reset. FIFO 0 sends a multicast packet of
+-- 4 flits, cut short after 3, or over-long, and then one flit to port 1
+-- or dropped. FIFO 1 sends a multicast packet of 4 flits. Its
+-- over-long plan is left out to make room for the time-out.
+ruleset first0: 1..3 do
+ruleset mask0: 2..MASKS-1 do
 startstate "reset"
 begin
   set_plan(0, 0, (first0 = 0 ? 1 : (first0 = 1 ? 3 : (first0 = 2 ? 6 : 7))), 0);
   set_plan(0, 1, 0, mask0);
-  set_plan(1, 0, (first1 = 0 ? 3 : 7), 0);
+  set_plan(1, 0, 3, 0);
   undefine sender[1].plan[1];
   sender[1].plan[1].started := false;
   sender[0].packets := 2;
@@ -682,7 +709,7 @@ begin
   end;
   draining := false;
 end;
-end; end; end;
+end; end;
 
 -- ----------------------------------------------------------------------------
 -- Clock
@@ -695,8 +722,9 @@ ruleset send1: boolean do
 ruleset ok1: boolean do
 ruleset pick0: fifo_t do
 ruleset pick1: fifo_t do
+ruleset close0: boolean do
   rule "clock"
-    (!send0 | can_send(0)) & (!send1 | can_send(1)) &
+    (!send0 | can_send(0)) & (!send1 | can_send(1)) & (!close0 | can_close(0)) &
     (draining -> send0 = can_send(0) & send1 = can_send(1) & ok1)
   ==>
   var pin:        array[fifo_t] of flit_t;
@@ -781,7 +809,7 @@ ruleset pick1: fifo_t do
     end;
 
     for i: fifo_t do
-      fifo_cycle(i, pin[i], ok, issued[i]);
+      fifo_cycle(i, pin[i], ok, i = 0 & close0, issued[i]);
     end;
 
     -- Pacing: one read per egress port in two cycles, across FIFOs too
@@ -809,7 +837,7 @@ ruleset pick1: fifo_t do
       end;
     end;
   end;
-end; end; end; end; end;
+end; end; end; end; end; end;
 
 -- ----------------------------------------------------------------------------
 -- Properties
@@ -854,3 +882,31 @@ rule "drained"
 begin
   draining := false;
 end;
+
+-- Time-out cases that must be reached
+function in_ring(i: fifo_t; x: desc_t): boolean;
+begin
+  return (x + DESCS - fifo[i].head) % DESCS < fifo[i].descs;
+end;
+
+cover "flit in the pin register at the close dropped as a stray"
+  fifo[0].wr.discard & !fifo[0].wr.abort &
+  sender[0].plan[fifo[0].wr.packet].timed &
+  fifo[0].wr.seq = sender[0].plan[fifo[0].wr.packet].kept;
+
+cover "start flit right behind a time-out close"
+  fifo[0].wr.valid & fifo[0].wr.sop & fifo[0].wr.packet = 1 &
+  !fifo[0].wr.abort & sender[0].plan[0].timed;
+
+cover "time-out close ahead of the header result"
+  exists x: desc_t do
+    in_ring(0, x) & fifo[0].desc[x].abort & !fifo[0].desc[x].filled &
+    sender[0].plan[fifo[0].desc[x].packet].timed
+  end;
+
+cover "time-out close with port 0 done and port 1 behind"
+  fifo[0].descs > 0 & fifo[0].desc[fifo[0].head].abort &
+  fifo[0].desc[fifo[0].head].filled & fifo[0].desc[fifo[0].head].mask[1] &
+  sender[0].plan[fifo[0].desc[fifo[0].head].packet].timed &
+  fifo[0].done[0] & !fifo[0].done[1] &
+  fifo[0].pointer[1] != fifo[0].desc[fifo[0].head].bound;
