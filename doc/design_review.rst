@@ -260,3 +260,121 @@ N9   "The one drive-1 cell allowed on a clock net"   minor     Reworded to "allo
      figure, and the core half's gated APB banks
      had no stated reset.
 ===  ==============================================  ========  ==========================================  ==================================
+
+6. Review of the time-out change
+================================
+
+The packet time-out of release 2.1 (Mattole-FWD Specification, section 15)
+was reviewed in two passes, and neither ran anything. The first pass, before
+design work, was given the requirements, the plan of the change and the
+release 2.0 documents, and its findings are rows T1 to T5. The second was given
+only the requirements, the interface and the specification of release 2.1, and
+its findings are rows P1 to P6. Each finding was checked against the
+documents, and the fix was made as stated. The runs named are those of
+section 13.1 of the specification. A name in quotes is a case of the timeout
+run as its ``timeout case`` line prints it, with the port's name in front for a
+case that runs on each port. The findings are listed below.
+
+===  ==============================================  ========  ==========================================  ==================================
+ID   Failing case                                    Severity  Fix                                         Covered by
+===  ==============================================  ========  ==========================================  ==================================
+T1   A new count flop clocked from the nearest tree  serious   Every new flop is clocked from an ungated   equivalence and crossing checks of
+     leaf with room most likely lands on a gate                clk tree buffer with fewer than 8 sinks,    the release 2.1 sign-off; timeout
+     copy's buffer, since 801 copies clock 5,545               never from a gate copy's buffer or a pclk   run on the final netlist
+     flops. Beside a port's input data bank it is              leaf. The change list names that buffer
+     clocked only while rx_valid is 1, so once the             and the chain of each new flop.
+     sender stops the count never moves and the
+     time-out never fires. A TIMEOUT flop beside
+     the APB bridge can take a pclk leaf and become
+     an unsynchronized crossing.
+T2   The flow's ECO stage unlocks resized cells      serious   Repairs run with every release 2.0 cell     frozen check of the release 2.1
+     around detailed placement, and the margin                 locked in place, and a cell grows only      sign-off, with 0 cells moved
+     stage moves cells aside by up to 10 um. A cell            into the filler beside it. A replaced cell
+     whose function changes (an OR2 that becomes an            is excepted by name, with its reason.
+     OR3) has other pins and is placed anew. With
+     only the fillers excepted, the frozen
+     placement check fails on the first build.
+T3   The first draft cleared the count in every      serious   Lack of credit clears the count only while  timeout ("enable cleared, credits
+     cycle in which the sender held no credit. A               the enable bit is 1. With the bit at 0 the  left", "enable cleared, credits
+     camera that spends its credits inside a packet            count runs whatever the credits.            spent")
+     and stops after software has cleared its
+     port's enable bit holds none, so the count is
+     cleared in every cycle and the egress ports
+     stay held until a core reset.
+T4   The time-out counts in ERR_PACKETS, whose       serious   The time-out has a registered close of its  sign-off timing and the
+     event feeds stat_err_packet, the worst                    own and its own event at the counter's      fill-parasitics run of release 2.1
+     endpoint of release 2.0 (+0.189 ns, +0.040 ns             enable. The race is judged at the framing   against run 18; timeout ("up_rx
+     with the fill) through the CRC check. Joining             stage's registered valid only, and a flit   earliest, stray" and the same case
+     the close there puts a changed gate and a                 still on the pins at the close is dropped   of loc_rx and byp_rx)
+     rerouted net on that path, and one rerouted               after it. The specification gives the
+     net cost 0.115 ns in run 16. Judging the race             slack of every existing net that the
+     against flits on the pins brings rx_valid,                change joins.
+     which starts seven of the ten worst paths,
+     into the close.
+T5   About 70 spare groups on a 200 um grid, each    serious   The time-out's cells are budgeted first,    utilization and chain items of the
+     with a scan flop, take about 12,200 um2                   and the spares take the rest, about 45      floorplan check on the release 2.1
+     against 12,490 um2 of room under 52%. The                 groups on a grid near 250 um. The spare     database
+     time-out's 43 or so scan flops (about 2,700               flop is a plain sg13g2_dfrbpq_1.
+     um2), its logic and its hold buffers come on
+     top, so utilization lands near 52.1%. The
+     floorplan check counts every scan flop into
+     the chains, so a spare scan flop outside them
+     fails it.
+P1   At N = 1 a close can fall between a credit      serious   Documented, not changed, with no design     timeout at N = 1 ("phase", and
+     pulse and the sender's first flit. The pulse              change in this release. The interface       "latest", "earliest, stray" and
+     is in cycle t, and the credit is outstanding              states that a credit is outstanding from    "earliest, flit wins" of each of
+     from t. A tick in t registers close_request               its pulse cycle up to and including the     up_rx, loc_rx and byp_rx);
+     for t + 1, in which the sender's flit is on               cycle in which its flit is at the framing   Mattole-FWD Interface, sections
+     the pins at the earliest. The framing stage is            stage, and that at N = 1 a packet can be    4.1 and 5.7
+     empty, so the close is taken and the flit                 closed after two idle cycles there, a
+     becomes a stray. The bounds hold (2 cycles                sender that answers a credit at the
+     after the last clear), but the interface read             earliest cycle included. N = 1 is a test
+     as if a sender that waits for credits while               setting. From N = 2 the earliest close
+     enabled were never timed out, and the                     comes at least 258 cycles after the
+     interface and the specification disagreed on              reference, so a sender that keeps the
+     when a credit stops being outstanding.                    sender rules and sends within 256 cycles
+                                                               of its credit is never closed.
+P2   A CTRL write that sets an enable bit takes      minor     The interface states that the close is      no bench case writes CTRL in that
+     effect in the cycle in which a close_request              still taken, as for the write of 0.         cycle; Mattole-FWD Interface,
+     is registered. The interface stated the                                                               section 5.7
+     outcome for a write of 0 in that cycle, but
+     not for this write.
+P3   The reference cycle of the bounds left out a    minor     The reference includes the last cycle in    timeout ("timeout written to 0",
+     change of TIMEOUT from 0, which clears the                which TIMEOUT was 0, and the bounds hold    "core reset")
+     count as a flit at the framing stage does.                while TIMEOUT keeps the value that it has
+                                                               in the cycle after the reference. Other
+                                                               writes follow the write rules.
+P4   Neither document said how the 46 new flops are  minor     Every new flop is a scan flop               flow check: scan shift simulation
+     put on scan and on the clock tree.                        (sg13g2_sdfrbpq_1) placed in the clk chain  through every chain; chain items
+                                                               of the nearest chained flop, ahead of it,   of the floorplan check on the
+                                                               and clocked from the nearest ungated clk    release 2.1 database
+                                                               tree leaf buffer with fewer than 8 sinks,
+                                                               never a gate copy or a pclk leaf. The
+                                                               change list names the leaf and chain of
+                                                               each flop. The chain lengths change, which
+                                                               is a hand-off change in the Mattole-FWD
+                                                               Integration Notes. The interface says that
+                                                               the time-out's registers are on the clk
+                                                               chains, and the specification gives the
+                                                               method in section 15.4.
+P5   Interface section 4.1 said that clearing an     minor     Section 4.1 says that with TIMEOUT set the  timeout ("enable cleared, credits
+     enable bit stops new credits only, while                  count of a disabled port runs whatever the  left", "enable cleared, credits
+     section 5.7 closes a packet left open at a                credits, so the packet is closed.           spent")
+     disabled port when TIMEOUT is set.
+P6   Specification section 13.1 listed no run that   minor     Section 13.1 lists the timeout run, twelve  timeout; apb (CTRL read-back)
+     sets TIMEOUT, so the assertion in fwd_stats               runs in all, with what it covers and its
+     that the two ERR_PACKETS events of a port                 time, and states that the other eleven
+     never meet was never seen with a close.                   runs are unchanged except the apb run's
+                                                               CTRL read-back, which now expects bits
+                                                               15:8 as written because they hold TIMEOUT.
+===  ==============================================  ========  ==========================================  ==================================
+
+The second pass also worked the following cases through the documents and
+found that they hold: the bounds at *N* = 1, 2 and 255, the prescaler's phase,
+a close against a flit at the framing stage and against one on the pins, the
+header pipeline at *N* = 1 (the cut together with the descriptor fill, and
+``open_forwarded`` valid when the time-out's ``ERR_PACKETS`` event reads it),
+the argument that the two ``ERR_PACKETS`` events of a port never meet, the
+counters for a stopped 10-flit packet, the 256th flit, ``TIMEOUT`` writes, a
+full FIFO, full descriptors, a multicast with a stalled destination, and core
+and APB resets.

@@ -168,17 +168,25 @@ The switch issues a credit on ``rx_credit`` when all of the following hold:
 * the FIFO entries in use plus the credits outstanding are fewer than 256,
 * the packet descriptors in use plus the credits outstanding are fewer than 16.
 
-A credit is outstanding from its pulse until its flit has passed the ingress
-pipeline. At most one credit is issued per cycle. A sender therefore never
-holds more than 16 credits, and an enabled, idle ingress with an empty FIFO
-gives its sender exactly 16 credits. A packet of 256 flits fits, because a flit
-that does not start a packet frees its descriptor reservation as it arrives.
+A credit is outstanding from the cycle in which its pulse is on ``rx_credit``
+up to and including the cycle in which its flit is at the framing stage, which
+is the cycle after the flit is on the pins (section 5.7). In that cycle the
+flit is written to the FIFO or discarded, and from the next cycle its credit is
+no longer outstanding. A credit that the sender has used is therefore still
+outstanding while its flit is on the pins and in the cycle after.
+
+At most one credit is issued per cycle. A sender therefore never holds more
+than 16 credits, and an enabled, idle ingress with an empty FIFO gives its
+sender exactly 16 credits. A packet of 256 flits fits, because a flit that does
+not start a packet frees its descriptor reservation as it arrives.
 
 Entries are freed, and credits returned, when every destination of a packet has
 read the entry, or when a flit is discarded (section 5.4).
 
-Clearing an enable bit stops new credits only. Flits that use credits already
+Clearing an enable bit stops new credits. Flits that use credits already
 issued are received and forwarded, and the sender keeps any credits it holds.
+With ``TIMEOUT`` set, the count of a disabled port runs whatever the credits,
+so a packet left open at that port is closed by the time-out (section 5.7).
 
 4.2 Egress
 ----------
@@ -368,10 +376,17 @@ stops inside a packet after software has cleared its enable bit is closed even
 when it holds no credit.
 
 The close is taken in the cycle after the tick that brings the count to *N*.
-Its cycle is counted from the reference cycle, which is the later of the last
-cycle with a flit of the port at the framing stage and the last cycle in which
-the enable bit was 1 with no credit outstanding. The tick's phase is not seen
-at the pins, so the close falls within the bounds below.
+Its cycle is counted from the reference cycle, which is the latest of the
+following cycles:
+
+* the last cycle with a flit of the port at the framing stage,
+* the last cycle in which the enable bit was 1 with no credit outstanding,
+* the last cycle in which ``TIMEOUT`` was 0.
+
+The tick's phase is not seen at the pins, so the close falls within the bounds
+below. The bounds hold while ``TIMEOUT`` keeps the value that it has in the
+cycle after the reference. Any other write of ``TIMEOUT`` follows the write
+rules at the end of this section.
 
 ========  ===========================  =====  =====  =======
 Bound     Cycles after the reference   N = 1  N = 2  N = 255
@@ -381,8 +396,7 @@ latest    *N* x 256 + 1                257    513    65,281
 ========  ===========================  =====  =====  =======
 
 A packet whose flits reach the framing stage at most (*N* - 1) x 256 + 2 cycles
-apart is therefore never closed, and neither is one whose sender waits for
-credits while the port is enabled. A flit at the framing stage in the cycle in
+apart is therefore never closed. A flit at the framing stage in the cycle in
 which the close falls due wins over it, and a flit still on the pins in the
 close cycle is handled after it (section 8.8).
 
@@ -398,17 +412,30 @@ A packet dropped by its lookup is closed in the same way. Nothing of it is
 seen at the egress, ``ERR_PACKETS`` does not count it, and its stored entries
 are freed with their credits returned.
 
-While the enable bit is 1, a sender that holds no credit of the port is never
-timed out. This holds while the FIFO is full or all its descriptors are in
-use, for example because an egress port of the packet is stalled, so a packet
-that waits for FIFO space keeps its count at 0.
+While the enable bit is 1 and no credit of the port is outstanding, the count
+is held at 0. This holds while the FIFO is full or all its descriptors are in
+use, for example because an egress port of the packet is stalled. The next
+credit is outstanding from the cycle of its pulse (section 4.1), so counting
+starts in that cycle, and the cycle before the pulse is the reference.
+
+At *N* = 1 the earliest bound lets a packet be closed after two idle cycles at
+the framing stage, even when its sender answers a credit at the earliest cycle.
+With the pulse in cycle *t* and a tick in cycle *t*, the close is taken in
+cycle *t* + 1, in which the sender's flit is on the pins, and that flit is then
+a stray. *N* = 1 is a test setting. At *N* of 2 or more the earliest close
+comes 258 cycles or more after the reference. A sender of an enabled port that
+keeps the sender rules is then never closed while ``TIMEOUT`` is unchanged, as
+long as each of its flits is on the pins at most 256 cycles after the later of
+its previous flit and the oldest credit pulse that it still holds.
 
 A write of ``TIMEOUT`` is used from the next tick on, and the counts are kept.
 A tick closes the packet when the count that it brings is *N* or more, so a
 write that lowers ``TIMEOUT`` to the count already reached, or below it, closes
 the packet at the next tick, and after a write that raises it the count goes on
 to the new value. A write of 0 clears every count. A close that falls due in
-the cycle in which that write takes effect is still taken.
+the cycle in which that write takes effect is still taken. So is a close that
+falls due in the cycle in which a write sets the port's enable bit, although
+the count is cleared from then on while no credit of the port is outstanding.
 
 6. Registers
 ============
@@ -692,3 +719,10 @@ While ``test_mode`` is 1 the resets come straight from the ``rst_n`` and
 ``presetn`` pins. While ``scan_en`` is 1 the clock gates are open, so every
 register shifts. The chain lengths are set by scan insertion and are given
 in the Mattole-FWD Integration Notes.
+
+The 46 flops of the packet time-out, ``TIMEOUT`` included, are scan flops on
+the ``clk`` chains like every other core register, and are clocked from the
+ungated ``clk`` tree. ``TIMEOUT`` is a ``clk`` register, so it is not on the
+``pclk`` chain. Release 2.1 adds them to the chains of release 2.0 by ECO
+(Mattole-FWD Specification, section 15.4), so the chain lengths change, and
+the Mattole-FWD Integration Notes give the new lengths.

@@ -108,13 +108,17 @@ cycle, when:
 * entries used plus credits outstanding are fewer than 256,
 * descriptors used plus credits outstanding are fewer than 16.
 
-A credit is outstanding from its pulse until its flit reaches the FIFO write
-stage or is dropped. Each outstanding credit thus reserves one FIFO entry, and
-one of the 16 descriptors for as long as its flit might start a packet. A flit
-that does not start a packet releases the descriptor reservation when it
-arrives, so stored flits are not limited to 16 and a 256-flit packet fits. An
-entry is freed, and its credit returned, when every destination has read it or
-when its flit is dropped.
+A credit is outstanding from the cycle in which its pulse is on ``rx_credit``
+up to and including the cycle in which its flit is at the framing stage, the
+input register of ``fwd_ingress``, where the flit is written to the FIFO or
+dropped. The count ``outstanding`` in ``fwd_ingress_fifo`` is registered
+together with ``rx_credit`` and is decremented by ``wr_valid | wr_discard``,
+which are decoded from that input register. Each outstanding credit thus
+reserves one FIFO entry, and one of the 16 descriptors for as long as its flit
+might start a packet. A flit that does not start a packet releases the
+descriptor reservation when it arrives, so stored flits are not limited to 16
+and a 256-flit packet fits. An entry is freed, and its credit returned, when
+every destination has read it or when its flit is dropped.
 
 Credits are withheld after reset until software sets the port's enable bit
 (register ``CTRL``), so that the table can be written first. Tables power up
@@ -1257,7 +1261,27 @@ apb             register map, access types, ``pslverr`` cases, table access
 core_reset      core reset in mid-traffic, access in the first cycle after it
 apb_reset       APB reset in mid-traffic, access in the first cycle after it
 random          random traffic against the reference model (``+seed=1``)
+timeout         packet time-out: ``CTRL`` read-back, close bounds at *N* = 1
+                on every port, at *N* = 2 and at *N* = 255, flits at the
+                framing stage and on the pins at the close, strays, a packet
+                dropped by its lookup, ``TIMEOUT`` writes, enable bit cleared
+                inside a packet, multicast with a stalled destination, full
+                FIFO, full descriptors, APB and core reset, latency and
+                throughput at *N* = 255
 ==============  ==============================================================
+
+The timeout run was added for release 2.1, so the bench has twelve runs. It is
+the only run in which the time-out closes a packet, and so the only one in
+which the assertion of ``fwd_stats`` that the two ``ERR_PACKETS`` events of a
+port never meet is seen with time-out closes. Each of its cases prints a line
+``timeout case NAME:`` with the offsets of its closes from the reference, the
+counter increments and the flits at each egress port.
+``python3 model/fwd_model.py --timeout-cases`` prints the reference model's
+line for every case in the same form, and the two agree line by line. The run
+covers 764 us of simulated time, which takes about 2 s in the RTL simulation.
+The other eleven runs are those of release 2.0, except that the apb run now
+expects ``CTRL`` bits 15:8 to read back as written, because they hold
+``TIMEOUT``.
 
 The figures, their limits and the values of the RTL with ``EGRESS_DEPTH`` at 2
 are listed below.
@@ -1352,8 +1376,8 @@ Model                             Time-out checks
 ``model/fifo_pipeline.m``         The same delivery checks at the capture
                                   register, the framing stage and the open
                                   descriptor agree at the close, and credits
-                                  match across strays. Covers: the flit in
-                                  the pin register at the close dropped as a
+                                  match across strays. Covers: the flit on
+                                  the pins at the close dropped as a
                                   stray, a start flit right behind a close, a
                                   close ahead of the header result, a close
                                   with port 0 done and port 1 stalled behind.
@@ -1592,8 +1616,8 @@ the ``rx_valid`` pins. The pins arrive late in the cycle, and they start seven
 of the ten worst setup paths of release 2.0. A clear taken from them would
 put a new load and gate on those paths and rerouted nets beside them. The
 registered valid is judged at the same stage as the framing rules, so the
-close is ordered exactly with the port's flits, and a flit that is still in
-the pin register at the close reaches the stage after it and is dropped as a
+close is ordered exactly with the port's flits, and a flit that is still
+on the pins at the close reaches the stage after it and is dropped as a
 stray. The interface states that order.
 
 The time-out's ``ERR_PACKETS`` event enters ``fwd_stats`` as an event of its
