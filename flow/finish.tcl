@@ -3,8 +3,15 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage margin
-set out_dir $build_dir/final
+# The time-out ECO runs this stage on its own database and folder
+set from_stage margin
+set to_stage   final
+if {[info exists ::env(FINISH_FROM)]} {
+  set from_stage $::env(FINISH_FROM)
+  set to_stage   $::env(FINISH_TO)
+}
+read_stage $from_stage
+set out_dir $build_dir/$to_stage
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -17,7 +24,7 @@ density_fill -rules [write_fill_rules $out_dir/fill.json]
 # Views
 # ----------------------------------------------------------------------------
 
-write_stage final
+write_stage $to_stage
 write_def $out_dir/$design.def
 write_verilog $out_dir/$design.v
 

@@ -5,8 +5,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-set start_dir $build_dir/eco
-set out_dir   $build_dir/hold
+# The time-out ECO runs this stage on its own database and folder
+set from_stage eco
+set to_stage   hold
+if {[info exists ::env(HOLD_FROM)]} {
+  set from_stage $::env(HOLD_FROM)
+  set to_stage   $::env(HOLD_TO)
+}
+set start_dir $build_dir/$from_stage
+set out_dir   $build_dir/$to_stage
 file mkdir $out_dir
 
 set step $::env(HOLD_STEP)
@@ -241,14 +248,25 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set driver  [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads   [get_pins -quiet -of_objects $net -filter "direction == input"]
     set setup_slack [tcl::mathfunc::min {*}[lmap load $loads {get_property $load slack_max}]]
-    if {[llength $driver] != 1 || $setup_slack < $setup_floor} {
-      utl::warn FLW 74 "$name has no single driver or $setup_slack ns of setup; left as it is"
+    set own_setup   [get_property $pin slack_max]
+    set macro_pin   [expr {[get_property $cell ref_name] in $macro_names}]
+    if {[llength $driver] != 1 || $own_setup < $setup_floor} {
+      utl::warn FLW 74 "$name has no single driver or $own_setup ns of setup; left as it is"
+      continue
+    }
+    # A macro pin whose driver also serves a load short of setup gets its
+    # buffer at the pin, where only its own path is slowed
+    if {$setup_slack < $setup_floor && !$macro_pin} {
+      utl::warn FLW 74 "$name shares its driver with a load at $setup_slack ns of setup; left as it is"
       continue
     }
     set driver_cell [get_cells -of_objects $driver]
     set driver_inst [inst_of $driver]
     set buffer_driver [regexp {^sg13g2_(buf|inv)_} [get_property $driver_cell ref_name]]
-    if {[get_property $cell ref_name] ni $macro_names} {
+    if {$setup_slack < $setup_floor} {
+      utl::info FLW 88 "$name: buffer at the macro pin, since a load beside it has $setup_slack ns of setup"
+      dict set buffers $name [list $pin [inst_of $pin] $name $slack]
+    } elseif {!$macro_pin} {
       dict set buffers $name [list $pin [inst_of $pin] $name $slack]
     } elseif {[llength $loads] == 1 && $buffer_driver} {
       set input [get_pins -of_objects $driver_cell -filter "direction == input"]

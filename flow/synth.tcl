@@ -6,7 +6,14 @@ yosys -import
 source [file join [file dirname [info script]] setup.tcl]
 package require json
 
+# The ECO's patch netlist is mapped by this script as well, with its own
+# top, sources and folder
+set top     $design
 set out_dir $build_dir/synth
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top     $::env(SYNTH_TOP)
+  set out_dir [file normalize $::env(SYNTH_OUT)]
+}
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -17,8 +24,12 @@ set channel [open $root_dir/design.json]
 set description [json::json2dict [read $channel]]
 close $channel
 
+set files [dict get $description files]
+if {[info exists ::env(SYNTH_FILES)]} {
+  set files $::env(SYNTH_FILES)
+}
 set sources {}
-foreach file [dict get $description files] {
+foreach file $files {
   lappend sources $root_dir/$file
 }
 
@@ -30,8 +41,8 @@ set parameters {}
 if {[info exists ::env(EGRESS_DEPTH)] && $::env(EGRESS_DEPTH) ne ""} {
   lappend parameters -G EGRESS_DEPTH=$::env(EGRESS_DEPTH)
 }
-read_slang --top $design --ignore-assertions {*}$parameters {*}$sources
-hierarchy -check -top $design
+read_slang --top $top --ignore-assertions {*}$parameters {*}$sources
+hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
@@ -40,7 +51,7 @@ hierarchy -check -top $design
 # Carries are mapped to a parallel prefix, so that counters and comparators
 # do not become ripple chains. State machines keep their RTL encoding, so
 # that every register keeps its RTL name.
-synth -top $design -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
+synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # ----------------------------------------------------------------------------
@@ -64,8 +75,11 @@ close $channel
 # A delay-mapped netlist with gate sizing timed best here; the buffers that
 # it adds are removed at the floorplan and rebuilt after placement.
 setundef -zero
-abc -D 7500 -constr $constraints -liberty $corner_cells(slow) {*}$dont_use \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+if {[info exists ::env(SYNTH_ABC)]} {
+  set abc_script $::env(SYNTH_ABC)
+}
+abc -D 7500 -constr $constraints -liberty $corner_cells(slow) {*}$dont_use -script $abc_script
 
 # ----------------------------------------------------------------------------
 # Names and ties
@@ -93,4 +107,7 @@ tee -o $out_dir/cells.rpt stat {*}$liberty
 # The mapper's buffers are removed at the floorplan, so logic is counted
 # without them
 tee -o $out_dir/logic_cells.rpt stat {*}$liberty t:* t:sg13g2_buf_* %d
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$top.v
+if {$top ne $design} {
+  write_json $out_dir/$top.json
+}
