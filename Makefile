@@ -110,6 +110,8 @@ own-checks: timeout-final reset-x
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(CHAINS) --out $(BUILD)/scan_shift/final
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/$(DESIGN).gds
+	SPARES_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_spares.tcl
+	SPARES_ODB=$(FINAL)/$(DESIGN).odb bash scripts/test_spares.sh
 
 # Extra wire capacitance on the sign-off parasitics, as the chip's fill
 # will add it, outside CI and sign-off. Run after make signoff. Each corner

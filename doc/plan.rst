@@ -1675,3 +1675,54 @@ single-flit packet closed with ``err`` at the framing stage in cycle *c* - 2.
 That packet would leave no packet open in cycle *c* - 1. Neither case is
 possible, and an assertion in ``fwd_stats`` checks this in every testbench
 run.
+
+15.4 ECO method
+---------------
+
+The time-out is added to the final database of release 2.0, which the
+release 2.1 build makes again from that release's own commit (cf158c9) into
+a folder of its own in the build tree. The DEF and netlist of that rebuild
+are held to the sums that ``eco/release_2_0.sha256`` keeps. The release 2.1
+RTL is synthesized as a whole by the flow's synthesis, and that netlist is
+the reference of the sign-off's equivalence check.
+
+The patch is written as a module of its own, ``eco/timeout_patch.sv``. It
+holds ``fwd_timeout`` as the RTL has it, the ``TIMEOUT`` register, and the
+joins of section 15.3 written as terms on the old input of each joined
+register: ``packet_open`` and the descriptors' ``desc_closed`` and
+``desc_abort`` take their old D input combined with the close, the read
+data bits 15:8 take their old D input ORed with ``TIMEOUT`` on a ``CTRL``
+read, and the gate copies of the three ``ERR_PACKETS`` counters take the old
+enable ORed with the time-out's event. Every port of the module is a net of
+the release 2.0 netlist or a new input of one of its registers, so no
+release 2.0 cell changes its function and none is replaced. The module is
+mapped onto the approved cells by the flow's synthesis script with an
+area-recovering map and no buffers, and its registers keep the names that
+the whole synthesis gives them (``u_timeout.count[0]_reg``,
+``timeout[0]_reg``).
+
+``eco/timeout_changes.py`` turns the mapped patch into the change list
+``eco/timeout.changes``, which is committed and which the apply stage checks
+against the generator's output on every build. Each new cell is started at
+the mean of the existing pins on its nets and of its new neighbours, and
+the detailed placer then gives it a legal site with every release 2.0 cell
+locked and the fill cells taken out, so that new cells take fill sites
+beside their connections and no start cell moves. Each new flop becomes
+the scan flop ``sg13g2_sdfrbpq_1``. Its clock comes from the nearest leaf
+buffer of the ``clk`` tree that is reached from the ``clk`` pin through
+buffers alone and drives fewer than eight sinks, so neither a gate copy nor
+a ``pclk`` or macro leaf is used, and the count keeps running while a port is
+idle. Its reset is the core reset net of the nearest flop on that reset,
+its scan enable that of the nearest scan flop, and it enters the ``clk``
+chain of the nearest chained flop, ahead of that flop. The change list
+names the leaf buffer and the chain of every new flop.
+
+The apply stage (``eco/timeout_apply.tcl``) locks every start cell, takes out
+the fill cells and the metal fill, replays the change list, places the spare
+groups of section 15.5, and routes again only the nets whose pins changed,
+with the router's antenna rounds. The flow's hold stage then runs on that
+database with the same cells locked: its buffers take fill sites and its
+resized drivers keep their places. The final stage draws the fill cells, the
+metal fill and the density fill again and writes the GDS. The sign-off's
+``[frozen]`` table holds placement, pins, pin order and outline to the start,
+with the fill cells as the only exception.

@@ -125,6 +125,20 @@ utl::info FLW 106 "changes applied: [dict get $counts net] nets, [dict get $coun
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The groups take what the time-out's cells leave under the utilization
+# limit, less a reserve for the hold buffers and diodes of later stages
+set spare_reserve 1500.0
+source $root_dir/eco/spares.tcl
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
