@@ -55,8 +55,8 @@ $(PATCH)/inputs.sha: $(FLOW_COMMON) FORCE
 	$(call stamp,$(PATCH_FILES) $(FLOW_COMMON) flow/synth.tcl,$(PATCH_ABC))
 
 $(PATCH)/timeout_patch.json: $(PATCH)/inputs.sha
-	$(call run,synth,SYNTH_TOP=timeout_patch SYNTH_OUT=$(@D) SYNTH_FILES="$(PATCH_FILES)" \
-	  SYNTH_ABC="$(PATCH_ABC)" $(YOSYS) flow/synth.tcl)
+	$(call run,synth,SYNTH_TOP=timeout_patch SYNTH_OUT=$(@D) SYNTH_FILES='$(PATCH_FILES)' \
+	  SYNTH_ABC='$(PATCH_ABC)' $(YOSYS) flow/synth.tcl)
 
 # The committed change list is the generator's output on the rebuilt start;
 # this target writes it again, and the apply stage checks that it still is
