@@ -601,7 +601,118 @@ the decap cells, which break Metal1 spacing when placed after routing, the
 clock gate, which is placed only through its wrapper, and three cells that
 the kit or the platform marks as don't-use.
 
-10. Sign-off and open items
+10. Spare cells
+===============
+
+10.1 Groups
+-----------
+
+Release 2.1 places groups of spare cells over the standard-cell area, so
+that a later fix of the logic can be made in the metal layers alone. Every
+group holds the 13 approved cells listed below, named by their role. One
+tie cell holds every input of its group low, the flop's clock, data and
+reset among them, and every output is left open. A group covers
+181.4 um2.
+
+=========  ===================  ============================================
+Role       Cell                 Pins on the tie net
+=========  ===================  ============================================
+nand2_a    ``sg13g2_nand2_2``   ``A``, ``B``
+nand2_b    ``sg13g2_nand2_2``   ``A``, ``B``
+nor2_a     ``sg13g2_nor2_2``    ``A``, ``B``
+nor2_b     ``sg13g2_nor2_2``    ``A``, ``B``
+inv_a      ``sg13g2_inv_2``     ``A``
+inv_b      ``sg13g2_inv_2``     ``A``
+buf        ``sg13g2_buf_2``     ``A``
+mux2       ``sg13g2_mux2_2``    ``A0``, ``A1``, ``S``
+a21oi      ``sg13g2_a21oi_2``   ``A1``, ``A2``, ``B1``
+o21ai      ``sg13g2_o21ai_1``   ``A1``, ``A2``, ``B1``
+xor2       ``sg13g2_xor2_1``    ``A``, ``B``
+flop       ``sg13g2_dfrbpq_1``  ``D``, ``CLK``, ``RESET_B``
+tie        ``sg13g2_tielo``     ``L_LO`` (the driver)
+=========  ===================  ============================================
+
+The flop is a plain flop with reset, not a scan flop, so the nine scan
+chains of section 8 hold only functional registers. With its reset held
+low its output stays at 0, and with its clock held low it draws no clock
+power. ``sg13g2_o21ai`` and ``sg13g2_xor2`` are approved only at drive 1,
+and every other cell of a group is taken at drive 2.
+
+10.2 Grid and count
+-------------------
+
+The groups are placed by the release 2.1 ECO after the time-out's own
+cells, in sites where fill cells stood, and no cell of release 2.0 moves.
+The count is set by the room left under the 52% utilization of the
+floorplan check once the time-out's cells are in, less 1,500 um2 kept for
+the hold buffers and diodes of the later stages, divided by the area of a
+group. On the release 2.1 database that room is 5,703 um2, which allows
+23 groups.
+
+The core is cut into equal tiles of at most 1.25:1, with one group at the
+centre of each tile. A tile centre over a macro or its keep-out moves to
+the nearest place in the rows where a group fits, and the group is left
+out if that place is farther than half the shorter side of the tile. Of
+the tilings whose groups fit the room, the one with the most groups is
+taken. The cells of a group are set in three rows around their point and
+legalized into free sites with every other cell locked. On the release
+2.1 database this gives 15 groups on 5 x 3 tiles of 474.7 x 495.2 um
+(2,721.6 um2), and utilization of 51.92% after the spares. The tiling
+rule leaves 8 groups of the room unused, because no tiling of 16 to 23
+tiles keeps the 1.25:1 bound on this core.
+
+10.3 Names and check
+--------------------
+
+Group ``spare_NN`` holds the cells ``spare_NN_ROLE``, with the roles of
+section 10.1, and its tie net is ``spare_NN_tie``. The groups are numbered
+from ``01`` at the south-west corner, west to east along each line of tiles
+and the lines from south to north. The database holds the count and the
+tile sides as the block properties ``spare_groups``, ``spare_pitch_x`` and
+``spare_pitch_y``.
+
+The spare check reports the count of spares by cell type, whether every
+group is complete with its inputs on its own tie net and its outputs open,
+and the farthest logic cell from a free spare of each type. It fails if a
+group is missing or incomplete against the recorded count, or if a
+distance exceeds the bound of the grid::
+
+    SPARES_ODB=build/mattole_fwd/timeout_final/mattole_fwd.odb \
+      openroad -exit -no_init -no_splash scripts/check_spares.tcl
+
+``SPARES_GROUPS`` sets the expected count instead of the recorded one, and
+``SPARES_TABLE`` names a file for the table of groups with their places.
+``scripts/test_spares.sh`` removes the last group from a copy of the
+database and shows the check failing on the copy.
+
+10.4 Metal-only change
+----------------------
+
+A change on the spares redraws Metal1 to TopMetal1, the vias Via1 to
+TopVia1 and the metal fill on those layers. Activ, GatPoly, NWell, the
+implants, Cont and every cell, fill cell and antenna diode keep their
+shapes and places, and TopMetal2 stays the chip's. A spare is taken as
+follows.
+
+1. The spare nearest the logic to be changed is chosen from the table of
+   groups, and the spare check confirms that it is still free.
+2. Each input that the change uses is disconnected from ``spare_NN_tie``
+   and connected to its net, and the output is connected to the pins that
+   it drives, whose old connection is broken. Inputs that the change does
+   not use stay on the tie net. A flop that is taken gets its clock from
+   an ungated ``clk`` tree buffer with room under the fanout limit of 8,
+   and its reset from the core reset.
+3. The wires of every net that changed, the tie net among them, are
+   removed and routed again on Metal1 to TopMetal1 with every instance
+   locked. An antenna miss is closed by the router's change of layer
+   only, since a diode is a new cell. The metal fill is then drawn again.
+4. The spare check is run with ``SPARES_TAKEN`` naming the cells taken,
+   which it leaves out of the tie and open-output items and of the
+   distances, and must pass. The sign-off is then run in full, with its
+   frozen section keeping the base layers, the cells and the fill of the
+   database before the change.
+
+11. Sign-off and open items
 ===========================
 
 Run 18 is ``make signoff`` on a clean checkout of ``cf158c9`` into an

@@ -217,6 +217,7 @@ set added {}
 set resized [dict create]
 set kept_size {}
 set worst_before {}
+set last_pass [dict create]
 for {set pass 1} {$pass <= 6} {incr pass} {
   set misses {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
@@ -228,6 +229,25 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
   set worst [lindex $misses 1]
   utl::info FLW 71 "pass $pass: [expr {[llength $misses] / 2}] endpoints under $hold_target ns, worst $worst ns"
+
+  # A smaller driver slows the slew at a macro pin, which can raise the
+  # macro's hold time by more than the delay it adds. The drivers of a
+  # pass that made the worst slack worse go back to their size and keep it,
+  # and the next pass buffers ahead of them instead.
+  if {$worst_before ne {} && $worst < $worst_before && [dict size $last_pass] > 0} {
+    dict for {name before} $last_pass {
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      if {$before eq [dict get $resized $name]} {
+        dict unset resized $name
+      }
+      lappend kept_size $name
+      utl::info FLW 89 "$name back to $before: the worst hold went from $worst_before to $worst ns"
+    }
+    set last_pass [dict create]
+    set worst_before {}
+    continue
+  }
   if {$worst_before ne {} && $worst < $worst_before + 0.003} {
     utl::warn FLW 72 "hold does not improve; stopped at pass $pass"
     break
@@ -314,6 +334,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       utl::info FLW 84 [format "%s back to %s: %.2f of a slew or load limit left" $name $before $fraction]
     }
   }
+  set last_pass $this_pass
 
   # A flop that drives the pin among other loads gets a buffer of the same
   # drive at its output, so that the slew on the long net stays as it is.

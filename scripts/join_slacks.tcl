@@ -71,10 +71,15 @@ set divider [spef_divider $spef_file $corner]
 time_as_signoff $corner $odb_file $spef_file $divider $sdc_file
 
 proc slacks {pin} {
-  set setup [get_property $pin slack_max]
-  set hold  [get_property $pin slack_min]
-  return [list [expr {$setup eq "INF" ? "INF" : [format %+.4f $setup]}] \
-               [expr {$hold eq "INF" ? "INF" : [format %+.4f $hold]}]]
+  set values {}
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack]} {
+      set slack [format %+.4f $slack]
+    }
+    lappend values $slack
+  }
+  return $values
 }
 
 puts ""
