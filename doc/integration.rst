@@ -14,13 +14,23 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-This is release 2.0 of the block. It is built by the flow in one pass from
-the inputs of commit ``cf158c9``, from synthesis to the GDS, and the release
-database is the flow's final stage, ``build/mattole_fwd/final``. Its
-sign-off under ``signoff/mattole_fwd.toml`` is run 18 (section 10), whose
+These notes describe release 2.0, the signed-off release. Release 2.1
+adds the packet time-out (``TIMEOUT``, ``CTRL`` bits 15:8) and the spare
+cells of section 10 as a functional ECO on the release 2.0 database, with
+the pins and outline unchanged. It is not yet signed off (run 19), so its
+views are not given here, and the figures of the other sections remain
+release 2.0's. The hand-off changes that it will bring are the ``CTRL``
+field, 46 more flops on the ``clk`` chains, the timing models and the
+spares.
+
+Release 2.0 is built by the flow in one pass from the inputs of commit
+``cf158c9``, from synthesis to the GDS, and its release database is the
+flow's final stage of that commit, which the release 2.1 build makes again
+in ``build/release_2_0``. Its sign-off under that commit's
+``signoff/mattole_fwd.toml`` is run 18 (section 11), whose
 goals are at most 100 mW at the typical corner over the workload run, setup
 slack of at least +0.050 ns and hold slack of at least +0.020 ns at every
-corner in both modes. Run 18 ended with SIGNOFF PASS (section 10).
+corner in both modes. Run 18 ended with SIGNOFF PASS (section 11).
 
 Release 2.0 is a full rebuild from changed RTL. Every register bank that
 loads only on a condition is clocked through a clock gate, so its hold
@@ -629,7 +639,7 @@ a21oi      ``sg13g2_a21oi_2``   ``A1``, ``A2``, ``B1``
 o21ai      ``sg13g2_o21ai_1``   ``A1``, ``A2``, ``B1``
 xor2       ``sg13g2_xor2_1``    ``A``, ``B``
 flop       ``sg13g2_dfrbpq_1``  ``D``, ``CLK``, ``RESET_B``
-tie        ``sg13g2_tielo``     ``L_LO`` (the driver)
+tielo      ``sg13g2_tielo``     ``L_LO`` (the driver)
 =========  ===================  ============================================
 
 The flop is a plain flop with reset, not a scan flop, so the nine scan

@@ -1719,7 +1719,8 @@ names the leaf buffer and the chain of every new flop.
 
 The apply stage (``eco/timeout_apply.tcl``) locks every start cell, takes out
 the fill cells and the metal fill, replays the change list, places the spare
-groups of section 15.5, and routes again only the nets whose pins changed,
+groups (Mattole-FWD Integration Notes, section 10), and routes again only
+the nets whose pins changed,
 with the router's antenna rounds. The flow's hold stage then runs on that
 database with the same cells locked: its buffers take fill sites and its
 resized drivers keep their places. The final stage draws the fill cells, the

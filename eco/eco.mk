@@ -36,8 +36,12 @@ $(START_TREE)/design.json:
 	git archive $(RELEASE_2_0) | tar -x -C $(START_TREE)
 	ln -sfn ../build $(START_TREE)/build
 
+# Release 2.0 was built on 8 threads, and a stage's output follows its
+# thread count, so the start is always built on 8 whatever this build uses
+START_THREADS := 8
+
 $(START)/$(DESIGN).gds: $(START_TREE)/design.json FORCE
-	$(MAKE) -C $(START_TREE) final NUM_THREADS=$(NUM_THREADS)
+	$(MAKE) -C $(START_TREE) final NUM_THREADS=$(START_THREADS)
 
 # The rebuilt DEF and netlist against the sums that eco/release_2_0.sha256
 # keeps; start-sums writes that file from a build of the commit

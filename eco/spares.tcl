@@ -30,7 +30,7 @@ set spare_roles {
   a21oi    sg13g2_a21oi_2    0
   o21ai    sg13g2_o21ai_1    0
   xor2     sg13g2_xor2_1     0
-  tie      sg13g2_tielo      0
+  tielo    sg13g2_tielo      0
   flop     sg13g2_dfrbpq_1  -1
 }
 
@@ -216,7 +216,7 @@ foreach point $spare_points {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
         $iterm connect $net
-      } elseif {$role eq "tie" && [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      } elseif {$role eq "tielo" && [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
         $iterm connect $net
       }
     }

@@ -23,7 +23,7 @@ set roles {
   o21ai    sg13g2_o21ai_1
   xor2     sg13g2_xor2_1
   flop     sg13g2_dfrbpq_1
-  tie      sg13g2_tielo
+  tielo    sg13g2_tielo
 }
 
 # Cells taken by a metal-only change, by instance name: exempt from the
@@ -177,7 +177,7 @@ for {set number 1} {$number <= $count} {incr number} {
       }
       set pin_net [$iterm getNet]
       set pin_name [$mterm getName]
-      if {$role eq "tie" || [$mterm getIoType] eq "INPUT"} {
+      if {$role eq "tielo" || [$mterm getIoType] eq "INPUT"} {
         if {$pin_net eq "NULL" || [$pin_net getName] ne [$net getName]} {
           lappend failures "$name/$pin_name is not on ${group}_tie"
         }

@@ -18,23 +18,25 @@ band stays nearly empty only at its west end and in its south-east
 corner. The picture is written by `make images IMAGE_STAGE=final` after
 `make signoff` and reduced to 1,200 pixels wide.
 
-**Status: release 2.0 is signed off.** Release 2.0 gates the clocks of
-the register banks to bring power under 100 mW. Run 18
-(`runs/18_release_2_0_signoff.rst`) built commit cf158c9 from a clean
-checkout into an empty build folder with `make signoff`; its sign-off of
-`signoff/mattole_fwd.toml` ended SIGNOFF PASS (29 checks passed) once
-the pending list had lost five rows under which nothing failed any more
-(2d6b805, which changes only that list), and its release run
-(`signoff run signoff/mattole_fwd.toml --release`) on the same build
-ended SIGNOFF PASS (30 checks passed, the record check among them).
-Power is 92.44 mW against 120.18 mW for release 1.2, setup +0.189 ns and
-hold +0.024 ns against the release's goals of +0.050 and +0.020 ns.
-With the block's fill drawn into the extraction (`make fill-parasitics`)
-slow setup is +0.040 ns, so the floor of 0 with the fill is kept.
-A second build of cf158c9 into an empty folder gave the same final DEF,
-netlist and SDC byte for byte, and a GDS that `strmcmp` finds equal.
-Release 1.2 (commit d9bb55c, run 13) stays rebuildable from its own
-commit. The RTL of release 2.0 is frozen at b989737.
+**Status: release 2.0 is signed off; release 2.1 is built but not signed
+off.** Release 2.0 gates the clocks of the register banks to bring power
+under 100 mW. Run 18 (`runs/18_release_2_0_signoff.rst`) built commit
+cf158c9 from a clean checkout into an empty build folder with `make
+signoff`; its sign-off of release 2.0's configuration ended SIGNOFF PASS
+once the pending list had lost five stale rows (2d6b805), and its release
+run ended SIGNOFF PASS. Power is 92.44 mW against 120.18 mW for release
+1.2, setup +0.189 ns and hold +0.024 ns against the release's goals of
++0.050 and +0.020 ns, and slow setup with the block's fill is +0.040 ns.
+
+Release 2.1 adds a per-port packet time-out (`TIMEOUT`, `CTRL` bits 15:8)
+as a functional ECO on the release 2.0 database, and spare cells. Its
+RTL, interface, specification, testbench, model and Murphi models are in
+this tree; the ECO, built once in run 19 (`runs/19_release_2_1_eco.rst`),
+keeps release 2.0's timing (setup +0.192 ns, hold +0.041 ns), but its
+sign-off failed on a netlist that the checks could not read, on fanout,
+on the spare flops' clock and on the spare tie nets' parasitics. Those
+misses stand in `signoff/pending`, and the release 2.1 section below
+gives their state. The figures in the targets table are release 2.0's.
 
 ## Targets
 
@@ -63,6 +65,23 @@ The targets of the specification are listed below with the figure of run
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 18, cf158c9 |
 | Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 18, cf158c9 |
 | CI time | aim 20 min | 6 min 56 s on a clean clone with an empty `HOME` | CI, 99db8c7 |
+
+## Release 2.1
+
+| Item | State |
+|---|---|
+| Function | `fwd_timeout` (shared prescaler, three 8-bit counts, registered compare), `TIMEOUT` in `CTRL` bits 15:8, joined only at `packet_open`, the descriptor cut, the `ERR_PACKETS` gate enables and the `CTRL` read data (specification section 15, interface sections 5.7 and 8.8) |
+| Tests | twelve bench runs pass on the RTL, the new `timeout` run with 26 cases; coverage 100% lines, 99.4% branches; mutants 29 of 30 and 19 of 20, the two survivors the release 2.0 ones, whose proofs pass (`make mutant-proofs`); Murphi models with the close pass; gating tests with their faults and the four-state reset run pass |
+| Review | plan review T1 to T5 and a second review P1 to P6 (`doc/design_review.rst`, section 6); P2 has no bench case |
+| ECO | release 2.0 rebuilt from cf158c9 into `build/release_2_0` (`make start`), the patch `eco/timeout_patch.sv`, the generated change list `eco/timeout.changes` (481 cells, 164 pins rewired), the stages `timeout_apply`, `timeout_hold`, `timeout_final`; 15 spare groups (`eco/spares.tcl`, `scripts/check_spares.tcl`) |
+| Run 19 | development build of the ECO (not a clean checkout): sign-off timing setup +0.191746 ns slow, hold +0.041104 ns fast, both modes within the goals; failed equiv, rtl, structure, crossings, frozen, power, ir and the final-netlist gatesim on a spare tie cell named like its net (fixed in `eco/spares.tcl`, not built again), electrical on fanout (27 pins over 8, from the unbuffered patch), constrained on the unclocked spare flops, parasitics on the spare tie nets; LVS passed; DRC and density still running when the record was written |
+| Not done | a clean-checkout `make signoff` of release 2.1, the release run, views, own checks, fill figures and power of the ECO database |
+
+The release 2.0 start is held to `eco/release_2_0.sha256`; run 18's own
+files were not on the machine of run 19, and the rebuild gave run 18's
+sign-off slacks to the last digit. The spare count follows from the room
+under 52% after the time-out's cells: 23 groups fit, and the tiling rule
+placed 15 at about 480 um pitch, against the plan's estimate of about 45.
 
 ## Release 2.0
 
@@ -101,8 +120,8 @@ its commands.
 Closed: the specification (`doc/plan.rst`, with the clock gating in
 section 12), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`, with the gating change and its second review),
-the reference model, the Murphi models, the gated RTL, the locked
-testbench with all eleven runs passing on the RTL and on both netlists,
+the reference model, the Murphi models, the gated RTL, the
+testbench with its twelve runs passing on the RTL (release 2.0: eleven runs on the RTL and on both netlists),
 the own gating tests with their planted faults, coverage and mutants, the
 four-state reset run, the constraints of both modes, the approved-cell
 list and its check, the flow from synthesis to the filled GDS, the
@@ -111,15 +130,25 @@ Releases 1.0 to 1.2 were signed off in their own runs.
 
 Open (in the pending list or listed here):
 
+* release 2.1 is not signed off: the misses of run 19 stand in
+  `signoff/pending`, and a fanout repair of the patch's nets and a choice
+  for the spare flops' clock (tied as the plan gives it, or a clock leaf
+  each) are still to be made before the ECO is built again;
+* the spare groups are 15, below the 23 that the room allows, because of
+  the grid's tile bound;
+* at `TIMEOUT` 1 the close can fall between a credit pulse and the
+  sender's first flit (interface section 5.7, review P1), so 1 is a test
+  setting; no bench case times a close from a credit pulse at 1;
+* the Murphi pipeline model keeps 6 of its 24 packet plans to stay under
+  five minutes (specification section 13.2);
+
 * TopMetal2 density: the kit's deck asks 25% TopMetal2 of every die, and
   the block draws none because TopMetal2 belongs to the chip; the block's
   own layers pass every density rule, and the TopMetal2 item stays in
   `signoff/pending`;
 * hold at the fast corner is +0.0244 ns at one SRAM data input, 4.4 ps
-  over the release's goal: the hold stage leaves that pin because its
-  driver also feeds a path with 0.22 ns of setup; putting the buffer at
-  the macro pin gave +0.039 ns in a trial of the hold stage alone, which
-  is not in the flow;
+  over the release's goal in release 2.0; the hold stage of the time-out
+  ECO buffers ahead of that pin's driver and gives +0.041 ns (run 19);
 * one SRAM capture register drives 294.7 fF against its 300 fF limit;
 * with every capacitance 10% above the sign-off's, slow setup misses by
   57 ps at one endpoint (+0.066 ns at 5%; run 18 record, section 4);
@@ -127,7 +156,7 @@ Open (in the pending list or listed here):
   their family has no drive 2 or their size is kept (margin stage log);
 * the cell count: the built design is about 1.4 times the specification's
   estimate of 32,000 cells;
-* three mutants survive the testbench (`lookup_sampled` stuck at 1 in
+* mutants survive the testbench (two in the release 2.1 draw, three in release 2.0's: `lookup_sampled` stuck at 1 in
   `fwd_lookup`, the end-of-packet term of the FIFO's descriptor fields,
   and the armed term of the APB bridge); `make mutant-proofs` proves on
   the gated RTL that none changes an output that the interface lets a
@@ -164,7 +193,17 @@ the scan shift simulation, and the tests that show the capture-register
 check and the scan shift simulation failing on copies with planted
 faults. CI runs it as `make -j 4 test`.
 
-`make final` builds the release through the stages synth, floorplan,
+The release 2.1 database is built by `make timeout-final`: `make start`
+extracts release 2.0's commit into `build/release_2_0/src` and builds it
+there on 8 threads, `make patch` maps `eco/timeout_patch.sv`, the apply
+stage checks that `eco/timeout.changes` is the output of
+`eco/timeout_changes.py` (`make timeout-changes` writes it again),
+replays it and places the spares, and the hold and final stages follow,
+under `build/mattole_fwd/timeout_*`. `make start-check` holds the
+rebuilt start to `eco/release_2_0.sha256`. `make signoff` signs off
+`signoff/mattole_fwd_timeout.toml`.
+
+`make final` builds the full flow on the current RTL through the stages synth, floorplan,
 gplace, place, cts, route, eco, hold, margin and final, each with its
 database under `build/mattole_fwd/STAGE`; a stage is redone when the
 content of its inputs or the thread count changes. `make views` writes
