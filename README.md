@@ -64,7 +64,7 @@ The targets of the specification are listed below with the figure of run
 | Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row, run again in run 18 with the same result) | 18, cf158c9 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 18, cf158c9 |
 | Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 18, cf158c9 |
-| CI time | aim 20 min | 6 min 56 s on a clean clone with an empty `HOME` | CI, 99db8c7 |
+| CI time | aim 20 min | 12 min 20 s on a clean clone with an empty `HOME`, beside a sign-off DRC run (6 min 56 s alone for 99db8c7) | CI, 7ebd8e4 |
 
 ## Release 2.1
 
