@@ -283,10 +283,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set driver_cell [get_cells -of_objects $driver]
     set driver_inst [inst_of $driver]
     set buffer_driver [regexp {^sg13g2_(buf|inv)_} [get_property $driver_cell ref_name]]
-    if {$setup_slack < $setup_floor} {
-      utl::info FLW 88 "$name: buffer at the macro pin, since a load beside it has $setup_slack ns of setup"
-      dict set buffers $name [list $pin [inst_of $pin] $name $slack]
-    } elseif {!$macro_pin} {
+    if {$setup_slack < $setup_floor || !$macro_pin} {
+      if {$macro_pin} {
+        utl::info FLW 88 "$name: buffer at the macro pin, since a load beside it has $setup_slack ns of setup"
+      }
       dict set buffers $name [list $pin [inst_of $pin] $name $slack]
     } elseif {[llength $loads] == 1 && $buffer_driver} {
       set input [get_pins -of_objects $driver_cell -filter "direction == input"]
