@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 if {![info exists spare_reserve]} {
-  set spare_reserve 1500.0
+  set spare_reserve 800.0
 }
 if {![info exists spare_limit]} {
   set spare_limit 52.0
@@ -30,9 +30,12 @@ set spare_roles {
   a21oi    sg13g2_a21oi_2    0
   o21ai    sg13g2_o21ai_1    0
   xor2     sg13g2_xor2_1     0
-  tielo    sg13g2_tielo      0
+  tielo_a  sg13g2_tielo      0
   flop     sg13g2_dfrbpq_1  -1
+  tielo_b  sg13g2_tielo     -1
+  tielo_c  sg13g2_tielo     -1
 }
+set spare_ties {tielo_a tielo_b tielo_c}
 
 # Approved list
 set channel [open $cell_lists/approved.txt]
@@ -185,10 +188,78 @@ utl::info FLW 145 [format "%d groups on %d x %d tiles of %.1f x %.1f um, moved u
 # Cells
 # ----------------------------------------------------------------------------
 
-# Every input of a group, the flop's clock, data and reset among them, is
-# held low by the group's own tie cell, and every output stays open. The
-# tie drives 25 pins, above the fanout limit of 8, which the timer does not
-# apply to a constant net.
+# Every input of a group but the flop's clock, the flop's data and reset
+# among them, is held low by one of the group's three tie cells, eight
+# pins at most on each (spare_NN_tie_a .. _c, in the order of the roles),
+# and every output stays open. The flop's clock comes from the nearest
+# ungated leaf of the clk tree that has room under the fanout limit, as
+# the time-out's own flops do: a register clocked in no mode would be an
+# unconstrained one, and a metal-only change that takes the flop then
+# needs no clock wire from the tree.
+proc spare_is_buffer {inst} {
+  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+set spare_leaves {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  set driver NULL
+  set sinks 0
+  set onward 0
+  set macro 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      incr sinks
+      if {[spare_is_buffer $inst]} {
+        incr onward
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        incr macro
+      }
+    }
+  }
+  if {$driver ne "NULL" && !$onward && !$macro && [spare_is_buffer $driver]} {
+    lappend spare_leaves [list $net $driver $sinks]
+  }
+}
+utl::info FLW 147 "[llength $spare_leaves] ungated clk leaves"
+
+proc spare_leaf {x y} {
+  upvar #0 spare_leaves leaves
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    if {$sinks < 8} {
+      set box [$driver getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 148 "no clk leaf with room for a spare flop"
+  }
+  lset leaves $best 2 [expr {[lindex $leaves $best 2] + 1}]
+  upvar #0 spare_clock_nets clock_nets
+  lappend clock_nets [lindex $leaves $best 0]
+  return [lindex $leaves $best 0]
+}
+
+set spare_clock_nets {}
 set spare_cells {}
 set spare_targets [dict create]
 set index 0
@@ -196,8 +267,13 @@ foreach point $spare_points {
   incr index
   lassign $point x y
   set group [format spare_%02d $index]
-  set net [odb::dbNet_create $block ${group}_tie]
-  $net setSigType SIGNAL
+  set ties {}
+  foreach role $spare_ties {
+    set net [odb::dbNet_create $block ${group}_tie_[string index $role end]]
+    $net setSigType SIGNAL
+    lappend ties $net
+  }
+  set tied 0
   set cursor [dict create]
   foreach line [dict keys $spare_line_width] {
     set left [expr {$x - [dict get $spare_line_width $line] / 2}]
@@ -214,10 +290,19 @@ foreach point $spare_points {
     dict incr cursor $line [$master getWidth]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-        $iterm connect $net
-      } elseif {$role eq "tielo" && [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-        $iterm connect $net
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {([$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK") && [$mterm getIoType] eq "INPUT"} {
+        $iterm connect [spare_leaf $x $y]
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        if {$tied >= 8 * [llength $spare_ties]} {
+          utl::error FLW 149 "$group has more pins to tie than its ties take at 8 each"
+        }
+        $iterm connect [lindex $ties [expr {$tied / 8}]]
+        incr tied
+      } elseif {$role in $spare_ties} {
+        $iterm connect [lindex $ties [lsearch $spare_ties $role]]
       }
     }
     lappend spare_cells $inst

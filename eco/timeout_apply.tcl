@@ -129,13 +129,18 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # The groups take what the time-out's cells leave under the utilization
-# limit, less a reserve for the hold buffers and diodes of later stages
-set spare_reserve 1500.0
+# limit, less a reserve for the hold buffers and diodes of later stages:
+# 800 um2, some eighty buffers of drive 1 or 2, ten times the hold
+# buffers that the first build of this ECO needed
+set spare_reserve 800.0
 source $root_dir/eco/spares.tcl
 foreach net [$block getNets] {
   if {[string match spare_* [$net getName]]} {
     dict set touched [$net getName] $net
   }
+}
+foreach net $spare_clock_nets {
+  dict set touched [$net getName] $net
 }
 
 # ----------------------------------------------------------------------------

@@ -262,6 +262,110 @@ for _ in range(50):
             moved[cell["name"]] = position[cell["name"]]
     position = moved
 
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+# The patch is mapped without buffers, so a net may get more loads than
+# the fanout limit of 8 (antenna diodes aside, as the sign-off counts). Such
+# a net keeps its existing loads, the pins that the joins move onto it and
+# the scan output of a new flop, and hands the patch's loads to buffers of
+# its own: the nearest loads stay on the net while it has room, and the
+# rest go, in order along x, eight at most behind each buffer, where
+# buffers + direct loads <= room and direct + 8 x buffers >= loads.
+FANOUT_BUFFER = "sg13g2_buf_2"
+DIODE = "sg13g2_antennanp"
+
+
+def load_count(net):
+    pins = sum(1 for iterm in net.getITerms()
+               if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != DIODE)
+    return pins + sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+
+
+def is_input_pin(cell, pin):
+    return cell["master"].findMTerm(pin).getIoType() == "INPUT"
+
+
+patch_loads = {}
+for cell in cells:
+    for pin, bit in sorted(cell["pins"].items()):
+        if bit not in clock_bits and bit not in reset_bits and is_input_pin(cell, pin):
+            patch_loads.setdefault(bit, []).append((cell, pin))
+
+moved_away = {}
+for bit, (name, index, iterms) in rewired.items():
+    for iterm in iterms:
+        old = iterm.getNet()
+        if old is not None:
+            moved_away[old.getName()] = moved_away.get(old.getName(), 0) + 1
+
+net_bits = {}
+for bit, net in existing.items():
+    net_bits.setdefault(net.getName(), []).append(bit)
+for name, bits in net_bits.items():
+    if len(bits) > 1:
+        sys.exit(f"patch inputs {bits} read one net {name}")
+
+driver_point = {}
+fixed = {}
+for bit, net in existing.items():
+    fixed[bit] = load_count(net) - moved_away.get(net.getName(), 0)
+    driver = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    driver_point[bit] = center(driver[0].getInst()) if driver else None
+for bit, (name, index, iterms) in rewired.items():
+    fixed[bit] = len(iterms)
+for cell in cells:
+    for pin, bit in cell["pins"].items():
+        if not is_input_pin(cell, pin):
+            driver_point[bit] = position[cell["name"]]
+            if cell["flop"] and pin == "Q":
+                fixed[bit] = fixed.get(bit, 0) + 1
+
+next_bit = 1 + max(bit for cell in cells for bit in cell["pins"].values())
+fanout_cells = []
+scan_moves = []
+for bit, loads in sorted(patch_loads.items()):
+    room = FANOUT_LIMIT - fixed.get(bit, 0)
+    if len(loads) <= room:
+        continue
+    # A start net already at the limit gives the scan data pins on it to
+    # the first buffer, one for each slot that the buffers need
+    scan_pins = sorted((iterm for iterm in existing[bit].getITerms() if iterm.getMTerm().getName() == "SCD"),
+                       key=lambda iterm: iterm.getInst().getName()) if bit in existing else []
+    for moved in range(len(scan_pins) + 1):
+        buffers = math.ceil((len(loads) + moved - room - moved) / (FANOUT_LIMIT - 1))
+        direct = room + moved - buffers
+        if direct >= 0 and moved <= FANOUT_LIMIT * buffers - (len(loads) - direct):
+            break
+    else:
+        sys.exit(f"net of patch bit {bit} ({port_bits.get(bit, (existing[bit].getName(),))[0]}) has "
+                 f"{fixed.get(bit, 0)} fixed loads: no room for {buffers} buffers")
+    origin = driver_point.get(bit) or position[loads[0][0]["name"]]
+    loads = sorted(loads, key=lambda load: (abs(position[load[0]["name"]][0] - origin[0])
+                                            + abs(position[load[0]["name"]][1] - origin[1]),
+                                            load[0]["name"], load[1]))
+    behind = sorted(loads[direct:], key=lambda load: (position[load[0]["name"]], load[0]["name"], load[1]))
+    moved_pins = scan_pins[:moved]
+    size = math.ceil((len(behind) + moved) / buffers)
+    for group in range(buffers):
+        members = behind[group * size - (moved if group else 0):(group + 1) * size - moved]
+        out_bit = next_bit
+        next_bit += 1
+        for cell, pin in members:
+            cell["pins"][pin] = out_bit
+        name = f"eco_timeout_fanout_{len(fanout_cells)}"
+        points = [position[cell["name"]] for cell, _ in members] + [origin]
+        if group == 0:
+            points += [center(iterm.getInst()) for iterm in moved_pins]
+            scan_moves += [(iterm, bit, out_bit) for iterm in moved_pins]
+        position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        fanout_cells.append({"name": name, "master": design.getDb().findMaster(FANOUT_BUFFER),
+                             "pins": {"A": bit, "X": out_bit}, "flop": False})
+scan_moved = {iterm.getInst().getName() for iterm, _, _ in scan_moves}
+cells += fanout_cells
+print(f"{len(fanout_cells)} fanout buffers")
+
 # Legal sites come from the detailed placer with every start cell locked
 # and the fill cells taken out; the apply stage then places each cell
 # exactly where this list puts it
@@ -375,6 +479,15 @@ for index in range(CLK_CHAINS):
 chain_flops = [(index, inst) for index, chain in enumerate(chains) for inst in chain]
 scan_flops = [inst for _, inst in chain_flops]
 
+# The reset and scan enable of a new flop come from the nearest net of
+# their trees that has room under the fanout limit
+added = {}
+
+
+def added_loads(net):
+    return added.get(net.getName(), load_count(net))
+
+
 flops = sorted((cell for cell in cells if cell["flop"]), key=lambda cell: cell["name"])
 clock_of = {}
 reset_of = {}
@@ -387,9 +500,16 @@ for cell in flops:
     leaf = nearest(room, point, lambda leaf: center(leaf["buffer"]))
     leaf["sinks"] += 1
     clock_of[cell["name"]] = leaf
-    reset_of[cell["name"]] = nearest(reset_pins, point, lambda iterm: center(iterm.getInst())).getNet()
-    enable_of[cell["name"]] = nearest(scan_flops, point, center).findITerm("SCE").getNet()
-    chain, flop = nearest(chain_flops, point, lambda item: center(item[1]))
+    reset = nearest([iterm for iterm in reset_pins if added_loads(iterm.getNet()) < FANOUT_LIMIT],
+                    point, lambda iterm: center(iterm.getInst())).getNet()
+    added[reset.getName()] = added_loads(reset) + 1
+    reset_of[cell["name"]] = reset
+    enable = nearest([flop for flop in scan_flops if added_loads(flop.findITerm("SCE").getNet()) < FANOUT_LIMIT],
+                     point, center).findITerm("SCE").getNet()
+    added[enable.getName()] = added_loads(enable) + 1
+    enable_of[cell["name"]] = enable
+    chain, flop = nearest([item for item in chain_flops if item[1].getName() not in scan_moved],
+                          point, lambda item: center(item[1]))
     ahead_of[cell["name"]] = (chain, flop)
 
 # ----------------------------------------------------------------------------
@@ -458,6 +578,12 @@ for bit, (name, index, iterms) in sorted(rewired.items(), key=lambda item: (item
         old = plain(net_of(iterm).getName())
         lines.append(f"rewire  {plain(iterm.getInst().getName())} {iterm.getMTerm().getName()} "
                      f"{old} {new_net_name(bit)} {reason}")
+lines.append("")
+
+lines.append("# Fanout")
+for iterm, bit, out_bit in scan_moves:
+    lines.append(f"rewire  {plain(iterm.getInst().getName())} SCD {plain(existing[bit].getName())} "
+                 f"{new_net_name(out_bit)} scan data moves behind the fanout buffer of a net at the limit")
 lines.append("")
 
 # New flops go into the clk chain of their nearest chained flop, ahead of

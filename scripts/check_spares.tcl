@@ -23,8 +23,11 @@ set roles {
   o21ai    sg13g2_o21ai_1
   xor2     sg13g2_xor2_1
   flop     sg13g2_dfrbpq_1
-  tielo    sg13g2_tielo
+  tielo_a  sg13g2_tielo
+  tielo_b  sg13g2_tielo
+  tielo_c  sg13g2_tielo
 }
+set ties {a b c}
 
 # Cells taken by a metal-only change, by instance name: exempt from the
 # tie and open-output items and from the reach
@@ -141,19 +144,34 @@ for {set number 1} {$number <= $count} {incr number} {
     continue
   }
 
-  set net [$block findNet ${group}_tie]
+  # Three tie nets, each driven by its own tie cell of the group, reaching
+  # no port, no cell of another group or of the design, and at most eight
+  # input pins
   set group_faults [llength $failures]
-  if {$net eq "NULL"} {
-    lappend failures "$group has no net ${group}_tie"
-    continue
-  }
-  if {[llength [$net getBTerms]]} {
-    lappend failures "${group}_tie reaches a port"
-  }
-  foreach iterm [$net getITerms] {
-    set owner [plain [[$iterm getInst] getName]]
-    if {![string match ${group}_* $owner]} {
-      lappend failures "${group}_tie reaches $owner/[[$iterm getMTerm] getName]"
+  set tie_nets {}
+  foreach tie $ties {
+    set net [$block findNet ${group}_tie_$tie]
+    if {$net eq "NULL"} {
+      lappend failures "$group has no net ${group}_tie_$tie"
+      continue
+    }
+    lappend tie_nets [$net getName]
+    if {[llength [$net getBTerms]]} {
+      lappend failures "${group}_tie_$tie reaches a port"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set owner [plain [[$iterm getInst] getName]]
+      if {![string match ${group}_* $owner]} {
+        lappend failures "${group}_tie_$tie reaches $owner/[[$iterm getMTerm] getName]"
+      } elseif {[$iterm isOutputSignal] && $owner ne "${group}_tielo_$tie"} {
+        lappend failures "${group}_tie_$tie is driven by $owner"
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      lappend failures "${group}_tie_$tie holds $loads pins, above the fanout limit of 8"
     }
   }
 
@@ -170,16 +188,35 @@ for {set number 1} {$number <= $count} {incr number} {
     if {$name in $taken} {
       continue
     }
+    # Every input, the clock pin among them, is checked: the flop's clock
+    # on a leaf of the clk tree (a buffer's net that no tie drives), every
+    # other input on a tie net of the group, every output open but the ties'
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set pin_net [$iterm getNet]
       set pin_name [$mterm getName]
-      if {$role eq "tielo" || [$mterm getIoType] eq "INPUT"} {
-        if {$pin_net eq "NULL" || [$pin_net getName] ne [$net getName]} {
-          lappend failures "$name/$pin_name is not on ${group}_tie"
+      if {$role eq "flop" && $pin_name eq "CLK"} {
+        set driver NULL
+        if {$pin_net ne "NULL"} {
+          foreach other [$pin_net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} {
+          lappend failures "$name/CLK is on no clk tree buffer"
+        }
+      } elseif {[string match tielo_* $role]} {
+        if {$pin_net eq "NULL" || [$pin_net getName] ne "${group}_tie_[string index $role end]"} {
+          lappend failures "$name/$pin_name does not drive ${group}_tie_[string index $role end]"
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        if {$pin_net eq "NULL" || [$pin_net getName] ni $tie_nets} {
+          lappend failures "$name/$pin_name is on no tie net of $group"
         }
       } elseif {$pin_net ne "NULL"} {
         lappend failures "$name/$pin_name drives [plain [$pin_net getName]]"

@@ -13,7 +13,7 @@ mkdir -p "$out"
 SPARES_ODB=$odb openroad -exit -no_init -no_splash scripts/check_spares.tcl | tee "$out/good.log"
 grep -q "^PASS  spares" "$out/good.log"
 
-# The last group goes whole, cells and tie net, so that no gap in the
+# The last group goes whole, cells and tie nets, so that no gap in the
 # numbering is left to give it away
 cat >"$out/break.tcl" <<'TCL'
 read_db $::env(SPARES_ODB)
@@ -27,8 +27,16 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-odb::dbNet_destroy [$block findNet ${group}_tie]
-puts "removed $group: $removed cells and its tie net"
+set nets {}
+foreach net [$block getNets] {
+  if {[string match ${group}_tie* [$net getName]]} {
+    lappend nets $net
+  }
+}
+foreach net $nets {
+  odb::dbNet_destroy $net
+}
+puts "removed $group: $removed cells and its [llength $nets] tie nets"
 write_db $::env(BROKEN_ODB)
 TCL
 SPARES_ODB=$odb BROKEN_ODB=$out/broken.odb \
@@ -46,3 +54,25 @@ cat "$out/check.log"
 grep -q "^      $group is missing" "$out/check.log"
 grep -q "^FAIL  spares .* groups complete" "$out/check.log"
 echo "PASS  the check fails the database without $group as expected"
+
+# A spare flop whose clock pin is left open fails as well, since the
+# clock pin is no signal pin and a check of signal pins alone misses it
+cat >"$out/open_clock.tcl" <<'TCL'
+read_db $::env(SPARES_ODB)
+set flop [[ord::get_db_block] findInst spare_01_flop]
+[$flop findITerm CLK] disconnect
+puts "opened spare_01_flop/CLK"
+write_db $::env(BROKEN_ODB)
+TCL
+SPARES_ODB=$odb BROKEN_ODB=$out/open_clock.odb \
+  openroad -exit -no_init -no_splash "$out/open_clock.tcl" | tee "$out/open_clock.log"
+test -f "$out/open_clock.odb"
+if SPARES_ODB=$out/open_clock.odb openroad -exit -no_init -no_splash \
+     scripts/check_spares.tcl >"$out/open_clock_check.log"; then
+  cat "$out/open_clock_check.log"
+  echo "FAIL  the check passed a database with spare_01_flop/CLK open"
+  exit 1
+fi
+grep "spare_01_flop/CLK" "$out/open_clock_check.log"
+grep -q "^      spare_01_flop/CLK is on no clk tree buffer" "$out/open_clock_check.log"
+echo "PASS  the check fails the database with an open spare clock pin as expected"
