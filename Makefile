@@ -199,7 +199,7 @@ UNITS_DIR := $(BUILD)/power_units/final
 
 power-units:
 	mkdir -p $(UNITS_DIR)
-	python3 scripts/power_units.py --power $(BUILD)/signoff/$(DESIGN)/power/instances.tsv \
+	python3 scripts/power_units.py --power $(BUILD)/signoff/$(RELEASE)/power/instances.tsv \
 	  --netlist $(FINAL)/$(DESIGN).v --out $(UNITS_DIR)/units.txt
 
 # Gated and ungated insertion delay, gate copies, port registers and the

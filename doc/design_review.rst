@@ -312,12 +312,12 @@ T4   The time-out counts in ERR_PACKETS, whose       serious   The time-out has 
      which starts seven of the ten worst paths,
      into the close.
 T5   About 70 spare groups on a 200 um grid, each    serious   The time-out's cells are budgeted first,    utilization and chain items of the
-     with a scan flop, take about 12,200 um2                   and the spares take the rest, about 45      floorplan check on the release 2.1
-     against 12,490 um2 of room under 52%. The                 groups on a grid near 250 um. The spare     database
-     time-out's 43 or so scan flops (about 2,700               flop is a plain sg13g2_dfrbpq_1.
-     um2), its logic and its hold buffers come on
-     top, so utilization lands near 52.1%. The
-     floorplan check counts every scan flop into
+     with a scan flop, take about 12,200 um2                   and the spares take the rest (estimated     floorplan check on the release 2.1
+     against 12,490 um2 of room under 52%. The                 at about 45 groups near 250 um; 24 groups   database; spare check
+     time-out's 43 or so scan flops (about 2,700               near 380 um on the release 2.1 database,    (scripts/check_spares.tcl)
+     um2), its logic and its hold buffers come on              since the patch is larger than estimated,
+     top, so utilization lands near 52.1%. The                 specification section 15.5). The spare
+     floorplan check counts every scan flop into               flop is a plain sg13g2_dfrbpq_1.
      the chains, so a spare scan flop outside them
      fails it.
 P1   At N = 1 a close can fall between a credit      serious   Documented, not changed, with no design     timeout at N = 1 ("phase", and

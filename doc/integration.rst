@@ -619,34 +619,48 @@ the kit or the platform marks as don't-use.
 
 Release 2.1 places groups of spare cells over the standard-cell area, so
 that a later fix of the logic can be made in the metal layers alone. Every
-group holds the 13 approved cells listed below, named by their role. One
-tie cell holds every input of its group low, the flop's clock, data and
-reset among them, and every output is left open. A group covers
-181.4 um2.
+group holds the 15 approved cells listed below, named by their role. Three
+tie cells hold every input of the group low but the flop's clock, at most
+eight pins on each, and every output but the ties' is left open. The
+flop's clock pin is on the nearest ungated leaf buffer of the ``clk`` tree
+that had room under the fanout limit of 8. A group covers 196.0 um2.
 
-=========  ===================  ============================================
-Role       Cell                 Pins on the tie net
-=========  ===================  ============================================
-nand2_a    ``sg13g2_nand2_2``   ``A``, ``B``
-nand2_b    ``sg13g2_nand2_2``   ``A``, ``B``
-nor2_a     ``sg13g2_nor2_2``    ``A``, ``B``
-nor2_b     ``sg13g2_nor2_2``    ``A``, ``B``
-inv_a      ``sg13g2_inv_2``     ``A``
-inv_b      ``sg13g2_inv_2``     ``A``
-buf        ``sg13g2_buf_2``     ``A``
-mux2       ``sg13g2_mux2_2``    ``A0``, ``A1``, ``S``
-a21oi      ``sg13g2_a21oi_2``   ``A1``, ``A2``, ``B1``
-o21ai      ``sg13g2_o21ai_1``   ``A1``, ``A2``, ``B1``
-xor2       ``sg13g2_xor2_1``    ``A``, ``B``
-flop       ``sg13g2_dfrbpq_1``  ``D``, ``CLK``, ``RESET_B``
-tielo      ``sg13g2_tielo``     ``L_LO`` (the driver)
-=========  ===================  ============================================
+=========  ===================  ==================================================
+Role       Cell                 Inputs and their net
+=========  ===================  ==================================================
+nand2_a    ``sg13g2_nand2_2``   ``A``, ``B`` on ``spare_NN_tie_a``
+nand2_b    ``sg13g2_nand2_2``   ``A``, ``B`` on ``spare_NN_tie_a``
+nor2_a     ``sg13g2_nor2_2``    ``A``, ``B`` on ``spare_NN_tie_a``
+nor2_b     ``sg13g2_nor2_2``    ``A``, ``B`` on ``spare_NN_tie_a``
+inv_a      ``sg13g2_inv_2``     ``A`` on ``spare_NN_tie_b``
+inv_b      ``sg13g2_inv_2``     ``A`` on ``spare_NN_tie_b``
+buf        ``sg13g2_buf_2``     ``A`` on ``spare_NN_tie_b``
+mux2       ``sg13g2_mux2_2``    ``A0``, ``A1``, ``S`` on ``spare_NN_tie_b``
+a21oi      ``sg13g2_a21oi_2``   ``B1``, ``A2`` on ``spare_NN_tie_b``, ``A1`` on
+                                ``spare_NN_tie_c``
+o21ai      ``sg13g2_o21ai_1``   ``A1``, ``A2``, ``B1`` on ``spare_NN_tie_c``
+xor2       ``sg13g2_xor2_1``    ``A``, ``B`` on ``spare_NN_tie_c``
+tielo_a    ``sg13g2_tielo``     drives ``spare_NN_tie_a``
+flop       ``sg13g2_dfrbpq_1``  ``D``, ``RESET_B`` on ``spare_NN_tie_c``; ``CLK`` on
+                                a ``clk`` leaf
+tielo_b    ``sg13g2_tielo``     drives ``spare_NN_tie_b``
+tielo_c    ``sg13g2_tielo``     drives ``spare_NN_tie_c``
+=========  ===================  ==================================================
+
+The pins are given to the ties in the order of the table and of each
+cell's pins in the library, eight to a tie (group ``spare_01`` of the
+release 2.1 database read back as the table gives them).
 
 The flop is a plain flop with reset, not a scan flop, so the nine scan
-chains of section 8 hold only functional registers. With its reset held
-low its output stays at 0, and with its clock held low it draws no clock
-power. ``sg13g2_o21ai`` and ``sg13g2_xor2`` are approved only at drive 1,
-and every other cell of a group is taken at drive 2.
+chains of section 8 hold only functional registers. With its data and
+reset held low its output stays at 0, so of its power only the clock pin's
+internal power remains. Its clock is taken from the tree rather than tied
+for two reasons: a register whose clock is tied is clocked in no mode,
+which the sign-off counts as an unconstrained register, and a flop taken
+by a metal-only change then needs no new wire from the clock tree, which
+could only be drawn from a leaf with room and would change that leaf's
+skew. ``sg13g2_o21ai`` and ``sg13g2_xor2`` are approved only at drive 1,
+and every other logic cell of a group is taken at drive 2.
 
 10.2 Grid and count
 -------------------
@@ -654,10 +668,10 @@ and every other cell of a group is taken at drive 2.
 The groups are placed by the release 2.1 ECO after the time-out's own
 cells, in sites where fill cells stood, and no cell of release 2.0 moves.
 The count is set by the room left under the 52% utilization of the
-floorplan check once the time-out's cells are in, less 1,500 um2 kept for
+floorplan check once the time-out's cells are in, less 800 um2 kept for
 the hold buffers and diodes of the later stages, divided by the area of a
-group. On the release 2.1 database that room is 5,703 um2, which allows
-23 groups.
+group. On the release 2.1 database that room is 5,622 um2, which allows
+24 groups.
 
 The core is cut into equal tiles of at most 1.25:1, with one group at the
 centre of each tile. A tile centre over a macro or its keep-out moves to
@@ -666,23 +680,22 @@ out if that place is farther than half the shorter side of the tile. Of
 the tilings whose groups fit the room, the one with the most groups is
 taken. The cells of a group are set in three rows around their point and
 legalized into free sites with every other cell locked. On the release
-2.1 database this gives 15 groups on 5 x 3 tiles of 474.7 x 495.2 um
-(2,721.6 um2), and utilization of 51.92% after the spares. The tiling
-rule leaves 8 groups of the room unused, because no tiling of 16 to 23
-tiles keeps the 1.25:1 bound on this core.
+2.1 database this gives 24 groups on 6 x 4 tiles of 395.6 x 371.4 um
+(4,702.9 um2), and utilization of 51.97% after the spares.
 
 10.3 Names and check
 --------------------
 
 Group ``spare_NN`` holds the cells ``spare_NN_ROLE``, with the roles of
-section 10.1, and its tie net is ``spare_NN_tie``. The groups are numbered
+section 10.1, and its tie nets are ``spare_NN_tie_a`` to ``spare_NN_tie_c``. The groups are numbered
 from ``01`` at the south-west corner, west to east along each line of tiles
 and the lines from south to north. The database holds the count and the
 tile sides as the block properties ``spare_groups``, ``spare_pitch_x`` and
 ``spare_pitch_y``.
 
 The spare check reports the count of spares by cell type, whether every
-group is complete with its inputs on its own tie net and its outputs open,
+group is complete with its inputs on its own tie nets (at most eight pins
+each) and its flop's clock on a ``clk`` tree buffer, and its outputs open,
 and the farthest logic cell from a free spare of each type. It fails if a
 group is missing or incomplete against the recorded count, or if a
 distance exceeds the bound of the grid::
@@ -693,7 +706,8 @@ distance exceeds the bound of the grid::
 ``SPARES_GROUPS`` sets the expected count instead of the recorded one, and
 ``SPARES_TABLE`` names a file for the table of groups with their places.
 ``scripts/test_spares.sh`` removes the last group from a copy of the
-database and shows the check failing on the copy.
+database and shows the check failing on the copy, then opens one spare
+flop's clock pin on another copy and shows the check failing there too.
 
 10.4 Metal-only change
 ----------------------
@@ -706,13 +720,13 @@ follows.
 
 1. The spare nearest the logic to be changed is chosen from the table of
    groups, and the spare check confirms that it is still free.
-2. Each input that the change uses is disconnected from ``spare_NN_tie``
-   and connected to its net, and the output is connected to the pins that
-   it drives, whose old connection is broken. Inputs that the change does
-   not use stay on the tie net. A flop that is taken gets its clock from
-   an ungated ``clk`` tree buffer with room under the fanout limit of 8,
-   and its reset from the core reset.
-3. The wires of every net that changed, the tie net among them, are
+2. Each input that the change uses is disconnected from its tie net and
+   connected to its net, and the output is connected to the pins that it
+   drives, whose old connection is broken. Inputs that the change does not
+   use stay on their tie nets. A flop that is taken keeps its clock leaf,
+   and its data and reset are connected to their nets (the core reset for
+   a ``clk`` register).
+3. The wires of every net that changed, the tie nets among them, are
    removed and routed again on Metal1 to TopMetal1 with every instance
    locked. An antenna miss is closed by the router's change of layer
    only, since a diode is a new cell. The metal fill is then drawn again.

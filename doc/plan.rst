@@ -1712,14 +1712,27 @@ the scan flop ``sg13g2_sdfrbpq_1``. Its clock comes from the nearest leaf
 buffer of the ``clk`` tree that is reached from the ``clk`` pin through
 buffers alone and drives fewer than eight sinks, so neither a gate copy nor
 a ``pclk`` or macro leaf is used, and the count keeps running while a port is
-idle. Its reset is the core reset net of the nearest flop on that reset,
-its scan enable that of the nearest scan flop, and it enters the ``clk``
-chain of the nearest chained flop, ahead of that flop. The change list
-names the leaf buffer and the chain of every new flop.
+idle. Its reset is the nearest core reset net, and its scan enable the
+nearest scan enable net, that has room under the fanout limit, and it
+enters the ``clk`` chain of the nearest chained flop, ahead of that flop.
+The change list names the leaf buffer and the chain of every new flop.
+
+The patch is mapped without buffers, so the generator keeps every net under
+the fanout limit of 8, counted as the sign-off counts it (antenna diodes
+aside). A net whose loads would pass 8 keeps its existing loads, the pins
+that the joins move onto it and a new flop's scan output, takes as many of
+the patch's loads as it has room for, nearest first, and hands the rest to
+``sg13g2_buf_2`` buffers of the change list (``eco_timeout_fanout_N``), at
+most eight loads behind each. A release 2.0 net already at 8 loads gives a
+scan data input on it to the first buffer, a rewire that the change list
+names with its reason; on release 2.0 this takes 9 buffers, and one scan
+input (``g_ingress[0].u_fifo.outstanding[4]_reg/SCD``) moves. The buffered
+loads are the descriptor compare of the cut and the ``credit_held`` compare,
+whose joined nets keep more than +0.65 ns of setup (section 15.6).
 
 The apply stage (``eco/timeout_apply.tcl``) locks every start cell, takes out
 the fill cells and the metal fill, replays the change list, places the spare
-groups (Mattole-FWD Integration Notes, section 10), and routes again only
+groups (section 15.5), and routes again only
 the nets whose pins changed,
 with the router's antenna rounds. The flow's hold stage then runs on that
 database with the same cells locked: its buffers take fill sites and its
@@ -1727,3 +1740,68 @@ resized drivers keep their places. The final stage draws the fill cells, the
 metal fill and the density fill again and writes the GDS. The sign-off's
 ``[frozen]`` table holds placement, pins, pin order and outline to the start,
 with the fill cells as the only exception.
+
+15.5 Spare cells
+----------------
+
+The ECO places groups of spare cells, so that a later fix of the logic can
+be made in the metal layers alone. A group holds two ``sg13g2_nand2_2``, two
+``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, one
+``sg13g2_mux2_2``, one ``sg13g2_a21oi_2``, one ``sg13g2_o21ai_1``, one
+``sg13g2_xor2_1`` (both approved only at drive 1), one ``sg13g2_dfrbpq_1``
+and three ``sg13g2_tielo``: 15 cells, 196.0 um2. The ties hold every input
+low but the flop's clock, eight pins at most on each, so that no tie net
+passes the fanout limit, and every other output is open. The flop's data
+and reset are tied, so its output stays 0. Its clock pin is on the nearest
+ungated ``clk`` leaf with room under the fanout limit, chosen as for the
+time-out's flops. A flop with its clock tied would be a register clocked in
+no mode, which the sign-off counts as unconstrained, and a spare flop taken
+later would then need a clock wire from the tree in metal alone, from a
+leaf that has room. The clock pin costs only that pin's internal power.
+
+The count follows from the room under the 52% utilization limit once the
+time-out's cells are placed, less a reserve of 800 um2 for the hold buffers
+and diodes of the later stages (the first build of the ECO needed eight hold
+buffers), divided by the area of a group:
+
+    groups = floor((0.52 x core - cells - macros - 800 um2) / 196.0 um2)
+
+The core is cut into equal tiles of at most 1.25:1 with a group at each
+tile's centre. A centre over a macro or its keep-out moves to the nearest
+row stretch where a group fits, and the group is dropped if that is farther
+than half the shorter side of a tile. Of the tilings that keep at most the
+budget, the one with the most groups is taken. The cells are legalized into
+free sites with every other cell locked. The names, places, check and the
+procedure of a metal-only change are in the Mattole-FWD Integration Notes,
+section 10. On the release 2.1 database the room is 5,622 um2 after the
+time-out's cells, the budget 24 groups, and 24 groups stand on 6 x 4 tiles
+of 395.6 x 371.4 um.
+
+The estimate of about 45 groups assumed a time-out of about 1,500 um2 less
+than the patch takes: its descriptor compares, one per descriptor of each
+port, and the scan flops make it some 6,100 um2.
+
+15.6 Slack of the joins
+-----------------------
+
+The table gives the slack on the release 2.0 database (its rebuild from
+cf158c9 with the sign-off's extraction) of every existing net that the patch
+reads and every pin that the change rewires, the worst of each kind, by
+``scripts/join_slacks.tcl``. The timing budget of the change is this slack:
+a patch path must fit in what the net it joins leaves.
+
+===================================  =====  ============  ============
+Joined nets or pins                  Count  Setup, slow   Hold, fast
+===================================  =====  ============  ============
+nets that the patch reads            264    +0.650 ns     +0.047 ns
+``packet_open`` D                    3      +3.261 ns     +0.259 ns
+``desc_closed`` D                    48     +1.464 ns     +0.265 ns
+``desc_abort`` D                     48     +2.493 ns     +0.250 ns
+read data D (``CTRL`` bits 15:8)     8      +0.774 ns     +0.455 ns
+``ERR_PACKETS`` gate enables         12     +5.699 ns     +0.225 ns
+scan data inputs SCD                 45     +5.598 ns     +0.047 ns
+===================================  =====  ============  ============
+
+The setup of a net that the patch reads is that of the paths through the
+net's existing loads; the patch adds loads and wire to it, which the ECO's
+sign-off times. The figures of the ECO database are in its run record.

@@ -14,8 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "mattole_fwd"
 
 UNITS = ["fwd_ingress", "fwd_lookup", "fwd_ingress_fifo", "fwd_xbar", "fwd_egress_arb",
-         "fwd_rewriter", "fwd_egress_buf", "fwd_apb", "fwd_stats", "reset synchronizers",
-         "clock tree", "macros"]
+         "fwd_rewriter", "fwd_egress_buf", "fwd_apb", "fwd_stats", "fwd_timeout",
+         "reset synchronizers", "spare cells", "clock tree", "macros"]
 KINDS = ["sequential", "clock gates", "gate buffers", "clock tree buffers", "combinational",
          "macros", "tie", "antenna", "fill"]
 KIND_LABELS = {"clock gates": "gates", "clock tree buffers": "tree buffers"}
@@ -188,6 +188,9 @@ REGISTER_NAMES = [
     ("g_ingress[].u_lookup",   "apb_wdata",       "fwd_apb",             "table_wdata"),
     ("g_ingress[].u_fifo",     "enable",          "fwd_apb",             "enable"),
 
+    ("u_timeout",              ".*",              "fwd_timeout",         "own registers"),
+    ("",                       "timeout",         "fwd_apb",             "timeout (CTRL bits 15:8)"),
+
     ("u_stats",                "count",           "fwd_stats",           "count"),
     ("u_stats.g_counter[]",    "value",           "fwd_stats",           "count"),
 
@@ -230,6 +233,7 @@ PORT_UNITS = [
 ]
 
 ANONYMOUS = re.compile(r"_\d+_")
+SPARE = re.compile(r"spare_\d+_\w+")
 
 
 def fail(message):
@@ -499,9 +503,19 @@ def attribute(ports, instances, cells):
                 else:
                     loads[net].append(("cell", instance, pin))
 
+    # Spare cells by their group's name, ties and flops among them: their
+    # outputs are open, so no cone reaches a unit
+    for instance in kind:
+        if SPARE.fullmatch(instance):
+            unit[instance] = {"spare cells": 1.0}
+            home[instance] = "spare cells"
+            rule[instance] = "name"
+
     # Named registers, clock gates and macros
     gate_scopes = [(scope + GATE_CELL, owner) for scope, owner in GATE_SCOPES]
     for instance, category in kind.items():
+        if instance in unit:
+            continue
         if category == "clock gates":
             owner = scope_unit(instance, gate_scopes)
             if owner is None:
