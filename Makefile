@@ -24,7 +24,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: all test ci function reference reset-x gating-test cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff \
         density own-checks wire-cap-margin fill-parasitics views clean \
-        power-units clock-figures slow-power vectorless-drop release-figures
+        power-units clock-figures slow-power vectorless-drop release-figures join-slacks
 
 # The release is the time-out ECO on the release 2.0 database
 all: timeout-final
@@ -235,6 +235,23 @@ vectorless-drop:
 	  $(WIRE_TIMER) scripts/vectorless_drop.tcl > $(DROP_DIR)/slow.log 2>&1 \
 	  || { tail -5 $(DROP_DIR)/slow.log; exit 1; }
 	grep -h '^RESULT' $(DROP_DIR)/slow.log
+
+# Slack of every existing net that the change list reads and every pin
+# that it rewires, on the final database with the sign-off's parasitics,
+# one corner a session
+JOIN_DIR := $(BUILD)/join_slacks
+
+define join_point
+	JOIN_ODB=$(FINAL)/$(DESIGN).odb JOIN_CORNER=$(1) JOIN_SPEF=$(PARASITICS)/$(SPEF_$(1)).spef \
+	  JOIN_CHANGES=eco/timeout.changes $(WIRE_TIMER) scripts/join_slacks.tcl > $(JOIN_DIR)/final.$(1).log 2>&1 \
+	  || { tail -5 $(JOIN_DIR)/final.$(1).log; exit 1; }
+	grep -h '^RESULT' $(JOIN_DIR)/final.$(1).log
+
+endef
+
+join-slacks:
+	mkdir -p $(JOIN_DIR)
+	$(foreach corner,slow fast,$(call join_point,$(corner)))
 
 # Worst endpoints, size and instance count of the sign-off
 release-figures:

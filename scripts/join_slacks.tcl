@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# join_slacks.tcl    Slack of the nets that the time-out ECO joins
+# join_slacks.tcl    Slack of the nets that the time-out ECO joins and of its flops
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -35,6 +35,7 @@ if {![info exists signoff_corner($corner)]} {
 # An existing net is one that a connect or rewire line names and no net
 # line creates. A rewired pin is timed at the pin itself.
 set new_nets {}
+set flops {}
 set nets {}
 set pins {}
 set channel [open $changes]
@@ -42,6 +43,11 @@ foreach line [split [read $channel] \n] {
   set fields [regexp -all -inline {\S+} $line]
   switch -- [lindex $fields 0] {
     net     { lappend new_nets [lindex $fields 1] }
+    cell    {
+      if {[string match *dfrbpq* [lindex $fields 2]]} {
+        lappend flops "[lindex $fields 1]/D"
+      }
+    }
     connect { lappend nets [lindex $fields 3] }
     rewire  {
       lappend nets [lindex $fields 3]
@@ -107,6 +113,15 @@ foreach name $pins {
   lassign [slacks $pin] setup hold
   puts [format "%-10s  %-64s  %9s  %9s" pin $name $setup $hold]
 }
+# The time-out's own paths end at the data inputs of its new flops
+foreach name [lsort $flops] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "no pin $name"
+  }
+  lassign [slacks $pin] setup hold
+  puts [format "%-10s  %-64s  %9s  %9s" flop $name $setup $hold]
+}
 puts ""
-puts "RESULT  join slacks  [llength $nets] nets, [llength $pins] pins at $corner"
+puts "RESULT  join slacks  [llength $nets] nets, [llength $pins] pins, [llength $flops] new flops at $corner"
 exit 0
