@@ -19,13 +19,14 @@ gds   = "build/mattole_fwd/timeout_final/mattole_fwd.gds"
 # ----------------------------------------------------------------------------
 
 # The release 2.0 database, rebuilt from its own commit into this build.
-# The fill cells are removed and drawn again around the new cells, so they
-# are the only start cells that may move or go.
+# No start cell is replaced, moved or removed, so no exception is listed:
+# every change enters at a register input or a clock gate enable through
+# new cells. The fill cells are taken out for the new cells and drawn again
+# in the sites left over, which the check does not count as a change (an
+# exception for them matched nothing in a development build).
 [frozen]
 start  = "build/release_2_0/build/mattole_fwd/final/mattole_fwd.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out for the new cells and drawn again in the sites left over; no logic cell of release 2.0 is replaced, since every change enters at a register input or a clock gate enable through new cells"
 
 # ----------------------------------------------------------------------------
 # Goals of the release
