@@ -100,7 +100,7 @@ test ci: function reference reset-x gating-test cells-test table-inputs-test top
 
 # On the final database, after its sign-off run, whose parasitics the clock
 # figures are timed on
-own-checks: timeout-final reset-x
+own-checks: synth timeout-final reset-x
 	python3 scripts/approved_cells.py check $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def
 	HOLD_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -275,8 +275,10 @@ views: timeout-final
 
 # The flow's final database, the views and the sign-off, then the kit's
 # density rules on the same GDS in a configuration of their own, the own
-# checks, and slow setup with the block's fill drawn into the extraction
-signoff: timeout-final views
+# checks, and slow setup with the block's fill drawn into the extraction.
+# The whole RTL's synthesis is the reference netlist of the equivalence
+# check and of the table-input check.
+signoff: synth timeout-final views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE)
 	$(MAKE) density
 	$(MAKE) own-checks
