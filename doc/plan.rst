@@ -1704,8 +1704,13 @@ the whole synthesis gives them (``u_timeout.count[0]_reg``,
 ``eco/timeout_changes.py`` turns the mapped patch into the change list
 ``eco/timeout.changes``, which is committed and which the apply stage checks
 against the generator's output on every build. Each new cell is started at
-the mean of the existing pins on its nets and of its new neighbours, and
-the detailed placer then gives it a legal site with every release 2.0 cell
+the mean of the existing pins on its nets and of its new neighbours,
+except a cell that drives a joined register input or gate enable, which
+stands at that pin: the net from the old driver already spans the
+distance, so the new cell adds its delay and no long wire of its own (the
+first placement put the ``CTRL`` read-data OR midway on a 460 um net, and
+the read path of ``TIMEOUT`` then lost 0.43 ns with the fill drawn into the
+extraction). The detailed placer then gives each cell a legal site with every release 2.0 cell
 locked and the fill cells taken out, so that new cells take fill sites
 beside their connections and no start cell moves. Each new flop becomes
 the scan flop ``sg13g2_sdfrbpq_1``. Its clock comes from the nearest leaf

@@ -251,9 +251,24 @@ for cell in cells:
     else:
         position[cell["name"]] = ((core.xMin() + core.xMax()) / 2.0, (core.yMin() + core.yMax()) / 2.0)
 
+# A cell that drives a joined register input or enable stands at that
+# pin: the existing net from the old driver already spans the distance,
+# so the new cell adds its own delay and no long wire of its own
+pinned = set()
+for cell in cells:
+    for pin, bit in cell["pins"].items():
+        if bit in rewired and cell["master"].findMTerm(pin).getIoType() == "OUTPUT":
+            points = [center(iterm.getInst()) for iterm in rewired[bit][2]]
+            position[cell["name"]] = (sum(p[0] for p in points) / len(points),
+                                      sum(p[1] for p in points) / len(points))
+            pinned.add(cell["name"])
+
 for _ in range(50):
     moved = {}
     for cell in cells:
+        if cell["name"] in pinned:
+            moved[cell["name"]] = position[cell["name"]]
+            continue
         points = anchors[cell["name"]] + [position[other] for other in neighbours[cell["name"]]]
         if points:
             moved[cell["name"]] = (sum(p[0] for p in points) / len(points),

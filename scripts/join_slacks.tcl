@@ -113,15 +113,46 @@ foreach name $pins {
   lassign [slacks $pin] setup hold
   puts [format "%-10s  %-64s  %9s  %9s" pin $name $setup $hold]
 }
-# The time-out's own paths end at the data inputs of its new flops
+# The time-out's own paths end at the data inputs of its new flops; the
+# clock column is the arrival at the flop's clock pin, midway between early
+# and late, as the clock figures give insertion delay
+proc clock_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "no pin $name"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || ![regexp {\(clock prop\)} [$path tag]]} {
+      fail "no propagated clock arrival at $name"
+    }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  return [format %.4f [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]]
+}
+puts ""
+puts [format "%-10s  %-64s  %9s  %9s  %9s" kind name setup hold clock]
 foreach name [lsort $flops] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     fail "no pin $name"
   }
   lassign [slacks $pin] setup hold
-  puts [format "%-10s  %-64s  %9s  %9s" flop $name $setup $hold]
+  set clock_pin [string range $name 0 end-2]/CLK
+  puts [format "%-10s  %-64s  %9s  %9s  %9s" flop $name $setup $hold [clock_arrival $clock_pin]]
+}
+# The spare flops stand on clk leaves too; only their clock arrival counts
+set spares 0
+set spare_names {}
+foreach cell [get_cells -quiet spare_*_flop] {
+  lappend spare_names [get_full_name $cell]
+}
+foreach cell [lsort $spare_names] {
+  puts [format "%-10s  %-64s  %9s  %9s  %9s" spare $cell/CLK - - [clock_arrival $cell/CLK]]
+  incr spares
 }
 puts ""
-puts "RESULT  join slacks  [llength $nets] nets, [llength $pins] pins, [llength $flops] new flops at $corner"
+puts "RESULT  join slacks  [llength $nets] nets, [llength $pins] pins, [llength $flops] new flops, $spares spare flops at $corner"
 exit 0
