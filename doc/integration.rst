@@ -14,14 +14,43 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-These notes describe release 2.0, the signed-off release. Release 2.1
-adds the packet time-out (``TIMEOUT``, ``CTRL`` bits 15:8) and the spare
-cells of section 10 as a functional ECO on the release 2.0 database, with
-the pins and outline unchanged. It is not yet signed off (run 19), so its
-views are not given here, and the figures of the other sections remain
-release 2.0's. The hand-off changes that it will bring are the ``CTRL``
-field, 46 more flops on the ``clk`` chains, the timing models and the
-spares.
+These notes describe release 2.1. Release 2.1 adds the packet time-out
+(``TIMEOUT``, ``CTRL`` bits 15:8) and the spare cells of section 10 as a
+functional ECO on the final database of release 2.0: no cell of release
+2.0 is moved, replaced or removed, and the pins, the pin order, the outline,
+the supply grid and the feed points are those of release 2.0. The release
+2.1 build makes the release 2.0 database again from that release's own
+commit (``cf158c9``) in ``build/release_2_0``, holds it to the sums of
+``eco/release_2_0.sha256``, and builds the ECO on it (Mattole-FWD
+Specification, section 15). The views of section 2 come from the ECO's
+final database (``build/mattole_fwd/timeout_final``). The hand-off changes
+against release 2.0 are listed below.
+
+======================  ====================================  ====================================  ========
+Item                    Release 2.0                           Release 2.1                           Section
+======================  ====================================  ====================================  ========
+``CTRL`` register       bits 2:0 enable, the rest read 0      bits 15:8 ``TIMEOUT`` (read and       Interface
+                                                              write, reset 0); at 0 the switch      5.7, 8.8
+                                                              behaves as release 2.0
+logic                   7,744 scan flops                      7,790 scan flops (46 of the           8
+                                                              time-out) and 24 spare flops outside
+                                                              the chains; 490 cells of the ECO
+scan chains             8 ``clk`` chains of 960 or 961        the 46 new flops entered in the       8
+                        flops, ``pclk`` chain 60              nearest ``clk`` chain; ``pclk``
+                                                              chain unchanged
+spare cells             none                                  24 groups of 15 cells, with the       10
+                                                              procedure of a metal-only change
+timing models, SPEF,    release 2.0's                         written again from the release 2.1    2
+netlists, GDS                                                 database
+pins, pin order,        as release 2.0                        unchanged                             2, 3
+outline, grid, feed
+======================  ====================================  ====================================  ========
+
+Release 2.1 is signed off under ``signoff/mattole_fwd_timeout.toml``
+(section 11), whose goals are those of release 2.0: at most 100 mW at the
+typical corner over the workload run, setup slack of at least +0.050 ns
+and hold slack of at least +0.020 ns at every corner in both modes. Where
+a section below gives a figure of release 2.0 alone, it says so.
 
 Release 2.0 is built by the flow in one pass from the inputs of commit
 ``cf158c9``, from synthesis to the GDS, and its release database is the

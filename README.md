@@ -18,25 +18,18 @@ band stays nearly empty only at its west end and in its south-east
 corner. The picture is written by `make images IMAGE_STAGE=final` after
 `make signoff` and reduced to 1,200 pixels wide.
 
-**Status: release 2.0 is signed off; release 2.1 is built but not signed
-off.** Release 2.0 gates the clocks of the register banks to bring power
-under 100 mW. Run 18 (`runs/18_release_2_0_signoff.rst`) built commit
-cf158c9 from a clean checkout into an empty build folder with `make
-signoff`; its sign-off of release 2.0's configuration ended SIGNOFF PASS
-once the pending list had lost five stale rows (2d6b805), and its release
-run ended SIGNOFF PASS. Power is 92.44 mW against 120.18 mW for release
-1.2, setup +0.189 ns and hold +0.024 ns against the release's goals of
-+0.050 and +0.020 ns, and slow setup with the block's fill is +0.040 ns.
-
-Release 2.1 adds a per-port packet time-out (`TIMEOUT`, `CTRL` bits 15:8)
-as a functional ECO on the release 2.0 database, and spare cells. Its
-RTL, interface, specification, testbench, model and Murphi models are in
-this tree; the ECO, built once in run 19 (`runs/19_release_2_1_eco.rst`),
-keeps release 2.0's timing (setup +0.192 ns, hold +0.041 ns), but its
-sign-off failed on a netlist that the checks could not read, on fanout,
-on the spare flops' clock and on the spare tie nets' parasitics. Those
-misses stand in `signoff/pending`, and the release 2.1 section below
-gives their state. The figures in the targets table are release 2.0's.
+**Status: release 2.0 is signed off; release 2.1 (run 20) passes every check of its sign-off so far, and its recorded sign-off and release run are not yet complete.** Release 2.1 adds a per-port packet time-out
+(`TIMEOUT`, `CTRL` bits 15:8) and 24 spare-cell groups as a functional ECO
+on the release 2.0 database, which the build makes again from release
+2.0's own commit. Run 20 (`runs/20_release_2_1_signoff.rst`) built commit
+d6e6ed1 from a clean checkout into an empty build folder with `make
+signoff`. Setup is +0.178 ns and hold +0.040 ns against the goals of
++0.050 and +0.020 ns, and power 93.06 mW. **Open: with the block's fill
+drawn into the extraction, slow setup misses by 0.270 ns at the `CTRL`
+read data** (release 2.0: +0.040 ns), so `make signoff` fails at its last
+step, `make fill-parasitics`; two attempts have missed it (section
+Release 2.1). The picture above and the release 2.0 figures in the targets
+table are release 2.0's where the table says so.
 
 ## Targets
 
@@ -210,11 +203,13 @@ content of its inputs or the thread count changes. `make views` writes
 the hand-off views of the final database (GDS, abstract LEF, netlists,
 SPEF and timing models at the slow and fast corners, each in a session of
 its own, SDC of both modes, pin order) into `build/mattole_fwd/views`.
-`make signoff` builds the final database and the views, runs the sign-off
-of `signoff/mattole_fwd.toml`, then the density configuration, the own
-checks and `make fill-parasitics`, which fails when slow setup with both
-fills drawn into the extraction is below zero; `SIGNOFF_FLAGS=--record`
-makes the sign-off write its figures to `runs/signoff.csv`.
+`make signoff` builds the whole RTL's synthesis (the reference netlist of
+the equivalence check), the release 2.1 database and its views, runs the
+sign-off of `signoff/mattole_fwd_timeout.toml`, then the density
+configuration, the own checks and `make fill-parasitics`, which fails when
+slow setup with both fills drawn into the extraction is below zero;
+`SIGNOFF_FLAGS=--record` makes the sign-off write its figures to
+`runs/signoff.csv`.
 
 Outside CI, `make model` runs the Murphi models, `make mutant-proofs` the
 proofs of the surviving mutants, and `make wire-cap-margin` the timing
@@ -223,7 +218,7 @@ with every capacitance scaled by 1.02, 1.05 and 1.10.
 show the fill tool and the margin stage's apply step failing on bad
 inputs, on a build that holds a sign-off.
 
-The figures of a release run record come from five more targets, each run
+The figures of a release run record come from more targets, each run
 after `make signoff` on its outputs. `make power-units` splits the
 sign-off power by unit and cell kind, with each clock gate copy and its
 buffer in the unit of its gate and the register tree in a row of its own.
@@ -241,6 +236,10 @@ with the kit's resistances and the block fed along its whole straps.
 `make release-figures` prints the ten worst setup endpoints at the slow
 corner and hold endpoints at the fast corner from the sign-off's timing
 output, the size figures of its report and the final instance count.
+`make join-slacks` times, on the sign-off's parasitics at the slow and
+fast corners, every existing net that the change list reads, every pin
+that it rewires and the data input and clock arrival of every new flop,
+with the clock arrival of every spare flop.
 
 ## Tools
 
