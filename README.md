@@ -66,15 +66,14 @@ The targets of the specification are listed below with the figure of run
 | Function | `fwd_timeout` (shared prescaler, three 8-bit counts, registered compare), `TIMEOUT` in `CTRL` bits 15:8, joined only at `packet_open`, the descriptor cut, the `ERR_PACKETS` gate enables and the `CTRL` read data (specification section 15, interface sections 5.7 and 8.8) |
 | Tests | twelve bench runs pass on the RTL, the new `timeout` run with 26 cases; coverage 100% lines, 99.4% branches; mutants 29 of 30 and 19 of 20, the two survivors the release 2.0 ones, whose proofs pass (`make mutant-proofs`); Murphi models with the close pass; gating tests with their faults and the four-state reset run pass |
 | Review | plan review T1 to T5 and a second review P1 to P6 (`doc/design_review.rst`, section 6); P2 has no bench case |
-| ECO | release 2.0 rebuilt from cf158c9 into `build/release_2_0` (`make start`), the patch `eco/timeout_patch.sv`, the generated change list `eco/timeout.changes` (481 cells, 164 pins rewired), the stages `timeout_apply`, `timeout_hold`, `timeout_final`; 15 spare groups (`eco/spares.tcl`, `scripts/check_spares.tcl`) |
-| Run 19 | development build of the ECO (not a clean checkout): sign-off timing setup +0.191746 ns slow, hold +0.041104 ns fast, both modes within the goals; failed equiv, rtl, structure, crossings, frozen, power, ir and the final-netlist gatesim on a spare tie cell named like its net (fixed in `eco/spares.tcl`, not built again), electrical on fanout (27 pins over 8, from the unbuffered patch), constrained on the unclocked spare flops, parasitics on the spare tie nets; LVS passed; DRC and density still running when the record was written |
-| Not done | a clean-checkout `make signoff` of release 2.1, the release run, views, own checks, fill figures and power of the ECO database |
+| ECO | release 2.0 rebuilt from cf158c9 into `build/release_2_0` (`make start`, held to `eco/release_2_0.sha256`), the patch `eco/timeout_patch.sv`, the generated change list `eco/timeout.changes` (490 cells with 9 fanout buffers, 1,700 connections, 162 pins rewired; no net over 8 loads), the stages `timeout_apply`, `timeout_hold`, `timeout_final`; 24 spare groups (`eco/spares.tcl`, `scripts/check_spares.tcl`), each with three ties and a flop clocked from a `clk` leaf |
+| Run 20 | `make signoff SIGNOFF_FLAGS=--record` at d6e6ed1 on a clean checkout into an empty build folder (only the start built before it by `make start`): setup +0.177865 ns, hold +0.040099 ns, power 93.06 mW; frozen 0 cells moved, removed or resized; equiv, rtl, structure, crossings, gatesim (24 runs on both netlists), LVS and DRC passed; see the run record for the verdicts of the recorded sign-off and the release run |
+| Second build | the same ECO built in another folder: final DEF, netlist and SDC identical, GDS equal under `strmcmp` |
+| Open | slow setup with the block's fill: -0.145 ns with the GDS fill, -0.270 ns with both fills, at the `CTRL` read data whose request-field nets the patch loads (two attempts: the read-data OR midway on its net, -0.22 ns; the OR at its register, -0.27 ns); with every capacitance 5% up, +0.006 ns. The slow-corner drops (workload, vectorless) were not run on release 2.1 |
 
-The release 2.0 start is held to `eco/release_2_0.sha256`; run 18's own
-files were not on the machine of run 19, and the rebuild gave run 18's
-sign-off slacks to the last digit. The spare count follows from the room
-under 52% after the time-out's cells: 23 groups fit, and the tiling rule
-placed 15 at about 480 um pitch, against the plan's estimate of about 45.
+The spare count follows from the room under 52% after the time-out's
+cells less an 800 um2 reserve: 24 groups, against the plan's estimate of
+about 45, which assumed a smaller patch.
 
 ## Release 2.0
 
@@ -123,12 +122,14 @@ Releases 1.0 to 1.2 were signed off in their own runs.
 
 Open (in the pending list or listed here):
 
-* release 2.1 is not signed off: the misses of run 19 stand in
-  `signoff/pending`, and a fanout repair of the patch's nets and a choice
-  for the spare flops' clock (tied as the plan gives it, or a clock leaf
-  each) are still to be made before the ECO is built again;
-* the spare groups are 15, below the 23 that the room allows, because of
-  the grid's tile bound;
+* release 2.1 misses slow setup with the block's fill (-0.270 ns with
+  both fills, at `u_apb.read_data[1]`; run 20 record, section 5), after two
+  attempts, and `make signoff` fails at `make fill-parasitics`; a third
+  attempt (the patch's own buffer on the request fields at its decode) is
+  not made;
+* the clk skew over all flops rose from 0.387 to 0.553 ns at the slow
+  corner, because the new and spare flops sit on leaves that also clock
+  gate cells (not a target);
 * at `TIMEOUT` 1 the close can fall between a credit pulse and the
   sender's first flit (interface section 5.7, review P1), so 1 is a test
   setting; no bench case times a close from a credit pulse at 1;
@@ -139,9 +140,9 @@ Open (in the pending list or listed here):
   the block draws none because TopMetal2 belongs to the chip; the block's
   own layers pass every density rule, and the TopMetal2 item stays in
   `signoff/pending`;
-* hold at the fast corner is +0.0244 ns at one SRAM data input, 4.4 ps
-  over the release's goal in release 2.0; the hold stage of the time-out
-  ECO buffers ahead of that pin's driver and gives +0.041 ns (run 19);
+* hold at the fast corner was +0.0244 ns at one SRAM data input in
+  release 2.0; the hold stage of the time-out ECO buffers ahead of that
+  pin's driver and gives +0.040 ns (run 20);
 * one SRAM capture register drives 294.7 fF against its 300 fF limit;
 * with every capacitance 10% above the sign-off's, slow setup misses by
   57 ps at one endpoint (+0.066 ns at 5%; run 18 record, section 4);
