@@ -60,15 +60,32 @@ buffers in fill sites and made no cell smaller. The ``clk`` chains hold
 960, 961, 960, 981, 981, 965, 961 and 961 flops (7,730, 46 more than
 release 2.0), the ``pclk`` chain 60.
 
-The ``[frozen]`` figures (development build at 73e96b7, same check):
-857 cells added, 0 removed, 0 resized, 0 moved, 1,243 nets rerouted. The
-sign-off of this run gives its own in section 4.
+The sign-off's ``[frozen]`` figures against the rebuilt release 2.0
+database: 858 cells added (490 of the change list, 360 spares, 8 hold
+buffers), 0 removed, 0 resized, 0 moved, 1,249 nets rerouted; placement,
+pins, pin order and outline have 0 changes.
 
 4. Sign-off
 ===========
 
-The sign-off with ``--record`` inside ``make signoff`` passed 28 checks
-before its DRC check; its verdict is not yet in this record.
+The sign-off with ``--record`` inside ``make signoff`` ended:
+
+::
+
+  PASS  frozen       4 of 4 items passed, 435 s
+  PASS  gatesim      24 of 24 items passed, 544 s
+  PASS  drc          3 of 3 items passed, 5448 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mattole_fwd_timeout: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, bench (twelve runs), structure,
+antenna, placement, crossings, grid, coverage, macros, parasitics,
+electrical, slack, corners, equiv, frozen, gatesim, constrained, clocks,
+exceptions, power, sdc, rtl, mutants, routing, ir, lvs, drc and goals.
+``equiv`` proved the final netlist against the synthesized 2.1 RTL and
+``rtl`` against the RTL, with the spare cells in the netlist; no
+``tool:`` row was needed. The 15 figures are in ``runs/signoff.csv``.
 
 The timing against release 2.0 (run 18), from the sign-off's timer:
 

@@ -44,3 +44,18 @@ mattole_fwd_eco2,setup_slack_ns,0.306292
 mattole_fwd_eco2,synth_cells,102892
 mattole_fwd_eco2,timed_endpoints,36294
 mattole_fwd_eco2,wire_length_um,4.63671e+06
+mattole_fwd_timeout,bench_flits_per_kcycle,500
+mattole_fwd_timeout,bench_latency_cycles,12
+mattole_fwd_timeout,cell_area_um2,1.12521e+06
+mattole_fwd_timeout,core_area_um2,3.52608e+06
+mattole_fwd_timeout,die_area_um2,3.60887e+06
+mattole_fwd_timeout,excepted_endpoints,3762
+mattole_fwd_timeout,exceptions,24
+mattole_fwd_timeout,hold_slack_ns,0.040099
+mattole_fwd_timeout,max_delays_ns,67.5
+mattole_fwd_timeout,period_ns,7.5
+mattole_fwd_timeout,power_mw,93.0638
+mattole_fwd_timeout,setup_slack_ns,0.177865
+mattole_fwd_timeout,synth_cells,95006
+mattole_fwd_timeout,timed_endpoints,38224
+mattole_fwd_timeout,wire_length_um,4.66614e+06
