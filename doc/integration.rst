@@ -768,6 +768,43 @@ follows.
 11. Sign-off and open items
 ===========================
 
+Release 2.1 is run 20: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of ``d6e6ed1`` into a build folder that held only the release 2.0
+start, rebuilt from ``cf158c9`` and held to ``eco/release_2_0.sha256``.
+Its sign-off of ``signoff/mattole_fwd_timeout.toml`` ended with SIGNOFF
+PASS, 30 checks passed, ``frozen`` (no release 2.0 cell moved, removed or
+resized) and ``equiv`` among them. Its figures against release 2.0:
+
+==========================================  ====================  ====================
+Figure                                      Release 2.0 (run 18)  Release 2.1 (run 20)
+==========================================  ====================  ====================
+power, typical corner, workload run         92.44 mW              93.06 mW
+setup, ``func``, slow corner                +0.18869 ns           +0.177865 ns
+setup, ``func``, typical and fast corners   +1.5435 ns,           +1.541094 ns,
+                                            +2.2009 ns            +2.199454 ns
+hold, ``func``, fast corner                 +0.024418 ns          +0.040099 ns
+hold, ``func``, typical and slow corners    +0.047652 ns,         +0.072413 ns,
+                                            +0.050263 ns          +0.058788 ns
+slow setup with both fills                  +0.040221 ns          -0.270395 ns
+static drop, worse rail                     0.250% (3.00 mV)      0.251% (3.01 mV)
+die                                         3,608,869 um2         3,608,869 um2
+cell area                                   1,113,521 um2         1,125,198 um2
+placed standard cells                       67,072                67,941
+registers                                   7,744                 7,814 (24 spare)
+``clk`` mean, slow / typical / fast         2.316 / 1.463 /       2.318 / 1.464 /
+                                            0.986 ns              0.987 ns
+==========================================  ====================  ====================
+
+With both fills drawn into the extraction, slow setup misses by 0.270 ns
+at the ``CTRL`` read data (``u_apb.read_data[1]`` worst), whose paths start
+at the bridge's request fields that the time-out's decode loads. A chip
+that times the block with its fill must treat those ten endpoints as open;
+the block's own sign-off extraction leaves the fill out. The ``clk`` mean
+moves by 2 ps at most, so the clock hand-off of section 4.3 stands. The
+sections below that name release 2.0 or run 18 give release 2.0's figures.
+
+Release 2.0 is described by the rest of this section.
+
 Run 18 is ``make signoff`` on a clean checkout of ``cf158c9`` into an
 empty build folder, with ``SIGNOFF_FLAGS=--record``. The command builds
 the flow's stages from synthesis to ``final``, writes the views, runs the
