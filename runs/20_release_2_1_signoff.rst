@@ -209,6 +209,13 @@ sign-off had not yet written its row to ``runs/signoff.csv``:
         error run: runs/signoff.csv has no row for mattole_fwd_timeout: run once with --record, and commit it
   SIGNOFF FAIL mattole_fwd_timeout (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
+A second release run started once the recorded sign-off had written its
+15 rows (the same rows as the committed ``runs/signoff.csv``); its verdict
+is not yet in this record.
+
+``make signoff`` went on with the density configuration, the own checks
+and ``make fill-parasitics``, whose results are not yet in this record.
+
 7. Spares
 =========
 
