@@ -210,11 +210,25 @@ sign-off had not yet written its row to ``runs/signoff.csv``:
   SIGNOFF FAIL mattole_fwd_timeout (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 A second release run started once the recorded sign-off had written its
-15 rows (the same rows as the committed ``runs/signoff.csv``); its verdict
-is not yet in this record.
+15 rows (the same rows as the committed ``runs/signoff.csv``) and ended
+in 28 minutes:
 
-``make signoff`` went on with the density configuration, the own checks
-and ``make fill-parasitics``, whose results are not yet in this record.
+::
+
+  PASS  drc          3 of 3 items passed, 1674 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mattole_fwd_timeout: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff`` went on with the density configuration (SIGNOFF
+PARTIAL: only the TopMetal2 item of its DRC open, on the pending list as
+for release 2.0), the own checks, all passing (approved list, hold buffers
+1.09%, utilization 52.0% inside the band, floorplan and nine scan chains,
+capture registers, clock tree at both corners, table inputs on both
+netlists, scan shift of 7,790 flops, empty TopMetal2, spares and the
+spare check's two failing copies), and ``make fill-parasitics``, which
+failed on the setup miss of section 5 (-0.270395 ns with both fills), so
+``make signoff`` ended with exit status 2 after 213 minutes.
 
 7. Spares
 =========

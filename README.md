@@ -18,7 +18,7 @@ band stays nearly empty only at its west end and in its south-east
 corner. The picture is written by `make images IMAGE_STAGE=final` after
 `make signoff` and reduced to 1,200 pixels wide.
 
-**Status: release 2.1 is signed off by its sign-off configuration (run 20, SIGNOFF PASS, 30 checks); its release run is in the run record.** Release 2.1 adds a per-port packet time-out
+**Status: release 2.1 is signed off (run 20): its sign-off ended SIGNOFF PASS with 30 checks and its release run SIGNOFF PASS with 31; one target, setup with the block's fill, is missed.** Release 2.1 adds a per-port packet time-out
 (`TIMEOUT`, `CTRL` bits 15:8) and 24 spare-cell groups as a functional ECO
 on the release 2.0 database, which the build makes again from release
 2.0's own commit. Run 20 (`runs/20_release_2_1_signoff.rst`) built commit
@@ -67,7 +67,7 @@ The targets of the specification are listed below with the figure of run
 | Tests | twelve bench runs pass on the RTL, the new `timeout` run with 26 cases; coverage 100% lines, 99.4% branches; mutants 29 of 30 and 19 of 20, the two survivors the release 2.0 ones, whose proofs pass (`make mutant-proofs`); Murphi models with the close pass; gating tests with their faults and the four-state reset run pass |
 | Review | plan review T1 to T5 and a second review P1 to P6 (`doc/design_review.rst`, section 6); P2 has no bench case |
 | ECO | release 2.0 rebuilt from cf158c9 into `build/release_2_0` (`make start`, held to `eco/release_2_0.sha256`), the patch `eco/timeout_patch.sv`, the generated change list `eco/timeout.changes` (490 cells with 9 fanout buffers, 1,700 connections, 162 pins rewired; no net over 8 loads), the stages `timeout_apply`, `timeout_hold`, `timeout_final`; 24 spare groups (`eco/spares.tcl`, `scripts/check_spares.tcl`), each with three ties and a flop clocked from a `clk` leaf |
-| Run 20 | `make signoff SIGNOFF_FLAGS=--record` at d6e6ed1 on a clean checkout into an empty build folder (only the start built before it by `make start`): setup +0.177865 ns, hold +0.040099 ns, power 93.06 mW; frozen 0 cells moved, removed or resized; equiv, rtl, structure, crossings, gatesim (24 runs on both netlists), LVS and DRC passed; the recorded sign-off ended SIGNOFF PASS (30 checks); the release run is in the run record |
+| Run 20 | `make signoff SIGNOFF_FLAGS=--record` at d6e6ed1 on a clean checkout into an empty build folder (only the start built before it by `make start`): setup +0.177865 ns, hold +0.040099 ns, power 93.06 mW; frozen 0 cells moved, removed or resized; equiv, rtl, structure, crossings, gatesim (24 runs on both netlists), LVS and DRC passed; the recorded sign-off ended SIGNOFF PASS (30 checks), the release run SIGNOFF PASS (31 checks, `record` 17 of 17); density, own checks (spares among them) passed; `make fill-parasitics` failed on the fill miss, so `make signoff` exited 2 |
 | Second build | the same ECO built in another folder: final DEF, netlist and SDC identical, GDS equal under `strmcmp` |
 | Open | slow setup with the block's fill: -0.145 ns with the GDS fill, -0.270 ns with both fills, at the `CTRL` read data whose request-field nets the patch loads (two attempts: the read-data OR midway on its net, -0.22 ns; the OR at its register, -0.27 ns); with every capacitance 5% up, +0.006 ns. The slow-corner drops (workload, vectorless) were not run on release 2.1 |
 
