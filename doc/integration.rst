@@ -520,8 +520,10 @@ first credit from the block     None until software sets the port's enable
                                 bit, so no flit may reach the block earlier.
 core reset alone                FIFOs, buffers, credit counts, counters and
                                 enable bits are cleared, packets in flight are
-                                lost, and the tables are kept. APB accesses to
-                                the core end with ``pslverr`` while it lasts.
+                                lost, and the tables are kept. An APB access
+                                to the core ends with ``pslverr`` while it
+                                lasts, unless its ``pready`` is already 1 when
+                                ``rst_n`` is asserted.
 APB reset alone                 Forwarding goes on untouched. The APB master is
                                 reset with ``presetn``, and an access in
                                 progress is abandoned without a response.

@@ -87,7 +87,8 @@ Port               Width  Direction  Clock   Meaning
 
 The APB slave follows the APB3 protocol without ``pprot`` and ``pstrb``.
 ``pready`` and ``pslverr`` are 0 while the APB domain is in reset, and
-``pslverr`` is 0 in every cycle in which ``pready`` is 0.
+``pslverr`` is 0 in every cycle in which ``pready`` is 0. ``pclk`` may be
+stopped between accesses. Forwarding does not depend on it.
 
 3. Flits and packets
 ====================
@@ -266,15 +267,20 @@ flit of a packet when:
 * the packet's flits arrive at the port rate,
 * the FIFO holds no earlier packet,
 * no other packet holds or requests its egress ports,
-* each of its egress ports holds a credit for every flit.
+* each of its egress ports holds a credit for every flit,
+* no flit of the port arrives 1, 3 or 5 cycles after the packet's end flit.
 
-A multicast packet to idle egress ports leaves on all of them in the same cycle,
-also 12 cycles after it arrived. The specification's limit is 14 cycles.
+Such a flit delays the packet's last flits by at most 2 cycles. A multicast
+packet to idle egress ports leaves on all of them in the same cycle, also
+12 cycles after it arrived. The specification's limit is 14 cycles.
 
 Each egress port sends at most one flit in any two cycles, 500 flits per 1,000
-cycles. Under a sustained load at the port rate every egress port delivers at
-least 495 flits per 1,000 cycles, counted over a window that starts after the
-first flit has left.
+cycles. Under a sustained load at the port rate, an egress port that holds
+credits delivers at least 495 flits per 1,000 cycles, as long as the head
+packet of some ingress FIFO waits for it whenever it becomes free. The flits
+are counted over a window that starts after the first flit has left. A
+multicast packet that waits at another egress port holds the packets behind it
+in its FIFO, so the ports that they feed can receive less.
 
 5.4 Outcomes at the ingress
 ---------------------------
@@ -570,7 +576,8 @@ switch. Its assertion at any time:
 * clears the credit counts of the egress ports, the enable bits, ``TIMEOUT``,
   the time-out's prescaler and counts, and the counters,
 * discards every flit and credit that arrives while it lasts,
-* ends every APB access to the core with ``pslverr`` (section 8.7),
+* ends the APB accesses to the core that are in progress with ``pslverr``
+  (section 8.7),
 * keeps the table contents.
 
 The link partners must be reset with ``rst_n``, so that neither end keeps
@@ -638,11 +645,13 @@ the entry as it was in its slot.
 When an egress port is free, it is granted to the waiting head packet of the
 highest priority class. Within a class it is granted by round robin, with one
 order per class and egress port. After a core reset that order is ``up_rx``,
-``loc_rx``, ``byp_rx``, and an ingress that is granted becomes the last of its
-class at that egress. The grant holds until the end flit of the packet, or its
-appended end flit, has been read, and a packet of a higher class waits for it.
-A packet that is already waiting follows without a gap, so its first flit
-leaves two cycles after the end flit of the packet before it.
+``loc_rx``, ``byp_rx``. After a grant, the ingress that follows the granted one
+in the order ``up_rx``, ``loc_rx``, ``byp_rx`` comes first, and the granted one
+comes last. The grant holds until the end flit of the packet, or its appended
+end flit, has been read, and a packet of a higher class waits for it. A packet
+that is already waiting follows without a gap while its egress port holds at
+least 4 credits from 8 cycles before the end flit of the packet before it, so
+its first flit leaves two cycles after that end flit.
 
 Between ingress ports the order at an egress port is set by this arbitration
 and is not otherwise specified. The order from one ingress to one egress is
@@ -651,19 +660,21 @@ kept (section 5.2).
 8.3 Multicast destinations at one FIFO
 --------------------------------------
 
-Destinations of one packet that wait for the same entry are served by one read,
-and the entry leaves on their egress ports in the same cycle. When the
-destinations stand at different entries, the one furthest behind is served
-first. The order in which the destinations receive the packet is free, and each
-receives it whole, in order and once.
+Destinations of one packet that wait for the same entry are served by one read.
+The entry leaves on their egress ports in the same cycle when their egress
+buffers hold no earlier flits, and otherwise after the flits ahead of it in
+each buffer. When the destinations stand at different entries, the one
+furthest behind is served first. The order in which the destinations receive
+the packet is free, and each receives it whole, in order and once.
 
 8.4 Write and read at one FIFO
 ------------------------------
 
 A FIFO performs one write or one read per cycle. A write always wins, because
-an ingress cannot stall its sender. A read waits while flits arrive in
-consecutive cycles and is made in the next free cycle. At the port rate writes
-and reads fall in different cycles and none waits.
+an ingress cannot stall its sender. A read waits in every cycle in which a
+flit arrives and is made in the next free cycle. At the port rate the writes
+and reads of one packet fall in different cycles. A flit of a later packet can
+delay the last reads of the packet before it (section 5.3).
 
 8.5 Counter event and APB read
 ------------------------------
@@ -684,7 +695,8 @@ forwarding continues. The first access after each reset is given in section
 
 An access that is in progress when ``rst_n`` is asserted ends with ``pslverr``.
 It is never performed later. A table write may already have been performed
-before the reset, and software must repeat it.
+before the reset, and software must repeat it. An access whose ``pready`` is
+already 1 when ``rst_n`` is asserted ends with that response.
 
 8.8 Time-out and a flit of one port
 -----------------------------------

@@ -383,13 +383,17 @@ The flit is on the egress pins in cycle 12, inside the specification's limit of
 before, so every flit has a latency of 12. A multicast packet whose
 destinations are idle is read once per flit and has the same latency.
 
-Writes and reads of one FIFO do not meet at the port rate. Flits arrive in
-even cycles and are written by the macros at odd edges (E1, E3, ...). The
+The writes and reads of one packet do not meet at the port rate. Flits arrive
+in even cycles and are written by the macros at odd edges (E1, E3, ...). The
 first read is registered at E5, in a cycle with no flit on the pins, and is
 performed at E6, and later reads follow at E8, E10 and so on. Writes fall on
 odd edges and reads on even edges. A packet that arrives at the other parity
-while an earlier packet is still being read delays those reads by one cycle,
-which is why the latency bound assumes an empty FIFO.
+while an earlier packet is still being read delays the earlier packet's last
+reads. For an end flit in cycle *t* those reads are registered at the edges
+that end cycles *t* + 1, *t* + 3 and *t* + 5, so a flit of the port in one of
+these cycles delays the packet's last flits by at most 2 cycles. The latency
+bound therefore assumes that no flit arrives in those cycles, and that the
+FIFO holds no earlier packet when a packet arrives.
 
 7. Clocks, resets and modes
 ===========================
