@@ -7,14 +7,14 @@ SHELL       := /bin/bash
 
 DESIGN      := mattole_fwd
 BUILD       := build
-RELEASE     := $(DESIGN)_timeout
+RELEASE     := $(DESIGN)
 CONFIG      := signoff/$(RELEASE).toml
 SIGNOFF_J   ?= 8
 SIGNOFF_FLAGS ?=
 PLACED      := $(BUILD)/$(DESIGN)/gplace/$(DESIGN).odb
-FINAL_STAGE := timeout_final
+FINAL_STAGE := final
 FINAL       := $(BUILD)/$(DESIGN)/$(FINAL_STAGE)
-CHAINS      := $(BUILD)/$(DESIGN)/timeout_apply/scan_chains.txt
+CHAINS      := $(BUILD)/$(DESIGN)/gplace/scan_chains.txt
 REPORT      := $(BUILD)/signoff/$(RELEASE)/report.json
 PARASITICS  := $(BUILD)/signoff/$(RELEASE)/parasitics
 
@@ -23,18 +23,16 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all test ci function reference reset-x gating-test cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff \
-        density own-checks wire-cap-margin fill-parasitics views clean \
-        power-units clock-figures slow-power vectorless-drop release-figures join-slacks
+        density own-checks wire-cap-margin fill-parasitics views clean reset-crossings-test \
+        power-units clock-figures slow-power vectorless-drop release-figures
 
-# The release is the time-out ECO on the release 2.0 database
-all: timeout-final
+all: final
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
-include eco/eco.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -61,6 +59,9 @@ cells-test: $(BUILD)/cells/dont_use.txt
 table-inputs-test:
 	bash scripts/test_table_inputs.sh
 
+reset-crossings-test:
+	bash scripts/test_reset_crossings.sh
+
 topmetal2-test:
 	bash scripts/test_topmetal2.sh
 
@@ -79,6 +80,7 @@ checks: gplace
 	FLOORPLAN_GLOBAL=1 FLOORPLAN_ODB=$(PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	CAPTURE_ODB=$(PLACED) openroad -exit -no_init -no_splash scripts/check_capture_regs.tcl
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v
+	$(call reset_crossings,$(BUILD)/$(DESIGN)/synth/$(DESIGN).v)
 
 scan-shift: gplace
 	python3 scripts/scan_shift.py --netlist $(PLACED) --chains $(BUILD)/$(DESIGN)/gplace/scan_chains.txt --out $(BUILD)/scan_shift/gplace
@@ -92,15 +94,23 @@ check-tests: gplace
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test ci: function reference reset-x gating-test cells-test table-inputs-test topmetal2-test early checks scan-shift check-tests
+test ci: function reference reset-x gating-test cells-test table-inputs-test reset-crossings-test topmetal2-test \
+        early checks scan-shift check-tests
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
+# Each reset against the registers that it leaves alone in the other clock
+# domain
+define reset_crossings
+	python3 scripts/check_reset_crossings.py --reset rst_n --home clk --out $(BUILD)/checks/reset_crossings/rst_n $(1)
+	python3 scripts/check_reset_crossings.py --reset presetn --home pclk --out $(BUILD)/checks/reset_crossings/presetn $(1)
+endef
+
 # On the final database, after its sign-off run, whose parasitics the clock
 # figures are timed on
-own-checks: synth timeout-final reset-x
+own-checks: synth final reset-x
 	python3 scripts/approved_cells.py check $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def
 	HOLD_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 	FLOORPLAN_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -108,6 +118,7 @@ own-checks: synth timeout-final reset-x
 	CLOCK_ODB=$(FINAL)/$(DESIGN).odb CLOCK_CORNER=slow CLOCK_SPEF=$(PARASITICS)/slow_1p08V_125C.spef openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 	CLOCK_ODB=$(FINAL)/$(DESIGN).odb CLOCK_CORNER=fast CLOCK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 	python3 scripts/check_table_inputs.py $(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb
+	$(call reset_crossings,$(BUILD)/$(DESIGN)/synth/$(DESIGN).v $(FINAL)/$(DESIGN).odb)
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(DESIGN).odb --chains $(CHAINS) --out $(BUILD)/scan_shift/final
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/$(DESIGN).gds
 	SPARES_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_spares.tcl
@@ -236,23 +247,6 @@ vectorless-drop:
 	  || { tail -5 $(DROP_DIR)/slow.log; exit 1; }
 	grep -h '^RESULT' $(DROP_DIR)/slow.log
 
-# Slack of every existing net that the change list reads and every pin
-# that it rewires, on the final database with the sign-off's parasitics,
-# one corner a session
-JOIN_DIR := $(BUILD)/join_slacks
-
-define join_point
-	JOIN_ODB=$(FINAL)/$(DESIGN).odb JOIN_CORNER=$(1) JOIN_SPEF=$(PARASITICS)/$(SPEF_$(1)).spef \
-	  JOIN_CHANGES=eco/timeout.changes $(WIRE_TIMER) scripts/join_slacks.tcl > $(JOIN_DIR)/final.$(1).log 2>&1 \
-	  || { tail -5 $(JOIN_DIR)/final.$(1).log; exit 1; }
-	grep -h '^RESULT' $(JOIN_DIR)/final.$(1).log
-
-endef
-
-join-slacks:
-	mkdir -p $(JOIN_DIR)
-	$(foreach corner,slow fast,$(call join_point,$(corner)))
-
 # Worst endpoints, size and instance count of the sign-off
 release-figures:
 	python3 scripts/release_figures.py --report $(REPORT) --timing $(BUILD)/signoff/$(RELEASE)/timing \
@@ -263,7 +257,7 @@ release-figures:
 VIEWS := $(BUILD)/$(DESIGN)/views
 VIEW  := VIEW_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/views.tcl
 
-views: timeout-final
+views: final
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	python3 scripts/pin_order.py --out $(VIEWS)/$(DESIGN).pin_order.txt
@@ -278,13 +272,13 @@ views: timeout-final
 # checks, and slow setup with the block's fill drawn into the extraction.
 # The whole RTL's synthesis is the reference netlist of the equivalence
 # check and of the table-input check.
-signoff: synth timeout-final views
+signoff: synth final views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE)
 	$(MAKE) density
 	$(MAKE) own-checks
 	$(MAKE) fill-parasitics
 
-density: timeout-final
+density: final
 	signoff run signoff/$(DESIGN)_density.toml -j $(SIGNOFF_J) --only drc --out $(BUILD)/signoff/$(DESIGN)_density
 
 clean:

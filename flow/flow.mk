@@ -116,7 +116,7 @@ $(STAGES)/cts/$(DESIGN).odb: $(STAGES)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(STAGES)/route/inputs.sha: $(STAGES)/cts/$(DESIGN).odb $(FLOW_COMMON) FORCE
-	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/route.tcl,$(THREADS))
+	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/route.tcl eco/spares.tcl,$(THREADS))
 
 $(STAGES)/route/$(DESIGN).odb: $(STAGES)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)

@@ -67,6 +67,30 @@ detailed_placement
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The groups take the room under the utilization limit less 1,500 um2 for
+# the hold buffers and sizing of the later stages, where the hold stage of
+# release 2.0 added 36 buffers. The other cells are locked while the
+# spares are legalized, so that only the spares move.
+set block [ord::get_db_block]
+set placed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed_cells $inst
+  }
+}
+global_route -start_incremental
+set spare_reserve 1500.0
+source $root_dir/eco/spares.tcl
+foreach inst $placed_cells {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
 # Antennas and fill
 # ----------------------------------------------------------------------------
 

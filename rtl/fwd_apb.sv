@@ -9,6 +9,7 @@ module fwd_apb
   input  logic                            pclk,
   input  logic                            apb_rst_n,
   input  logic                            xing_prst_n,
+  input  logic                            core_running,
   input  logic                            psel,
   input  logic                            penable,
   input  logic                            pwrite,
@@ -58,8 +59,10 @@ module fwd_apb
   logic [11:0]      request_address;
   logic             request_write;
   logic [31:0]      apb_data;
+  logic             acknowledge_synced;
   logic             acknowledge_seen;
   logic             core_ready;
+  logic             core_ok;
 
   // Core side
   logic             request_seen;
@@ -95,37 +98,55 @@ module fwd_apb
   // Synchronizers into pclk
   // --------------------------------------------------------------------------
 
+  // Only the APB reset clears this half's view of the core. The core reset
+  // reaches it as data: core_running is rst_n through a synchronizer of its
+  // own, and armed and acknowledge fall with the core half's synchronous
+  // reset. No register here samples a signal that rst_n changes
+  // asynchronously.
   fwd_sync u_acknowledge_sync (
     .clk  (pclk),
-    .rst_n(xing_prst_n),
+    .rst_n(apb_rst_n),
     .d    (acknowledge),
-    .q    (acknowledge_seen)
+    .q    (acknowledge_synced)
   );
 
   fwd_sync u_ready_sync (
     .clk  (pclk),
-    .rst_n(xing_prst_n),
+    .rst_n(apb_rst_n),
     .d    (armed),
     .q    (core_ready)
   );
+
+  // The acknowledge takes one stage more than core_running. The core half
+  // goes on for up to three clk cycles after rst_n falls, so it may
+  // acknowledge after the assertion; that acknowledge is seen at least one
+  // pclk edge after core_running has fallen, and the access is abandoned.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      acknowledge_seen <= 1'b0;
+    end else begin
+      acknowledge_seen <= acknowledge_synced;
+    end
+  end
+
+  assign core_ok = core_ready & core_running;
 
   // --------------------------------------------------------------------------
   // APB access control
   // --------------------------------------------------------------------------
 
-  // Accesses wait three cycles after the APB reset, so that core_ready is a
-  // real sample even when the crossing reset releases one cycle late. The
-  // core half, reset by the same pulse, is armed again well within that time
-  // because clk is the faster clock.
+  // Accesses wait three cycles after the APB reset, so that core_ready and
+  // core_running are real samples. The core half, reset by the same pulse,
+  // is armed again well within that time because clk is the faster clock.
   assign settled = &settle_count;
 
   // A response stays marked until the master leaves the access phase, so the
   // edge that completes one access can never start another.
   assign pending = psel & penable & ~responded & ~busy & settled;
-  assign refuse  = pending & ~core_ready;
-  assign start   = pending & core_ready & ~acknowledge_seen;
-  assign finish  = busy & core_ready & acknowledge_seen;
-  assign abandon = busy & ~core_ready;
+  assign refuse  = pending & ~core_ok;
+  assign start   = pending & core_ok & ~acknowledge_seen;
+  assign finish  = busy & core_ok & acknowledge_seen;
+  assign abandon = busy & ~core_ok;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin

@@ -93,6 +93,7 @@ module mattole_fwd
   logic xing_srst_n;
   logic apb_rst_n;
   logic xing_prst_n;
+  logic core_running;
   logic both_rst_n;
 
   assign both_rst_n = rst_n & presetn;
@@ -133,6 +134,15 @@ module mattole_fwd
     .rst_in_n (both_rst_n),
     .test_mode(test_mode),
     .rst_out_n(xing_prst_n)
+  );
+
+  // The APB slave's own registers outlive a core reset, so they learn of it
+  // as data, from rst_n sampled in pclk
+  fwd_sync u_core_seen (
+    .clk  (pclk),
+    .rst_n(apb_rst_n),
+    .d    (rst_n),
+    .q    (core_running)
   );
 
   // --------------------------------------------------------------------------
@@ -227,6 +237,7 @@ module mattole_fwd
     .pclk       (pclk),
     .apb_rst_n  (apb_rst_n),
     .xing_prst_n(xing_prst_n),
+    .core_running(core_running),
     .psel       (psel),
     .penable    (penable),
     .pwrite     (pwrite),

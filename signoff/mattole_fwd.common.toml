@@ -62,12 +62,14 @@ reason = "scan flops replace plain flops at the floorplan and the nine chains ar
 # ----------------------------------------------------------------------------
 
 # Both resets assert asynchronously and release through two-flop chains in
-# each domain; the table inputs take rst_n through a plain two-flop chain
+# each domain. The table inputs and the crossing's core half take rst_n
+# through plain two-flop chains in clk, and the APB slave's registers,
+# which a core reset leaves alone, take it through u_core_seen in pclk.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "asynchronous reset pins, released through reset synchronizers in the clk and pclk domains"
+reason = "asynchronous reset pins, released through reset synchronizers in the clk and pclk domains; rst_n also reaches pclk as data, through the two-flop u_core_seen, so no APB register that a core reset leaves alone samples a register that it clears"
 
 # APB bridge handshake
 [[crossing]]

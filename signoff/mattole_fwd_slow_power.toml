@@ -12,8 +12,8 @@ patience = 4
 
 [files]
 synth = "build/mattole_fwd/synth/mattole_fwd.v"
-odb   = "build/mattole_fwd/timeout_final/mattole_fwd.odb"
-gds   = "build/mattole_fwd/timeout_final/mattole_fwd.gds"
+odb   = "build/mattole_fwd/final/mattole_fwd.odb"
+gds   = "build/mattole_fwd/final/mattole_fwd.gds"
 
 [power]
 corner = "slow_1p08V_125C"
