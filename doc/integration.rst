@@ -521,9 +521,9 @@ first credit from the block     None until software sets the port's enable
 core reset alone                FIFOs, buffers, credit counts, counters and
                                 enable bits are cleared, packets in flight are
                                 lost, and the tables are kept. An APB access
-                                to the core ends with ``pslverr`` while it
-                                lasts, unless its ``pready`` is already 1 when
-                                ``rst_n`` is asserted.
+                                in progress ends with ``pslverr``, or normally
+                                if the core had completed it before the
+                                assertion (interface, section 8.7).
 APB reset alone                 Forwarding goes on untouched. The APB master is
                                 reset with ``presetn``, and an access in
                                 progress is abandoned without a response.

@@ -422,14 +422,43 @@ enable bits. It keeps the table contents. While it lasts no ``credit`` or
 ``valid`` output is high, and APB accesses to the core end with ``pslverr``.
 An APB reset alone leaves forwarding untouched.
 
-The APB request and acknowledge crossing is reset by both resets. Its ``pclk``
-half takes (``presetn`` and ``rst_n``) through ``fwd_reset_sync`` in ``pclk``.
-Its core half takes the same signal through ``fwd_sync`` in ``clk`` as a
-synchronous reset. The ``pclk`` half learns that the core is in reset through
-a synchronizer, and ends every access with ``pslverr`` while it is. After
-either reset ``pready`` stays low until the core half is idle (request and
-acknowledge both low). An access caught by a core reset ends with ``pslverr``
-and is never performed later.
+The APB request and acknowledge crossing is reset by both resets. Its
+``request`` register takes (``presetn`` and ``rst_n``) through
+``fwd_reset_sync`` in ``pclk``, and its core half takes the same signal through
+``fwd_sync`` in ``clk`` as a synchronous reset. The rest of the APB slave
+(``busy``, ``responded``, ``pready``, ``pslverr``, the held request fields, the
+data register and its clock gate, and the synchronizers of ``armed`` and
+``acknowledge``) is cleared by ``presetn`` alone and keeps its state through a
+core reset. None of these registers samples a register that ``rst_n`` clears
+asynchronously, because an assertion inside their setup window could give
+``pready`` without ``pslverr``, a second ``pready``, or a metastable response.
+They learn of a core reset as data. ``u_core_seen`` (``fwd_sync`` in ``pclk``)
+turns ``rst_n`` into ``core_running``, and ``armed`` and ``acknowledge`` fall
+with the core half's synchronous reset. While ``core_running`` or the
+synchronized ``armed`` is 0, an access is refused at its start or abandoned,
+with ``pslverr`` in both cases. After either reset ``pready`` stays low until
+the core half is idle (request and acknowledge both low).
+
+The core half goes on for up to three ``clk`` cycles after ``rst_n`` falls and
+can acknowledge in them. The acknowledge therefore passes three ``pclk`` stages
+and ``core_running`` two, so that an acknowledge given after the assertion is
+seen at least one edge after ``core_running`` has fallen, and its access ends
+with ``pslverr``. An acknowledge given before the assertion can still complete
+its access normally while ``core_running`` is on its way. That response rises
+fewer than 3 ``pclk`` cycles after the assertion, and the access has taken
+effect. No synchronous design can decide closer to the edge, because the
+``pclk`` side knows ``rst_n`` only as it was two edges earlier. An access
+caught by a core reset is never performed later, because the core half
+re-arms only once the request is low.
+
+``scripts/check_reset_crossings.py`` holds the synthesized and the final
+netlist to this rule, for each reset. It traces the data inputs and the clock
+gate enables of every register that the reset leaves alone in the other clock
+domain back to registers. A register that the reset clears asynchronously may
+be reached only as the direct input of a first synchronizer stage. Registers
+in the reset's own domain are not judged. Those of ``clk`` without a reset
+hold data that is read only under control registers which the core reset
+clears, and the table inputs have a check of their own.
 
 The registers that drive the table macro inputs, and the core half of the
 crossing, have no asynchronous reset. They are reset synchronously from
@@ -1491,11 +1520,11 @@ every write in ``fwd_ingress_fifo``    the FIFO are equal, and a descriptor
                                        fields.
 ``armed`` term stuck at 1 in           With any reset pulse width and
 ``fwd_apb``                            ``test_mode`` at either level, every
-                                       output is equal while at most 4 rising
+                                       output is equal while at most 2 rising
                                        edges of ``pclk`` fall between two of
                                        ``clk``. The specified clocks allow 1.
-                                       With 5, ``pready``, ``pslverr`` and
-                                       ``table_req`` differ.
+                                       With 3, ``pready`` and ``pslverr``
+                                       differ.
 =====================================  ======================================
 
 The FIFO proof compares every output except ``cap_data``, which is each copy's
@@ -1504,7 +1533,7 @@ the cycles in which they are valid. The FIFO's own assertions expect a lawful
 sender, so they are removed there to leave every input free.
 
 The tasks and their verdicts are listed below, from one run with 4 jobs,
-which took 75 s in all (65 s in an earlier run).
+which took 512 s in all.
 
 ==============================  ====================  ========  =======  ====
 Task                            Condition             Engine    Verdict  Time
@@ -1515,12 +1544,12 @@ Task                            Condition             Engine    Verdict  Time
 ``descriptor_end prove``        every input free      smtbmc    PASS     24 s
 ``descriptor_end aborted``      aborted descriptors   smtbmc    FAIL     2 s
                                 checked too
-``descriptor_end reach``        cover                 smtbmc    PASS     9 s
-``apb_armed edges4``            at most 4 ``pclk``    abc pdr   PASS     74 s
+``descriptor_end reach``        cover                 smtbmc    PASS     12 s
+``apb_armed edges2``            at most 2 ``pclk``    abc pdr   PASS     512 s
                                 edges per ``clk``
                                 cycle
-``apb_armed edges5``            at most 5             abc pdr   FAIL     3 s
-``apb_armed reach``             cover, at most 4      smtbmc    PASS     3 s
+``apb_armed edges3``            at most 3             abc pdr   FAIL     5 s
+``apb_armed reach``             cover, at most 2      smtbmc    PASS     4 s
 ==============================  ====================  ========  =======  ====
 
 The verdicts were settled with Yosys 0.69 (with its ``read_slang``), SBY 0.68

@@ -37,6 +37,7 @@ module apb_armed_miter
   logic xing_srst_n;
   logic apb_rst_n;
   logic xing_prst_n;
+  logic core_running;
 
   assign both_rst_n = rst_n & presetn;
 
@@ -68,6 +69,13 @@ module apb_armed_miter
     .rst_out_n(xing_prst_n)
   );
 
+  fwd_sync u_core_seen (
+    .clk  (pclk),
+    .rst_n(apb_rst_n),
+    .d    (rst_n),
+    .q    (core_running)
+  );
+
   // --------------------------------------------------------------------------
   // Original and mutant
   // --------------------------------------------------------------------------
@@ -86,6 +94,7 @@ module apb_armed_miter
     .pclk       (pclk),
     .apb_rst_n  (apb_rst_n),
     .xing_prst_n(xing_prst_n),
+    .core_running(core_running),
     .psel       (psel),
     .penable    (penable),
     .pwrite     (pwrite),
@@ -114,6 +123,7 @@ module apb_armed_miter
     .pclk       (pclk),
     .apb_rst_n  (apb_rst_n),
     .xing_prst_n(xing_prst_n),
+    .core_running(core_running),
     .psel       (psel),
     .penable    (penable),
     .pwrite     (pwrite),

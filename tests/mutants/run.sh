@@ -63,10 +63,10 @@ done
 # Longest first. FAIL marks a task whose input leaves the interface, where
 # the proof must break with a trace.
 tasks=(
-  "apb_armed      edges4     PASS"
+  "apb_armed      edges2     PASS"
   "descriptor_end prove      PASS"
   "descriptor_end reach      PASS"
-  "apb_armed      edges5     FAIL"
+  "apb_armed      edges3     FAIL"
   "apb_armed      reach      PASS"
   "descriptor_end aborted    FAIL"
   "lookup_sampled functional PASS"
