@@ -70,10 +70,11 @@ global_route -end_incremental
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The groups take the room under the utilization limit less 1,500 um2 for
-# the hold buffers and sizing of the later stages, where the hold stage of
-# release 2.0 added 36 buffers. The other cells are locked while the
-# spares are legalized, so that only the spares move.
+# The groups take the room under the utilization limit less 4,500 um2 for
+# the antenna diodes that follow here and the hold buffers and sizing of the
+# later stages. With 1,500 um2 kept, the diodes alone took 1,770 um2 and left
+# 700 um2 under the limit. The other cells are locked while the spares are
+# legalized, so that only the spares move.
 set block [ord::get_db_block]
 set placed_cells {}
 foreach inst [$block getInsts] {
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set spare_reserve 1500.0
+set spare_reserve 4500.0
 source $root_dir/eco/spares.tcl
 foreach inst $placed_cells {
   $inst setPlacementStatus PLACED
