@@ -14,48 +14,56 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-These notes describe release 2.1. Release 2.1 adds the packet time-out
-(``TIMEOUT``, ``CTRL`` bits 15:8) and the spare cells of section 10 as a
-functional ECO on the final database of release 2.0: no cell of release
-2.0 is moved, replaced or removed, and the pins, the pin order, the outline,
-the supply grid and the feed points are those of release 2.0. The release
-2.1 build makes the release 2.0 database again from that release's own
-commit (``cf158c9``) in ``build/release_2_0``, holds it to the sums of
-``eco/release_2_0.sha256``, and builds the ECO on it (Mattole-FWD
-Specification, section 15). The views of section 2 come from the ECO's
-final database (``build/mattole_fwd/timeout_final``). The hand-off changes
-against release 2.0 are listed below.
+These notes describe release 2.2. Release 2.2 is built by the flow in one
+pass from the inputs of its own commit, from synthesis to the GDS, as
+release 2.0 was. Its logic is that of release 2.1, the packet time-out
+(``TIMEOUT``, ``CTRL`` bits 15:8) included, with one change to the APB
+slave: a core reset reaches the slave's registers as data, through a
+synchronizer of its own (Mattole-FWD Specification, section 7.2). The
+route stage places the spare cells of section 10. The views of section 2
+come from the flow's final database (``build/mattole_fwd/final``). The
+hand-off changes against release 2.1 are listed below.
 
 ======================  ====================================  ====================================  ========
-Item                    Release 2.0                           Release 2.1                           Section
+Item                    Release 2.1                           Release 2.2                           Section
 ======================  ====================================  ====================================  ========
-``CTRL`` register       bits 2:0 enable, the rest read 0      bits 15:8 ``TIMEOUT`` (read and       Interface
-                                                              write, reset 0); at 0 the switch      5.7, 8.8
-                                                              behaves as release 2.0
-logic                   7,744 scan flops                      7,790 scan flops (46 of the           8
-                                                              time-out) and 24 spare flops outside
-                                                              the chains; 490 cells of the ECO
-scan chains             8 ``clk`` chains of 960 or 961        the 46 new flops entered in the       8
-                        flops, ``pclk`` chain 60              nearest ``clk`` chain; ``pclk``
-                                                              chain unchanged
-spare cells             none                                  24 groups of 15 cells, with the       10
-                                                              procedure of a metal-only change
-timing models, SPEF,    release 2.0's                         written again from the release 2.1    2
+layout                  ECO on the release 2.0 database       new flow run: every cell placed,      2
+                                                              clocked and routed again
+APB access caught by    ends with ``pslverr``                 ends with ``pslverr``, or with its    Interface
+a core reset                                                  response if the core had completed    8.7
+                                                              it and ``pready`` rises within 3
+                                                              ``pclk`` cycles
+logic                   7,790 scan flops and 24 spare flops   7,793 scan flops (3 more in the APB   8
+                                                              slave) and 77 spare flops outside
+                                                              the chains
+scan chains             ``clk`` chains as release 2.0 with    8 ``clk`` chains of 966 or 967        8
+                        the 46 time-out flops added;          flops, ``pclk`` chain 63
+                        ``pclk`` chain 60
+spare cells             24 groups on 6 x 4 tiles              77 groups on 11 x 7 tiles             10
+timing models, SPEF,    release 2.1's                         written again from the release 2.2    2
 netlists, GDS                                                 database
-pins, pin order,        as release 2.0                        unchanged                             2, 3
-outline, grid, feed
+outline                 core 2,373.60 x 1,485.54 um, die      core 2,378.40 x 1,485.54 um, die      2
+                        2,392.80 x 1,508.22 um (3.609 mm2)    2,397.60 x 1,508.22 um (3.616 mm2),
+                                                              derived again from the cell area
+pins                    release 2.0's places                  same sides and order, places derived  2
+                                                              for the new outline
+grid, feed points       15 ``VDD`` and 16 ``VSS`` straps,     unchanged                             3.2, 3.3
+                        120 and 112 feed points
 ======================  ====================================  ====================================  ========
 
-Release 2.1 is signed off under ``signoff/mattole_fwd_timeout.toml``
-(section 11), whose goals are those of release 2.0: at most 100 mW at the
+Release 2.2 is signed off under ``signoff/mattole_fwd.toml`` (section 11),
+whose goals are those of releases 2.0 and 2.1: at most 100 mW at the
 typical corner over the workload run, setup slack of at least +0.050 ns
 and hold slack of at least +0.020 ns at every corner in both modes. Where
 a section below gives a figure of release 2.0 alone, it says so.
 
+Release 2.1 was built as a functional ECO on the release 2.0 database,
+from commit ``a4af987`` (``make timeout-final``), and its files remain in
+``eco/``. Release 2.2 replaces it.
+
 Release 2.0 is built by the flow in one pass from the inputs of commit
 ``cf158c9``, from synthesis to the GDS, and its release database is the
-flow's final stage of that commit, which the release 2.1 build makes again
-in ``build/release_2_0``. Its sign-off under that commit's
+flow's final stage of that commit. Its sign-off under that commit's
 ``signoff/mattole_fwd.toml`` is run 18 (section 11), whose
 goals are at most 100 mW at the typical corner over the workload run, setup
 slack of at least +0.050 ns and hold slack of at least +0.020 ns at every
@@ -648,7 +656,7 @@ the kit or the platform marks as don't-use.
 10.1 Groups
 -----------
 
-Release 2.1 places groups of spare cells over the standard-cell area, so
+Release 2.2 places groups of spare cells over the standard-cell area, so
 that a later fix of the logic can be made in the metal layers alone. Every
 group holds the 15 approved cells listed below, named by their role. Three
 tie cells hold every input of the group low but the flop's clock, at most
@@ -679,8 +687,7 @@ tielo_c    ``sg13g2_tielo``     drives ``spare_NN_tie_c``
 =========  ===================  ==================================================
 
 The pins are given to the ties in the order of the table and of each
-cell's pins in the library, eight to a tie (group ``spare_01`` of the
-release 2.1 database read back as the table gives them).
+cell's pins in the library, eight to a tie.
 
 The flop is a plain flop with reset, not a scan flop, so the nine scan
 chains of section 8 hold only functional registers. With its data and
@@ -696,13 +703,11 @@ and every other logic cell of a group is taken at drive 2.
 10.2 Grid and count
 -------------------
 
-The groups are placed by the release 2.1 ECO after the time-out's own
-cells, in sites where fill cells stood, and no cell of release 2.0 moves.
-The count is set by the room left under the 52% utilization of the
-floorplan check once the time-out's cells are in, less 800 um2 kept for
-the hold buffers and diodes of the later stages, divided by the area of a
-group. On the release 2.1 database that room is 5,622 um2, which allows
-24 groups.
+The groups are placed by the route stage after its repairs and before
+the fill cells. The count is set by the room left under the 52%
+utilization of the floorplan check, less 1,500 um2 kept for the hold
+buffers and sizing of the later stages, divided by the area of a group.
+In release 2.2 that room is 17,581 um2, which allows 82 groups.
 
 The core is cut into equal tiles of at most 1.25:1, with one group at the
 centre of each tile. A tile centre over a macro or its keep-out moves to
@@ -710,9 +715,10 @@ the nearest place in the rows where a group fits, and the group is left
 out if that place is farther than half the shorter side of the tile. Of
 the tilings whose groups fit the room, the one with the most groups is
 taken. The cells of a group are set in three rows around their point and
-legalized into free sites with every other cell locked. On the release
-2.1 database this gives 24 groups on 6 x 4 tiles of 395.6 x 371.4 um
-(4,702.9 um2), and utilization of 51.97% after the spares.
+legalized into free sites with every other cell locked, and stay locked in
+the later stages. In release 2.2 this gives 77 groups on 11 x 7 tiles of
+216.2 x 212.2 um (15,088.6 um2), and utilization of 51.93% after the
+spares in the route stage.
 
 10.3 Names and check
 --------------------
@@ -731,7 +737,7 @@ and the farthest logic cell from a free spare of each type. It fails if a
 group is missing or incomplete against the recorded count, or if a
 distance exceeds the bound of the grid::
 
-    SPARES_ODB=build/mattole_fwd/timeout_final/mattole_fwd.odb \
+    SPARES_ODB=build/mattole_fwd/final/mattole_fwd.odb \
       openroad -exit -no_init -no_splash scripts/check_spares.tcl
 
 ``SPARES_GROUPS`` sets the expected count instead of the recorded one, and

@@ -739,6 +739,4 @@ in the Mattole-FWD Integration Notes.
 The 46 flops of the packet time-out, ``TIMEOUT`` included, are scan flops on
 the ``clk`` chains like every other core register, and are clocked from the
 ungated ``clk`` tree. ``TIMEOUT`` is a ``clk`` register, so it is not on the
-``pclk`` chain. Release 2.1 adds them to the chains of release 2.0 by ECO
-(Mattole-FWD Specification, section 15.4), so the chain lengths change, and
-the Mattole-FWD Integration Notes give the new lengths.
+``pclk`` chain.

@@ -1709,137 +1709,50 @@ That packet would leave no packet open in cycle *c* - 1. Neither case is
 possible, and an assertion in ``fwd_stats`` checks this in every testbench
 run.
 
-15.4 ECO method
----------------
+15.4 Build
+----------
 
-The time-out is added to the final database of release 2.0, which the
-release 2.1 build makes again from that release's own commit (cf158c9) into
-a folder of its own in the build tree. The DEF and netlist of that rebuild
-are held to the sums that ``eco/release_2_0.sha256`` keeps. The release 2.1
-RTL is synthesized as a whole by the flow's synthesis, and that netlist is
-the reference of the sign-off's equivalence check.
-
-The patch is written as a module of its own, ``eco/timeout_patch.sv``. It
-holds ``fwd_timeout`` as the RTL has it, the ``TIMEOUT`` register, and the
-joins of section 15.3 written as terms on the old input of each joined
-register: ``packet_open`` and the descriptors' ``desc_closed`` and
-``desc_abort`` take their old D input combined with the close, the read
-data bits 15:8 take their old D input ORed with ``TIMEOUT`` on a ``CTRL``
-read, and the gate copies of the three ``ERR_PACKETS`` counters take the old
-enable ORed with the time-out's event. Every port of the module is a net of
-the release 2.0 netlist or a new input of one of its registers, so no
-release 2.0 cell changes its function and none is replaced. The module is
-mapped onto the approved cells by the flow's synthesis script with an
-area-recovering map and no buffers, and its registers keep the names that
-the whole synthesis gives them (``u_timeout.count[0]_reg``,
-``timeout[0]_reg``).
-
-``eco/timeout_changes.py`` turns the mapped patch into the change list
-``eco/timeout.changes``, which is committed and which the apply stage checks
-against the generator's output on every build. Each new cell is started at
-the mean of the existing pins on its nets and of its new neighbours,
-except a cell that drives a joined register input or gate enable, which
-stands at that pin: the net from the old driver already spans the
-distance, so the new cell adds its delay and no long wire of its own (the
-first placement put the ``CTRL`` read-data OR midway on a 460 um net, and
-the read path of ``TIMEOUT`` then lost 0.43 ns with the fill drawn into the
-extraction). The detailed placer then gives each cell a legal site with every release 2.0 cell
-locked and the fill cells taken out, so that new cells take fill sites
-beside their connections and no start cell moves. Each new flop becomes
-the scan flop ``sg13g2_sdfrbpq_1``. Its clock comes from the nearest leaf
-buffer of the ``clk`` tree that is reached from the ``clk`` pin through
-buffers alone and drives fewer than eight sinks, so neither a gate copy nor
-a ``pclk`` or macro leaf is used, and the count keeps running while a port is
-idle. Its reset is the nearest core reset net, and its scan enable the
-nearest scan enable net, that has room under the fanout limit, and it
-enters the ``clk`` chain of the nearest chained flop, ahead of that flop.
-The change list names the leaf buffer and the chain of every new flop.
-
-The patch is mapped without buffers, so the generator keeps every net under
-the fanout limit of 8, counted as the sign-off counts it (antenna diodes
-aside). A net whose loads would pass 8 keeps its existing loads, the pins
-that the joins move onto it and a new flop's scan output, takes as many of
-the patch's loads as it has room for, nearest first, and hands the rest to
-``sg13g2_buf_2`` buffers of the change list (``eco_timeout_fanout_N``), at
-most eight loads behind each. A release 2.0 net already at 8 loads gives a
-scan data input on it to the first buffer, a rewire that the change list
-names with its reason; on release 2.0 this takes 9 buffers, and one scan
-input (``g_ingress[0].u_fifo.outstanding[4]_reg/SCD``) moves. The buffered
-loads are the descriptor compare of the cut and the ``credit_held`` compare,
-whose joined nets keep more than +0.65 ns of setup (section 15.6).
-
-The apply stage (``eco/timeout_apply.tcl``) locks every start cell, takes out
-the fill cells and the metal fill, replays the change list, places the spare
-groups (section 15.5), and routes again only
-the nets whose pins changed,
-with the router's antenna rounds. The flow's hold stage then runs on that
-database with the same cells locked: its buffers take fill sites and its
-resized drivers keep their places. The final stage draws the fill cells, the
-metal fill and the density fill again and writes the GDS. The sign-off's
-``[frozen]`` table holds placement, pins, pin order and outline to the start,
-with the fill cells as the only exception.
+Release 2.2 builds the time-out with the rest of the RTL in one flow run,
+from synthesis to the GDS. Its 46 flops are scan flops like every other
+core register, on the ``clk`` chains that scan insertion stitches, and
+clocked from the ungated ``clk`` tree. Release 2.1 added the same logic as a
+functional ECO on the release 2.0 database. That ECO is built at commit
+``a4af987`` (``make timeout-final``), and its patch, change list and scripts
+remain in ``eco/``.
 
 15.5 Spare cells
 ----------------
 
-The ECO places groups of spare cells, so that a later fix of the logic can
-be made in the metal layers alone. A group holds two ``sg13g2_nand2_2``, two
-``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, one
-``sg13g2_mux2_2``, one ``sg13g2_a21oi_2``, one ``sg13g2_o21ai_1``, one
-``sg13g2_xor2_1`` (both approved only at drive 1), one ``sg13g2_dfrbpq_1``
-and three ``sg13g2_tielo``: 15 cells, 196.0 um2. The ties hold every input
-low but the flop's clock, eight pins at most on each, so that no tie net
-passes the fanout limit, and every other output is open. The flop's data
-and reset are tied, so its output stays 0. Its clock pin is on the nearest
-ungated ``clk`` leaf with room under the fanout limit, chosen as for the
-time-out's flops. A flop with its clock tied would be a register clocked in
-no mode, which the sign-off counts as unconstrained, and a spare flop taken
-later would then need a clock wire from the tree in metal alone, from a
-leaf that has room. The clock pin costs only that pin's internal power.
+The route stage places groups of spare cells after its repairs, so that a
+later fix of the logic can be made in the metal layers alone. A group holds
+two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one
+``sg13g2_buf_2``, one ``sg13g2_mux2_2``, one ``sg13g2_a21oi_2``, one
+``sg13g2_o21ai_1``, one ``sg13g2_xor2_1`` (both approved only at drive 1),
+one ``sg13g2_dfrbpq_1`` and three ``sg13g2_tielo``: 15 cells, 196.0 um2.
+The ties hold every input low but the flop's clock, eight pins at most on
+each, so that no tie net passes the fanout limit, and every other output is
+open. The flop's data and reset are tied, so its output stays 0. Its clock
+pin is on the nearest leaf buffer of the ``clk`` tree that is reached from
+the ``clk`` pin through buffers alone and drives fewer than eight sinks, so
+neither a gate copy nor a ``pclk`` or macro leaf is used. A flop with its
+clock tied would be a register clocked in no mode, which the sign-off counts
+as unconstrained, and a spare flop taken later would then need a clock wire
+from the tree in metal alone, from a leaf that has room. The clock pin costs
+only that pin's internal power.
 
-The count follows from the room under the 52% utilization limit once the
-time-out's cells are placed, less a reserve of 800 um2 for the hold buffers
-and diodes of the later stages (the first build of the ECO needed eight hold
-buffers), divided by the area of a group:
+The count follows from the room under the 52% utilization limit after the
+route stage's repairs, less a reserve of 1,500 um2 for the hold buffers and
+sizing of the later stages, divided by the area of a group::
 
-    groups = floor((0.52 x core - cells - macros - 800 um2) / 196.0 um2)
+    groups = floor((0.52 x core - cells - macros - 1,500 um2) / 196.0 um2)
 
 The core is cut into equal tiles of at most 1.25:1 with a group at each
 tile's centre. A centre over a macro or its keep-out moves to the nearest
 row stretch where a group fits, and the group is dropped if that is farther
 than half the shorter side of a tile. Of the tilings that keep at most the
 budget, the one with the most groups is taken. The cells are legalized into
-free sites with every other cell locked. The names, places, check and the
-procedure of a metal-only change are in the Mattole-FWD Integration Notes,
-section 10. On the release 2.1 database the room is 5,622 um2 after the
-time-out's cells, the budget 24 groups, and 24 groups stand on 6 x 4 tiles
-of 395.6 x 371.4 um.
-
-The estimate of about 45 groups assumed a time-out of about 1,500 um2 less
-than the patch takes: its descriptor compares, one per descriptor of each
-port, and the scan flops make it some 6,100 um2.
-
-15.6 Slack of the joins
------------------------
-
-The table gives the slack on the release 2.0 database (its rebuild from
-cf158c9 with the sign-off's extraction) of every existing net that the patch
-reads and every pin that the change rewires, the worst of each kind, by
-``scripts/join_slacks.tcl``. The timing budget of the change is this slack:
-a patch path must fit in what the net it joins leaves.
-
-===================================  =====  ============  ============
-Joined nets or pins                  Count  Setup, slow   Hold, fast
-===================================  =====  ============  ============
-nets that the patch reads            264    +0.650 ns     +0.047 ns
-``packet_open`` D                    3      +3.261 ns     +0.259 ns
-``desc_closed`` D                    48     +1.464 ns     +0.265 ns
-``desc_abort`` D                     48     +2.493 ns     +0.250 ns
-read data D (``CTRL`` bits 15:8)     8      +0.774 ns     +0.455 ns
-``ERR_PACKETS`` gate enables         12     +5.699 ns     +0.225 ns
-scan data inputs SCD                 45     +5.598 ns     +0.047 ns
-===================================  =====  ============  ============
-
-The setup of a net that the patch reads is that of the paths through the
-net's existing loads; the patch adds loads and wire to it, which the ECO's
-sign-off times. The figures of the ECO database are in its run record.
+free sites with every other cell locked, and stay locked in the later
+stages. The names, places, check and the procedure of a metal-only change
+are in the Mattole-FWD Integration Notes, section 10. In release 2.2 the
+room is 17,581 um2, the budget 82 groups, and 77 groups stand on 11 x 7
+tiles of 216.2 x 212.2 um.
