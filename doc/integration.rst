@@ -30,9 +30,9 @@ Item                    Release 2.1                           Release 2.2       
 layout                  ECO on the release 2.0 database       new flow run: every cell placed,      2
                                                               clocked and routed again
 APB access caught by    ends with ``pslverr``                 ends with ``pslverr``, or with its    Interface
-a core reset                                                  response if the core had completed    8.7
-                                                              it and ``pready`` rises within 3
-                                                              ``pclk`` cycles
+a core reset                                                  response if ``pready`` rises fewer    8.7
+                                                              than 3 ``pclk`` cycles after the
+                                                              assertion
 logic                   7,790 scan flops and 24 spare flops   7,793 scan flops (3 more in the APB   8
                                                               slave) and 77 spare flops outside
                                                               the chains
@@ -529,9 +529,10 @@ first credit from the block     None until software sets the port's enable
 core reset alone                FIFOs, buffers, credit counts, counters and
                                 enable bits are cleared, packets in flight are
                                 lost, and the tables are kept. An APB access
-                                in progress ends with ``pslverr``, or normally
-                                if the core had completed it before the
-                                assertion (interface, section 8.7).
+                                in progress ends with ``pslverr``, or with its
+                                response if ``pready`` rises fewer than 3
+                                ``pclk`` cycles after the assertion (interface,
+                                section 8.7).
 APB reset alone                 Forwarding goes on untouched. The APB master is
                                 reset with ``presetn``, and an access in
                                 progress is abandoned without a response.

@@ -694,13 +694,12 @@ forwarding continues. The first access after each reset is given in section
 -------------------------------------
 
 An access that is in progress when ``rst_n`` is asserted ends with ``pslverr``.
-It is never performed later. A table write may already have been performed
-before the reset, and software must repeat it. An access whose ``pready`` is
-already 1 when ``rst_n`` is asserted ends with that response. The core
-completes an access some cycles before its ``pready``. An access that the core
-had completed before the assertion, and whose ``pready`` would rise fewer than
-3 ``pclk`` cycles after it, ends either with ``pslverr`` or with its response,
-and its write has taken effect in both cases.
+It is never performed later. A table write may have been performed, up to
+three ``clk`` cycles after the assertion, and software must repeat it. An
+access whose ``pready`` is already 1 when ``rst_n`` is asserted ends with that
+response. An access whose ``pready`` rises fewer than 3 ``pclk`` cycles after
+the assertion may end with its response instead of ``pslverr``, and its write
+has then taken effect.
 
 8.8 Time-out and a flit of one port
 -----------------------------------

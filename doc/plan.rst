@@ -436,29 +436,35 @@ They learn of a core reset as data. ``u_core_seen`` (``fwd_sync`` in ``pclk``)
 turns ``rst_n`` into ``core_running``, and ``armed`` and ``acknowledge`` fall
 with the core half's synchronous reset. While ``core_running`` or the
 synchronized ``armed`` is 0, an access is refused at its start or abandoned,
-with ``pslverr`` in both cases. After either reset ``pready`` stays low until
+with ``pslverr`` in both cases. After an APB reset ``pready`` stays low until
 the core half is idle (request and acknowledge both low).
 
 The core half goes on for up to three ``clk`` cycles after ``rst_n`` falls and
 can acknowledge in them. The acknowledge therefore passes three ``pclk`` stages
 and ``core_running`` two, so that an acknowledge given after the assertion is
-seen at least one edge after ``core_running`` has fallen, and its access ends
-with ``pslverr``. An acknowledge given before the assertion can still complete
-its access normally while ``core_running`` is on its way. That response rises
-fewer than 3 ``pclk`` cycles after the assertion, and the access has taken
-effect. No synchronous design can decide closer to the edge, because the
-``pclk`` side knows ``rst_n`` only as it was two edges earlier. An access
-caught by a core reset is never performed later, because the core half
-re-arms only once the request is low.
+seen no earlier than the edge at which ``core_running`` falls. ``finish`` needs
+``core_ok``, so the access is abandoned and ends with ``pslverr``. A second
+guard is ``armed``, which falls one or two ``clk`` cycles after the last
+acknowledge and passes two stages. An acknowledge given before the assertion
+can still complete its access normally while ``core_running`` is on its way.
+That response rises fewer than 3 ``pclk`` cycles after the assertion, and the
+access has taken effect. The bound rests on the 20 ns limit of the
+constraints on ``rst_n`` into ``pclk`` registers, which ``u_core_seen`` is one
+of. An access caught by a core reset is never performed later, because the
+core half re-arms only once the request is low.
 
 ``scripts/check_reset_crossings.py`` holds the synthesized and the final
 netlist to this rule, for each reset. It traces the data inputs and the clock
 gate enables of every register that the reset leaves alone in the other clock
-domain back to registers. A register that the reset clears asynchronously may
-be reached only as the direct input of a first synchronizer stage. Registers
-in the reset's own domain are not judged. Those of ``clk`` without a reset
-hold data that is read only under control registers which the core reset
-clears, and the table inputs have a check of their own.
+domain, through logic, back to registers and pins. It fails on the reset pin
+or a register that the reset clears asynchronously, unless the judged
+register is a first synchronizer stage: its output reaches one register of its
+own domain and nothing else, and it takes a cleared register directly or the
+pin through logic. Registers in the reset's own domain are not judged. Those
+of ``clk`` that ``rst_n`` leaves alone are the synchronously reset table
+inputs, which the table-input check holds, the synchronously reset core half
+of the crossing, and data registers without reset, which are read only under
+control registers that the core reset clears.
 
 The registers that drive the table macro inputs, and the core half of the
 crossing, have no asynchronous reset. They are reset synchronously from

@@ -50,12 +50,21 @@ def clock_pins(path):
 # ----------------------------------------------------------------------------
 
 class Crossings:
-    def __init__(self, netlist, pins, reset, home):
+    def __init__(self, netlist, pins, reset, home, outputs):
         self.netlist = netlist
         self.pins = pins
         self.reset = reset
         self.home = home
         self.port_cones = {}
+        self.outputs = outputs
+        self.loads = {}
+        for name, instance in netlist.instances.items():
+            directions = instance.get("port_directions", {})
+            for pin, bits in instance["connections"].items():
+                if directions.get(pin) == "input":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.loads.setdefault(bit, []).append((name, pin))
 
     def cell_type(self, instance):
         return self.netlist.instances[instance]["type"]
@@ -76,7 +85,8 @@ class Crossings:
         return None, f"clock of {instance} passes more than 64 gates"
 
     def ports_behind(self, bit):
-        """Input ports in the fan-in of a net, through every pin but clocks."""
+        """Input ports that reach a reset net asynchronously: through logic
+        and through the reset pins of flops, never through data or clocks."""
         if bit in self.port_cones:
             return self.port_cones[bit]
         found = set()
@@ -90,22 +100,46 @@ class Crossings:
             if current in self.netlist.ports:
                 found.add(self.netlist.net(current))
             for instance, _, _ in self.netlist.driver.get(current, []):
-                clock = self.pins.get(self.cell_type(instance), {}).get("clock")
+                if self.netlist.kind(instance) == "flop":
+                    pending.extend(self.netlist.pin_bit(instance, pin) for pin in self.netlist.untied(instance))
+                    continue
                 connections = self.netlist.instances[instance]["connections"]
                 directions = self.netlist.instances[instance]["port_directions"]
                 for name, bits in connections.items():
-                    if directions.get(name) == "input" and name != clock:
+                    if directions.get(name) == "input":
                         pending.extend(bits)
         self.port_cones[bit] = found
         return found
 
     def cleared_by(self, instance):
         """Input ports that reach an asynchronous pin of a flop."""
-        cell = self.netlist.cells[self.cell_type(instance)]
         found = set()
         for pin in self.netlist.untied(instance):
             found |= self.ports_behind(self.netlist.pin_bit(instance, pin))
         return found
+
+    def first_stage(self, flop, domain, domains):
+        """Whether a flop's output reaches one flop of its own domain and nothing else."""
+        loads = set()
+        pending = [self.netlist.pin_bit(flop, pin) for pin in self.netlist.cells[self.cell_type(flop)]["outputs"]]
+        seen = set()
+        while pending:
+            bit = pending.pop()
+            if bit in seen or isinstance(bit, str):
+                continue
+            seen.add(bit)
+            if bit in self.outputs:
+                return False
+            for instance, pin in self.loads.get(bit, []):
+                kind = self.netlist.kind(instance)
+                if kind == "buffer":
+                    pending.extend(self.netlist.pin_bit(instance, name) for name in self.netlist.cells.get(
+                        self.cell_type(instance), {"outputs": ["Y"]})["outputs"])
+                elif kind == "flop" and domains.get(instance, (None,))[0] == domain:
+                    loads.add(instance)
+                else:
+                    return False
+        return len(loads) == 1
 
     def cone(self, bits):
         """Storage elements one level of logic behind some nets, with the net that each drives."""
@@ -117,6 +151,9 @@ class Crossings:
             if bit in seen or isinstance(bit, str):
                 continue
             seen.add(bit)
+            if bit in self.netlist.ports and not self.netlist.driver.get(bit):
+                reached.setdefault(("port", bit), direct)
+                reached[("port", bit)] = reached[("port", bit)] and direct
             for instance, _, _ in self.netlist.driver.get(bit, []):
                 kind = self.netlist.kind(instance)
                 if kind in ("flop", "latch", "macro"):
@@ -164,14 +201,30 @@ class Crossings:
                     enable = self.pins[self.cell_type(gate)]["enable"]
                     targets.append((gate, [self.netlist.pin_bit(gate, enable)]))
                 for target, bits in targets:
-                    for source, direct in sorted(self.cone(bits).items()):
-                        if self.netlist.kind(source) != "flop" or self.reset not in self.cleared_by(source):
+                    where = f"the enable of its clock gate {target}" if target != flop else "its input"
+                    for source, direct in sorted(self.cone(bits).items(), key=str):
+                        stage = target == flop and self.first_stage(flop, domain, domains)
+                        if isinstance(source, tuple):
+                            # The reset pin itself, which a synchronizer may sample
+                            if self.netlist.net(source[1]) != self.reset:
+                                continue
+                            if stage:
+                                first_stages += 1
+                                continue
+                            offenders.append(f"{domain} register {flop} takes the pin {self.reset} through "
+                                             f"logic at {where}")
+                            continue
+                        kind = self.netlist.kind(source)
+                        if kind == "latch":
+                            offenders.append(f"{domain} register {flop} reaches latch {source}, which the "
+                                             f"check does not trace through, at {where}")
+                            continue
+                        if kind != "flop" or self.reset not in self.cleared_by(source):
                             continue
                         # A first synchronizer stage samples the foreign register directly
-                        if direct and target == flop and domains.get(source, (None,))[0] != domain:
+                        if direct and stage and domains.get(source, (None,))[0] != domain:
                             first_stages += 1
                             continue
-                        where = f"the enable of its clock gate {target}" if target != flop else "its input"
                         offenders.append(f"{domain} register {flop} takes {source}, which {self.reset} "
                                          f"clears asynchronously, at {where}")
         return problems, offenders, judged, cleared, home, first_stages
@@ -230,12 +283,14 @@ def main():
             fail(f"{netlist_path} has no module {args.top}")
         netlist = Netlist(design["modules"][args.top], cells)
         names = {netlist.net(bit) for bit in netlist.ports}
+        outputs = {bit for port in design["modules"][args.top]["ports"].values()
+                   if port["direction"] == "output" for bit in port["bits"] if isinstance(bit, int)}
         if args.reset not in names:
             fail(f"{netlist_path} has no input {args.reset}")
 
         try:
             problems, offenders, judged, cleared, home, first_stages = \
-                Crossings(netlist, pins, args.reset, args.home).judge()
+                Crossings(netlist, pins, args.reset, args.home, outputs).judge()
         except KeyError as error:
             fail(f"{netlist_path}: cell {error} is in no Liberty read")
 
@@ -249,8 +304,8 @@ def main():
                 print(f"      {line}")
         else:
             print(f"PASS  reset crossings  {netlist_path}: {cleared} registers cleared by {args.reset}; "
-                  f"of those it leaves alone outside {args.home} ({counts}) none samples one through "
-                  f"logic, {first_stages} first synchronizer stages sample one directly; {left}")
+                  f"of those it leaves alone outside {args.home} ({counts}) none samples the pin or a "
+                  f"register that it clears, but {first_stages} first synchronizer stages; {left}")
     if failed:
         sys.exit(1)
 

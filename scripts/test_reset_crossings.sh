@@ -9,7 +9,7 @@ out=build/checks/reset_crossings/test
 mkdir -p "$out"
 check=(python3 scripts/check_reset_crossings.py --top reset_crossings --out "$out")
 
-# The core reset seen in pclk through a synchronizer passes
+# The core reset seen in pclk through synchronizers passes
 "${check[@]}" tests/cases/reset_crossing_sync.v | tee "$out/sync.log"
 
 # Every planted fault must be named
@@ -22,5 +22,7 @@ cat "$out/async.log"
 grep -q "pclk register busy_reg takes seen_reg, which rst_n clears asynchronously, at its input" "$out/async.log"
 grep -q "held_reg takes seen_reg, which rst_n clears asynchronously, at the enable of its clock gate held_gate" "$out/async.log"
 grep -q "late_meta_reg takes core_flag_reg, which rst_n clears asynchronously, at its input" "$out/async.log"
-grep -q " 3 offenders" "$out/async.log"
+grep -q "pclk register single_reg takes core_flag_reg, which rst_n clears asynchronously, at its input" "$out/async.log"
+grep -q "pclk register pin_reg takes the pin rst_n through logic at its input" "$out/async.log"
+grep -q " 5 offenders" "$out/async.log"
 echo "PASS  the check fails the asynchronous reset crossings as expected"

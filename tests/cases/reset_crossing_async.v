@@ -13,6 +13,8 @@ module reset_crossings (
   output busy,
   output held,
   output late,
+  output after,
+  output pin,
   output data
 );
 
@@ -25,6 +27,9 @@ module reset_crossings (
   wire held_clk;
   wire late_next;
   wire late_meta;
+  wire single;
+  wire after_next;
+  wire pin_next;
   wire data_next;
 
   sg13g2_tiehi tie_high (.L_HI(one));
@@ -44,6 +49,13 @@ module reset_crossings (
   sg13g2_and2_1 late_gate (.A(core_flag), .B(select), .X(late_next));
   sg13g2_dfrbpq_1 late_meta_reg (.CLK(pclk), .D(late_next), .RESET_B(presetn), .Q(late_meta));
   sg13g2_dfrbpq_1 late_reg (.CLK(pclk), .D(late_meta), .RESET_B(presetn), .Q(late));
+
+  // Faults: one stage whose output feeds logic, and the pin through logic
+  sg13g2_dfrbpq_1 single_reg (.CLK(pclk), .D(core_flag), .RESET_B(presetn), .Q(single));
+  sg13g2_and2_1 after_gate (.A(single), .B(select), .X(after_next));
+  sg13g2_dfrbpq_1 after_reg (.CLK(pclk), .D(after_next), .RESET_B(presetn), .Q(after));
+  sg13g2_and2_1 pin_gate (.A(rst_n), .B(select), .X(pin_next));
+  sg13g2_dfrbpq_1 pin_reg (.CLK(pclk), .D(pin_next), .RESET_B(presetn), .Q(pin));
 
   // Core data register without reset, in the reset's own domain
   sg13g2_and2_1 data_gate (.A(core_flag), .B(select), .X(data_next));

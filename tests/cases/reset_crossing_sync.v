@@ -12,6 +12,7 @@ module reset_crossings (
   input  select,
   output busy,
   output held,
+  output soft,
   output data
 );
 
@@ -22,6 +23,9 @@ module reset_crossings (
   wire busy_next;
   wire held_clk;
   wire data_next;
+  wire running_meta;
+  wire running;
+  wire soft_next;
 
   sg13g2_tiehi tie_high (.L_HI(one));
 
@@ -37,6 +41,12 @@ module reset_crossings (
   sg13g2_dfrbpq_1 busy_reg (.CLK(pclk), .D(busy_next), .RESET_B(presetn), .Q(busy));
   sg13g2_slgcp_1 held_gate (.GATE(seen), .SCE(scan_en), .CLK(pclk), .GCLK(held_clk));
   sg13g2_dfrbpq_1 held_reg (.CLK(held_clk), .D(select), .RESET_B(one), .Q(held));
+
+  // The pin sampled in pclk, and a register that the sampled reset clears
+  sg13g2_dfrbpq_1 running_meta_reg (.CLK(pclk), .D(rst_n), .RESET_B(presetn), .Q(running_meta));
+  sg13g2_dfrbpq_1 running_reg (.CLK(pclk), .D(running_meta), .RESET_B(presetn), .Q(running));
+  sg13g2_and2_1 soft_gate (.A(busy), .B(select), .X(soft_next));
+  sg13g2_dfrbpq_1 soft_reg (.CLK(pclk), .D(soft_next), .RESET_B(running), .Q(soft));
 
   // Core data register without reset, in the reset's own domain
   sg13g2_and2_1 data_gate (.A(core_flag), .B(select), .X(data_next));
