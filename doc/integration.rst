@@ -34,12 +34,12 @@ a core reset                                                  response if ``prea
                                                               than 3 ``pclk`` cycles after the
                                                               assertion
 logic                   7,790 scan flops and 24 spare flops   7,793 scan flops (3 more in the APB   8
-                                                              slave) and 77 spare flops outside
+                                                              slave) and 66 spare flops outside
                                                               the chains
 scan chains             ``clk`` chains as release 2.0 with    8 ``clk`` chains of 966 or 967        8
                         the 46 time-out flops added;          flops, ``pclk`` chain 63
                         ``pclk`` chain 60
-spare cells             24 groups on 6 x 4 tiles              77 groups on 11 x 7 tiles             10
+spare cells             24 groups on 6 x 4 tiles              66 groups on 11 x 6 tiles             10
 timing models, SPEF,    release 2.1's                         written again from the release 2.2    2
 netlists, GDS                                                 database
 outline                 core 2,373.60 x 1,485.54 um, die      core 2,378.40 x 1,485.54 um, die      2
@@ -706,9 +706,10 @@ and every other logic cell of a group is taken at drive 2.
 
 The groups are placed by the route stage after its repairs and before
 the fill cells. The count is set by the room left under the 52%
-utilization of the floorplan check, less 1,500 um2 kept for the hold
-buffers and sizing of the later stages, divided by the area of a group.
-In release 2.2 that room is 17,581 um2, which allows 82 groups.
+utilization of the floorplan check, less 4,500 um2 kept for the antenna
+diodes of that stage and the hold buffers and sizing of the later stages,
+divided by the area of a group. In release 2.2 that room is 17,581 um2,
+which allows 66 groups.
 
 The core is cut into equal tiles of at most 1.25:1, with one group at the
 centre of each tile. A tile centre over a macro or its keep-out moves to
@@ -717,8 +718,8 @@ out if that place is farther than half the shorter side of the tile. Of
 the tilings whose groups fit the room, the one with the most groups is
 taken. The cells of a group are set in three rows around their point and
 legalized into free sites with every other cell locked, and stay locked in
-the later stages. In release 2.2 this gives 77 groups on 11 x 7 tiles of
-216.2 x 212.2 um (15,088.6 um2), and utilization of 51.93% after the
+the later stages. In release 2.2 this gives 66 groups on 11 x 6 tiles of
+216.2 x 247.6 um (12,933.0 um2), and utilization of 51.87% after the
 spares in the route stage.
 
 10.3 Names and check

@@ -1747,10 +1747,11 @@ from the tree in metal alone, from a leaf that has room. The clock pin costs
 only that pin's internal power.
 
 The count follows from the room under the 52% utilization limit after the
-route stage's repairs, less a reserve of 1,500 um2 for the hold buffers and
-sizing of the later stages, divided by the area of a group::
+route stage's repairs, less a reserve of 4,500 um2 for the antenna diodes of
+that stage and the hold buffers and sizing of the later stages, divided by
+the area of a group::
 
-    groups = floor((0.52 x core - cells - macros - 1,500 um2) / 196.0 um2)
+    groups = floor((0.52 x core - cells - macros - 4,500 um2) / 196.0 um2)
 
 The core is cut into equal tiles of at most 1.25:1 with a group at each
 tile's centre. A centre over a macro or its keep-out moves to the nearest
@@ -1760,5 +1761,5 @@ budget, the one with the most groups is taken. The cells are legalized into
 free sites with every other cell locked, and stay locked in the later
 stages. The names, places, check and the procedure of a metal-only change
 are in the Mattole-FWD Integration Notes, section 10. In release 2.2 the
-room is 17,581 um2, the budget 82 groups, and 77 groups stand on 11 x 7
-tiles of 216.2 x 212.2 um.
+room is 17,581 um2, the budget 66 groups, and 66 groups stand on 11 x 6
+tiles of 216.2 x 247.6 um.
