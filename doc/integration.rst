@@ -778,86 +778,42 @@ follows.
 11. Sign-off and open items
 ===========================
 
-Release 2.1 is run 20: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of ``d6e6ed1`` into a build folder that held only the release 2.0
-start, rebuilt from ``cf158c9`` and held to ``eco/release_2_0.sha256``.
-Its sign-off of ``signoff/mattole_fwd_timeout.toml`` ended with SIGNOFF
-PASS, 30 checks passed, ``frozen`` (no release 2.0 cell moved, removed or
-resized) and ``equiv`` among them. Its figures against release 2.0:
+Release 2.2 is run 21: the flow's stages on a clean checkout into an empty
+build folder on 8 threads, then the sign-off of ``signoff/mattole_fwd.toml``
+with ``--record``, the density configuration, the own checks and ``make
+fill-parasitics`` (Mattole-FWD run record 21). The sign-off ended with
+SIGNOFF PASS, 29 checks passed, ``crossings``, ``equiv``, ``gatesim``,
+``lvs`` and ``drc`` among them. Its figures against release 2.1 are listed
+below.
 
 ==========================================  ====================  ====================
-Figure                                      Release 2.0 (run 18)  Release 2.1 (run 20)
+Figure                                      Release 2.1 (run 20)  Release 2.2 (run 21)
 ==========================================  ====================  ====================
-power, typical corner, workload run         92.44 mW              93.06 mW
-setup, ``func``, slow corner                +0.18869 ns           +0.177865 ns
-setup, ``func``, typical and fast corners   +1.5435 ns,           +1.541094 ns,
-                                            +2.2009 ns            +2.199454 ns
-hold, ``func``, fast corner                 +0.024418 ns          +0.040099 ns
-hold, ``func``, typical and slow corners    +0.047652 ns,         +0.072413 ns,
-                                            +0.050263 ns          +0.058788 ns
-slow setup with both fills                  +0.040221 ns          -0.270395 ns
-static drop, worse rail                     0.250% (3.00 mV)      0.251% (3.01 mV)
-die                                         3,608,869 um2         3,608,869 um2
-cell area                                   1,113,521 um2         1,125,198 um2
-placed standard cells                       67,072                67,941
-registers                                   7,744                 7,814 (24 spare)
-``clk`` mean, slow / typical / fast         2.316 / 1.463 /       2.318 / 1.464 /
-                                            0.986 ns              0.987 ns
+power, typical corner, workload run         93.06 mW              92.10 mW
+setup, ``func``, slow corner                +0.177865 ns          +0.2355 ns
+setup, ``func``, typical and fast corners   +1.541094 ns,         +1.4756 ns,
+                                            +2.199454 ns          +2.1523 ns
+hold, ``func``, fast corner                 +0.040099 ns          +0.040739 ns
+hold, ``func``, typical and slow corners    +0.072413 ns,         +0.050695 ns,
+                                            +0.058788 ns          +0.059729 ns
+slow setup with both fills                  -0.270395 ns          +0.033159 ns
+static drop, worse rail                     0.251% (3.01 mV)      0.227% (2.72 mV)
+die                                         3,608,869 um2         3,616,108 um2
+cell area                                   1,125,198 um2         1,127,744 um2
+placed standard cells                       67,941                67,909
+registers                                   7,814 (24 spare)      7,793 and 66 spare
+``clk`` mean at the registers, slow / fast  1.953 / 0.899 ns      1.954 / 0.896 ns
+                                            (release 2.0)
+``pclk`` mean at the registers, slow / fast 0.586 / 0.280 ns      0.590 / 0.281 ns
+                                            (release 2.0)
 ==========================================  ====================  ====================
 
-With both fills drawn into the extraction, slow setup misses by 0.270 ns
-at the ``CTRL`` read data (``u_apb.read_data[1]`` worst), whose paths start
-at the bridge's request fields that the time-out's decode loads. A chip
-that times the block with its fill must treat those ten endpoints as open;
-the block's own sign-off extraction leaves the fill out. The ``clk`` mean
-moves by 2 ps at most, so the clock hand-off of section 4.3 stands. The
-sections below that name release 2.0 or run 18 give release 2.0's figures.
-
-Release 2.0 is described by the rest of this section.
-
-Run 18 is ``make signoff`` on a clean checkout of ``cf158c9`` into an
-empty build folder, with ``SIGNOFF_FLAGS=--record``. The command builds
-the flow's stages from synthesis to ``final``, writes the views, runs the
-sign-off of ``signoff/mattole_fwd.toml`` on the final database, then the
-density configuration, the project's own checks and ``make
-fill-parasitics``. Its first sign-off passed every item but failed five
-rows of the pending list under which nothing failed any more; with those
-rows removed (``2d6b805``, which changes only the pending list) the same
-build was signed off again.
-
-The sign-off ended with SIGNOFF PASS, 29 checks passed. The density
-configuration passed every rule of the block's layers, with TopMetal2
-open as before (section 3.1), and the own checks all passed.
-With both fills drawn into the extraction, slow setup is
-+0.081668 ns with the GDS fill alone and +0.040221 ns with the flow's
-metal fill as well, so the block keeps a margin for its fill (section
-3.4). The release run (``signoff run signoff/mattole_fwd.toml
---release``) on the same build ended with SIGNOFF PASS.
-
-The sign-off figures of release 2.0 in run 18 are listed below with those
-of release 1.2 in run 13.
-
-==========================================  ====================  ====================
-Figure                                      Release 1.2 (run 13)  Release 2.0 (run 18)
-==========================================  ====================  ====================
-power, typical corner, workload run         120.18 mW             92.44 mW
-setup, ``func``, slow corner                +0.306292 ns          +0.18869 ns
-setup, ``func``, typical and fast corners   +1.632614 ns,         +1.5435 ns,
-                                            +2.251024 ns          +2.2009 ns
-hold, ``func``, fast corner                 +0.039035 ns          +0.024418 ns
-hold, ``func``, typical and slow corners    +0.074515 ns,         +0.047652 ns,
-                                            +0.121280 ns          +0.050263 ns
-``shift`` mode                              setup over 26 ns,     setup +26.166 ns,
-                                            hold +0.039036 ns     hold +0.024441 ns at
-                                            at the fast corner    the fast corner
-static drop, worse rail                     0.241% (2.89 mV)      0.250% (3.00 mV)
-die                                         3,677,578 um2         3,608,869 um2
-cell area                                   1,146,563 um2         1,113,521 um2
-placed standard cells                       69,901                67,072
-registers                                   7,680                 7,744
-wire length                                 4,636,708 um          4,613,760 um
-utilization                                 51.6%                 51.65%
-==========================================  ====================  ====================
+The register means of release 2.2 (from its views' clock reports) lie
+within 4 ps of release 2.0's, so the clock hand-off of section 4.3 stands.
+The sections above that name release 2.0 or run 18 give release 2.0's
+figures, which release 2.2 did not measure again: the slow-corner drops
+of section 3.3, the wire-capacitance margin of section 3.4 and the clock
+figures of section 4.2.
 
 The items below are still open.
 
@@ -873,16 +829,19 @@ capacitance of the fill                 The block's sign-off extraction leaves i
                                         as grounded shapes (section 3.4). Grounded fill
                                         bounds floating fill from above, and the Activ
                                         fill is left out of those figures.
-drop at the slow corner                 With the workload at the slow corner 76.15 mW
-                                        and 0.253% (2.73 mV) on the worse rail; with a
-                                        vectorless activity of 0.2 at the inputs,
-                                        209.84 mW and 2.463% on VDD, fed along the
-                                        whole straps (run 18 record, section 5).
-wire capacitance margin                 Slow setup +0.140 ns with all capacitance 2%
-                                        higher, +0.066 ns at 5% and -0.057 ns at 10%
-                                        (one endpoint); fast hold grows with it (run 18
-                                        record, section 4).
-hold margin                             +0.024 ns at the fast corner, at one SRAM data
-                                        input, 4 ps over the block's goal.
+drop at the slow corner                 Release 2.0: with the workload at the slow
+                                        corner 76.15 mW and 0.253% (2.73 mV) on the
+                                        worse rail; with a vectorless activity of 0.2
+                                        at the inputs, 209.84 mW and 2.463% on VDD,
+                                        fed along the whole straps (run 18 record,
+                                        section 5). Not run on release 2.2.
+wire capacitance margin                 Release 2.0: slow setup +0.140 ns with all
+                                        capacitance 2% higher, +0.066 ns at 5% and
+                                        -0.057 ns at 10% (one endpoint); fast hold grows
+                                        with it (run 18 record, section 4). Not run on
+                                        release 2.2.
+APB access at a core reset              An access whose ``pready`` rises fewer than 3
+                                        ``pclk`` cycles after ``rst_n`` is asserted may
+                                        end with its response (interface, section 8.7).
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
 ======================================  ==================================================

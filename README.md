@@ -10,99 +10,89 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Routed layout](runs/layout_final.png)
 
-The final database of release 2.0 (run 18, commit cf158c9), cells and
+The final database of release 2.2 (run 21, built at 8a1db54), cells and
 macros shown without wires. The nine SRAM macros stand in the west and
 east columns and at the north edge of the street. The logic fills the
-street and spreads over most of the south band down to the link pins; the
-band stays nearly empty only at its west end and in its south-east
-corner. The picture is written by `make images IMAGE_STAGE=final` after
-`make signoff` and reduced to 1,200 pixels wide.
+street and most of the south band down to the link pins; the band stays
+nearly empty at its west end, in its south-east corner and in a patch
+south of the centre, where the spare groups stand alone. The picture is
+written by `make images IMAGE_STAGE=final` after `make signoff` and
+reduced to 1,200 pixels wide with 64 colours.
 
-**Status: release 2.1 is signed off (run 20): its sign-off ended SIGNOFF PASS with 30 checks and its release run SIGNOFF PASS with 31; one target, setup with the block's fill, is missed.** Release 2.1 adds a per-port packet time-out
-(`TIMEOUT`, `CTRL` bits 15:8) and 24 spare-cell groups as a functional ECO
-on the release 2.0 database, which the build makes again from release
-2.0's own commit. Run 20 (`runs/20_release_2_1_signoff.rst`) built commit
-d6e6ed1 from a clean checkout into an empty build folder with `make
-signoff`. Setup is +0.178 ns and hold +0.040 ns against the goals of
-+0.050 and +0.020 ns, and power 93.06 mW. **Open: with the block's fill
-drawn into the extraction, slow setup misses by 0.270 ns at the `CTRL`
-read data** (release 2.0: +0.040 ns), so `make signoff` fails at its last
-step, `make fill-parasitics`; two attempts have missed it (section
-Release 2.1). The picture above and the release 2.0 figures in the targets
-table are release 2.0's where the table says so.
+**Status: release 2.2 is signed off (run 21): its sign-off ended SIGNOFF
+PASS with 29 checks, and every target below is met.** Release 2.2 is the
+logic of release 2.1 (the per-port packet time-out, `TIMEOUT` in `CTRL`
+bits 15:8) with the APB crossing mended, so that a core reset reaches the
+APB slave's registers as data through a synchronizer of its own
+(specification section 7.2), built in one flow run with 66 spare-cell
+groups. Run 21 (`runs/21_release_2_2_signoff.rst`) built commit 8a1db54
+(stages) from a clean checkout into an empty build folder and signed it
+off at add4537. Setup is +0.236 ns and hold +0.041 ns against the goals
+of +0.050 and +0.020 ns, power 92.10 mW, and slow setup with the block's
+fill is +0.033 ns (floor 0). The release run and CI are given in the sections below.
 
 ## Targets
 
 The targets of the specification are listed below with the figure of run
-18 (commit cf158c9, sign-off at 2d6b805) unless another run is named.
+21 (stages at 8a1db54, sign-off at add4537) unless another run is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.189 ns (`func`, slow), +1.544 ns typical, +2.201 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.082 ns with the GDS fill, +0.040 ns with the flow's metal fill as well (floor 0) | 18, cf158c9 |
-| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0244 ns fast, +0.048 ns typical, +0.050 ns slow (`func`; `shift` the same within 0.1 ps) | 18, cf158c9 |
-| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 92.44 mW (release 1.2: 120.18 mW, run 14) | 18, cf158c9 |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 18, cf158c9 |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 18, cf158c9 |
-| Utilization | 52% after clock tree and hold repair | 51.6% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 18, cf158c9 |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,373.60 x 1,485.54 um (1.598:1), die 3,608,869 um2 | 18, cf158c9 |
-| Cells | about 32,000 (estimate) | 45,175 logic cells synthesized, 93,958 synthesized instances, 67,081 final instances without fill (macros included), 219,962 with fill | 18, cf158c9 |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 18, cf158c9 |
-| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 18, cf158c9 |
-| Static IR drop | 3% per rail, 1% of it in the block | met: 0.250% on the worse rail in the sign-off's case, 0.253% at the slow corner with the workload; 2.463% at the slow corner with a vectorless activity of 0.2 (integration notes, section 3.3) | 18, cf158c9 |
-| Hold buffers | < 8% of cell area | met: 1.09% (1,669 cells) | 18, cf158c9 |
-| Approved list | no instance off the list | met: 219,962 instances, fill and ties included | 18, cf158c9 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 109.35 ps worst of 7,744 pins; port registers within 0.206 ns | 18, cf158c9 |
-| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.527 ns against 0.5952 (an SRAM input), worst load 294.7 fF against 300 (an SRAM capture register) | 18, cf158c9 |
-| DRC, LVS | the kit's decks | met: both passed | 18, cf158c9 |
-| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row, run again in run 18 with the same result) | 18, cf158c9 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; the same three survivors as release 1.2, proved unobservable (`make mutant-proofs`) | 18, cf158c9 |
-| Gate-level simulation | bench passes on the netlists | met: 22 of 22 runs | 18, cf158c9 |
-| CI time | aim 20 min | 12 min 20 s on a clean clone with an empty `HOME`, beside a sign-off DRC run (6 min 56 s alone for 99db8c7) | CI, 7ebd8e4 |
+| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.2355 ns (`func`, slow), +1.476 ns typical, +2.152 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.117 ns with the GDS fill, +0.033 ns with the flow's metal fill as well (floor 0) | 21, add4537 |
+| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0407 ns fast, +0.0507 ns typical, +0.0597 ns slow (`func`; `shift` the same within 0.1 ps) | 21, add4537 |
+| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 92.10 mW (release 1.2: 120.18 mW, run 14) | 21, add4537 |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 21, add4537 |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 21, add4537 |
+| Utilization | 52% after clock tree and hold repair | 51.9% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 21, add4537 |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,378.40 x 1,485.54 um (1.601:1), die 3,616,108 um2 | 21, add4537 |
+| Cells | about 32,000 (estimate) | 45,312 logic cells synthesized, 94,290 synthesized instances, 67,918 final instances without fill (macros, ties and 990 spare cells included), 219,956 with fill | 21, add4537 |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 21, add4537 |
+| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 21, add4537 |
+| Static IR drop | 3% per rail, 1% of it in the block | met: 0.227% on the worse rail in the sign-off's case; the slow-corner cases were not run on release 2.2 (release 2.0: 0.253% with the workload, 2.463% with a vectorless activity of 0.2, integration notes, section 3.3) | 21, add4537 |
+| Hold buffers | < 8% of cell area | met: 1.02% (1,573 cells) | 21, add4537 |
+| Approved list | no instance off the list | met: 219,956 instances, fill, ties and spares included | 21, add4537 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 107.87 ps worst of 7,859 pins; port registers within 0.225 ns | 21, add4537 |
+| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.5535 ns against 0.5952 (an SRAM address input), worst load 257.6 fF against 300, worst fanout 6 of 8 | 21, add4537 |
+| DRC, LVS | the kit's decks | met: both passed | 21, add4537 |
+| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 21, add4537 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; three survivors, those of release 2.0, proved unobservable (`make mutant-proofs`) | 21, add4537 |
+| Gate-level simulation | bench passes on the netlists | met: 24 of 24 runs | 21, add4537 |
+| CI time | aim 20 min | run on the landed commit; see run 21 record, section 8 | CI |
 
-## Release 2.1
-
-| Item | State |
-|---|---|
-| Function | `fwd_timeout` (shared prescaler, three 8-bit counts, registered compare), `TIMEOUT` in `CTRL` bits 15:8, joined only at `packet_open`, the descriptor cut, the `ERR_PACKETS` gate enables and the `CTRL` read data (specification section 15, interface sections 5.7 and 8.8) |
-| Tests | twelve bench runs pass on the RTL, the new `timeout` run with 26 cases; coverage 100% lines, 99.4% branches; mutants 29 of 30 and 19 of 20, the two survivors the release 2.0 ones, whose proofs pass (`make mutant-proofs`); Murphi models with the close pass; gating tests with their faults and the four-state reset run pass |
-| Review | plan review T1 to T5 and a second review P1 to P6 (`doc/design_review.rst`, section 6); P2 has no bench case |
-| ECO | release 2.0 rebuilt from cf158c9 into `build/release_2_0` (`make start`, held to `eco/release_2_0.sha256`), the patch `eco/timeout_patch.sv`, the generated change list `eco/timeout.changes` (490 cells with 9 fanout buffers, 1,700 connections, 162 pins rewired; no net over 8 loads), the stages `timeout_apply`, `timeout_hold`, `timeout_final`; 24 spare groups (`eco/spares.tcl`, `scripts/check_spares.tcl`), each with three ties and a flop clocked from a `clk` leaf |
-| Run 20 | `make signoff SIGNOFF_FLAGS=--record` at d6e6ed1 on a clean checkout into an empty build folder (only the start built before it by `make start`): setup +0.177865 ns, hold +0.040099 ns, power 93.06 mW; frozen 0 cells moved, removed or resized; equiv, rtl, structure, crossings, gatesim (24 runs on both netlists), LVS and DRC passed; the recorded sign-off ended SIGNOFF PASS (30 checks), the release run SIGNOFF PASS (31 checks, `record` 17 of 17); density, own checks (spares among them) passed; `make fill-parasitics` failed on the fill miss, so `make signoff` exited 2 |
-| Second build | the same ECO built in another folder: final DEF, netlist and SDC identical, GDS equal under `strmcmp` |
-| Open | slow setup with the block's fill: -0.145 ns with the GDS fill, -0.270 ns with both fills, at the `CTRL` read data whose request-field nets the patch loads (two attempts: the read-data OR midway on its net, -0.22 ns; the OR at its register, -0.27 ns); with every capacitance 5% up, +0.006 ns. The slow-corner drops (workload, vectorless) were not run on release 2.1 |
-
-The spare count follows from the room under 52% after the time-out's
-cells less an 800 um2 reserve: 24 groups, against the plan's estimate of
-about 45, which assumed a smaller patch.
-
-## Release 2.0
+## Release 2.2
 
 | Item | State |
 |---|---|
-| Commit of the build | cf158c9 (run 18); the sign-off, density run, own checks, fill figures and release run at 2d6b805, which changes only the pending list |
-| Build and sign-off | run 18, `make signoff NUM_THREADS=8 SIGNOFF_J=8 SIGNOFF_FLAGS=--record` on a clean checkout into an empty build folder: SIGNOFF PASS, 29 checks passed (the first sign-off of the same build failed only on the five stale pending rows) |
-| Release run | run 18, `signoff run signoff/mattole_fwd.toml --release` on the same build at 2d6b805: SIGNOFF PASS, 30 checks passed, `record` 17 of 17 figures equal to `runs/signoff.csv` |
-| Density, own checks, fill | in `make signoff` of run 18: the density configuration passes every rule of the block's layers (TopMetal2 pending), own checks all pass, setup with both fills +0.040 ns |
-| Rebuild | a second build of cf158c9 into an empty folder: final DEF, netlist and SDC identical, GDS equal under `strmcmp` |
-| Pending list | only TopMetal2 density (the chip's layer, density configuration); the rows of runs 16 and 17 went as their items passed |
-| Changes against 1.2 | clock gating of 5,545 of 7,744 flops (102 gates in the RTL, 801 gate cells), the gates' test input on `scan_en`; the flow closes hold (+0.020 ns goal) and setup with fill in its own `hold` and `margin` stages and draws the density fill in `final`; core derived again (3,608,869 um2 die against 3,677,578), new straps and feed points, a new clock mean (hand-off changes in the integration notes) |
+| Change | the APB slave's own registers (`busy`, `responded`, `pready`, `pslverr`, the held request fields, the data register and its clock gate, the synchronizers of `armed` and `acknowledge`) are cleared by `presetn` alone; `u_core_seen` samples `rst_n` into `core_running`; the acknowledge passes three `pclk` stages (specification section 7.2, interface section 8.7) |
+| Check | `scripts/check_reset_crossings.py`, for each reset, on the synthesis and the final database: it fails the release 2.1 synthesis with 162 offenders for `rst_n` and passes this RTL for both resets; its test netlists carry five planted faults, all named (`make reset-crossings-test`) |
+| Tests | bench 16 of 16 on the RTL, gate-level 24 of 24; mutants: the three survivors of release 2.0, whose proofs pass, the armed mutant's now with up to 2 `pclk` edges per `clk` cycle (4 before); four-state reset run, gating tests, table-input and reset-crossing tests pass |
+| Build | `make final` on 8 threads: the flow's stages from synthesis to the filled GDS, with the spare groups placed by the route stage (66 groups, 990 cells, 12,933 um2, 4,500 um2 kept for the later stages); the outline is 4.8 um wider than release 2.0's, derived again from the cell area, with the same straps and feed points |
+| Run 21 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks; density configuration with only TopMetal2 open (pending); own checks pass, reset-crossing, table-input, scan shift (9 chains, 7,793 flops) and spare checks among them; `make fill-parasitics` passes (+0.033 ns with both fills); release run: see run 21 record, section 5 |
 
-The power of release 1.2 by unit is in run 14, the trial of the gated RTL
-through the old flow in run 15, the first release builds in runs 16 and
-17, and the signed-off build in run 18. From an empty build folder `make
-signoff` takes about 60 to 80 minutes to the final database on 8
-threads (80 in run 18, beside other runs) and about 50 minutes of
-sign-off; the density run, own checks and
-`make fill-parasitics` add about 35 minutes. The flow's stages repeat
-exactly at a fixed thread count, which every OpenROAD stage stamps.
+From an empty build folder the stages take about 2 hours on 8 threads to
+the final database (the route stage 45 minutes), and the sign-off about
+65 minutes, most of it DRC; the own checks and `make fill-parasitics` add
+about 10 minutes beside it. The flow's stages repeat exactly at a fixed
+thread count, which every OpenROAD stage stamps, so `make views` and the
+other targets that depend on `final` must be given the build's thread
+count.
 
-## Releases 1.0 to 1.2
+Release 2.1 added the time-out as a functional ECO on the release 2.0
+database (runs 19 and 20). Its sign-off passed, but slow setup with the
+block's fill missed by 0.270 ns at the `CTRL` read data. Release 2.2
+builds the same logic in one flow run, whose margin stage sizes for the
+fill. The ECO's files stay outside the build and run at commit a4af987
+(section Use).
+
+## Earlier releases
 
 Each earlier release is rebuilt from its own commit, whose README gives
-its commands.
+its commands and figures.
 
 | Release | Build commit | Signed off | How to rebuild |
 |---|---|---|---|
+| 2.1 | d6e6ed1 (ECO on the release 2.0 database) | run 20: SIGNOFF PASS of `signoff/mattole_fwd_timeout.toml`, release run SIGNOFF PASS; slow setup with both fills -0.270 ns | check out a4af987, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
+| 2.0 | cf158c9 (figures at 2d6b805) | run 18: SIGNOFF PASS of `signoff/mattole_fwd.toml`, release run SIGNOFF PASS | check out 2d6b805, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 1.2 | d9bb55c (figures at 2166ac5) | run 13: SIGNOFF PASS of `signoff/mattole_fwd_eco2.toml`, release run SIGNOFF PASS | check out 2166ac5 or later up to 799ec2a, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 1.1 | 91bc9ee (limits 02cae7b) | run 12: SIGNOFF PASS of `signoff/mattole_fwd_eco1.toml`, release run SIGNOFF PASS | check out 02cae7b, `make signoff-1.1` |
 | 1.0 | 6a27a4e | run 08: SIGNOFF PASS under the limits of that commit | check out 6a27a4e, `make signoff NUM_THREADS=8 SIGNOFF_J=7` |
@@ -110,61 +100,66 @@ its commands.
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, with the clock gating in
-section 12), the interface (`doc/interface.rst`), the review table
-(`doc/design_review.rst`, with the gating change and its second review),
-the reference model, the Murphi models, the gated RTL, the
-testbench with its twelve runs passing on the RTL (release 2.0: eleven runs on the RTL and on both netlists),
-the own gating tests with their planted faults, coverage and mutants, the
-four-state reset run, the constraints of both modes, the approved-cell
-list and its check, the flow from synthesis to the filled GDS, the
-hand-off views (`make views`), and release 2.0's sign-off (run 18).
-Releases 1.0 to 1.2 were signed off in their own runs.
+section 12, the APB crossing in section 7.2 and the time-out in section
+15), the interface (`doc/interface.rst`), the review table
+(`doc/design_review.rst`), the reference model, the Murphi models, the
+RTL, the testbench with its twelve runs passing on the RTL and both
+netlists, the own gating tests with their planted faults, coverage and
+mutants, the four-state reset run, the table-input and reset-crossing
+checks with their planted faults, the constraints of both modes, the
+approved-cell list and its check, the flow from synthesis to the filled
+GDS with the spare groups, the hand-off views (`make views`), and release
+2.2's sign-off (run 21). Releases 1.0 to 2.1 were signed off in their own
+runs.
 
 Open (in the pending list or listed here):
-
-* release 2.1 misses slow setup with the block's fill (-0.270 ns with
-  both fills, at `u_apb.read_data[1]`; run 20 record, section 5), after two
-  attempts, and `make signoff` fails at `make fill-parasitics`; a third
-  attempt (the patch's own buffer on the request fields at its decode) is
-  not made;
-* the clk skew over all flops rose from 0.387 to 0.553 ns at the slow
-  corner, because the new and spare flops sit on leaves that also clock
-  gate cells (not a target);
-* at `TIMEOUT` 1 the close can fall between a credit pulse and the
-  sender's first flit (interface section 5.7, review P1), so 1 is a test
-  setting; no bench case times a close from a credit pulse at 1;
-* the Murphi pipeline model keeps 6 of its 24 packet plans to stay under
-  five minutes (specification section 13.2);
 
 * TopMetal2 density: the kit's deck asks 25% TopMetal2 of every die, and
   the block draws none because TopMetal2 belongs to the chip; the block's
   own layers pass every density rule, and the TopMetal2 item stays in
   `signoff/pending`;
-* hold at the fast corner was +0.0244 ns at one SRAM data input in
-  release 2.0; the hold stage of the time-out ECO buffers ahead of that
-  pin's driver and gives +0.040 ns (run 20);
-* one SRAM capture register drives 294.7 fF against its 300 fF limit;
-* with every capacitance 10% above the sign-off's, slow setup misses by
-  57 ps at one endpoint (+0.066 ns at 5%; run 18 record, section 4);
-* 11 drive-1 cells stay on nets over 50 fF near the worst path, because
-  their family has no drive 2 or their size is kept (margin stage log);
+* an APB access whose `pready` rises fewer than 3 `pclk` cycles after
+  `rst_n` is asserted may end with its response instead of `pslverr`
+  (interface section 8.7); the `pclk` side sees `rst_n` only through a
+  synchronizer, and the bound rests on the 20 ns constraint on `rst_n`
+  into `pclk` registers;
+* the bench's `core_reset` run asserts `rst_n` at fixed phases and never
+  makes the core half acknowledge after the assertion; that case is
+  argued in specification section 7.2 and was exercised only by a
+  randomized simulation of the APB slave alone, which is not kept in the
+  repository;
+* two comments state the crossing less exactly than specification 7.2:
+  `rtl/fwd_apb.sv` says that a late acknowledge is seen at least one edge
+  after `core_running` falls (with a metastable first stage it can be the
+  same edge, where `finish` needs `core_ok`), and the constraint comment on
+  `rst_n` into `pclk` does not name `u_core_seen`; a change of either
+  file rebuilds the layout, so both wait for the next RTL or constraint
+  change;
+* the reset-crossing check judges no register in a reset's own clock
+  domain (6,047 `clk` registers for `rst_n`: the synchronously reset table
+  inputs and crossing half, and data registers without reset);
+* at `TIMEOUT` 1 the close can fall between a credit pulse and the
+  sender's first flit (interface section 5.7, review P1), so 1 is a test
+  setting; no bench case times a close from a credit pulse at 1;
+* the Murphi pipeline model keeps 6 of its 24 packet plans to stay under
+  five minutes (specification section 13.2);
+* the armed mutant's proof holds with up to 2 `pclk` edges per `clk`
+  cycle, where the specified clocks give 1 (it held to 4 before the
+  crossing change);
+* the slow-corner drops (`make slow-power`, `make vectorless-drop`) and
+  the wire-capacitance table (`make wire-cap-margin`) were not run on
+  release 2.2; release 2.0's figures stand in the integration notes;
+* 10 drive-1 cells stay on weak nets near the worst paths, because their
+  family has no drive 2, their size is kept or there is no room (margin
+  stage log);
 * the cell count: the built design is about 1.4 times the specification's
   estimate of 32,000 cells;
-* mutants survive the testbench (two in the release 2.1 draw, three in release 2.0's: `lookup_sampled` stuck at 1 in
-  `fwd_lookup`, the end-of-packet term of the FIFO's descriptor fields,
-  and the armed term of the APB bridge); `make mutant-proofs` proves on
-  the gated RTL that none changes an output that the interface lets a
-  user observe;
 * four of the eight planted gating faults are caught in the bring-up of
   their test, before the reset step they were written for, and the
   crossbar, FIFO side-field and ingress CRC gates have no planted fault;
 * the fill figures rest on grounded fill (an upper bound for floating
   fill), leave out the Activ fill and use the kit's pattern-rule
   extraction;
-* the drop at the slow corner with a vectorless activity of 0.2 is 2.463%
-  on `VDD`, within the 3% budget but above the block's share of 1%, and
-  the script that gives it does not reproduce run 09's figure for
-  release 1.0;
 * in the flow's scripts, the margin stage looks instances up by their
   escaped names in three places, and the clock stage's span of a tree net
   repeats a computation and counts gate clock pins with the registers;
@@ -180,22 +175,13 @@ The project's test command, which CI runs, is
 It runs the sign-off command on the function checks (lock, design, bench,
 coverage, mutants), the reference model's self-test, the four-state reset
 run, the gating tests with and without their planted faults, the
-cell-list, table-input and TopMetal2 tests, then synthesis, floorplan and
-global placement with the scan chains, the early sign-off on the globally
-placed database, the floorplan, capture-register and table-input checks,
+cell-list, table-input, reset-crossing and TopMetal2 tests, then synthesis,
+floorplan and global placement with the scan chains, the early sign-off on
+the globally placed database, the floorplan, capture-register,
+table-input and reset-crossing checks,
 the scan shift simulation, and the tests that show the capture-register
 check and the scan shift simulation failing on copies with planted
 faults. CI runs it as `make -j 4 test`.
-
-The release 2.1 database is built by `make timeout-final`: `make start`
-extracts release 2.0's commit into `build/release_2_0/src` and builds it
-there on 8 threads, `make patch` maps `eco/timeout_patch.sv`, the apply
-stage checks that `eco/timeout.changes` is the output of
-`eco/timeout_changes.py` (`make timeout-changes` writes it again),
-replays it and places the spares, and the hold and final stages follow,
-under `build/mattole_fwd/timeout_*`. `make start-check` holds the
-rebuilt start to `eco/release_2_0.sha256`. `make signoff` signs off
-`signoff/mattole_fwd_timeout.toml`.
 
 `make final` builds the full flow on the current RTL through the stages synth, floorplan,
 gplace, place, cts, route, eco, hold, margin and final, each with its
@@ -204,13 +190,17 @@ content of its inputs or the thread count changes. `make views` writes
 the hand-off views of the final database (GDS, abstract LEF, netlists,
 SPEF and timing models at the slow and fast corners, each in a session of
 its own, SDC of both modes, pin order) into `build/mattole_fwd/views`.
-`make signoff` builds the whole RTL's synthesis (the reference netlist of
-the equivalence check), the release 2.1 database and its views, runs the
-sign-off of `signoff/mattole_fwd_timeout.toml`, then the density
-configuration, the own checks and `make fill-parasitics`, which fails when
-slow setup with both fills drawn into the extraction is below zero;
-`SIGNOFF_FLAGS=--record` makes the sign-off write its figures to
-`runs/signoff.csv`.
+`make signoff` builds the final database and its views, runs the sign-off
+of `signoff/mattole_fwd.toml`, then the density configuration, the own
+checks and `make fill-parasitics`, which fails when slow setup with both
+fills drawn into the extraction is below zero; `SIGNOFF_FLAGS=--record`
+makes the sign-off write its figures to `runs/signoff.csv`.
+
+The release 2.1 ECO is kept outside the build and CI: its patch, change
+list, scripts and start sums in `eco/`, its sign-off configuration
+`signoff/mattole_fwd_timeout.toml` and `scripts/join_slacks.tcl`. They
+run at commit a4af987, where `make timeout-final` builds the ECO on a
+rebuilt release 2.0 database and `make signoff` signs it off.
 
 Outside CI, `make model` runs the Murphi models, `make mutant-proofs` the
 proofs of the surviving mutants, and `make wire-cap-margin` the timing
@@ -237,10 +227,6 @@ with the kit's resistances and the block fed along its whole straps.
 `make release-figures` prints the ten worst setup endpoints at the slow
 corner and hold endpoints at the fast corner from the sign-off's timing
 output, the size figures of its report and the final instance count.
-`make join-slacks` times, on the sign-off's parasitics at the slow and
-fast corners, every existing net that the change list reads, every pin
-that it rewires and the data input and clock arrival of every new flop,
-with the clock arrival of every spare flop.
 
 ## Tools
 
@@ -260,10 +246,11 @@ with the clock arrival of every spare flop.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
-| `tests/` | reset test, gating tests and their planted faults in `tests/gating/`, test inputs in `tests/cases/`, proofs of the surviving mutants in `tests/mutants/` |
+| `tests/` | reset test, gating tests and their planted faults in `tests/gating/`, test inputs of the own checks in `tests/cases/`, proofs of the surviving mutants in `tests/mutants/` |
 | `model/` | Python reference model, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock, routing, timing ECO, hold, setup-margin and fill stages, views; the corner table |
+| `eco/` | the spare-group script that the route stage runs, and the release 2.1 ECO, which runs at a4af987 |
 | `scripts/` | approved-cell list, pin order, feed points, the project's own checks and the analyses of a release's figures |
 | `signoff/` | sign-off, density and slow-corner power configurations, locked limits, feed points, pending list |
 | `doc/` | specification, interface, integration notes, review table |
