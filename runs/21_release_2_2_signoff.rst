@@ -136,7 +136,16 @@ the ECO did not do.
 5. Release run
 ==============
 
-{RELEASE}
+``signoff run signoff/mattole_fwd.toml --release`` on the same build,
+started after the recorded sign-off had written ``runs/signoff.csv``,
+ended:
+
+::
+
+  PASS  drc          3 of 3 items passed, 847 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mattole_fwd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 6. The crossing check
 =====================
@@ -181,4 +190,7 @@ edges per ``clk`` cycle and fails with 3 (512 s).
 8. Continuous integration
 =========================
 
-{CI}
+``.ci/run`` on a clean clone of 7e3446a (the run's figures and documents)
+with an empty ``HOME`` passed in 453 s (7 min 33 s), beside the release
+run. It ran the reset-crossing test and the check on the synthesis for
+both resets.

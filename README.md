@@ -17,10 +17,10 @@ street and most of the south band down to the link pins; the band stays
 nearly empty at its west end, in its south-east corner and in a patch
 south of the centre, where the spare groups stand alone. The picture is
 written by `make images IMAGE_STAGE=final` after `make signoff` and
-reduced to 1,200 pixels wide with 64 colours.
+reduced to 1,200 pixels wide with 64 colors.
 
 **Status: release 2.2 is signed off (run 21): its sign-off ended SIGNOFF
-PASS with 29 checks, and every target below is met.** Release 2.2 is the
+PASS with 29 checks and its release run SIGNOFF PASS with 30, and every target below is met.** Release 2.2 is the
 logic of release 2.1 (the per-port packet time-out, `TIMEOUT` in `CTRL`
 bits 15:8) with the APB crossing mended, so that a core reset reaches the
 APB slave's registers as data through a synchronizer of its own
@@ -29,7 +29,7 @@ groups. Run 21 (`runs/21_release_2_2_signoff.rst`) built commit 8a1db54
 (stages) from a clean checkout into an empty build folder and signed it
 off at add4537. Setup is +0.236 ns and hold +0.041 ns against the goals
 of +0.050 and +0.020 ns, power 92.10 mW, and slow setup with the block's
-fill is +0.033 ns (floor 0). The release run and CI are given in the sections below.
+fill is +0.033 ns (floor 0).
 
 ## Targets
 
@@ -57,7 +57,7 @@ The targets of the specification are listed below with the figure of run
 | Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 21, add4537 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; three survivors, those of release 2.0, proved unobservable (`make mutant-proofs`) | 21, add4537 |
 | Gate-level simulation | bench passes on the netlists | met: 24 of 24 runs | 21, add4537 |
-| CI time | aim 20 min | run on the landed commit; see run 21 record, section 8 | CI |
+| CI time | aim 20 min | 7 min 33 s on a clean clone of 7e3446a with an empty `HOME`, beside the release run | CI, 7e3446a |
 
 ## Release 2.2
 
@@ -67,7 +67,7 @@ The targets of the specification are listed below with the figure of run
 | Check | `scripts/check_reset_crossings.py`, for each reset, on the synthesis and the final database: it fails the release 2.1 synthesis with 162 offenders for `rst_n` and passes this RTL for both resets; its test netlists carry five planted faults, all named (`make reset-crossings-test`) |
 | Tests | bench 16 of 16 on the RTL, gate-level 24 of 24; mutants: the three survivors of release 2.0, whose proofs pass, the armed mutant's now with up to 2 `pclk` edges per `clk` cycle (4 before); four-state reset run, gating tests, table-input and reset-crossing tests pass |
 | Build | `make final` on 8 threads: the flow's stages from synthesis to the filled GDS, with the spare groups placed by the route stage (66 groups, 990 cells, 12,933 um2, 4,500 um2 kept for the later stages); the outline is 4.8 um wider than release 2.0's, derived again from the cell area, with the same straps and feed points |
-| Run 21 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks; density configuration with only TopMetal2 open (pending); own checks pass, reset-crossing, table-input, scan shift (9 chains, 7,793 flops) and spare checks among them; `make fill-parasitics` passes (+0.033 ns with both fills); release run: see run 21 record, section 5 |
+| Run 21 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks; density configuration with only TopMetal2 open (pending); own checks pass, reset-crossing, table-input, scan shift (9 chains, 7,793 flops) and spare checks among them; `make fill-parasitics` passes (+0.033 ns with both fills); release run (`--release`) on the same build: SIGNOFF PASS, 30 checks, `record` 17 of 17 |
 
 From an empty build folder the stages take about 2 hours on 8 threads to
 the final database (the route stage 45 minutes), and the sign-off about
