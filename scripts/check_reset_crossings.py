@@ -200,10 +200,11 @@ class Crossings:
                 for gate in domains[flop][1]:
                     enable = self.pins[self.cell_type(gate)]["enable"]
                     targets.append((gate, [self.netlist.pin_bit(gate, enable)]))
+                first_stage = self.first_stage(flop, domain, domains)
                 for target, bits in targets:
                     where = f"the enable of its clock gate {target}" if target != flop else "its input"
+                    stage = target == flop and first_stage
                     for source, direct in sorted(self.cone(bits).items(), key=str):
-                        stage = target == flop and self.first_stage(flop, domain, domains)
                         if isinstance(source, tuple):
                             # The reset pin itself, which a synchronizer may sample
                             if self.netlist.net(source[1]) != self.reset:
