@@ -529,10 +529,8 @@ first credit from the block     None until software sets the port's enable
 core reset alone                FIFOs, buffers, credit counts, counters and
                                 enable bits are cleared, packets in flight are
                                 lost, and the tables are kept. An APB access
-                                in progress ends with ``pslverr``, or with its
-                                response if ``pready`` rises fewer than 3
-                                ``pclk`` cycles after the assertion (interface,
-                                section 8.7).
+                                in progress ends as interface section 8.7
+                                gives.
 APB reset alone                 Forwarding goes on untouched. The APB master is
                                 reset with ``presetn``, and an access in
                                 progress is abandoned without a response.

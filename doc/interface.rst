@@ -556,7 +556,8 @@ effect:
 * ``paddr[1:0]`` is not 0,
 * it writes a read-only register,
 * it starts while the core is in reset,
-* a core reset is asserted while it is in progress (section 8.7).
+* a core reset is asserted while it is in progress, except as section 8.7
+  gives.
 
 The last case is the only one in which a write may already have taken effect.
 A read that ends with ``pslverr`` returns undefined data.
@@ -576,8 +577,8 @@ switch. Its assertion at any time:
 * clears the credit counts of the egress ports, the enable bits, ``TIMEOUT``,
   the time-out's prescaler and counts, and the counters,
 * discards every flit and credit that arrives while it lasts,
-* ends the APB accesses to the core that are in progress with ``pslverr``
-  (section 8.7),
+* ends the APB accesses to the core that are in progress as section 8.7
+  gives,
 * keeps the table contents.
 
 The link partners must be reset with ``rst_n``, so that neither end keeps
