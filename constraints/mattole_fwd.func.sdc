@@ -113,8 +113,9 @@ set_output_delay {*}$apb_clock  -min 0.0 [get_ports {scan_out[8]}]
 # rst_n asserts at any time and is released through the clk reset
 # synchronizers, so its wire is bounded to one clk period
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
-# rst_n also resets the pclk half of the APB crossing through its pclk
-# synchronizer, bounded to one pclk period
+# rst_n also resets the crossing's request through u_xing_preset and reaches
+# the APB slave as data through u_core_seen, both in pclk, bounded to one
+# pclk period
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 # An asynchronous reset pin has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]

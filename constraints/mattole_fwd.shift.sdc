@@ -86,7 +86,7 @@ set_output_delay {*}$apb_clock -min 0.0  $apb_out
 # In shift rst_n bypasses its synchronizers and reaches every clk register's
 # reset directly; the tester holds it high, so one period bounds it
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
-# rst_n reaches the pclk half of the APB crossing the same way
+# rst_n reaches the crossing's request the same way, and u_core_seen as data
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 # An asynchronous reset pin has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]

@@ -538,7 +538,9 @@ first APB access                After ``presetn`` rises, an access is held
                                 until the slave has left reset and is then
                                 performed. After ``rst_n`` rises, an access
                                 that starts within 8 ``pclk`` cycles may end
-                                with ``pslverr`` and no effect.
+                                with ``pslverr`` and no effect; no cycle passes
+                                while ``pclk`` is stopped (interface, section
+                                7.3).
 ==============================  ================================================
 
 7. Programming order

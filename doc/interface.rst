@@ -605,6 +605,11 @@ and is then performed normally.
 An APB access that starts fewer than 8 ``pclk`` cycles after ``rst_n`` rises
 ends either with ``pslverr`` and no effect, or normally. Every access that
 starts 8 ``pclk`` cycles or more after ``rst_n`` rises is performed normally.
+These are cycles of ``pclk``: none passes while ``pclk`` is stopped. An
+access whose setup phase is on the pins when ``pclk`` runs again after a stop
+has started while the core is in reset (section 6.5) if ``rst_n`` is 0 at the
+``pclk`` edge that ends that setup phase, whatever ``rst_n`` did during the
+stop.
 
 Credit pulses on an egress port are counted from the 16th cycle after ``rst_n``
 rises (section 4.2). After a core reset no ingress issues a credit before

@@ -419,7 +419,7 @@ shift    40 ns         40 ns         1              1
 ``pclk`` domain for the APB slave. A core reset alone empties the FIFOs,
 descriptors and egress buffers and clears the counters, credit counts and
 enable bits. It keeps the table contents. While it lasts no ``credit`` or
-``valid`` output is high, and APB accesses to the core end with ``pslverr``.
+``valid`` output is high, and APB accesses that start end with ``pslverr``.
 An APB reset alone leaves forwarding untouched.
 
 The APB request and acknowledge crossing is reset by both resets. Its
@@ -438,6 +438,25 @@ with the core half's synchronous reset. While ``core_running`` or the
 synchronized ``armed`` is 0, an access is refused at its start or abandoned,
 with ``pslverr`` in both cases. After an APB reset ``pready`` stays low until
 the core half is idle (request and acknowledge both low).
+
+An access is decided at the second ``pclk`` edge of its access phase
+(``pending_seen``). ``core_running`` and the synchronized ``armed`` are then
+samples taken at the edge that ended the setup phase or later. This holds
+after a stop of ``pclk`` between accesses (interface section 2.2) as well:
+during a stop the synchronizers keep what they sampled before it, whatever
+``rst_n`` does, and the first edge after the stop still shows those values.
+It also ties the two resets of the ``pclk`` side together. ``request`` is
+held low by the crossing reset until the second ``pclk`` edge that finds
+``rst_n`` high, and ``busy`` by nothing but the APB reset. A start comes only
+on ``core_running``, which is ``rst_n`` as it was two edges before, so the
+crossing reset has always let ``request`` go by the edge that sets ``busy``.
+An assertion after that edge drops ``request``, and ``core_running`` then
+falls and the access is abandoned. ``busy`` is therefore never high without
+an acknowledge or an abandon to come, however long ``pclk`` stops and
+whatever ``rst_n`` and ``presetn`` do meanwhile. A stop inside an access,
+which the interface does not allow, is the exception: the access phase then
+spans the stop, and the decision can use samples from before it. Every access
+takes one ``pclk`` cycle for this second edge.
 
 The core half goes on for up to three ``clk`` cycles after ``rst_n`` falls and
 can acknowledge in them. The acknowledge therefore passes three ``pclk`` stages
@@ -1297,7 +1316,12 @@ bursts          flits in consecutive cycles, storage and order, no FIFO or
                 descriptor overflow
 apb             register map, access types, ``pslverr`` cases, table access
                 against lookups
-core_reset      core reset in mid-traffic, access in the first cycle after it
+core_reset      core reset in mid-traffic, access in the first cycle after it,
+                a credit pulse cleared in its cycle by the assertion, table
+                and ``CTRL`` reads and writes whose setup phase is on the pins
+                when ``pclk`` runs again after a stop with a core reset in it
+                or with ``rst_n`` still low (bound of interface 6.1, no effect
+                after ``pslverr``)
 apb_reset       APB reset in mid-traffic, access in the first cycle after it
 random          random traffic against the reference model (``+seed=1``)
 timeout         packet time-out: ``CTRL`` read-back, close bounds at *N* = 1

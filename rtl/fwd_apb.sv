@@ -51,6 +51,8 @@ module fwd_apb
   logic             busy;
   logic             responded;
   logic             pending;
+  logic             pending_seen;
+  logic             decide;
   logic             refuse;
   logic             start;
   logic             finish;
@@ -98,11 +100,10 @@ module fwd_apb
   // Synchronizers into pclk
   // --------------------------------------------------------------------------
 
-  // Only the APB reset clears this half's view of the core. The core reset
-  // reaches it as data: core_running is rst_n through a synchronizer of its
-  // own, and armed and acknowledge fall with the core half's synchronous
-  // reset. No register here samples a signal that rst_n changes
-  // asynchronously.
+  // Only the APB reset clears this half. The core reset reaches it as data:
+  // core_running is rst_n through a synchronizer of its own, and armed and
+  // acknowledge fall with the core half's synchronous reset. No register here
+  // samples a signal that rst_n changes asynchronously.
   fwd_sync u_acknowledge_sync (
     .clk  (pclk),
     .rst_n(apb_rst_n),
@@ -119,8 +120,9 @@ module fwd_apb
 
   // The acknowledge takes one stage more than core_running. The core half
   // goes on for up to three clk cycles after rst_n falls, so it may
-  // acknowledge after the assertion; that acknowledge is seen at least one
-  // pclk edge after core_running has fallen, and the access is abandoned.
+  // acknowledge after the assertion; that acknowledge is seen no earlier than
+  // the edge at which core_running falls, and finish needs core_ok there, so
+  // the access is abandoned.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       acknowledge_seen <= 1'b0;
@@ -143,14 +145,21 @@ module fwd_apb
   // A response stays marked until the master leaves the access phase, so the
   // edge that completes one access can never start another.
   assign pending = psel & penable & ~responded & ~busy & settled;
-  assign refuse  = pending & ~core_ok;
-  assign start   = pending & core_ok & ~acknowledge_seen;
+
+  // An access is decided at the second edge of its access phase. core_ok is
+  // then rst_n and armed as they were at the edge that ended the setup phase
+  // or later, never values held from before a stop of pclk between accesses,
+  // however long the stop and whatever rst_n did during it.
+  assign decide  = pending & pending_seen;
+  assign refuse  = decide & ~core_ok;
+  assign start   = decide & core_ok & ~acknowledge_seen;
   assign finish  = busy & core_ok & acknowledge_seen;
   assign abandon = busy & ~core_ok;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       settle_count <= '0;
+      pending_seen <= 1'b0;
       responded    <= 1'b0;
       busy         <= 1'b0;
       pready       <= 1'b0;
@@ -159,9 +168,10 @@ module fwd_apb
       if (!settled) begin
         settle_count <= settle_count + 2'd1;
       end
-      responded  <= refuse | finish | abandon | (responded & psel & penable);
-      busy       <= start | (busy & ~finish & ~abandon);
-      pready     <= refuse | finish | abandon;
+      pending_seen <= pending;
+      responded    <= refuse | finish | abandon | (responded & psel & penable);
+      busy         <= start | (busy & ~finish & ~abandon);
+      pready       <= refuse | finish | abandon;
       if (finish) begin
         pslverr <= core_error;
       end else begin
@@ -174,6 +184,12 @@ module fwd_apb
   // Request and held fields
   // --------------------------------------------------------------------------
 
+  // The crossing reset drops the request at once when rst_n is asserted and
+  // lets it go at the second pclk edge that finds rst_n high. An access
+  // starts only on core_running, which is rst_n as it was two pclk edges
+  // earlier, so that release has always come by the edge that starts it. An
+  // assertion after that drops the request, and core_running then falls and
+  // the access is abandoned.
   always_ff @(posedge pclk or negedge xing_prst_n) begin
     if (!xing_prst_n) begin
       request <= 1'b0;

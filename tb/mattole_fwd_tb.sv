@@ -101,12 +101,18 @@ module mattole_fwd_tb;
     end
   end
 
-  // pclk starts out of phase with clk and its period is no multiple of it
+  // pclk starts out of phase with clk and its period is no multiple of it.
+  // While pclk_stopped is set, pclk stops low at its next falling edge; its
+  // next rising edge comes half a period after the flag is cleared.
+  logic   pclk_stopped = 1'b0;
+
   initial begin : apb_clock
     #(3.3);
     forever begin
       #(pclk_period / 2.0);
       pclk = 1'b0;
+      if (pclk_stopped)
+        wait (pclk_stopped == 1'b0);
       #(pclk_period / 2.0 - 1.0);
       pclk_probe = 1'b1;
       #(1.0);
@@ -772,10 +778,13 @@ module mattole_fwd_tb;
     bit [31:0] rdata;
     bit        error;
     bit        abandoned;
+    int        cycles;
   } apb_result_t;
 
+  // A reset level, or with clock set, pclk running (level 1) or stopped
   typedef struct {
     bit apb;
+    bit clock;
     bit level;
   } reset_request_t;
 
@@ -803,7 +812,9 @@ module mattole_fwd_tb;
         @(reset_request_event);
       while (reset_requests.size() > 0) begin
         request = reset_requests.pop_front();
-        if (request.apb)
+        if (request.clock)
+          pclk_stopped = !request.level;
+        else if (request.apb)
           presetn = request.level;
         else
           rst_n = request.level;
@@ -834,6 +845,7 @@ module mattole_fwd_tb;
       result.rdata     = '0;
       result.error     = 1'b0;
       result.abandoned = 1'b0;
+      result.cycles    = 0;
 
       // Setup phase
       @(negedge pclk);
@@ -854,8 +866,9 @@ module mattole_fwd_tb;
           break;
         end
         if (pready === 1'b1) begin
-          result.rdata = prdata;
-          result.error = pslverr;
+          result.rdata  = prdata;
+          result.error  = pslverr;
+          result.cycles = waited + 1;
           break;
         end
         if (waited > limit) begin
@@ -881,6 +894,9 @@ module mattole_fwd_tb;
   // --------------------------------------------------------------------------
 
   class Bench;
+
+    // pclk cycles of the last APB access that was answered, setup included
+    int apb_cycles;
 
     // --------------------------------------------------------------------------
     // Packet building
@@ -996,16 +1012,18 @@ module mattole_fwd_tb;
       while (apb_completed < ticket)
         @(apb_done_event);
       result    = apb_results.pop_front();
-      rdata     = result.rdata;
-      error     = result.error;
-      abandoned = result.abandoned;
+      rdata      = result.rdata;
+      error      = result.error;
+      abandoned  = result.abandoned;
+      apb_cycles = result.cycles;
     endtask
 
     // The pin changes in the same time step, before the call returns
-    task drive_reset(bit apb, bit level);
+    task drive_reset(bit apb, bit level, bit clock = 1'b0);
       reset_request_t request;
       int             ticket;
       request.apb   = apb;
+      request.clock = clock;
       request.level = level;
       reset_requests.push_back(request);
       reset_posted++;
@@ -1021,6 +1039,10 @@ module mattole_fwd_tb;
 
     task drive_apb_reset(bit level);
       drive_reset(1'b1, level);
+    endtask
+
+    task drive_pclk(bit run);
+      drive_reset(1'b0, run, 1'b1);
     endtask
 
     task apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
@@ -1837,6 +1859,27 @@ module mattole_fwd_tb;
       background_traffic(12);
       drain();
       check_counters();
+
+      // R7 the assertion clears a credit pulse in its own cycle: rst_n falls
+      // in the middle of a cycle in which up_rx's credit is high, and the
+      // reset monitor finds the credit at 0 before the next clk edge
+      background_traffic(100);
+      idle(100);
+      do
+        @(negedge clk);
+      while (rx_credit[UP] !== 1'b1);
+      drive_core_reset(1'b0);
+      repeat (8) @(negedge clk);
+      drive_core_reset(1'b1);
+      repeat (8) @(negedge pclk);
+      idle(100);
+      set_enable(3'b111);
+      background_traffic(12);
+      drain();
+      check_counters();
+
+      // Core resets while pclk is stopped
+      pclk_stopped_resets();
     endtask
 
     // --------------------------------------------------------------------------
@@ -1910,6 +1953,102 @@ module mattole_fwd_tb;
       // Forwarding untouched
       drain();
       check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Core resets while pclk is stopped (end of run core_reset)
+    // --------------------------------------------------------------------------
+
+    // One access whose setup phase is on the pins while pclk is stopped, with
+    // a core reset during the stop. kind: 0 table read, 1 table write, 2 CTRL
+    // read, 3 CTRL write. With late below 0 the reset comes and goes during
+    // the stop; otherwise pclk runs again while rst_n is low and rst_n rises
+    // late pclk periods after that.
+    task stopped_access(int kind, int gap, int late);
+      bit [11:0] address = kind < 2 ? entry_address(LOC, 8'h38) : CTRL;
+      bit        write   = kind[0];
+      bit [31:0] wdata;
+      bit [31:0] old_entry = table_mirror[LOC][8'h38];
+      bit [31:0] data;
+      bit [31:0] after;
+      bit        error;
+      bit        abandoned;
+      string     what;
+      wdata = kind < 2 ? ~old_entry : {16'h0, 8'(kind * 16 + gap), 8'h0};
+      what  = $sformatf("%s %s after a stop of pclk (gap %0d, rst_n %s)",
+                        kind < 2 ? "table" : "CTRL", write ? "write" : "read", gap,
+                        late < 0 ? "pulsed in the stop" : $sformatf("released %0d periods after", late));
+
+      // A CTRL write ends normally, and pclk stops low gap cycles later
+      apb_write(CTRL, 32'h0000_0300);
+      repeat (gap - 1) @(negedge pclk);
+      @(posedge pclk);
+      drive_pclk(1'b0);
+      fork
+        apb_transfer(write, address, wdata, data, error, abandoned);
+        begin
+          @(negedge pclk);
+          #(40.0);
+          drive_core_reset(1'b0);
+          #(272.0);
+          if (late < 0) begin
+            drive_core_reset(1'b1);
+            #(1000.0);
+            drive_pclk(1'b1);
+          end else begin
+            drive_pclk(1'b1);
+            #(late * pclk_period);
+            drive_core_reset(1'b1);
+          end
+        end
+      join
+
+      // Section 6.1: within 32 pclk cycles of the setup phase; no traffic
+      // runs, so a table access finds its lookup slot at once
+      if (abandoned || apb_cycles == 0)
+        fail({what, ": the access was not answered"});
+      else if (apb_cycles > 32)
+        fail($sformatf("%s: answered after %0d pclk cycles", what, apb_cycles));
+
+      // Section 6.5: an access that starts while the core is in reset
+      if (late > 0 && apb_cycles > 0 && !error)
+        fail({what, ": started in the core reset and ended without pslverr"});
+      repeat (10) @(negedge pclk);
+
+      // An access that ends with pslverr has no effect; one that ends
+      // normally is performed. The core reset cleared CTRL.
+      case (kind)
+        0: if (apb_cycles > 0 && !error && data != old_entry)
+             fail($sformatf("%s: read 0x%08x instead of 0x%08x", what, data, old_entry));
+        1: begin
+             apb_read(address, after);
+             if (error && after != old_entry)
+               fail($sformatf("%s: ended with pslverr but the entry reads 0x%08x", what, after));
+             if (apb_cycles > 0 && !error && after != wdata)
+               fail($sformatf("%s: ended normally but the entry reads 0x%08x", what, after));
+             table_mirror[LOC][8'h38] = after;
+           end
+        2: if (apb_cycles > 0 && !error && data != 32'h0)
+             fail($sformatf("%s: read 0x%08x instead of 0", what, data));
+        default: begin
+             apb_read(CTRL, after);
+             if (error && after != 32'h0)
+               fail($sformatf("%s: ended with pslverr but CTRL reads 0x%08x", what, after));
+             if (apb_cycles > 0 && !error && after != wdata)
+               fail($sformatf("%s: ended normally but CTRL reads 0x%08x", what, after));
+           end
+      endcase
+      $display("core_reset: %s: pslverr %0d after %0d pclk cycles", what, error, apb_cycles);
+    endtask
+
+    task pclk_stopped_resets();
+      table_write(LOC, 8'h38, 32'h3838_C3C3);
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int gap = 1; gap <= 4; gap++)
+          stopped_access(kind, gap, -1);
+        for (int late = 0; late <= 3; late++)
+          stopped_access(kind, late + 1, late);
+      end
     endtask
 
     // --------------------------------------------------------------------------
