@@ -1344,7 +1344,12 @@ line for every case in the same form, and the two agree line by line. The run
 covers 764 us of simulated time, which takes about 2 s in the RTL simulation.
 The other eleven runs are those of release 2.0, except that the apb run now
 expects ``CTRL`` bits 15:8 to read back as written, because they hold
-``TIMEOUT``.
+``TIMEOUT``, and that the core_reset run ends with the credit pulse cleared
+at the assertion and the accesses after a stop of ``pclk`` (section 7.2).
+The sign-off's design check allows at most twelve bench runs, so these steps extend core_reset
+rather than forming a run of their own. Each stopped access prints a line
+``core_reset: ... after a stop of pclk`` with its outcome and its length in
+``pclk`` cycles.
 
 The figures, their limits and the values of the RTL with ``EGRESS_DEPTH`` at 2
 are listed below.
@@ -1742,8 +1747,8 @@ run.
 15.4 Build
 ----------
 
-Release 2.2 builds the time-out with the rest of the RTL in one flow run,
-from synthesis to the GDS. Its 46 flops are scan flops like every other
+The flow builds the time-out with the rest of the RTL in one run, from
+synthesis to the GDS. Its 46 flops are scan flops like every other
 core register, on the ``clk`` chains that scan insertion stitches, and
 clocked from the ungated ``clk`` tree. Release 2.1 added the same logic as a
 functional ECO on the release 2.0 database. That ECO is built at commit
