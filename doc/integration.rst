@@ -14,52 +14,54 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-These notes describe release 2.2. Release 2.2 is built by the flow in one
+These notes describe release 2.3. Release 2.3 is built by the flow in one
 pass from the inputs of its own commit, from synthesis to the GDS, as
-release 2.0 was. Its logic is that of release 2.1, the packet time-out
-(``TIMEOUT``, ``CTRL`` bits 15:8) included, with one change to the APB
-slave: a core reset reaches the slave's registers as data, through a
-synchronizer of its own (Mattole-FWD Specification, section 7.2). The
-route stage places the spare cells of section 10. The views of section 2
-come from the flow's final database (``build/mattole_fwd/final``). The
-hand-off changes against release 2.1 are listed below.
+releases 2.0 and 2.2 were. Its logic is that of release 2.2 with one change
+to the APB slave: an access is decided at the second ``pclk`` edge of its
+access phase, so that an access set up when ``pclk`` runs again after a stop
+is never left without an answer, whatever the core reset did during the
+stop (Mattole-FWD Specification, section 7.2; Mattole-FWD Interface,
+section 7.3). The route stage places the spare cells of section 10. The
+views of section 2 come from the flow's final database
+(``build/mattole_fwd/final``). The hand-off changes against release 2.2 are
+listed below.
 
 ======================  ====================================  ====================================  ========
-Item                    Release 2.1                           Release 2.2                           Section
+Item                    Release 2.2                           Release 2.3                           Section
 ======================  ====================================  ====================================  ========
-layout                  ECO on the release 2.0 database       new flow run: every cell placed,      2
+layout                  new flow run                          new flow run: every cell placed,      2
                                                               clocked and routed again
-APB access caught by    ends with ``pslverr``                 ends with ``pslverr``, or with its    Interface
-a core reset                                                  response if ``pready`` rises fewer    8.7
-                                                              than 3 ``pclk`` cycles after the
-                                                              assertion
-logic                   7,790 scan flops and 24 spare flops   7,793 scan flops (3 more in the APB   8
-                                                              slave) and 66 spare flops outside
-                                                              the chains
-scan chains             ``clk`` chains as release 2.0 with    8 ``clk`` chains of 966 or 967        8
-                        the 46 time-out flops added;          flops, ``pclk`` chain 63
-                        ``pclk`` chain 60
-spare cells             24 groups on 6 x 4 tiles              66 groups on 11 x 6 tiles             10
-timing models, SPEF,    release 2.1's                         written again from the release 2.2    2
+APB access set up when  never answered if a whole core        answered within 32 ``pclk`` cycles;   Interface
+``pclk`` runs again     reset came and went in the stop       ends with ``pslverr`` and no effect   7.3
+after a stop                                                  if ``rst_n`` is 0 at its setup edge
+APB access length       as release 2.1                        one ``pclk`` cycle longer             Interface
+                                                                                                    6.1
+logic                   7,793 scan flops and 66 spare flops   7,794 scan flops (one more in the     8
+                        outside the chains                    APB slave) and 84 spare flops
+                                                              outside the chains
+scan chains             8 ``clk`` chains of 966 or 967        8 ``clk`` chains of 966 or 967        8
+                        flops, ``pclk`` chain 63              flops, ``pclk`` chain 64
+spare cells             66 groups on 11 x 6 tiles             84 groups on 12 x 7 tiles             10
+timing models, SPEF,    release 2.2's                         written again from the release 2.3    2
 netlists, GDS                                                 database
-outline                 core 2,373.60 x 1,485.54 um, die      core 2,378.40 x 1,485.54 um, die      2
-                        2,392.80 x 1,508.22 um (3.609 mm2)    2,397.60 x 1,508.22 um (3.616 mm2),
+outline                 core 2,378.40 x 1,485.54 um, die      core 2,377.92 x 1,485.54 um, die      2
+                        2,397.60 x 1,508.22 um (3.616 mm2)    2,397.12 x 1,508.22 um (3.615 mm2),
                                                               derived again from the cell area
-pins                    release 2.0's places                  same sides and order, places derived  2
+pins                    release 2.2's places                  same sides and order, places derived  2
                                                               for the new outline
 grid, feed points       15 ``VDD`` and 16 ``VSS`` straps,     unchanged                             3.2, 3.3
                         120 and 112 feed points
 ======================  ====================================  ====================================  ========
 
-Release 2.2 is signed off under ``signoff/mattole_fwd.toml`` (section 11),
-whose goals are those of releases 2.0 and 2.1: at most 100 mW at the
+Release 2.3 is signed off under ``signoff/mattole_fwd.toml`` (section 11),
+whose goals are those of releases 2.0 to 2.2: at most 100 mW at the
 typical corner over the workload run, setup slack of at least +0.050 ns
 and hold slack of at least +0.020 ns at every corner in both modes. Where
 a section below gives a figure of release 2.0 alone, it says so.
 
 Release 2.1 was built as a functional ECO on the release 2.0 database,
 from commit ``a4af987`` (``make timeout-final``), and its files remain in
-``eco/``. Release 2.2 replaces it.
+``eco/``. Releases 2.2 and 2.3 replace it.
 
 Release 2.0 is built by the flow in one pass from the inputs of commit
 ``cf158c9``, from synthesis to the GDS, and its release database is the
@@ -657,7 +659,7 @@ the kit or the platform marks as don't-use.
 10.1 Groups
 -----------
 
-Release 2.2 places groups of spare cells over the standard-cell area, so
+Releases 2.2 and 2.3 place groups of spare cells over the standard-cell area, so
 that a later fix of the logic can be made in the metal layers alone. Every
 group holds the 15 approved cells listed below, named by their role. Three
 tie cells hold every input of the group low but the flop's clock, at most
@@ -708,8 +710,8 @@ The groups are placed by the route stage after its repairs and before
 the fill cells. The count is set by the room left under the 52%
 utilization of the floorplan check, less 4,500 um2 kept for the antenna
 diodes of that stage and the hold buffers and sizing of the later stages,
-divided by the area of a group. In release 2.2 that room is 17,581 um2,
-which allows 66 groups.
+divided by the area of a group. In release 2.3 that room is 21,015 um2,
+which allows 84 groups.
 
 The core is cut into equal tiles of at most 1.25:1, with one group at the
 centre of each tile. A tile centre over a macro or its keep-out moves to
@@ -718,8 +720,8 @@ out if that place is farther than half the shorter side of the tile. Of
 the tilings whose groups fit the room, the one with the most groups is
 taken. The cells of a group are set in three rows around their point and
 legalized into free sites with every other cell locked, and stay locked in
-the later stages. In release 2.2 this gives 66 groups on 11 x 6 tiles of
-216.2 x 247.6 um (12,933.0 um2), and utilization of 51.87% after the
+the later stages. In release 2.3 this gives 84 groups on 12 x 7 tiles of
+198.2 x 212.2 um (16,460.2 um2), and utilization of 51.87% after the
 spares in the route stage.
 
 10.3 Names and check
@@ -778,42 +780,43 @@ follows.
 11. Sign-off and open items
 ===========================
 
-Release 2.2 is run 21: the flow's stages on a clean checkout into an empty
-build folder on 8 threads, then the sign-off of ``signoff/mattole_fwd.toml``
-with ``--record``, the density configuration, the own checks and ``make
-fill-parasitics`` (Mattole-FWD run record 21). The sign-off ended with
-SIGNOFF PASS, 29 checks passed, ``crossings``, ``equiv``, ``gatesim``,
-``lvs`` and ``drc`` among them. Its figures against release 2.1 are listed
-below.
+Release 2.3 is run 22: the flow's stages on 8 threads into an empty build
+folder from the inputs of commit ``7335985``, then, on a clean checkout
+whose ``make`` found every stage current, the sign-off of
+``signoff/mattole_fwd.toml`` with ``--record``, the density configuration,
+the own checks, ``make fill-parasitics`` and the release run (Mattole-FWD
+run record 22). The sign-off ended with SIGNOFF PASS, 29 checks passed,
+``crossings``, ``equiv``, ``gatesim``, ``lvs`` and ``drc`` among them, and
+the release run with SIGNOFF PASS. Its figures against release 2.2 are
+listed below.
 
-==========================================  ====================  ====================
-Figure                                      Release 2.1 (run 20)  Release 2.2 (run 21)
-==========================================  ====================  ====================
-power, typical corner, workload run         93.06 mW              92.10 mW
-setup, ``func``, slow corner                +0.177865 ns          +0.2355 ns
-setup, ``func``, typical and fast corners   +1.541094 ns,         +1.4756 ns,
-                                            +2.199454 ns          +2.1523 ns
-hold, ``func``, fast corner                 +0.040099 ns          +0.040739 ns
-hold, ``func``, typical and slow corners    +0.072413 ns,         +0.050695 ns,
-                                            +0.058788 ns          +0.059729 ns
-slow setup with both fills                  -0.270395 ns          +0.033159 ns
-static drop, worse rail                     0.251% (3.01 mV)      0.227% (2.72 mV)
-die                                         3,608,869 um2         3,616,108 um2
-cell area                                   1,125,198 um2         1,127,744 um2
-placed standard cells                       67,941                67,909
-registers                                   7,814 (24 spare)      7,793 and 66 spare
-``clk`` mean at the registers, slow / fast  1.953 / 0.899 ns      1.954 / 0.896 ns
-                                            (release 2.0)
-``pclk`` mean at the registers, slow / fast 0.586 / 0.280 ns      0.590 / 0.281 ns
-                                            (release 2.0)
-==========================================  ====================  ====================
+============================================  ====================  ====================
+Figure                                        Release 2.2 (run 21)  Release 2.3 (run 22)
+============================================  ====================  ====================
+power, typical corner, workload run           92.10 mW              91.55 mW
+setup, ``func``, slow corner                  +0.2355 ns            +0.2644 ns
+setup, ``func``, typical and fast corners     +1.4756 ns,           +1.6396 ns,
+                                              +2.1523 ns            +2.2646 ns
+hold, ``func``, fast corner                   +0.040739 ns          +0.040181 ns
+hold, ``func``, typical and slow corners      +0.050695 ns,         +0.079497 ns,
+                                              +0.059729 ns          +0.10808 ns
+slow setup with both fills                    +0.033159 ns          +0.054689 ns
+static drop, worse rail                       0.227% (2.72 mV)      0.372% (4.46 mV)
+die                                           3,616,108 um2         3,615,384 um2
+cell area                                     1,127,744 um2         1,127,234 um2
+placed standard cells                         67,909                67,998
+registers                                     7,793 and 66 spare    7,794 and 84 spare
+``clk`` mean at the registers, slow / fast    1.954 / 0.896 ns      1.952 / 0.903 ns
+``pclk`` mean at the registers, slow / fast   0.590 / 0.281 ns      0.594 / 0.283 ns
+============================================  ====================  ====================
 
-The register means of release 2.2 (from its views' clock reports) lie
-within 4 ps of release 2.0's, so the clock hand-off of section 4.3 stands.
-The sections above that name release 2.0 or run 18 give release 2.0's
-figures, which release 2.2 did not measure again: the slow-corner drops
-of section 3.3, the wire-capacitance margin of section 3.4 and the clock
-figures of section 4.2.
+The register means of release 2.3 (from its views' clock reports) lie
+within 8 ps of release 2.0's, so the clock hand-off of section 4.3 stands.
+The worse rail is now ``VSS``, at a ``clk`` tree buffer; both rails stay
+well under the block's 1%. The sections above that name release 2.0 or run
+18 give release 2.0's figures, which releases 2.2 and 2.3 did not measure
+again: the slow-corner drops of section 3.3, the wire-capacitance margin of
+section 3.4 and the clock figures of section 4.2.
 
 The items below are still open.
 
@@ -834,14 +837,19 @@ drop at the slow corner                 Release 2.0: with the workload at the sl
                                         worse rail; with a vectorless activity of 0.2
                                         at the inputs, 209.84 mW and 2.463% on VDD,
                                         fed along the whole straps (run 18 record,
-                                        section 5). Not run on release 2.2.
+                                        section 5). Not run on releases 2.2 and 2.3.
 wire capacitance margin                 Release 2.0: slow setup +0.140 ns with all
                                         capacitance 2% higher, +0.066 ns at 5% and
                                         -0.057 ns at 10% (one endpoint); fast hold grows
                                         with it (run 18 record, section 4). Not run on
-                                        release 2.2.
+                                        releases 2.2 and 2.3.
 APB access at a core reset              An access whose ``pready`` rises fewer than 3
                                         ``pclk`` cycles after ``rst_n`` is asserted may
                                         end with its response (interface, section 8.7).
+``pclk`` stopped inside an access       Interface section 2.2 lets ``pclk`` stop between
+                                        accesses only. If it stops after the setup phase
+                                        of an access and a core reset comes and goes in
+                                        the stop, that access can be left without an
+                                        answer (specification, section 7.2).
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
 ======================================  ==================================================

@@ -1789,6 +1789,6 @@ than half the shorter side of a tile. Of the tilings that keep at most the
 budget, the one with the most groups is taken. The cells are legalized into
 free sites with every other cell locked, and stay locked in the later
 stages. The names, places, check and the procedure of a metal-only change
-are in the Mattole-FWD Integration Notes, section 10. In release 2.2 the
-room is 17,581 um2, the budget 66 groups, and 66 groups stand on 11 x 6
-tiles of 216.2 x 247.6 um.
+are in the Mattole-FWD Integration Notes, section 10. In release 2.3 the
+room is 21,015 um2, the budget 84 groups, and 84 groups stand on 12 x 7
+tiles of 198.2 x 212.2 um.

@@ -10,77 +10,80 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Routed layout](runs/layout_final.png)
 
-The final database of release 2.2 (run 21, built at 8a1db54), cells and
-macros shown without wires. The nine SRAM macros stand in the west and
-east columns and at the north edge of the street. The logic fills the
-street and most of the south band down to the link pins; the band stays
-nearly empty at its west end, in its south-east corner and in a patch
-south of the centre, where the spare groups stand alone. The picture is
-written by `make images IMAGE_STAGE=final` after `make signoff` and
-reduced to 1,200 pixels wide with 64 colors.
+The final database of release 2.3 (run 22, built from commit 7335985),
+cells and macros shown without wires. The nine SRAM macros stand in the
+west and east columns and at the north edge of the street. The logic
+fills the street and the middle of the south band; the band stays nearly
+empty in its south-west and south-east corners and in a patch at its
+south edge, where the spare groups stand alone, and the logic leaves a
+hole north of the centre, below the middle macro. The picture is written
+by `make images IMAGE_STAGE=final` after `make signoff` and reduced to
+1,200 pixels wide with 64 colors.
 
-**Status: release 2.2 is signed off (run 21): its sign-off ended SIGNOFF
-PASS with 29 checks and its release run SIGNOFF PASS with 30, and every target below is met.** Release 2.2 is the
-logic of release 2.1 (the per-port packet time-out, `TIMEOUT` in `CTRL`
-bits 15:8) with the APB crossing mended, so that a core reset reaches the
-APB slave's registers as data through a synchronizer of its own
-(specification section 7.2), built in one flow run with 66 spare-cell
-groups. Run 21 (`runs/21_release_2_2_signoff.rst`) built commit 8a1db54
-(stages) from a clean checkout into an empty build folder and signed it
-off at add4537. Setup is +0.236 ns and hold +0.041 ns against the goals
-of +0.050 and +0.020 ns, power 92.10 mW, and slow setup with the block's
-fill is +0.033 ns (floor 0).
+**Status: release 2.3 is signed off (run 22): its sign-off ended SIGNOFF
+PASS with 29 checks and its release run SIGNOFF PASS with 30, and every
+target below is met.** Release 2.3 is the logic of release 2.2 with the
+APB slave deciding each access at the second `pclk` edge of its access
+phase, so that an access set up when `pclk` runs again after a stop is
+answered whatever the core reset did during the stop (specification
+section 7.2, interface section 7.3), built in one flow run with 84
+spare-cell groups. Run 22 (`runs/22_release_2_3_signoff.rst`) built the
+stages from the inputs of commit 7335985 into an empty build folder on 8
+threads and signed them off on a clean checkout of c0b3d51, whose `make`
+found every stage current. Setup is +0.264 ns and hold +0.040 ns against
+the goals of +0.050 and +0.020 ns, power 91.55 mW, and slow setup with the
+block's fill is +0.055 ns (floor 0).
 
 ## Targets
 
 The targets of the specification are listed below with the figure of run
-21 (stages at 8a1db54, sign-off at add4537) unless another run is named.
+22 (stages from 7335985, sign-off at c0b3d51) unless another run is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.2355 ns (`func`, slow), +1.476 ns typical, +2.152 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.117 ns with the GDS fill, +0.033 ns with the flow's metal fill as well (floor 0) | 21, add4537 |
-| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0407 ns fast, +0.0507 ns typical, +0.0597 ns slow (`func`; `shift` the same within 0.1 ps) | 21, add4537 |
-| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 92.10 mW (release 1.2: 120.18 mW, run 14) | 21, add4537 |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 21, add4537 |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 21, add4537 |
-| Utilization | 52% after clock tree and hold repair | 51.9% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 21, add4537 |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,378.40 x 1,485.54 um (1.601:1), die 3,616,108 um2 | 21, add4537 |
-| Cells | about 32,000 (estimate) | 45,312 logic cells synthesized, 94,290 synthesized instances, 67,918 final instances without fill (macros, ties and 990 spare cells included), 219,956 with fill | 21, add4537 |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 21, add4537 |
-| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 21, add4537 |
-| Static IR drop | 3% per rail, 1% of it in the block | met: 0.227% on the worse rail in the sign-off's case; the slow-corner cases were not run on release 2.2 (release 2.0: 0.253% with the workload, 2.463% with a vectorless activity of 0.2, integration notes, section 3.3) | 21, add4537 |
-| Hold buffers | < 8% of cell area | met: 1.02% (1,573 cells) | 21, add4537 |
-| Approved list | no instance off the list | met: 219,956 instances, fill, ties and spares included | 21, add4537 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 107.87 ps worst of 7,859 pins; port registers within 0.225 ns | 21, add4537 |
-| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.5535 ns against 0.5952 (an SRAM address input), worst load 257.6 fF against 300, worst fanout 6 of 8 | 21, add4537 |
-| DRC, LVS | the kit's decks | met: both passed | 21, add4537 |
-| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 21, add4537 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass; three survivors, those of release 2.0, proved unobservable (`make mutant-proofs`) | 21, add4537 |
-| Gate-level simulation | bench passes on the netlists | met: 24 of 24 runs | 21, add4537 |
-| CI time | aim 20 min | 7 min 33 s on a clean clone of 7e3446a with an empty `HOME`, beside the release run | CI, 7e3446a |
+| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.2644 ns (`func`, slow), +1.640 ns typical, +2.265 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.112 ns with the GDS fill, +0.055 ns with the flow's metal fill as well (floor 0) | 22, c0b3d51 |
+| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0402 ns fast, +0.0795 ns typical, +0.1081 ns slow (`func`; `shift` the same within 0.1 ps); +0.028 ns fast with both fills | 22, c0b3d51 |
+| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 91.55 mW (release 1.2: 120.18 mW, run 14) | 22, c0b3d51 |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 22, c0b3d51 |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 22, c0b3d51 |
+| Utilization | 52% after clock tree and hold repair | 51.9% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 22, c0b3d51 |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,377.92 x 1,485.54 um (1.601:1), die 3,615,384 um2 | 22, c0b3d51 |
+| Cells | about 32,000 (estimate) | 45,329 logic cells synthesized, 94,326 synthesized instances, 67,998 placed standard cells (the sign-off's count; 1,260 of them spare cells), 219,935 final instances with fill | 22, c0b3d51 |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 22, c0b3d51 |
+| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 22, c0b3d51 |
+| Static IR drop | 3% per rail, 1% of it in the block | met: 0.372% on the worse rail (`VSS`) in the sign-off's case; the slow-corner cases were not run on releases 2.2 and 2.3 (release 2.0: 0.253% with the workload, 2.463% with a vectorless activity of 0.2, integration notes, section 3.3) | 22, c0b3d51 |
+| Hold buffers | < 8% of cell area | met: 1.02% (1,575 cells) | 22, c0b3d51 |
+| Approved list | no instance off the list | met: 219,935 instances, fill, ties and spares included | 22, c0b3d51 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 110.38 ps worst of 7,878 pins; port registers within 0.204 ns | 22, c0b3d51 |
+| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.5796 ns against 0.5952 (an SRAM data input), worst load 265.9 fF against 300, worst fanout 5 of 8 | 22, c0b3d51 |
+| DRC, LVS | the kit's decks | met: both passed | 22, c0b3d51 |
+| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 22, c0b3d51 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass (29 of 30, 18 of 20); three survivors, those of release 2.0, proved unobservable (`make mutant-proofs`) | 22, c0b3d51 |
+| Gate-level simulation | bench passes on the netlists | met: 24 of 24 runs | 22, c0b3d51 |
+| CI time | aim 20 min | 6 min 49 s on a clean clone of 7335985 with an empty `HOME`, beside the flow run | CI, 7335985 |
 
-## Release 2.2
+## Release 2.3
 
 | Item | State |
 |---|---|
-| Change | the APB slave's own registers (`busy`, `responded`, `pready`, `pslverr`, the held request fields, the data register and its clock gate, the synchronizers of `armed` and `acknowledge`) are cleared by `presetn` alone; `u_core_seen` samples `rst_n` into `core_running`; the acknowledge passes three `pclk` stages (specification section 7.2, interface section 8.7) |
-| Check | `scripts/check_reset_crossings.py`, for each reset, on the synthesis and the final database: it fails the release 2.1 synthesis with 162 offenders for `rst_n` and passes this RTL for both resets; its test netlists carry five planted faults, all named (`make reset-crossings-test`) |
-| Tests | bench 16 of 16 on the RTL, gate-level 24 of 24; mutants: the three survivors of release 2.0, whose proofs pass, the armed mutant's now with up to 2 `pclk` edges per `clk` cycle (4 before); four-state reset run, gating tests, table-input and reset-crossing tests pass |
-| Build | `make final` on 8 threads: the flow's stages from synthesis to the filled GDS, with the spare groups placed by the route stage (66 groups, 990 cells, 12,933 um2, 4,500 um2 kept for the later stages); the outline is 4.8 um wider than release 2.0's, derived again from the cell area, with the same straps and feed points |
-| Run 21 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks; density configuration with only TopMetal2 open (pending); own checks pass, reset-crossing, table-input, scan shift (9 chains, 7,793 flops) and spare checks among them; `make fill-parasitics` passes (+0.033 ns with both fills); release run (`--release`) on the same build: SIGNOFF PASS, 30 checks, `record` 17 of 17 |
+| Change | `pending_seen` in `rtl/fwd_apb.sv` delays the decision (refuse or start) to the second `pclk` edge of the access phase, so that `core_running` and the synchronized `armed` are samples taken at the setup edge or later, never values held from before a stop of `pclk`, and the crossing reset has always released `request` by the edge that sets `busy`; every access takes one `pclk` cycle more (specification section 7.2, interface section 7.3) |
+| Tests | the bench's `core_reset` run ends with table and `CTRL` reads and writes whose setup phase is on the pins when `pclk` runs again, after a stop with a whole core reset in it or with `rst_n` still low (released 0 to 3 periods later); it checks the 32-cycle bound of interface 6.1, `pslverr` for an access set up while `rst_n` is low, and no effect after `pslverr`; it fails on the release 2.2 RTL (accesses never answered) and passes on this one. The run also ends with a core reset in a cycle in which `up_rx`'s credit is high, which catches the rx_credit mutant that the longer access had let survive |
+| Checks | reset-crossing check passes the synthesis and the final database for both resets; mutant proofs keep their nine verdicts (armed mutant: 2 `pclk` edges per `clk` cycle PASS, 3 FAIL) |
+| Build | `make final` on 8 threads from the inputs of 7335985: the route stage placed 84 spare groups (21,015 um2 of room, 4,500 um2 kept); the margin stage's search with both fills ended at +0.112 ns of slow setup |
+| Run 22 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks; density configuration with only TopMetal2 open (pending); own checks pass (scan shift 9 chains, 7,794 flops; 84 spare groups); `make fill-parasitics` passes (+0.055 ns with both fills); release run (`--release`): SIGNOFF PASS, 30 checks, `record` 17 of 17 |
 
-From an empty build folder the stages take about 2 hours on 8 threads to
-the final database (the route stage 45 minutes), and the sign-off about
-65 minutes, most of it DRC; the own checks and `make fill-parasitics` add
-about 10 minutes beside it. The flow's stages repeat exactly at a fixed
-thread count, which every OpenROAD stage stamps, so `make views` and the
-other targets that depend on `final` must be given the build's thread
-count.
+From an empty build folder the stages take about 1 hour 40 minutes on 8
+threads to the final database (the route stage 45 minutes), and the
+sign-off about 65 minutes, most of it DRC; the own checks and `make
+fill-parasitics` add about 10 minutes each after it. The flow's stages
+repeat exactly at a fixed thread count, which every OpenROAD stage stamps,
+so `make views` and the other targets that depend on `final` must be given
+the build's thread count.
 
 Release 2.1 added the time-out as a functional ECO on the release 2.0
 database (runs 19 and 20). Its sign-off passed, but slow setup with the
-block's fill missed by 0.270 ns at the `CTRL` read data. Release 2.2
-builds the same logic in one flow run, whose margin stage sizes for the
+block's fill missed by 0.270 ns at the `CTRL` read data. Releases 2.2 and
+2.3 build the same logic in one flow run, whose margin stage sizes for the
 fill. The ECO's files stay outside the build and run at commit a4af987
 (section Use).
 
@@ -91,6 +94,7 @@ its commands and figures.
 
 | Release | Build commit | Signed off | How to rebuild |
 |---|---|---|---|
+| 2.2 | 8a1db54 (figures at add4537) | run 21: SIGNOFF PASS of `signoff/mattole_fwd.toml`, release run SIGNOFF PASS | check out 34f4f99, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 2.1 | d6e6ed1 (ECO on the release 2.0 database) | run 20: SIGNOFF PASS of `signoff/mattole_fwd_timeout.toml`, release run SIGNOFF PASS; slow setup with both fills -0.270 ns | check out a4af987, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 2.0 | cf158c9 (figures at 2d6b805) | run 18: SIGNOFF PASS of `signoff/mattole_fwd.toml`, release run SIGNOFF PASS | check out 2d6b805, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 1.2 | d9bb55c (figures at 2166ac5) | run 13: SIGNOFF PASS of `signoff/mattole_fwd_eco2.toml`, release run SIGNOFF PASS | check out 2166ac5 or later up to 799ec2a, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
@@ -109,7 +113,7 @@ mutants, the four-state reset run, the table-input and reset-crossing
 checks with their planted faults, the constraints of both modes, the
 approved-cell list and its check, the flow from synthesis to the filled
 GDS with the spare groups, the hand-off views (`make views`), and release
-2.2's sign-off (run 21). Releases 1.0 to 2.1 were signed off in their own
+2.3's sign-off (run 22). Releases 1.0 to 2.2 were signed off in their own
 runs.
 
 Open (in the pending list or listed here):
@@ -128,13 +132,11 @@ Open (in the pending list or listed here):
   argued in specification section 7.2 and was exercised only by a
   randomized simulation of the APB slave alone, which is not kept in the
   repository;
-* two comments state the crossing less exactly than specification 7.2:
-  `rtl/fwd_apb.sv` says that a late acknowledge is seen at least one edge
-  after `core_running` falls (with a metastable first stage it can be the
-  same edge, where `finish` needs `core_ok`), and the constraint comment on
-  `rst_n` into `pclk` does not name `u_core_seen`; a change of either
-  file rebuilds the layout, so both wait for the next RTL or constraint
-  change;
+* a stop of `pclk` inside an access (after its setup edge), which
+  interface section 2.2 does not allow, with a core reset that comes and
+  goes in the stop, can still leave that access without an answer
+  (specification section 7.2); the bench does not stop `pclk` inside an
+  access;
 * the reset-crossing check judges no register in a reset's own clock
   domain (6,047 `clk` registers for `rst_n`: the synchronously reset table
   inputs and crossing half, and data registers without reset);
@@ -145,11 +147,13 @@ Open (in the pending list or listed here):
   five minutes (specification section 13.2);
 * the armed mutant's proof holds with up to 2 `pclk` edges per `clk`
   cycle, where the specified clocks give 1 (it held to 4 before the
-  crossing change);
+  change of release 2.2);
 * the slow-corner drops (`make slow-power`, `make vectorless-drop`) and
-  the wire-capacitance table (`make wire-cap-margin`) were not run on
-  release 2.2; release 2.0's figures stand in the integration notes;
-* 10 drive-1 cells stay on weak nets near the worst paths, because their
+  the wire-capacitance table (`make wire-cap-margin`), the power by unit
+  (`make power-units`) and the clock figures (`make clock-figures`) were
+  not run on releases 2.2 and 2.3; release 2.0's figures stand in the
+  integration notes;
+* 11 drive-1 cells stay on weak nets near the worst paths, because their
   family has no drive 2, their size is kept or there is no room (margin
   stage log);
 * the cell count: the built design is about 1.4 times the specification's
