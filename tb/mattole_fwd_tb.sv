@@ -1973,6 +1973,9 @@ module mattole_fwd_tb;
       bit [31:0] after;
       bit        error;
       bit        abandoned;
+      bit        answered;
+      bit [31:0] unchanged = kind < 2 ? old_entry : 32'h0;
+      string     target    = kind < 2 ? "the entry" : "CTRL";
       string     what;
       wdata = kind < 2 ? ~old_entry : {16'h0, 8'(kind * 16 + gap), 8'h0};
       what  = $sformatf("%s %s after a stop of pclk (gap %0d, rst_n %s)",
@@ -2005,39 +2008,31 @@ module mattole_fwd_tb;
 
       // Section 6.1: within 32 pclk cycles of the setup phase; no traffic
       // runs, so a table access finds its lookup slot at once
-      if (abandoned || apb_cycles == 0)
+      answered = apb_cycles > 0;
+      if (abandoned || !answered)
         fail({what, ": the access was not answered"});
       else if (apb_cycles > 32)
         fail($sformatf("%s: answered after %0d pclk cycles", what, apb_cycles));
 
       // Section 6.5: an access that starts while the core is in reset
-      if (late > 0 && apb_cycles > 0 && !error)
+      if (late > 0 && answered && !error)
         fail({what, ": started in the core reset and ended without pslverr"});
       repeat (10) @(negedge pclk);
 
       // An access that ends with pslverr has no effect; one that ends
-      // normally is performed. The core reset cleared CTRL.
-      case (kind)
-        0: if (apb_cycles > 0 && !error && data != old_entry)
-             fail($sformatf("%s: read 0x%08x instead of 0x%08x", what, data, old_entry));
-        1: begin
-             apb_read(address, after);
-             if (error && after != old_entry)
-               fail($sformatf("%s: ended with pslverr but the entry reads 0x%08x", what, after));
-             if (apb_cycles > 0 && !error && after != wdata)
-               fail($sformatf("%s: ended normally but the entry reads 0x%08x", what, after));
-             table_mirror[LOC][8'h38] = after;
-           end
-        2: if (apb_cycles > 0 && !error && data != 32'h0)
-             fail($sformatf("%s: read 0x%08x instead of 0", what, data));
-        default: begin
-             apb_read(CTRL, after);
-             if (error && after != 32'h0)
-               fail($sformatf("%s: ended with pslverr but CTRL reads 0x%08x", what, after));
-             if (apb_cycles > 0 && !error && after != wdata)
-               fail($sformatf("%s: ended normally but CTRL reads 0x%08x", what, after));
-           end
-      endcase
+      // normally is performed. The core reset cleared CTRL, so CTRL left
+      // alone reads 0.
+      if (write) begin
+        apb_read(address, after);
+        if (error && after != unchanged)
+          fail($sformatf("%s: ended with pslverr but %s reads 0x%08x", what, target, after));
+        if (answered && !error && after != wdata)
+          fail($sformatf("%s: ended normally but %s reads 0x%08x", what, target, after));
+        if (kind < 2)
+          table_mirror[LOC][8'h38] = after;
+      end else if (answered && !error && data != unchanged) begin
+        fail($sformatf("%s: read 0x%08x instead of 0x%08x", what, data, unchanged));
+      end
       $display("core_reset: %s: pslverr %0d after %0d pclk cycles", what, error, apb_cycles);
     endtask
 
