@@ -32,8 +32,8 @@ Item                    Release 2.2                           Release 2.3       
 layout                  new flow run                          new flow run: every cell placed,      2
                                                               clocked and routed again
 APB access set up when  never answered if a whole core        answered within 32 ``pclk`` cycles;   Interface
-``pclk`` runs again     reset came and went in the stop       ends with ``pslverr`` and no effect   7.3
-after a stop                                                  if ``rst_n`` is 0 at its setup edge
+``pclk`` runs again     reset came and went in the stop       ends as section 6 gives               7.3
+after a stop
 APB access length       as release 2.1                        one ``pclk`` cycle longer             Interface
                                                                                                     6.1
 logic                   7,793 scan flops and 66 spare flops   7,794 scan flops (one more in the     8
@@ -541,8 +541,13 @@ first APB access                After ``presetn`` rises, an access is held
                                 performed. After ``rst_n`` rises, an access
                                 that starts within 8 ``pclk`` cycles may end
                                 with ``pslverr`` and no effect; no cycle passes
-                                while ``pclk`` is stopped (interface, section
-                                7.3).
+                                while ``pclk`` is stopped. An access set up
+                                when ``pclk`` runs again after a stop ends with
+                                ``pslverr`` and no effect if ``rst_n`` is 0 at
+                                the edge that ends its setup phase. If
+                                ``presetn`` also rose during the stop, that
+                                access ends either with ``pslverr`` and no
+                                effect, or normally (interface, section 7.3).
 ==============================  ================================================
 
 7. Programming order

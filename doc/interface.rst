@@ -555,7 +555,7 @@ effect:
 * the offset is unmapped,
 * ``paddr[1:0]`` is not 0,
 * it writes a read-only register,
-* it starts while the core is in reset,
+* it starts while the core is in reset, except as section 7.3 gives,
 * a core reset is asserted while it is in progress, except as section 8.7
   gives.
 
@@ -609,7 +609,8 @@ These are cycles of ``pclk``: none passes while ``pclk`` is stopped. An
 access whose setup phase is on the pins when ``pclk`` runs again after a stop
 has started while the core is in reset (section 6.5) if ``rst_n`` is 0 at the
 ``pclk`` edge that ends that setup phase, whatever ``rst_n`` did during the
-stop.
+stop. If ``presetn`` also rose during the stop, that access ends either with
+``pslverr`` and no effect, or normally.
 
 Credit pulses on an egress port are counted from the 16th cycle after ``rst_n``
 rises (section 4.2). After a core reset no ingress issues a credit before

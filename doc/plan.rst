@@ -419,7 +419,8 @@ shift    40 ns         40 ns         1              1
 ``pclk`` domain for the APB slave. A core reset alone empties the FIFOs,
 descriptors and egress buffers and clears the counters, credit counts and
 enable bits. It keeps the table contents. While it lasts no ``credit`` or
-``valid`` output is high, and APB accesses that start end with ``pslverr``.
+``valid`` output is high, and APB accesses that start end with ``pslverr``,
+except as interface section 7.3 gives.
 An APB reset alone leaves forwarding untouched.
 
 The APB request and acknowledge crossing is reset by both resets. Its
