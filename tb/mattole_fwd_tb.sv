@@ -781,11 +781,13 @@ module mattole_fwd_tb;
     int        cycles;
   } apb_result_t;
 
-  // A reset level, or with clock set, pclk running (level 1) or stopped
+  // A level for one pin that the reset driver owns: rst_n, presetn, or pclk
+  // running (level 1) or stopped (level 0)
+  typedef enum {PIN_RST_N, PIN_PRESETN, PIN_PCLK_RUN} reset_pin_t;
+
   typedef struct {
-    bit apb;
-    bit clock;
-    bit level;
+    reset_pin_t pin;
+    bit         level;
   } reset_request_t;
 
   apb_request_t   apb_requests   [$];
@@ -812,12 +814,11 @@ module mattole_fwd_tb;
         @(reset_request_event);
       while (reset_requests.size() > 0) begin
         request = reset_requests.pop_front();
-        if (request.clock)
-          pclk_stopped = !request.level;
-        else if (request.apb)
-          presetn = request.level;
-        else
-          rst_n = request.level;
+        case (request.pin)
+          PIN_RST_N:    rst_n        = request.level;
+          PIN_PRESETN:  presetn      = request.level;
+          PIN_PCLK_RUN: pclk_stopped = !request.level;
+        endcase
         reset_applied++;
       end
       -> reset_done_event;
@@ -1019,11 +1020,10 @@ module mattole_fwd_tb;
     endtask
 
     // The pin changes in the same time step, before the call returns
-    task drive_reset(bit apb, bit level, bit clock = 1'b0);
+    task drive_reset(reset_pin_t pin, bit level);
       reset_request_t request;
       int             ticket;
-      request.apb   = apb;
-      request.clock = clock;
+      request.pin   = pin;
       request.level = level;
       reset_requests.push_back(request);
       reset_posted++;
@@ -1034,15 +1034,15 @@ module mattole_fwd_tb;
     endtask
 
     task drive_core_reset(bit level);
-      drive_reset(1'b0, level);
+      drive_reset(PIN_RST_N, level);
     endtask
 
     task drive_apb_reset(bit level);
-      drive_reset(1'b1, level);
+      drive_reset(PIN_PRESETN, level);
     endtask
 
     task drive_pclk(bit run);
-      drive_reset(1'b0, run, 1'b1);
+      drive_reset(PIN_PCLK_RUN, run);
     endtask
 
     task apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
