@@ -14,6 +14,7 @@
 # repair the routed database passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 read_stage route
 set out_dir $build_dir/eco
 file mkdir $out_dir
@@ -410,6 +411,11 @@ if {$antenna_nets > 0} {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# Buffers ahead of macro inputs, or on a macro output's net, leave pins
+# without their antenna diodes: new diodes are legalized with the other new
+# cells, and the nets of a rewired one are routed again below
+macro_diodes
 
 set changed {}
 set locked  {}

@@ -14,6 +14,14 @@ read_stage $from_stage
 set out_dir $build_dir/$to_stage
 file mkdir $out_dir
 
+# Every macro input, and every input on a macro output's net, has its own
+# antenna diode beside it (flow/diodes.tcl)
+source $flow_dir/diodes.tcl
+set bare [macro_diode_report $out_dir/macro_diodes.rpt]
+if {$bare > 0} {
+  utl::error FLW 173 "$bare macro antenna targets without a diode; see $out_dir/macro_diodes.rpt"
+}
+
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------

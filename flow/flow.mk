@@ -116,7 +116,7 @@ $(STAGES)/cts/$(DESIGN).odb: $(STAGES)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(STAGES)/route/inputs.sha: $(STAGES)/cts/$(DESIGN).odb $(FLOW_COMMON) FORCE
-	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/route.tcl eco/spares.tcl,$(THREADS))
+	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/route.tcl flow/diodes.tcl eco/spares.tcl,$(THREADS))
 
 $(STAGES)/route/$(DESIGN).odb: $(STAGES)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
@@ -126,7 +126,7 @@ $(STAGES)/route/$(DESIGN).odb: $(STAGES)/route/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(STAGES)/eco/inputs.sha: $(STAGES)/route/$(DESIGN).odb $(FLOW_COMMON) FORCE
-	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/eco.tcl,$(THREADS))
+	$(call stamp,$< $(SDC_FILE) $(FLOW_COMMON) flow/eco.tcl flow/diodes.tcl,$(THREADS))
 
 $(STAGES)/eco/$(DESIGN).odb: $(STAGES)/eco/inputs.sha
 	$(call run,eco_extract,ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
@@ -139,7 +139,7 @@ $(STAGES)/eco/$(DESIGN).odb: $(STAGES)/eco/inputs.sha
 HOLD_TOOL := $(OPENROAD) flow/hold.tcl
 
 $(STAGES)/hold/inputs.sha: $(STAGES)/eco/$(DESIGN).odb $(FLOW_COMMON) FORCE
-	$(call stamp,$< $(STAGES)/eco/$(DESIGN).sdc $(FLOW_COMMON) flow/hold.tcl flow/corners.tcl flow/corners.json,$(THREADS))
+	$(call stamp,$< $(STAGES)/eco/$(DESIGN).sdc $(FLOW_COMMON) flow/hold.tcl flow/diodes.tcl flow/corners.tcl flow/corners.json,$(THREADS))
 
 # Each corner is timed in a session of its own, before and after the repair
 $(STAGES)/hold/$(DESIGN).odb: $(STAGES)/hold/inputs.sha
@@ -191,7 +191,7 @@ $(STAGES)/margin/$(DESIGN).odb: $(STAGES)/margin/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(STAGES)/final/inputs.sha: $(STAGES)/margin/$(DESIGN).odb $(FLOW_COMMON) FORCE
-	$(call stamp,$< $(STAGES)/margin/$(DESIGN).sdc $(FLOW_COMMON) flow/finish.tcl flow/gds.py flow/fill.py,$(THREADS))
+	$(call stamp,$< $(STAGES)/margin/$(DESIGN).sdc $(FLOW_COMMON) flow/finish.tcl flow/diodes.tcl flow/gds.py flow/fill.py,$(THREADS))
 
 # The density fill of Activ and Metal1 to Metal5 goes into the GDS alone,
 # in the top cell, last

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # The time-out ECO runs this stage on its own database and folder
 set from_stage eco
@@ -373,10 +374,23 @@ report_worst_slack -min -digits 4
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 4 -format end
 utl::info FLW 76 "[llength $added] hold buffers added, [dict size $resized] cells made smaller, [llength $removed_fills] fill cells taken"
 
+# A hold buffer ahead of a macro input or of an input on a macro output's
+# net leaves that pin without its antenna diode. A diode that no pin needs
+# any more is rewired, and a new one takes a fill cell's sites.
+set diode_change [macro_diodes]
+set macro_fills [macro_diodes_on_fill [dict get $diode_change new]]
+foreach diode [dict get $diode_change new] {
+  lappend added [$diode getName]
+}
+set removed_fills [concat $removed_fills $macro_fills]
+
 set changes [open $out_dir/changes.txt w]
-puts $changes "# Written by flow/hold.tcl: cells added, resized and taken out"
+puts $changes "# Written by flow/hold.tcl: cells added, resized, rewired and taken out"
 foreach name $added {
   puts $changes "added $name"
+}
+foreach diode [dict get $diode_change rewired] {
+  puts $changes "rewired [$diode getName] [[[$diode findITerm A] getNet] getName]"
 }
 foreach name $removed_fills {
   puts $changes "removed $name"
@@ -419,6 +433,9 @@ dict for {name before} $resized {
       dict set touched [[$iterm getNet] getName] [$iterm getNet]
     }
   }
+}
+foreach name [dict get $diode_change nets] {
+  dict set touched $name [$block findNet $name]
 }
 set rerouted 0
 foreach net [dict values $touched] {

@@ -6,11 +6,23 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage cts
 set out_dir $build_dir/route
 file mkdir $out_dir
+source $flow_dir/diodes.tcl
 
 # Repair here runs without clock reconvergence pessimism removal, which on
 # a clock tree of about 2.6 ns with 5% derates is a margin of up to 0.23 ns
 # of hold and 0.1 ns of setup against the estimate of global-route wires.
 set ::sta_crpr_enabled 0
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the macros
+# ----------------------------------------------------------------------------
+
+# Each macro input and each input on a macro output's net gets its diode
+# before the first route, so that the repairs see its load and room. The
+# repairs below can buffer these nets, so the diodes are matched again
+# after them.
+macro_diodes
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -63,6 +75,7 @@ utl::info FLW 60 "hold of [llength $sram_inputs] SRAM inputs left to the clock t
 set_false_path -hold -to $sram_inputs
 repair_timing -hold -verbose -hold_margin 0.03
 global_route -start_incremental
+macro_diodes
 detailed_placement
 global_route -end_incremental
 
@@ -112,5 +125,6 @@ report_tns
 # ----------------------------------------------------------------------------
 
 detailed_route_with_antenna_rounds $out_dir
+macro_diode_report $out_dir/macro_diodes.rpt
 report_design_area
 write_stage route
