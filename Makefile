@@ -24,7 +24,8 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: all test ci function reference reset-x gating-test cells-test table-inputs-test \
         early checks scan-shift topmetal2-test mutant-proofs signoff \
         density own-checks wire-cap-margin fill-parasitics views clean reset-crossings-test \
-        power-units clock-figures slow-power vectorless-drop release-figures
+        power-units clock-figures slow-power vectorless-drop release-figures \
+        antenna-strict antenna-strict-test
 
 all: final
 
@@ -65,6 +66,9 @@ reset-crossings-test:
 topmetal2-test:
 	bash scripts/test_topmetal2.sh
 
+antenna-strict-test:
+	bash scripts/test_antenna_strict.sh
+
 # Formal proofs of the surviving mutants, outside CI
 mutant-proofs:
 	bash tests/mutants/run.sh
@@ -95,7 +99,7 @@ check-tests: gplace
 # ----------------------------------------------------------------------------
 
 test ci: function reference reset-x gating-test cells-test table-inputs-test reset-crossings-test topmetal2-test \
-        early checks scan-shift check-tests
+        antenna-strict-test early checks scan-shift check-tests
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -123,6 +127,20 @@ own-checks: synth final reset-x
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/$(DESIGN).gds
 	SPARES_ODB=$(FINAL)/$(DESIGN).odb openroad -exit -no_init -no_splash scripts/check_spares.tcl
 	SPARES_ODB=$(FINAL)/$(DESIGN).odb bash scripts/test_spares.sh
+
+# Antenna rules on the final GDS, macros' own metal and gates included, with
+# a diode or driver counted only through the layers that join it
+# (scripts/antenna_strict.py), outside CI and sign-off: about half an hour
+ANTENNA_DIR := $(abspath $(BUILD))/checks/antenna_strict/final
+KIT_ANTENNA := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+antenna-strict: final
+	mkdir -p $(ANTENNA_DIR)
+	python3 scripts/antenna_strict.py deck --kit $(KIT_ANTENNA) --out $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FINAL)/$(DESIGN).gds -rd topcell=$(DESIGN) \
+	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(NUM_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1
+	python3 scripts/antenna_strict.py summary --report $(ANTENNA_DIR)/antenna.lyrdb \
+	  --log $(ANTENNA_DIR)/antenna.log --out $(ANTENNA_DIR)/summary.txt
 
 # Extra wire capacitance on the sign-off parasitics, as the chip's fill
 # will add it, outside CI and sign-off. Run after make signoff. Each corner
