@@ -133,12 +133,14 @@ own-checks: synth final reset-x
 # (scripts/antenna_strict.py), outside CI and sign-off: about half an hour
 ANTENNA_DIR := $(abspath $(BUILD))/checks/antenna_strict/final
 KIT_ANTENNA := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+# KLayout's threads; NUM_THREADS stays that of the build, which the stages stamp
+ANTENNA_THREADS ?= 4
 
 antenna-strict: final
 	mkdir -p $(ANTENNA_DIR)
 	python3 scripts/antenna_strict.py deck --kit $(KIT_ANTENNA) --out $(ANTENNA_DIR)/strict.drc
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FINAL)/$(DESIGN).gds -rd topcell=$(DESIGN) \
-	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(NUM_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1
+	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1
 	python3 scripts/antenna_strict.py summary --report $(ANTENNA_DIR)/antenna.lyrdb \
 	  --log $(ANTENNA_DIR)/antenna.log --out $(ANTENNA_DIR)/summary.txt
 
