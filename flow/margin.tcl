@@ -413,6 +413,50 @@ if {$step eq "search"} {
     return $master
   }
 
+  # The next drive strength of a cell's family that may be used
+  proc drive_up {inst} {
+    global dont_use_cells
+    if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+      return NULL
+    }
+    foreach other {2 4 8 16} {
+      if {$other <= $size} {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${family}_$other]
+      if {$master ne "NULL" && "${family}_$other" ni $dont_use_cells} {
+        return $master
+      }
+    }
+    return NULL
+  }
+
+  # Drivers of the pins that miss a slew or load limit at a loaded corner,
+  # with the fill in the extraction
+  proc limit_drivers {} {
+    global out_dir
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach name [electrical_misses $out_dir/electrical_search.rpt 0.0] {
+      set pin [get_pins $name]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        utl::warn FLW 112 "$name misses a limit and has no single driver"
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 113 "no instance for $cell"
+      }
+      dict set found [$inst getName] $inst
+    }
+    return [dict values $found]
+  }
+
   # Resized cells on the fast-corner hold paths under the floor
   proc hold_losers {} {
     global hold_floor masters
@@ -473,6 +517,18 @@ if {$step eq "search"} {
       }
       if {![dict exists $kept [$inst getName]] && [drive_two $inst] ne "NULL"} {
         $inst swapMaster [drive_two $inst]
+        incr raised
+      }
+    }
+
+    # A slew or load miss at an SRAM input (0.595 ns of slew at the slow
+    # corner) is left by the earlier stages where a rerouted net grew; its
+    # driver goes one size up, unless its size is kept for hold
+    foreach inst [limit_drivers] {
+      set master [drive_up $inst]
+      if {![dict exists $kept [$inst getName]] && $master ne "NULL"} {
+        utl::info FLW 114 "[$inst getName] up to [$master getName] for a slew or load limit"
+        $inst swapMaster $master
         incr raised
       }
     }
@@ -589,6 +645,10 @@ if {$step eq "search"} {
     utl::warn FLW 107 [format "slow setup with the fill %+.4f ns, under the %.3f ns target" [dict get $after slow] $setup_target]
   }
   utl::info FLW 109 "[expr {[llength $weak_left] / 2}] weak drivers left: no drive 2, size kept or no room"
+  set limits_left [electrical_misses $out_dir/electrical_search.rpt 0.0]
+  if {$limits_left ne {}} {
+    utl::warn FLW 115 "[llength $limits_left] pins still miss a slew or load limit: [join $limits_left {, }]"
+  }
 
   # Hold below the floor fails the stage only where the sizing lowered it
   set hold_lost [expr {[dict get $after fast] < $hold_floor
