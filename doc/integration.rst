@@ -14,54 +14,53 @@ south edge in the link layer's bus order, and the 105 clock, reset, APB and
 scan pins on the west edge. The block routes on Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-These notes describe release 2.3. Release 2.3 is built by the flow in one
+These notes describe release 2.4. Release 2.4 is built by the flow in one
 pass from the inputs of its own commit, from synthesis to the GDS, as
-releases 2.0 and 2.2 were. Its logic is that of release 2.2 with one change
-to the APB slave: an access is decided at the second ``pclk`` edge of its
-access phase, so that an access set up when ``pclk`` runs again after a stop
-is never left without an answer, whatever the core reset did during the
-stop (Mattole-FWD Specification, section 7.2; Mattole-FWD Interface,
-section 7.3). The route stage places the spare cells of section 10. The
+releases 2.0, 2.2 and 2.3 were. Its logic is that of release 2.3. Its
+layout gives every SRAM input pin, and every input that an SRAM output
+drives, an antenna diode of its own beside it (Mattole-FWD Specification,
+section 9.4), because the macros' own wire joins those nets in the GDS and
+the router's antenna check does not see it. The diodes take most of the
+room that the spare cells of section 10 had, and the margin stage now also
+sizes up the driver of a pin that misses a slew limit (section 3.4). The
 views of section 2 come from the flow's final database
-(``build/mattole_fwd/final``). The hand-off changes against release 2.2 are
-listed below.
+(``build/mattole_fwd/final``). The hand-off changes against release 2.3
+are listed below.
 
 ======================  ====================================  ====================================  ========
-Item                    Release 2.2                           Release 2.3                           Section
+Item                    Release 2.3                           Release 2.4                           Section
 ======================  ====================================  ====================================  ========
 layout                  new flow run                          new flow run: every cell placed,      2
                                                               clocked and routed again
-APB access set up when  never answered if a whole core        answered within 32 ``pclk`` cycles;   Interface
-``pclk`` runs again     reset came and went in the stop       ends as section 6 gives               7.3
-after a stop
-APB access length       as release 2.1                        one ``pclk`` cycle longer             Interface
-                                                                                                    6.1
-logic                   7,793 scan flops and 66 spare flops   7,794 scan flops (one more in the     8
-                        outside the chains                    APB slave) and 84 spare flops
-                                                              outside the chains
-scan chains             8 ``clk`` chains of 966 or 967        8 ``clk`` chains of 966 or 967        8
-                        flops, ``pclk`` chain 63              flops, ``pclk`` chain 64
-spare cells             66 groups on 11 x 6 tiles             84 groups on 12 x 7 tiles             10
-timing models, SPEF,    release 2.2's                         written again from the release 2.3    2
+antenna diodes at the   none placed for them; the router's    2,634, one beside each of the 2,154   Spec.
+SRAM macros             repair alone                          SRAM inputs and each of the 480       9.4
+                                                              capture-register inputs
+spare cells             84 groups on 12 x 7 tiles             6 groups on 3 x 2 tiles, the room     10
+                                                              taken by the diodes
+logic                   7,794 scan flops and 84 spare flops   7,794 scan flops and 6 spare flops    8
+                        outside the chains                    outside the chains
+timing models, SPEF,    release 2.3's                         written again from the release 2.4    2
 netlists, GDS                                                 database
-outline                 core 2,378.40 x 1,485.54 um, die      core 2,377.92 x 1,485.54 um, die      2
-                        2,397.60 x 1,508.22 um (3.616 mm2)    2,397.12 x 1,508.22 um (3.615 mm2),
-                                                              derived again from the cell area
-pins                    release 2.2's places                  same sides and order, places derived  2
-                                                              for the new outline
-grid, feed points       15 ``VDD`` and 16 ``VSS`` straps,     unchanged                             3.2, 3.3
-                        120 and 112 feed points
+outline, pins, grid     core 2,377.92 x 1,485.54 um, die      unchanged                             2, 3.2
+                        2,397.12 x 1,508.22 um (3.615 mm2)
 ======================  ====================================  ====================================  ========
 
-Release 2.3 is signed off under ``signoff/mattole_fwd.toml`` (section 11),
-whose goals are those of releases 2.0 to 2.2: at most 100 mW at the
+Against release 2.2, release 2.3 changed the APB slave alone: an access is
+decided at the second ``pclk`` edge of its access phase, so that an access
+set up when ``pclk`` runs again after a stop is answered within 32 ``pclk``
+cycles whatever the core reset did during the stop, and every access takes
+one ``pclk`` cycle more (Mattole-FWD Specification, section 7.2;
+Mattole-FWD Interface, sections 6.1 and 7.3).
+
+Release 2.4 is signed off under ``signoff/mattole_fwd.toml`` (section 11),
+whose goals are those of releases 2.0 to 2.3: at most 100 mW at the
 typical corner over the workload run, setup slack of at least +0.050 ns
 and hold slack of at least +0.020 ns at every corner in both modes. Where
 a section below gives a figure of release 2.0 alone, it says so.
 
 Release 2.1 was built as a functional ECO on the release 2.0 database,
 from commit ``a4af987`` (``make timeout-final``), and its files remain in
-``eco/``. Releases 2.2 and 2.3 replace it.
+``eco/``. Releases 2.2 to 2.4 replace it.
 
 Release 2.0 is built by the flow in one pass from the inputs of commit
 ``cf158c9``, from synthesis to the GDS, and its release database is the
@@ -341,7 +340,10 @@ setup slack at the slow corner than its sign-off does.
 In release 2.0 the flow itself keeps the margin for that fill. The stage
 ``margin`` draws both fills into a copy of the hold database as grounded
 shapes, extracts it, and sizes drivers at the slow corner on those
-parasitics toward +0.10 ns (``flow/margin.tcl``). After the sign-off,
+parasitics toward +0.10 ns (``flow/margin.tcl``). On the same parasitics
+it raises by one size the driver of a pin that misses a slew or load
+limit, unless that driver keeps its size for hold; in release 2.4 it
+raised the drivers of two table data inputs. After the sign-off,
 ``make fill-parasitics`` draws both fills into a copy of the release
 database in the same way and extracts it as the sign-off does. Without the
 added shapes, this extraction must equal the sign-off SPEF, and the step
@@ -664,7 +666,7 @@ the kit or the platform marks as don't-use.
 10.1 Groups
 -----------
 
-Releases 2.2 and 2.3 place groups of spare cells over the standard-cell area, so
+Releases 2.2 to 2.4 place groups of spare cells over the standard-cell area, so
 that a later fix of the logic can be made in the metal layers alone. Every
 group holds the 15 approved cells listed below, named by their role. Three
 tie cells hold every input of the group low but the flop's clock, at most
@@ -715,8 +717,10 @@ The groups are placed by the route stage after its repairs and before
 the fill cells. The count is set by the room left under the 52%
 utilization of the floorplan check, less 4,500 um2 kept for the antenna
 diodes of that stage and the hold buffers and sizing of the later stages,
-divided by the area of a group. In release 2.3 that room is 21,015 um2,
-which allows 84 groups.
+divided by the area of a group. The antenna diodes at the SRAM pins
+(Mattole-FWD Specification, section 9.4) are placed before the groups. In
+release 2.4 that room is 5,789 um2, which allows 6 groups; in release 2.3,
+without those diodes, it was 21,015 um2 and 84 groups.
 
 The core is cut into equal tiles of at most 1.25:1, with one group at the
 centre of each tile. A tile centre over a macro or its keep-out moves to
@@ -725,9 +729,11 @@ out if that place is farther than half the shorter side of the tile. Of
 the tilings whose groups fit the room, the one with the most groups is
 taken. The cells of a group are set in three rows around their point and
 legalized into free sites with every other cell locked, and stay locked in
-the later stages. In release 2.3 this gives 84 groups on 12 x 7 tiles of
-198.2 x 212.2 um (16,460.2 um2), and utilization of 51.87% after the
-spares in the route stage.
+the later stages. In release 2.4 this gives 6 groups on 3 x 2 tiles of
+792.6 x 742.8 um (1,175.7 um2), and utilization of 51.87% after the spares
+in the route stage. The spare check of run 23 finds every logic cell within
+1,139 um of a spare of each type, so a metal-only change needs longer
+wires than with the 84 groups of release 2.3.
 
 10.3 Names and check
 --------------------
@@ -785,43 +791,53 @@ follows.
 11. Sign-off and open items
 ===========================
 
-Release 2.3 is run 22: the flow's stages on 8 threads into an empty build
-folder from the inputs of commit ``7335985``, then, on a clean checkout
-whose ``make`` found every stage current, the sign-off of
-``signoff/mattole_fwd.toml`` with ``--record``, the density configuration,
-the own checks, ``make fill-parasitics`` and the release run (Mattole-FWD
-run record 22). The sign-off ended with SIGNOFF PASS, 29 checks passed,
-``crossings``, ``equiv``, ``gatesim``, ``lvs`` and ``drc`` among them, and
-the release run with SIGNOFF PASS. Its figures against release 2.2 are
+Release 2.4 is run 23: the flow's stages on 8 threads into an empty build
+folder, with every stage's inputs those of commit ``0e79c49``, then, on a
+clean checkout of that commit whose ``make`` found every stage current,
+the sign-off of ``signoff/mattole_fwd.toml`` with ``--record``, the
+density configuration, the antenna check on the GDS (``make
+antenna-strict``), the own checks, ``make fill-parasitics`` and the release
+run (Mattole-FWD run record 23). The sign-off ended with SIGNOFF PASS, 29
+checks passed, ``antenna``, ``crossings``, ``equiv``, ``gatesim``, ``lvs``
+and ``drc`` among them, and the release run with SIGNOFF PASS. The antenna
+check on the GDS, with the SRAM cells and a diode counted only through the
+layers that join it, found no marker. Its figures against release 2.3 are
 listed below.
 
 ============================================  ====================  ====================
-Figure                                        Release 2.2 (run 21)  Release 2.3 (run 22)
+Figure                                        Release 2.3 (run 22)  Release 2.4 (run 23)
 ============================================  ====================  ====================
-power, typical corner, workload run           92.10 mW              91.55 mW
-setup, ``func``, slow corner                  +0.2355 ns            +0.2644 ns
-setup, ``func``, typical and fast corners     +1.4756 ns,           +1.6396 ns,
-                                              +2.1523 ns            +2.2646 ns
-hold, ``func``, fast corner                   +0.040739 ns          +0.040181 ns
-hold, ``func``, typical and slow corners      +0.050695 ns,         +0.079497 ns,
-                                              +0.059729 ns          +0.10808 ns
-slow setup with both fills                    +0.033159 ns          +0.054689 ns
-static drop, worse rail                       0.227% (2.72 mV)      0.372% (4.46 mV)
-die                                           3,616,108 um2         3,615,384 um2
-cell area                                     1,127,744 um2         1,127,234 um2
-placed standard cells                         67,909                67,998
-registers                                     7,793 and 66 spare    7,794 and 84 spare
-``clk`` mean at the registers, slow / fast    1.954 / 0.896 ns      1.952 / 0.903 ns
-``pclk`` mean at the registers, slow / fast   0.590 / 0.281 ns      0.594 / 0.283 ns
+power, typical corner, workload run           91.55 mW              90.86 mW
+setup, ``func``, slow corner                  +0.2644 ns            +0.2424 ns
+setup, ``func``, typical and fast corners     +1.6396 ns,           +1.6153 ns,
+                                              +2.2646 ns            +2.2283 ns
+hold, ``func``, fast corner                   +0.040181 ns          +0.029523 ns
+hold, ``func``, typical and slow corners      +0.079497 ns,         +0.083602 ns,
+                                              +0.10808 ns           +0.132137 ns
+slow setup with both fills                    +0.054689 ns          +0.016293 ns
+static drop, worse rail                       0.372% (4.46 mV)      0.272% (3.26 mV)
+antenna markers on the GDS (strict check)     not run               0
+die                                           3,615,384 um2         3,615,384 um2
+cell area                                     1,127,234 um2         1,127,504 um2
+placed standard cells                         67,998                69,655
+antenna diodes                                not counted           3,046 (2,634 at the
+                                                                    SRAM pins)
+registers                                     7,794 and 84 spare    7,794 and 6 spare
+``clk`` mean at the registers, slow / fast    1.952 / 0.903 ns      1.951 / 0.900 ns
+``pclk`` mean at the registers, slow / fast   0.594 / 0.283 ns      0.589 / 0.280 ns
 ============================================  ====================  ====================
 
-The register means of release 2.3 (from its views' clock reports) lie
+The register means of release 2.4 (from its views' clock reports) lie
 within 8 ps of release 2.0's, so the clock hand-off of section 4.3 stands.
-The worse rail is now ``VSS``, at a ``clk`` tree buffer; both rails stay
-well under the block's 1%. The sections above that name release 2.0 or run
-18 give release 2.0's figures, which releases 2.2 and 2.3 did not measure
-again: the slow-corner drops of section 3.3, the wire-capacitance margin of
-section 3.4 and the clock figures of section 4.2.
+The worse rail is ``VSS``, at a router's antenna diode; both rails stay
+well under the block's 1%. Fast hold is +0.0295 ns at table 0's
+``A_ADDR[4]``, within the goal of +0.020 ns; with both fills drawn into
+the extraction it is +0.044 ns, and slow setup +0.016 ns, above the floor
+of 0 but under the margin stage's own target of +0.10 ns. The sections
+above that name release 2.0 or run 18 give release 2.0's figures, which
+releases 2.2 to 2.4 did not measure again: the slow-corner drops of
+section 3.3, the wire-capacitance margin of section 3.4 and the clock
+figures of section 4.2.
 
 The items below are still open.
 
@@ -856,5 +872,11 @@ APB access at a core reset              An access whose ``pready`` rises fewer t
                                         of an access and a core reset comes and goes in
                                         the stop, that access can be left without an
                                         answer (specification, section 7.2).
+spare cells                             6 groups on 3 x 2 tiles, every logic cell within
+                                        1,139 um of a spare of each type (section 10.2):
+                                        the antenna diodes at the SRAM pins took the room
+                                        that 84 groups had in release 2.3.
 DRC coverage                            The SRAM macros are black boxes to DRC and LVS.
+                                        The antenna check on the GDS (``make
+                                        antenna-strict``) reads their cells.
 ======================================  ==================================================

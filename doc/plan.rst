@@ -865,6 +865,46 @@ From south to north they are the scan pins (``test_mode``, ``scan_en``,
 ``scan_in``, ``scan_out``), then ``rst_n`` and ``clk``, then ``presetn``,
 ``pclk`` and the APB pins.
 
+9.4 Antenna diodes at the macros
+--------------------------------
+
+The router's antenna check counts the wires that the router draws. On the
+GDS, each SRAM pin also carries the macro's own wire behind it, which the
+macros' abstracts put at up to 70 times the gate area of the pin (35% of
+the kit's limit of 200 on the summed metal), and a diode or driver protects
+a gate only through the layers that join them when a layer is etched. A
+net whose route climbs to Metal5 over a macro input can therefore pass the
+router's check and break the rule on the GDS, and the same holds at an
+input that a macro output drives.
+
+Every macro input pin, tied or not, and every standard-cell input on a net
+that a macro output drives (the capture registers, section 9.2) has an
+antenna diode of its own, ``sg13g2_antennanp``, on the same net and beside
+it: a macro pin's diode in the rows in front of the pin, below the
+keep-out, and a cell's diode next to the cell. The 9 macros have 2,154
+input pins (1,566 of them tied) and 480 data outputs, each with one capture
+register, so the design holds 2,634 such diodes, 14,338 um2. The flow
+(``flow/diodes.tcl``) places them as follows.
+
+* The route stage sets a diode at each pin before the first global route,
+  so that the repairs see its load and room, and legalizes it. After the
+  repairs it matches the pins and diodes again: each pin takes the nearest
+  diode on its net within 50 um, each diode serves one pin, and a pin left
+  without one takes a new diode. The spare groups (section 15.5) take the
+  room that remains after the diodes.
+* A buffer of the ECO or hold stage set ahead of such a pin leaves the pin
+  on a new net. The pin then takes a diode within 50 um that no pin needs
+  any more, rewired to its net, or a new diode on the sites of a fill cell.
+* The final stage lists every pin with its diode and distance
+  (``macro_diodes.rpt``) and fails if a pin has none within 50 um.
+
+The legalizer finds room for most diodes within two or three rows of their
+pin; in the channels that also hold the capture registers, tie cells and
+logic, a diode can land farther: up to 43.6 um away in run 23. ``make antenna-strict`` checks
+the final GDS with the macros' own cells, counting each layer's area
+against the gate unless a diode is joined through that layer or the ones
+below it (section 13.3).
+
 10. Power grid
 ==============
 
@@ -1519,6 +1559,16 @@ control output is unknown after reset. CI runs the bench and the flow through
 global placement on every landing, and ``make signoff`` rebuilds the block to
 GDS and runs the command with those scripts.
 
+The sign-off's antenna item reads the router's view, which leaves out the
+macros' own wire (section 9.4). ``make antenna-strict`` therefore runs the
+kit's KLayout antenna deck on the final GDS, with the macros' cells, in a
+copy written at run time in which every net is held to the limit without
+a diode (Ant.b) and a layer's area counts unless a diode is joined through
+that layer or the layers below it. It takes about half an hour and runs
+outside CI. In CI, ``scripts/test_antenna_strict.sh`` shows the copy failing
+an inverter with a 200 um Metal1 wire on its input and passing the same
+wire with a diode on it.
+
 13.4 Mutant proofs
 ------------------
 
@@ -1792,4 +1842,7 @@ free sites with every other cell locked, and stay locked in the later
 stages. The names, places, check and the procedure of a metal-only change
 are in the Mattole-FWD Integration Notes, section 10. In release 2.3 the
 room is 21,015 um2, the budget 84 groups, and 84 groups stand on 12 x 7
-tiles of 198.2 x 212.2 um.
+tiles of 198.2 x 212.2 um. In release 2.4 the antenna diodes of section 9.4
+(14,338 um2) are placed before the groups: the room is 5,789 um2, the
+budget 6 groups, and 6 groups stand on 3 x 2 tiles of 792.6 x 742.8 um, so
+a logic cell can lie up to 1,139 um from a spare of each type (run 23).

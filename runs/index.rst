@@ -35,4 +35,5 @@ Run  Commit      Stage    WNS (ns)    TNS (ns)      Hold (ns)  Overflow  DRC    
 20   d6e6ed1     signoff  +0.18       0.00          +0.04      -         0      1,832,747   ``20_release_2_1_signoff.rst``
 21   8a1db54     release  +0.24       0.00          +0.04      -         0      1,835,293   ``21_release_2_2_signoff.rst``
 22   7335985     release  +0.26       0.00          +0.04      -         0      1,834,783   ``22_release_2_3_signoff.rst``
+23   0e79c49     release  +0.24       0.00          +0.03      -         0      1,835,053   ``23_release_2_4_signoff.rst``
 ===  ==========  =======  ==========  ============  =========  ========  =====  ==========  =============================

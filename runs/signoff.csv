@@ -1,19 +1,19 @@
 name,figure,value
 mattole_fwd,bench_flits_per_kcycle,500
 mattole_fwd,bench_latency_cycles,12
-mattole_fwd,cell_area_um2,1.12723e+06
+mattole_fwd,cell_area_um2,1.1275e+06
 mattole_fwd,core_area_um2,3.5325e+06
 mattole_fwd,die_area_um2,3.61538e+06
 mattole_fwd,excepted_endpoints,3766
 mattole_fwd,exceptions,24
-mattole_fwd,hold_slack_ns,0.040181
+mattole_fwd,hold_slack_ns,0.029523
 mattole_fwd,max_delays_ns,67.5
 mattole_fwd,period_ns,7.5
-mattole_fwd,power_mw,91.5517
-mattole_fwd,setup_slack_ns,0.264352
+mattole_fwd,power_mw,90.8614
+mattole_fwd,setup_slack_ns,0.24243
 mattole_fwd,synth_cells,94326
 mattole_fwd,timed_endpoints,38202
-mattole_fwd,wire_length_um,4.58452e+06
+mattole_fwd,wire_length_um,4.59555e+06
 mattole_fwd_eco1,bench_flits_per_kcycle,500
 mattole_fwd_eco1,bench_latency_cycles,12
 mattole_fwd_eco1,cell_area_um2,1.14635e+06

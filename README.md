@@ -10,82 +10,88 @@ macros, on an approved subset of the kit's cells, at 133 MHz.
 
 ![Routed layout](runs/layout_final.png)
 
-The final database of release 2.3 (run 22, built from commit 7335985),
-cells and macros shown without wires. The nine SRAM macros stand in the
-west and east columns and at the north edge of the street. The logic
-fills the street and the middle of the south band; the band stays nearly
-empty in its south-west and south-east corners and in a patch at its
-south edge, where the spare groups stand alone, and the logic leaves a
+The final database of release 2.4 (run 23, built from commit 0e79c49),
+cells and macros shown without wires, and without the physical cells
+(fill, antenna diodes). The nine SRAM macros stand in the west and east
+columns and at the north edge of the street, each with a line of capture
+registers and tie cells in its channel. The logic fills the street and
+the middle of the south band; the band stays nearly empty in its
+south-west corner and in patches at its south edge, and the logic leaves a
 hole north of the centre, below the middle macro. The picture is written
-by `make images IMAGE_STAGE=final` after `make signoff` and reduced to
-1,200 pixels wide with 64 colors.
+by `make images IMAGE_STAGE=final` and reduced to 1,200 pixels wide with
+64 colors.
 
-**Status: release 2.3 is signed off (run 22): its sign-off ended SIGNOFF
-PASS with 29 checks and its release run SIGNOFF PASS with 30, and every
-target below is met.** Release 2.3 is the logic of release 2.2 with the
-APB slave deciding each access at the second `pclk` edge of its access
-phase, so that an access set up when `pclk` runs again after a stop is
-answered whatever the core reset did during the stop (specification
-section 7.2, interface section 7.3), built in one flow run with 84
-spare-cell groups. Run 22 (`runs/22_release_2_3_signoff.rst`) built the
-stages from the inputs of commit 7335985 into an empty build folder on 8
-threads and signed them off on a clean checkout of c0b3d51, whose `make`
-found every stage current. Setup is +0.264 ns and hold +0.040 ns against
-the goals of +0.050 and +0.020 ns, power 91.55 mW, and slow setup with the
-block's fill is +0.055 ns (floor 0).
+**Status: release 2.4 is signed off (run 23): its sign-off ended SIGNOFF
+PASS with 29 checks and its release run SIGNOFF PASS with 30, the antenna
+check on the GDS found no marker, and every target below is met.**
+Release 2.4 is the logic of release 2.3 with an
+antenna diode of its own beside every SRAM input pin and every input that
+an SRAM output drives (specification section 9.4): on the GDS the macros'
+own wire joins those nets, which the router's antenna check does not see.
+The diodes take most of the room under the 52% utilization that the spare
+groups had, so the route stage placed 6 groups instead of 84. Run 23
+(`runs/23_release_2_4_signoff.rst`) built the stages from the inputs of
+commit 0e79c49 into an empty build folder on 8 threads and signed them off
+on a clean checkout of 0e79c49, whose `make` found every stage current.
+Setup is +0.242 ns and hold +0.030 ns against the goals of +0.050 and
++0.020 ns, power 90.86 mW, and slow setup with the block's fill is +0.016
+ns (floor 0).
 
 ## Targets
 
 The targets of the specification are listed below with the figure of run
-22 (stages from 7335985, sign-off at c0b3d51) unless another run is named.
+23 (stages from 0e79c49, sign-off at 0e79c49) unless another run is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.2644 ns (`func`, slow), +1.640 ns typical, +2.265 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.112 ns with the GDS fill, +0.055 ns with the flow's metal fill as well (floor 0) | 22, c0b3d51 |
-| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0402 ns fast, +0.0795 ns typical, +0.1081 ns slow (`func`; `shift` the same within 0.1 ps); +0.028 ns fast with both fills | 22, c0b3d51 |
-| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 91.55 mW (release 1.2: 120.18 mW, run 14) | 22, c0b3d51 |
-| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 22, c0b3d51 |
-| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 22, c0b3d51 |
-| Utilization | 52% after clock tree and hold repair | 51.9% (`scripts/check_floorplan.tcl`), inside the check's band of 48 to 52% | 22, c0b3d51 |
-| Outline | 1.6:1, die at most 3.68 mm2 | core 2,377.92 x 1,485.54 um (1.601:1), die 3,615,384 um2 | 22, c0b3d51 |
-| Cells | about 32,000 (estimate) | 45,329 logic cells synthesized, 94,326 synthesized instances, 67,998 placed standard cells (the sign-off's count; 1,260 of them spare cells), 219,935 final instances with fill | 22, c0b3d51 |
-| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 22, c0b3d51 |
-| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 22, c0b3d51 |
-| Static IR drop | 3% per rail, 1% of it in the block | met: 0.372% on the worse rail (`VSS`) in the sign-off's case; the slow-corner cases were not run on releases 2.2 and 2.3 (release 2.0: 0.253% with the workload, 2.463% with a vectorless activity of 0.2, integration notes, section 3.3) | 22, c0b3d51 |
-| Hold buffers | < 8% of cell area | met: 1.02% (1,575 cells) | 22, c0b3d51 |
-| Approved list | no instance off the list | met: 219,935 instances, fill, ties and spares included | 22, c0b3d51 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 110.38 ps worst of 7,878 pins; port registers within 0.204 ns | 22, c0b3d51 |
-| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.5796 ns against 0.5952 (an SRAM data input), worst load 265.9 fF against 300, worst fanout 5 of 8 | 22, c0b3d51 |
-| DRC, LVS | the kit's decks | met: both passed | 22, c0b3d51 |
-| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 22, c0b3d51 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass (29 of 30, 18 of 20); three survivors, those of release 2.0, proved unobservable (`make mutant-proofs`) | 22, c0b3d51 |
-| Gate-level simulation | bench passes on the netlists | met: 24 of 24 runs | 22, c0b3d51 |
-| CI time | aim 20 min | 6 min 49 s on a clean clone of 7335985 with an empty `HOME`, beside the flow run | CI, 7335985 |
+| Core clock, slow corner, 5% OCV | 7.5 ns, setup +0.050 ns kept for the fill (release goal) | met: +0.2424 ns (`func`, slow), +1.615 ns typical, +2.228 ns fast. With the block's fill in the extraction (`make fill-parasitics`): +0.100 ns with the GDS fill, +0.016 ns with the flow's metal fill as well (floor 0) | 23, 0e79c49 |
+| Hold, all corners | >= 0, +0.020 ns kept for the chip (release goal) | met: +0.0295 ns fast, +0.0836 ns typical, +0.1321 ns slow (`func`; `shift` the same within 0.1 ps); +0.044 ns fast with both fills | 23, 0e79c49 |
+| Power (release goal) | at most 100 mW, typical corner, whole workload run | met: 90.86 mW (release 1.2: 120.18 mW, run 14) | 23, 0e79c49 |
+| Throughput, slowest egress port | >= 495 flits / 1,000 cycles | 500 (bench `workload`, RTL) | 23, 0e79c49 |
+| Latency, uncontended | <= 14 cycles | 12 (bench `latency`, RTL) | 23, 0e79c49 |
+| Utilization | 52% after clock tree and hold repair | 51.9% (`scripts/check_floorplan.tcl`; 51.95% in the sign-off's report), inside the check's band of 48 to 52% | 23, 0e79c49 |
+| Outline | 1.6:1, die at most 3.68 mm2 | core 2,377.92 x 1,485.54 um (1.601:1), die 3,615,384 um2 | 23, 0e79c49 |
+| Cells | about 32,000 (estimate) | 45,329 logic cells synthesized, 94,326 synthesized instances, 69,655 placed standard cells (the sign-off's count; 90 of them spare cells, 3,046 antenna diodes), 221,474 final instances with fill | 23, 0e79c49 |
+| Pins | data and credit south in bus order, the rest west | 828 south pins in order, 105 west | 23, 0e79c49 |
+| Layers | Metal1 to TopMetal1 | met: no signal above TopMetal1, nothing on TopMetal2 (`scripts/check_topmetal2.py`) | 23, 0e79c49 |
+| Static IR drop | 3% per rail, 1% of it in the block | met: 0.272% on the worse rail (`VSS`) in the sign-off's case; the slow-corner cases were not run on releases 2.2 to 2.4 (release 2.0: 0.253% with the workload, 2.463% with a vectorless activity of 0.2, integration notes, section 3.3) | 23, 0e79c49 |
+| Hold buffers | < 8% of cell area | met: 1.14% (1,753 cells) | 23, 0e79c49 |
+| Approved list | no instance off the list | met: 221,474 instances, fill, ties, diodes and spares included | 23, 0e79c49 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 500 ps of the mean | met: 109.96 ps worst of 7,800 pins; port registers within 0.208 ns | 23, 0e79c49 |
+| Electrical limits | Liberty and SDC slew, load, fanout | met: worst slew 0.5279 ns against 0.5952 (an SRAM data input), worst load 261.8 fF against 300, worst fanout 8 of 8 | 23, 0e79c49 |
+| DRC, LVS | the kit's decks | met: both passed | 23, 0e79c49 |
+| Antennas | the kit's rules | met: the sign-off's antenna item (router's view, 0 nets); on the GDS with the SRAM cells, a diode counted only through the layers that join it (`make antenna-strict`), 0 markers | 23, 0e79c49 |
+| Density | the kit's density rules on the block's own layers | met (density configuration): every rule of Activ, Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's (pending row) | 23, 0e79c49 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | met: sign-off's coverage and mutant checks pass (lines 100%, branches 99.4%; 29 of 30, 18 of 20); three survivors, those of release 2.0, proved unobservable (`make mutant-proofs`, run 22) | 23, 0e79c49 |
+| Gate-level simulation | bench passes on the netlists | met: 24 of 24 runs | 23, 0e79c49 |
+| CI time | aim 20 min | 7 min 43 s on a clean clone of 0e79c49 with an empty `HOME`, beside the sign-off of run 23 | CI, 0e79c49 |
 
-## Release 2.3
+## Release 2.4
 
 | Item | State |
 |---|---|
-| Change | `pending_seen` in `rtl/fwd_apb.sv` delays the decision (refuse or start) to the second `pclk` edge of the access phase, so that `core_running` and the synchronized `armed` are samples taken at the setup edge or later, never values held from before a stop of `pclk`, and the crossing reset has always released `request` by the edge that sets `busy`; every access takes one `pclk` cycle more (specification section 7.2, interface section 7.3) |
-| Tests | the bench's `core_reset` run ends with table and `CTRL` reads and writes whose setup phase is on the pins when `pclk` runs again, after a stop with a whole core reset in it or with `rst_n` still low (released 0 to 3 periods later); it checks the 32-cycle bound of interface 6.1, `pslverr` for an access set up while `rst_n` is low, and no effect after `pslverr`; it fails on the release 2.2 RTL (accesses never answered) and passes on this one. The run also ends with a core reset in a cycle in which `up_rx`'s credit is high, which catches the rx_credit mutant that the longer access had let survive |
-| Checks | reset-crossing check passes the synthesis and the final database for both resets; mutant proofs keep their nine verdicts (armed mutant: 2 `pclk` edges per `clk` cycle PASS, 3 FAIL) |
-| Build | `make final` on 8 threads from the inputs of 7335985: the route stage placed 84 spare groups (21,015 um2 of room, 4,500 um2 kept); the margin stage's search with both fills ended at +0.112 ns of slow setup |
-| Run 22 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks; density configuration with only TopMetal2 open (pending); own checks pass (scan shift 9 chains, 7,794 flops; 84 spare groups); `make fill-parasitics` passes (+0.055 ns with both fills); release run (`--release`): SIGNOFF PASS, 30 checks, `record` 17 of 17 |
+| Change | `flow/diodes.tcl`: each of the 2,154 SRAM inputs (1,566 of them tied) and each of the 480 capture-register inputs on an SRAM output's net gets an `sg13g2_antennanp` on the same net, placed in the route stage before the first global route and matched again after its repairs (each pin the nearest diode on its net within 50 um, one diode per pin); the eco and hold stages rewire a diode or add one when a buffer separates a pin from its diode, and the final stage lists every pin with its diode (`build/mattole_fwd/final/macro_diodes.rpt`) and fails if one has none. The margin stage also raises by one size the driver of a pin that misses a slew or load limit with the fill in the extraction |
+| Antenna check on the GDS | `make antenna-strict`: the kit's KLayout antenna deck, in a copy written at run time that holds every net to the limit without a diode and counts a layer unless a diode is joined through it or below, on the final GDS with the macros' cells: 0 markers in 15 minutes on 4 threads (3,948,314 GatPoly shapes read, the SRAM bit cells among them). `make antenna-strict-test` (in CI) shows the copy failing an inverter with a 200 um Metal1 wire (ratio 273) and passing it with a diode. The layout of e8feaaf, on which the two faults (Metal5, 267 and 228 against 200) were found, was not rebuilt here, so the check was not run on it |
+| Build | `make final` on 8 threads from the inputs of 0e79c49: 2,634 macro diodes (14,338 um2), all within 43.6 um of their pins; the route stage left 5,789 um2 under 52% and placed 6 spare groups on 3 x 2 tiles (utilization 51.87%); the router's own repair added 353 jumpers and 74 diodes on global routes and 324 diodes in two rounds after detailed routing; the eco stage added one diode for a tied input that was 54.6 um from its diode at the end of the route stage; the margin stage raised `hold27660` and `hold27672`, drivers of SRAM data inputs, to drive 2 (in the first build table 1's `A_DIN[29]` had 0.632 ns of slew against 0.595) and ended its search at +0.048 ns of slow setup with both fills |
+| Run 23 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks (antenna: 0 nets in the router's view); density configuration with only TopMetal2 open (pending); `make antenna-strict`: 0 markers; own checks pass (scan shift 9 chains, 7,794 flops; 6 spare groups, every logic cell within 1,139 um of a spare of each type); `make fill-parasitics` passes (+0.016 ns with both fills); release run (`--release`): SIGNOFF PASS, 30 checks, `record` 17 of 17 |
 
-From an empty build folder the stages take about 1 hour 40 minutes on 8
-threads to the final database (the route stage 45 minutes), and the
-sign-off about 65 minutes, most of it DRC; the own checks and `make
-fill-parasitics` add about 10 minutes each after it. The flow's stages
-repeat exactly at a fixed thread count, which every OpenROAD stage stamps,
-so `make views` and the other targets that depend on `final` must be given
+From an empty build folder the stages take about 1 hour 25 minutes on 8
+threads to the final database (the route stage 25 minutes), and the
+sign-off about 50 minutes, most of it DRC; the own checks and `make
+fill-parasitics` add about 10 minutes each after it, and `make
+antenna-strict` about 15 minutes on 4 threads. The flow's stages repeat
+exactly at a fixed thread count, which every OpenROAD stage stamps, so
+`make views` and the other targets that depend on `final` must be given
 the build's thread count.
 
-Release 2.1 added the time-out as a functional ECO on the release 2.0
-database (runs 19 and 20). Its sign-off passed, but slow setup with the
-block's fill missed by 0.270 ns at the `CTRL` read data. Releases 2.2 and
-2.3 build the same logic in one flow run, whose margin stage sizes for the
-fill. The ECO's files stay outside the build and run at commit a4af987
-(section Use).
+Release 2.3 (run 22) changed the APB slave to decide each access at the
+second `pclk` edge of its access phase (specification section 7.2,
+interface section 7.3). Release 2.1 added the time-out as a functional
+ECO on the release 2.0 database (runs 19 and 20). Its sign-off passed, but
+slow setup with the block's fill missed by 0.270 ns at the `CTRL` read
+data. Releases 2.2 to 2.4 build the same logic in one flow run, whose
+margin stage sizes for the fill. The ECO's files stay outside the build
+and run at commit a4af987 (section Use).
 
 ## Earlier releases
 
@@ -94,6 +100,7 @@ its commands and figures.
 
 | Release | Build commit | Signed off | How to rebuild |
 |---|---|---|---|
+| 2.3 | 7335985 (figures at c0b3d51) | run 22: SIGNOFF PASS of `signoff/mattole_fwd.toml`, release run SIGNOFF PASS; no diodes at the macro pins (two antenna faults on the GDS) | check out e8feaaf, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 2.2 | 8a1db54 (figures at add4537) | run 21: SIGNOFF PASS of `signoff/mattole_fwd.toml`, release run SIGNOFF PASS | check out 34f4f99, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 2.1 | d6e6ed1 (ECO on the release 2.0 database) | run 20: SIGNOFF PASS of `signoff/mattole_fwd_timeout.toml`, release run SIGNOFF PASS; slow setup with both fills -0.270 ns | check out a4af987, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
 | 2.0 | cf158c9 (figures at 2d6b805) | run 18: SIGNOFF PASS of `signoff/mattole_fwd.toml`, release run SIGNOFF PASS | check out 2d6b805, `make signoff NUM_THREADS=8 SIGNOFF_J=8` |
@@ -112,9 +119,10 @@ netlists, the own gating tests with their planted faults, coverage and
 mutants, the four-state reset run, the table-input and reset-crossing
 checks with their planted faults, the constraints of both modes, the
 approved-cell list and its check, the flow from synthesis to the filled
-GDS with the spare groups, the hand-off views (`make views`), and release
-2.3's sign-off (run 22). Releases 1.0 to 2.2 were signed off in their own
-runs.
+GDS with the antenna diodes at the macros and the spare groups, the
+antenna check on the GDS and its test, the hand-off views (`make views`),
+and release 2.4's sign-off (run 23). Releases 1.0 to 2.3 were signed off
+in their own runs.
 
 Open (in the pending list or listed here):
 
@@ -151,11 +159,22 @@ Open (in the pending list or listed here):
 * the slow-corner drops (`make slow-power`, `make vectorless-drop`) and
   the wire-capacitance table (`make wire-cap-margin`), the power by unit
   (`make power-units`) and the clock figures (`make clock-figures`) were
-  not run on releases 2.2 and 2.3; release 2.0's figures stand in the
-  integration notes;
-* 11 drive-1 cells stay on weak nets near the worst paths, because their
+  not run on releases 2.2 to 2.4; release 2.0's figures stand in the
+  integration notes; `scripts/power_units.py` has no row for the APB
+  slave's `pending_seen` register of release 2.3;
+* 4 drive-1 cells stay on weak nets near the worst paths, because their
   family has no drive 2, their size is kept or there is no room (margin
-  stage log);
+  stage log), and the margin stage's search ended at +0.048 ns of slow
+  setup with both fills, under its own target of +0.10 ns (floor 0);
+* the spare groups went from 84 (release 2.3) to 6 on 3 x 2 tiles,
+  because the 2,634 antenna diodes at the macros take 14,338 um2 of the
+  room under 52%; 1,566 of those diodes sit on tied SRAM inputs, whose
+  tie cell lies within about 5 um of the pin;
+* the antenna check on the GDS (`make antenna-strict`, about 15 minutes)
+  runs outside CI; it was seen to fail on its own small layout, not on
+  the release 2.3 layout on which the two faults were found, which was
+  not rebuilt here; a diode can lie up to 43.6 um from its pin where the
+  channel is full;
 * the cell count: the built design is about 1.4 times the specification's
   estimate of 32,000 cells;
 * four of the eight planted gating faults are caught in the bring-up of
@@ -168,7 +187,8 @@ Open (in the pending list or listed here):
   escaped names in three places, and the clock stage's span of a tree net
   repeats a computation and counts gate clock pins with the registers;
   the fill script's density report still counts the pieces that it drops;
-* the SRAM macros are black boxes to DRC and LVS.
+* the SRAM macros are black boxes to DRC and LVS; the antenna check on
+  the GDS reads their cells.
 
 ## Use
 
@@ -179,7 +199,8 @@ The project's test command, which CI runs, is
 It runs the sign-off command on the function checks (lock, design, bench,
 coverage, mutants), the reference model's self-test, the four-state reset
 run, the gating tests with and without their planted faults, the
-cell-list, table-input, reset-crossing and TopMetal2 tests, then synthesis,
+cell-list, table-input, reset-crossing, TopMetal2 and GDS antenna tests,
+then synthesis,
 floorplan and global placement with the scan chains, the early sign-off on
 the globally placed database, the floorplan, capture-register,
 table-input and reset-crossing checks,
@@ -207,8 +228,13 @@ run at commit a4af987, where `make timeout-final` builds the ECO on a
 rebuilt release 2.0 database and `make signoff` signs it off.
 
 Outside CI, `make model` runs the Murphi models, `make mutant-proofs` the
-proofs of the surviving mutants, and `make wire-cap-margin` the timing
-with every capacitance scaled by 1.02, 1.05 and 1.10.
+proofs of the surviving mutants, `make wire-cap-margin` the timing
+with every capacitance scaled by 1.02, 1.05 and 1.10, and `make
+antenna-strict` the kit's KLayout antenna deck on the final GDS, with the
+SRAM cells, in a copy written at run time into the build folder
+(`scripts/antenna_strict.py`) in which a diode counts only through the
+layers that join it; its summary lists each marker and fails on any
+(`ANTENNA_THREADS` sets KLayout's threads).
 `scripts/test_fill_parasitics.sh` and `scripts/test_setup_changes.sh`
 show the fill tool and the margin stage's apply step failing on bad
 inputs, on a build that holds a sign-off.
@@ -253,7 +279,7 @@ output, the size figures of its report and the final instance count.
 | `tests/` | reset test, gating tests and their planted faults in `tests/gating/`, test inputs of the own checks in `tests/cases/`, proofs of the surviving mutants in `tests/mutants/` |
 | `model/` | Python reference model, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, scan, placement, clock, routing, timing ECO, hold, setup-margin and fill stages, views; the corner table |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock, routing with the antenna diodes at the macros, timing ECO, hold, setup-margin and fill stages, views; the corner table |
 | `eco/` | the spare-group script that the route stage runs, and the release 2.1 ECO, which runs at a4af987 |
 | `scripts/` | approved-cell list, pin order, feed points, the project's own checks and the analyses of a release's figures |
 | `signoff/` | sign-off, density and slow-corner power configurations, locked limits, feed points, pending list |
