@@ -129,8 +129,24 @@ also ended with 0 markers. ``make antenna-strict-test`` shows the copy of
 the deck failing an inverter with a 0.33 x 200 um Metal1 wire on its
 input (14 markers, Ant.b from Metal1 up, layer ratio 273.0) and passing
 the same wire with an ``sg13g2_antennanp`` on it and a 20 um wire without
-one. The layout of e8feaaf, on which the two faults were found, was not
-rebuilt, so the check was not run on it.
+one.
+
+The release 2.3 layout was rebuilt from the flow of e8feaaf on 8 threads,
+from this run's clock-tree database (its route stage again placed 84
+spare groups in 21,015 um2, as in run 22), and the same check ran on its
+GDS (12 threads, 19 minutes). It failed with 60 markers at 7 places,
+each gate listed once per layer from the first whose summed metal ratio
+passes 200:
+
+* ``place20014/A`` on the net of ingress 0's high FIFO ``A_ADDR[3]``: 266
+  summed to Metal5 (Metal3 145.8, Metal2 95.0, Metal5 16.6);
+* that SRAM's own ``A_ADDR[7]`` gates: 227 (Metal5 143.1, Metal2 72.0);
+* five more places at 204 to 212: that SRAM's ``A_ADDR[3]`` gates, a
+  buffer beside ``place20014``, and gates at (1203.6, 1419.1),
+  (223.0, 829.4) and (2249.6, 791.5) um.
+
+The first two are the faults found on that layout; in release 2.4 these
+pins have their diodes and the check finds none.
 
 5. Density, own checks, fill
 ============================
@@ -188,9 +204,6 @@ ended:
 7. Not checked, weaknesses
 ==========================
 
-* The layout of e8feaaf, on which the two faults were found (Metal5, 267
-  and 228 against 200), was not rebuilt here, so the strict check was not
-  seen to fail on it; it was seen to fail on its own small layout only.
 * The spare groups went from 84 to 6, because the diodes took the room
   under 52%; 1,566 of the diodes sit on tied inputs, whose tie cell lies
   within about 5 um of the pin.

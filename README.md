@@ -71,7 +71,7 @@ The targets of the specification are listed below with the figure of run
 | Item | State |
 |---|---|
 | Change | `flow/diodes.tcl`: each of the 2,154 SRAM inputs (1,566 of them tied) and each of the 480 capture-register inputs on an SRAM output's net gets an `sg13g2_antennanp` on the same net, placed in the route stage before the first global route and matched again after its repairs (each pin the nearest diode on its net within 50 um, one diode per pin); the eco and hold stages rewire a diode or add one when a buffer separates a pin from its diode, and the final stage lists every pin with its diode (`build/mattole_fwd/final/macro_diodes.rpt`) and fails if one has none. The margin stage also raises by one size the driver of a pin that misses a slew or load limit with the fill in the extraction |
-| Antenna check on the GDS | `make antenna-strict`: the kit's KLayout antenna deck, in a copy written at run time that holds every net to the limit without a diode and counts a layer unless a diode is joined through it or below, on the final GDS with the macros' cells: 0 markers in 15 minutes on 4 threads (3,948,314 GatPoly shapes read, the SRAM bit cells among them). `make antenna-strict-test` (in CI) shows the copy failing an inverter with a 200 um Metal1 wire (ratio 273) and passing it with a diode. The layout of e8feaaf, on which the two faults (Metal5, 267 and 228 against 200) were found, was not rebuilt here, so the check was not run on it |
+| Antenna check on the GDS | `make antenna-strict`: the kit's KLayout antenna deck, in a copy written at run time that holds every net to the limit without a diode and counts a layer unless a diode is joined through it or below, on the final GDS with the macros' cells: 0 markers in 15 minutes on 4 threads (3,948,314 GatPoly shapes read, the SRAM bit cells among them). `make antenna-strict-test` (in CI) shows the copy failing an inverter with a 200 um Metal1 wire (ratio 273) and passing it with a diode. On the release 2.3 layout, rebuilt from the flow of e8feaaf on 8 threads (84 spare groups, as in run 22), the check fails with 60 markers at 7 places: the two faults that were found there (`place20014/A` on SRAM `A_ADDR[3]`'s net, 266 summed to Metal5, and the SRAM's own `A_ADDR[7]` gates, 227) and five places at 204 to 212 |
 | Build | `make final` on 8 threads from the inputs of 0e79c49: 2,634 macro diodes (14,338 um2), all within 43.6 um of their pins; the route stage left 5,789 um2 under 52% and placed 6 spare groups on 3 x 2 tiles (utilization 51.87%); the router's own repair added 353 jumpers and 74 diodes on global routes and 324 diodes in two rounds after detailed routing; the eco stage added one diode for a tied input that was 54.6 um from its diode at the end of the route stage; the margin stage raised `hold27660` and `hold27672`, drivers of SRAM data inputs, to drive 2 (in the first build table 1's `A_DIN[29]` had 0.632 ns of slew against 0.595) and ended its search at +0.048 ns of slow setup with both fills |
 | Run 23 | sign-off of `signoff/mattole_fwd.toml` with `--record`: SIGNOFF PASS, 29 checks (antenna: 0 nets in the router's view); density configuration with only TopMetal2 open (pending); `make antenna-strict`: 0 markers; own checks pass (scan shift 9 chains, 7,794 flops; 6 spare groups, every logic cell within 1,139 um of a spare of each type); `make fill-parasitics` passes (+0.016 ns with both fills); release run (`--release`): SIGNOFF PASS, 30 checks, `record` 17 of 17 |
 
@@ -171,9 +171,7 @@ Open (in the pending list or listed here):
   room under 52%; 1,566 of those diodes sit on tied SRAM inputs, whose
   tie cell lies within about 5 um of the pin;
 * the antenna check on the GDS (`make antenna-strict`, about 15 minutes)
-  runs outside CI; it was seen to fail on its own small layout, not on
-  the release 2.3 layout on which the two faults were found, which was
-  not rebuilt here; a diode can lie up to 43.6 um from its pin where the
+  runs outside CI; a diode can lie up to 43.6 um from its pin where the
   channel is full;
 * the cell count: the built design is about 1.4 times the specification's
   estimate of 32,000 cells;
